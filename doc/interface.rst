@@ -1,0 +1,363 @@
+CORVUS-SKE interface
+====================
+
+The engine has three interfaces in normal operation: the sample stream from
+the capture buffer on the west edge, the skew word to the corrector on the
+east edge, and the register ring on the south edge. Scan and the two clocks
+and resets complete the port list. Every output leaves a register and every
+input is registered near its pin.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 678 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``smp_valid``
+     - in
+     - 1
+     - ``clk``
+     - beat qualifier
+   * - ``smp_first``
+     - in
+     - 1
+     - ``clk``
+     - first beat of a window
+   * - ``smp_last``
+     - in
+     - 1
+     - ``clk``
+     - last beat of a window
+   * - ``smp_i``
+     - in
+     - 16
+     - ``clk``
+     - two I samples, bits 7:0 the earlier
+   * - ``smp_q``
+     - in
+     - 16
+     - ``clk``
+     - two Q samples, bits 7:0 the earlier
+   * - ``smp_ready``
+     - out
+     - 1
+     - ``clk``
+     - the engine takes beats
+   * - ``skw_valid``
+     - out
+     - 1
+     - ``clk``
+     - a skew word waits
+   * - ``skw_data``
+     - out
+     - 16
+     - ``clk``
+     - skew word, Q2.14 samples, the delay to apply to Q
+   * - ``skw_ready``
+     - in
+     - 1
+     - ``clk``
+     - the corrector takes the word
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock, 5 ns, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - frame byte from the previous node
+   * - ``ring_in_data``
+     - in
+     - 8
+     - ``ring_clk``
+     - frame byte
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - frame byte to the next node
+   * - ``ring_out_data``
+     - out
+     - 8
+     - ``ring_clk``
+     - frame byte
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - shift enable and clock-gate test enable
+   * - ``scan_in``
+     - in
+     - 9
+     -
+     - chains 0 to 7 on ``clk``, chain 8 on ``ring_clk``
+   * - ``scan_out``
+     - out
+     - 9
+     -
+     - chain outputs
+
+Sample stream
+-------------
+
+``smp_ready`` rises once a pass's coefficients are loaded in every tile. A
+beat is taken at a rising edge of ``clk`` where ``smp_valid`` and
+``smp_ready`` are both high.
+
+* A taken beat with ``smp_first`` opens a window. Its earlier sample is
+  sample 0.
+* The taken beat with ``smp_last`` closes the window, and ``smp_ready`` is low
+  from the next cycle until the next pass is loaded. A beat with both markers
+  is a window of one beat.
+* A taken beat without ``smp_first`` while no window is open is ignored.
+* A taken beat with ``smp_first`` inside an open window starts the window
+  again, and the beats before it are discarded.
+* A window that reaches 8,192 beats without ``smp_last`` is closed by its
+  8,192nd beat, and STATUS.TRUNCATED is set.
+* Beats while ``smp_ready`` is low are ignored.
+
+A taken beat reaches the first register of every tile exactly 4 cycles after
+the edge that takes it at the port.
+
+Skew word link
+--------------
+
+``skw_valid`` rises with a new word in ``skw_data``. Both hold until an edge
+of ``clk`` at which ``skw_ready`` is high, and ``skw_valid`` falls after it.
+No search starts while a word waits, so a new result never overwrites one.
+The core reset drops ``skw_valid``.
+
+Register ring
+-------------
+
+Frames
+^^^^^^
+
+A frame is seven bytes on consecutive ``ring_clk`` cycles with the valid bit
+high. Multi-byte fields are sent most significant byte first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - request
+     - response
+   * - 0
+     - command: bit 0 write, bit 7 zero
+     - command: bit 0 as requested, bit 7 one, bits 5:4 status
+   * - 1
+     - hop count
+     - zero
+   * - 2
+     - register address
+     - register address
+   * - 3 to 6
+     - write data (any value for a read)
+     - read data, or the data written
+
+A node forwards a response unchanged. It forwards a request whose hop count
+is not zero with the count lowered by one, and takes a request whose count is
+zero. Forwarded bytes leave ``ring_out`` two cycles after they enter
+``ring_in``. A frame whose valid bit falls before the seventh byte is
+discarded by the node it addresses.
+
+The ring carries one request at a time. The master sends the next request
+only after the response to the previous one has returned, or 256 cycles of
+``ring_clk`` after sending it when a response was lost in a reset. A frame
+that reaches this node while it holds a request, from its first byte to the
+last byte of its response, is dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - status
+     - meaning
+   * - 0
+     - done
+   * - 1
+     - the core is in reset, nothing was done, read data is zero
+   * - 2
+     - unknown address or a write to a read-only register, nothing was done
+
+Registers
+^^^^^^^^^
+
+Registers are 32 bits wide. Unused bits read as zero and ignore writes. A
+write takes effect at the start of the next search, because the controller
+takes a copy of every setting when a search starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ID
+     - RO
+     - 0x534B2001
+     - [31:16] 0x534B, [15:8] N, [7:0] version 1
+   * - 0x01
+     - CONTROL
+     - RW
+     - 0x00000001
+     - [0] ENABLE: run searches back to back
+   * - 0x02
+     - STATUS
+     - RO
+     - 0
+     - [0] BUSY, [1] WORD_WAITING, [2] FIT_FLAG of the last search,
+       [3] TRUNCATED (sticky until reset), [31:16] searches completed
+   * - 0x03
+     - COARSE_START
+     - RW
+     - 0xC000
+     - [15:0] Q2.14 delay of coarse hypothesis 0
+   * - 0x04
+     - COARSE_STEP
+     - RW
+     - 0x0400
+     - [15:0] Q2.14 coarse spacing
+   * - 0x05
+     - FINE_STEP
+     - RW
+     - model
+     - [15:0] Q2.14 fine spacing
+   * - 0x06
+     - HYP_ENABLE
+     - RW
+     - all ones
+     - [N-1:0] one bit per hypothesis
+   * - 0x07
+     - RESULT
+     - RO
+     - 0
+     - [15:0] last skew word, [16] its fit flag, [31:24] fine winner
+   * - 0x08
+     - COARSE_RESULT
+     - RO
+     - 0
+     - [15:0] coarse winner's delay, [31:24] coarse winner
+   * - 0x40 + g
+     - SCORE[g]
+     - RO
+     - 0
+     - corrected score of hypothesis g in the last completed pass
+
+Concurrent requests
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ring write to a setting while a search runs
+     - the running search keeps its copy, the next search uses the new value
+   * - coefficient load against a window start
+     - cannot meet: ``smp_ready`` rises only after the load has reached every
+       tile, and beats before that are ignored
+   * - window start while scores return
+     - cannot meet: ``smp_ready`` is low until the scores are in and the next
+       pass is loaded
+   * - new result while ``skw_ready`` is low
+     - the next search does not start, the word is held
+   * - ring access during a core reset
+     - answered with status 1, nothing done
+   * - ring request outstanding at a ring reset
+     - performed completely or not at all, response lost
+   * - ring read of SCORE[g] while scores arrive
+     - returns the previous pass's value or the new one, each whole
+
+Tile ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk``
+     - in
+     - 1
+     - core clock, not registered
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous core reset from the spine, registered
+   * - ``tile_id``
+     - in
+     - 3
+     - tied at the top, not registered
+   * - ``stream_valid``, ``stream_first``, ``stream_last``
+     - in
+     - 1 each
+     - taken beat and its markers (only taken beats are sent)
+   * - ``stream_i``, ``stream_q``
+     - in
+     - 16 each
+     - samples, bits 7:0 the earlier
+   * - ``coef_valid``
+     - in
+     - 1
+     - a coefficient word for hypothesis ``coef_index``
+   * - ``coef_index``
+     - in
+     - 6
+     - global hypothesis index g
+   * - ``coef_data``
+     - in
+     - 35
+     - [7:0] c0, [15:8] c1, [23:16] c2, [31:24] c3, [33:32] m, [34] enable
+   * - ``score_valid``
+     - out
+     - 1
+     - a score in this tile's slot, zero outside it
+   * - ``score_index``
+     - out
+     - 6
+     - global hypothesis index, zero outside the slot
+   * - ``score_data``
+     - out
+     - 32
+     - score, zero outside the slot
+   * - ``scan_en``
+     - in
+     - 1
+     - not registered
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - chains 0 to 7
+
+A tile stores a coefficient word when ``coef_index`` lies in
+``tile_id * H`` to ``tile_id * H + H - 1``. After the beat with
+``stream_last`` enters a tile, the tile sends its H scores on H consecutive
+cycles starting ``SCORE_DELAY + tile_id * H`` cycles later, where SCORE_DELAY
+is a constant of the RTL. The top ORs the eight return buses together.
