@@ -1,0 +1,200 @@
+import argparse
+import functools
+import os
+import pathlib
+
+os.environ.setdefault("OMP_NUM_THREADS", "2")
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "2")
+os.environ.setdefault("MKL_NUM_THREADS", "2")
+
+import numpy as np
+
+PHASES = 256
+UNITY = 128
+QUARTER = np.pi / 2
+
+# Every tap set gets the same log-magnitude curvature at fs/4 and a flat group delay there.
+# The tone is then the same fraction of the gain at fs/4 at every phase, whatever the
+# signal's roll-off. The value is that of the symmetric half-sample set with unit DC gain.
+CURVATURE = -(2 - np.sqrt(2))
+
+# integer search and its cost, in samples of estimate error per unit
+SEARCH_RADIUS = 4
+MAGNITUDE_WEIGHT = 0.75
+PHASE_WEIGHT = 0.04
+GAIN_WEIGHT = 0.5
+DC_WEIGHT = 0.002
+ROM_PATH = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "ske_coef_rom.sv"
+LAGS = np.arange(4)
+
+
+def response(taps, omega):
+    """H(w) = sum c_j exp(-j w j) of tap rows (last axis j = 0..3), taps in Q1.7."""
+    taps = np.asarray(taps, dtype=float) / UNITY
+    return taps @ np.exp(-1j * np.outer(LAGS, np.atleast_1d(omega)))
+
+
+def target_delay(phase):
+    return 1.0 + np.asarray(phase) / PHASES
+
+
+def phase_error(taps, phase):
+    """Delay error at fs/4 in samples, positive when the taps delay too much."""
+    quarter = response(taps, QUARTER)[..., 0]
+    wanted = -QUARTER * target_delay(phase)
+    return -np.angle(quarter * np.exp(-1j * wanted)) / QUARTER
+
+
+def quarter_gain(taps):
+    return np.abs(response(taps, QUARTER)[..., 0])
+
+
+def log_curvature(taps):
+    """Second derivative of log H at fs/4: real part log-magnitude, imaginary part minus group delay slope."""
+    taps = np.asarray(taps, dtype=float) / UNITY
+    rotation = np.exp(-1j * QUARTER * LAGS)
+    value = taps @ rotation
+    first = taps @ (-1j * LAGS * rotation)
+    second = taps @ (-(LAGS**2) * rotation)
+    return (second * value - first**2) / value**2
+
+
+def _equations(taps, delay):
+    wanted = np.exp(-1j * QUARTER * delay)
+    value = (taps @ np.exp(-1j * QUARTER * LAGS)) / UNITY
+    curvature = log_curvature(taps)
+    return np.array([(value - wanted).real, (value - wanted).imag,
+                     curvature.real - CURVATURE, curvature.imag])
+
+
+def continuous_taps(delay, start):
+    """Taps (Q1.7 scale) with exact delay and unit gain at fs/4 and the common log curvature there."""
+    taps = np.array(start, dtype=float)
+    for _ in range(100):
+        residual = _equations(taps, delay)
+        jacobian = np.empty((4, 4))
+        for column in range(4):
+            nudge = np.zeros(4)
+            nudge[column] = 1e-6
+            jacobian[:, column] = (_equations(taps + nudge, delay) - residual) / 1e-6
+        step = np.linalg.solve(jacobian, -residual)
+        taps += step
+        if np.max(np.abs(step)) < 1e-10:
+            return taps
+    raise RuntimeError(f"no tap set for delay {delay}")
+
+
+def continuous_table():
+    """Continuous designs for every phase, traced outward from the symmetric half-sample set."""
+    half = PHASES // 2
+    spread = np.sqrt((-2 * CURVATURE - 1) / 16)
+    symmetric = UNITY * np.array([-spread, np.sqrt(0.5) + spread, np.sqrt(0.5) + spread, -spread])
+    table = np.empty((PHASES, 4))
+    table[half] = continuous_taps(target_delay(half), symmetric)
+    for phase in range(half + 1, PHASES):
+        table[phase] = continuous_taps(target_delay(phase), table[phase - 1])
+    for phase in range(half - 1, -1, -1):
+        table[phase] = continuous_taps(target_delay(phase), table[phase + 1])
+    return table
+
+
+def _candidates(centre):
+    steps = np.arange(-SEARCH_RADIUS, SEARCH_RADIUS + 1)
+    grid = np.stack(np.meshgrid(*[steps] * 4, indexing="ij"), axis=-1).reshape(-1, 4)
+    candidates = np.round(centre).astype(np.int64) + grid
+    return candidates[np.all((candidates >= -128) & (candidates <= 127), axis=1)]
+
+
+def design_cost(taps, phase, dc_target):
+    curvature = log_curvature(taps)
+    return (np.abs(phase_error(taps, phase))
+            + MAGNITUDE_WEIGHT * np.abs(curvature.real - CURVATURE)
+            + PHASE_WEIGHT * np.abs(curvature.imag)
+            + GAIN_WEIGHT * np.abs(quarter_gain(taps) - 1.0)
+            + DC_WEIGHT * np.abs(np.sum(taps, axis=-1) - dc_target) / UNITY)
+
+
+def design_phase(phase, centre):
+    candidates = _candidates(centre)
+    cost = design_cost(candidates, phase, np.sum(centre))
+    return candidates[int(np.argmin(cost))]
+
+
+def gain_correction(taps):
+    gain = quarter_gain(taps)
+    return np.floor(2**15 * 2.0 / (1.0 + gain**2) + 0.5).astype(np.int64)
+
+
+@functools.lru_cache(maxsize=None)
+def _table():
+    centres = continuous_table()
+    taps = np.array([design_phase(phase, centres[phase]) for phase in range(PHASES)], dtype=np.int64)
+    return taps, gain_correction(taps)
+
+
+def table():
+    taps, corr = _table()
+    return taps.copy(), corr.copy()
+
+
+# ROM TEXT
+def rom_text():
+    taps, corr = _table()
+    lines = [
+        "// Generated by model/coef_table.py; do not edit.",
+        "// Interpolator taps and gain correction for each phase of the delay grid.",
+        "module ske_coef_rom (",
+        "  input  logic [7:0]  phase,",
+        "  output logic [31:0] taps,",
+        "  output logic [15:0] corr",
+        ");",
+        "",
+        "  always_comb begin",
+        "    case (phase)",
+    ]
+    for phase in range(PHASES):
+        word = 0
+        for index, tap in enumerate(taps[phase]):
+            word |= (int(tap) & 0xFF) << (8 * index)
+        lines.append(f"      8'd{phase}: begin")
+        lines.append(f"        taps = 32'h{word:08x};")
+        lines.append(f"        corr = 16'h{int(corr[phase]):04x};")
+        lines.append("      end")
+    lines += [
+        "      default: begin",
+        "        taps = 32'h00000000;",
+        "        corr = 16'h0000;",
+        "      end",
+        "    endcase",
+        "  end",
+        "",
+        "endmodule",
+    ]
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the coefficient ROM and report the table's errors.")
+    parser.add_argument("--output", type=pathlib.Path, default=ROM_PATH)
+    parser.add_argument("--check", action="store_true", help="compare with the file instead of writing it")
+    args = parser.parse_args()
+
+    taps, corr = _table()
+    phases = np.arange(PHASES)
+    error = phase_error(taps, phases)
+    gain = quarter_gain(taps)
+    print(f"worst phase error {np.max(np.abs(error)):.5f} sample, rms {np.sqrt(np.mean(error**2)):.5f}")
+    print(f"gain at fs/4 {gain.min():.4f} to {gain.max():.4f}, DC sum {taps.sum(axis=1).min()} to {taps.sum(axis=1).max()}")
+
+    text = rom_text()
+    if args.check:
+        if not args.output.exists() or args.output.read_text() != text:
+            raise SystemExit(f"{args.output} differs from the generator")
+        print(f"{args.output} matches")
+        return
+    args.output.write_text(text)
+    print(f"wrote {args.output}")
+
+
+if __name__ == "__main__":
+    main()
