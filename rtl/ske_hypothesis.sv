@@ -1,0 +1,168 @@
+// One skew hypothesis: fractional-delay filter on Q, tone terms and the two accumulators.
+module ske_hypothesis (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  input  logic                  coef_write,
+  input  logic [34:0]           coef_word,
+
+  input  logic                  pipe_busy,       // a window beat is in stages 2 to 7
+  input  logic [4:0][7:0]       q_window,        // Q[2b-3] .. Q[2b+1], stage 2
+  input  logic                  qf_valid,        // stage 4
+  input  logic                  qf_first,
+  input  logic [3:0][15:0]      i_square_diff,   // by I delay m, stage 6
+  input  logic [3:0][15:0]      i_lag_diff,
+  input  logic                  acc_valid,       // stage 7
+  input  logic                  acc_first,
+
+  output logic                  enabled,
+  output logic signed [39:0]    acc_a,
+  output logic signed [39:0]    acc_b
+);
+
+  // ROUNDED Q TO 10 BITS
+  function automatic logic signed [9:0] saturate(input logic signed [11:0] value);
+    if (value > 12'sd511) begin
+      return 10'sd511;
+    end
+    if (value < -12'sd512) begin
+      return -10'sd512;
+    end
+    return value[9:0];
+  endfunction
+
+  // CLOCK GATE
+  // Open while a beat is in flight, while this bank loads, and in reset so
+  // that the gated registers see the synchronous reset.
+  logic gated_clk;
+  logic gate_enable;
+
+  assign gate_enable = (pipe_busy && enabled) || coef_write || !rst_n;
+
+  ske_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // COEFFICIENT BANK
+  logic [3:0][7:0] taps;
+  logic [1:0]      i_delay;
+
+  always_ff @(posedge gated_clk) begin
+    if (coef_write) begin
+      taps    <= coef_word[31:0];
+      i_delay <= coef_word[33:32];
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      enabled <= 1'b0;
+    end else if (coef_write) begin
+      enabled <= coef_word[34];
+    end
+  end
+
+  // FILTER PRODUCTS
+  // Sample 2b takes Q[2b-k] and sample 2b+1 takes Q[2b+1-k] on tap k.
+  logic signed [15:0] prod_even [4];
+  logic signed [15:0] prod_odd  [4];
+
+  always_ff @(posedge gated_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      prod_even[k] <= signed'(taps[k]) * signed'(q_window[3-k]);
+      prod_odd[k]  <= signed'(taps[k]) * signed'(q_window[4-k]);
+    end
+  end
+
+  // FILTER SUM, ROUNDING AND SATURATION
+  logic signed [11:0] round_even;
+  logic signed [11:0] round_odd;
+  logic signed [9:0]  qf_even;
+  logic signed [9:0]  qf_odd;
+
+  assign round_even = 12'((18'(prod_even[0]) + 18'(prod_even[1]) + 18'(prod_even[2]) + 18'(prod_even[3]) + 18'sd32) >>> 6);
+  assign round_odd  = 12'((18'(prod_odd[0]) + 18'(prod_odd[1]) + 18'(prod_odd[2]) + 18'(prod_odd[3]) + 18'sd32) >>> 6);
+
+  always_ff @(posedge gated_clk) begin
+    qf_even <= saturate(round_even);
+    qf_odd  <= saturate(round_odd);
+  end
+
+  // SQUARES AND LAG DIFFERENCE
+  // The lag terms of a beat combine as Qf[2b]*Qf[2b-1] - Qf[2b+1]*Qf[2b],
+  // which is one product Qf[2b] * (Qf[2b-1] - Qf[2b+1]).
+  logic signed [9:0]  qf_last;        // Qf of the last sample of the previous beat
+  logic signed [9:0]  qf_before;
+  logic        [18:0] square_even;
+  logic        [18:0] square_odd;
+  logic signed [9:0]  qf_even_late;
+  logic signed [10:0] qf_step;
+
+  assign qf_before = qf_first ? 10'sd0 : qf_last;
+
+  always_ff @(posedge gated_clk) begin
+    if (qf_valid) begin
+      qf_last <= qf_odd;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    square_even  <= 19'(qf_even * qf_even);
+    square_odd   <= 19'(qf_odd * qf_odd);
+    qf_even_late <= qf_even;
+    qf_step      <= 11'(qf_before) - 11'(qf_odd);
+  end
+
+  // Q TONE TERMS
+  logic signed [19:0] q_square_diff;
+  logic signed [20:0] q_lag_diff;
+
+  always_ff @(posedge gated_clk) begin
+    q_square_diff <= signed'({1'b0, square_even}) - signed'({1'b0, square_odd});
+    q_lag_diff    <= qf_even_late * qf_step;
+  end
+
+  // SUMS WITH THE I TERMS
+  // The I terms arrive as I^2 and I*I' on 8-bit samples, so they are scaled by
+  // four to the 1-fractional-bit format of If.
+  logic signed [15:0] i_square_term;
+  logic signed [15:0] i_lag_term;
+  logic signed [17:0] i_square_scaled;
+  logic signed [17:0] i_lag_scaled;
+  logic signed [19:0] tone_a;
+  logic signed [20:0] tone_b;
+
+  assign i_square_term   = i_square_diff[i_delay];
+  assign i_lag_term      = i_lag_diff[i_delay];
+  assign i_square_scaled = {i_square_term, 2'b00};
+  assign i_lag_scaled    = {i_lag_term, 2'b00};
+
+  always_ff @(posedge gated_clk) begin
+    tone_a <= q_square_diff + 20'(i_square_scaled);
+    tone_b <= q_lag_diff + 21'(i_lag_scaled);
+  end
+
+  // ACCUMULATORS
+  // A first beat restarts the sums, which also discards a window that was
+  // started again.
+  logic signed [39:0] base_a;
+  logic signed [39:0] base_b;
+
+  assign base_a = acc_first ? 40'sd0 : acc_a;
+  assign base_b = acc_first ? 40'sd0 : acc_b;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      acc_a <= '0;
+      acc_b <= '0;
+    end else if (acc_valid) begin
+      acc_a <= base_a + 40'(tone_a);
+      acc_b <= base_b + 40'(tone_b);
+    end
+  end
+
+endmodule
