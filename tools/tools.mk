@@ -1,0 +1,23 @@
+# Tools of the flow. Nothing outside this folder names them.
+
+export NUM_CORES ?= 6
+
+# SYNTHESIS
+GATESYN ?= gatesyn
+SYNTH    = $(GATESYN) tools/synth.tcl
+
+# PLACE AND ROUTE
+OPENROAD_EXE ?= /usr/local/bin/laypnr
+PNR           = $(OPENROAD_EXE) -exit -no_splash -no_init -threads $(NUM_CORES)
+
+# PICTURES
+# The router draws no picture, so the open tool reads the DEF for it.
+OPENROAD_VIEWER ?= openroad
+PICTURE          = QT_QPA_PLATFORM=offscreen $(OPENROAD_VIEWER) -exit -no_splash -no_init
+
+# SIMULATION AND EQUIVALENCE
+SIMULATOR         ?= poppy
+EQUIVALENCE_CHECK ?= eqcheck
+
+# The port budget helper that the SDC files source.
+export SDC_HELPER_DIR ?= /opt/signoff
