@@ -1,6 +1,6 @@
 import numpy as np
 
-ROLLOFF = 0.25                      # root-raised-cosine roll-off
+ROLLOFF = 0.5                       # root-raised-cosine roll-off
 SNR_DB = 15.0                       # signal to noise over the sampled band
 LEVELS = np.array([-3, -1, 1, 3])
 

@@ -11,6 +11,7 @@ MAX_BEATS = 8192
 WORD_MIN = -(1 << 15)
 WORD_MAX = (1 << 15) - 1
 SCORE_MAX = (1 << 32) - 1
+FINE_STEP = 768
 
 TAPS, CORR = coef_table.table()
 
@@ -41,9 +42,8 @@ def default_settings(count):
 
 
 def default_fine_step(count):
-    # half the coarse step on the 64-code phase grid
-    coarse_step = int(math.floor(2**15 / count + 0.5))
-    return 64 * int(math.floor(coarse_step / 128 + 0.5))
+    # 3/64 sample at every size, chosen by the skew sweep
+    return FINE_STEP
 
 
 # DELAY REALIZATION
@@ -82,6 +82,14 @@ def _delayed(samples, shift):
     return out
 
 
+def filter_q(q_samples, taps):
+    """Filtered Q, 1 fractional bit, for each row of taps."""
+    q_samples = np.asarray(q_samples, dtype=np.int64)
+    q_history = np.stack([_delayed(q_samples, j) for j in range(4)])
+    filtered = np.asarray(taps, dtype=np.int64) @ q_history
+    return np.clip((filtered + 32) >> 6, -512, 511)
+
+
 def tone_terms(i_samples, q_samples, delays):
     """Accumulators A and B of every hypothesis for one window."""
     i_samples = np.asarray(i_samples, dtype=np.int64)
@@ -90,12 +98,9 @@ def tone_terms(i_samples, q_samples, delays):
         raise ValueError("I and Q must be one-dimensional and of equal length")
     length = len(i_samples)
     _, _, phase, i_delay = realize_delay(np.atleast_1d(delays))
-    taps = TAPS[phase].astype(np.int64)
 
     # filtered Q
-    q_history = np.stack([_delayed(q_samples, j) for j in range(4)])
-    filtered = taps @ q_history
-    q_filtered = np.clip((filtered + 32) >> 6, -512, 511)
+    q_filtered = filter_q(q_samples, TAPS[phase])
     q_previous = np.zeros_like(q_filtered)
     q_previous[:, 1:] = q_filtered[:, :-1]
 
