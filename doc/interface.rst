@@ -245,7 +245,7 @@ takes a copy of every setting when a search starts.
    * - 0x05
      - FINE_STEP
      - RW
-     - model
+     - 0x0300
      - [15:0] Q2.14 fine spacing
    * - 0x06
      - HYP_ENABLE

@@ -1,0 +1,165 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, from the requirements and
+the plan alone, by working concrete cases through it. Every finding below was
+shown with a failing case. The plan and the specification carry the fixes,
+and each row names the test or run that covers it.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-01
+     - Cubic Lagrange taps lose 2.1% of gain at a quarter of the sample rate
+       at 1/16 sample of delay, against 0.48% of score for the same
+       misalignment, so estimates were pulled onto whole samples.
+     - high
+     - Tap sets designed for the requested phase delay at a quarter of the
+       sample rate after 8-bit rounding, and each score corrected by the
+       gain of its loaded taps.
+     - Model skew sweep (Reference model skew sweep run record). Bench
+       ``skews`` run against the model.
+   * - DR-02
+     - With Q' in whole units, adjacent fine hypotheses loaded nearly the
+       same taps and rounding noise swamped the score curvature.
+     - high
+     - Q' rounded to 10 bits with one fractional bit and saturated, I scaled
+       to match, fine step set from the model's residual error.
+     - Model skew sweep. Bench ``skews`` run comparing every score of both
+       passes with the model.
+   * - DR-03
+     - Four taps alone measured the skew modulo one sample.
+     - medium-high
+     - A 2-bit integer I delay per hypothesis in ``coef_data[33:32]``.
+     - Bench ``skews`` run at -0.8 and +0.2 sample.
+   * - DR-04
+     - Grid defaults written for 32 hypotheses left the grid short at other
+       sizes.
+     - medium
+     - Coarse and fine defaults derived from N.
+     - Model sweep at N = 24, 32 and 40. Bench ``skews`` run at +0.9 and -0.9
+       sample.
+   * - DR-05
+     - A core reset between the core's acknowledge and the ring's sample of
+       it turned a read into OK with data 0, and the first access after a
+       core reset was refused.
+     - high
+     - The core half of the bridge is reset only by the synchronized ring
+       reset, completes every request, and answers with status 1 while the
+       registers are in reset.
+     - Bench ``resets`` run: core reset in each cycle of a ring transfer,
+       and an access in the first cycle after the core reset ends.
+   * - DR-06
+     - Clock-gate enables without the reset left gated registers unknown
+       after power-up and uncleared by a core reset between passes.
+     - medium-high
+     - Every clock gate is also enabled while its domain's reset is asserted.
+     - Four-state reset simulation. Bench ``resets`` run with a core reset
+       between passes.
+   * - DR-07
+     - A ring reset dropped request, address and data together, so the core
+       could write data 0 to address 0.
+     - medium
+     - Address and data held without reset until the acknowledge. The ring
+       half leaves reset waiting for the acknowledge to fall.
+     - Bench ``resets`` run: ring reset in each cycle of a transfer, final
+       register value old or new.
+   * - DR-08
+     - 560 ps of logic per stage ignored the derate, and one compression tree
+       for four products takes about 750 ps at SS.
+     - high
+     - 515 ps per stage, two compression stages for the FIR and the squares.
+     - Placed timing at SS at both levels (placement run records).
+   * - DR-09
+     - The tile's IR run fed every M6 strap, but current enters M6 only at
+       the top's M7 crossings, so part of the drop was counted nowhere.
+     - medium
+     - The tile's IR sources sit at the M7 crossings, from one shared pitch
+       setting. Split 0.6% tile and 1.8% top at the workload's power.
+     - Tile and top IR runs and the own script that sums both levels at 1.25
+       times power.
+   * - DR-10
+     - 200 ps of tile insertion was too little for a gated 40,000-cell tile.
+     - medium
+     - Top 330 ps, tile 300 ps.
+     - Own insertion and skew script on the flat design after the clock
+       trees.
+   * - DR-11
+     - Turnarounds gate the datapath for about 11% of a search, so power
+       averaged over the workload run understates window power.
+     - medium
+     - The power window covers window beats and their drain, bounded by
+       figures that the workload run prints.
+     - Bench ``workload`` run (``power_from_ns``, ``power_to_ns``) and the
+       sign-off power window.
+   * - DR-12
+     - The tile's flop count was taken as 1,800, about 2,400 by the stage
+       list.
+     - low
+     - Tile edge and die size from the first synthesis with scan flops.
+     - First synthesis run record.
+   * - DR-13
+     - A registered ``scan_en`` at the tile pins would shift chain data into
+       the tile's own scan enable.
+     - low
+     - ``clk``, ``scan_en`` and ``tile_id`` are not registered at the tile
+       pins.
+     - Scan shift simulation through every chain.
+   * - DR-14
+     - A disabled neighbour of the fine winner scores 0 and bends the fit.
+     - low
+     - A winner beside a disabled hypothesis gives offset 0 and the fit flag.
+     - Bench ``disabled`` run against the model.
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - The sign of the skew word was undefined. A late Q gave -0.25, which a
+       corrector could read as +0.25 and double the error.
+     - high
+     - The skew word is the delay to apply to Q, positive meaning later
+       (Specification, Skew word sign).
+     - Bench ``skews`` run with Q late by 0.25 sample and a literal expected
+       word.
+   * - R2-2
+     - The ring had no flow control, so a response could collide with a
+       forwarded frame.
+     - medium
+     - One request on the whole ring at a time, with a timeout for a lost
+       response. Frames that arrive while the node holds a request are
+       dropped (Interface, Register ring).
+     - Bench ``ring`` run.
+   * - R2-3
+     - A request that a ring reset meets could be lost, yet the plan said it
+       was performed.
+     - medium
+     - Performed completely or not at all, the core write is a single-cycle
+       action, software reads back.
+     - Bench ``resets`` run with a ring reset in each cycle of a transfer,
+       accepting either outcome.
+   * - R2-4
+     - No tile port carried the hypothesis enable, so a disabled hypothesis
+       ran and scored.
+     - medium
+     - An enable bit in ``coef_data[34]``, stored beside the taps, closing
+       the clock gate and forcing the score to 0.
+     - Bench ``disabled`` run.
