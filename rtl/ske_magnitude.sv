@@ -1,0 +1,236 @@
+// Tone magnitude of every hypothesis of a tile, one shared unit working in turn.
+module ske_magnitude #(
+  parameter int HYPS_PER_TILE = 4
+) (
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           scan_en,
+
+  input  logic                           start,
+  input  logic [HYPS_PER_TILE-1:0]       enabled,
+  input  logic [HYPS_PER_TILE-1:0][39:0] acc_a,
+  input  logic [HYPS_PER_TILE-1:0][39:0] acc_b,
+
+  output logic                           busy,
+  output logic [HYPS_PER_TILE-1:0][31:0] scores
+);
+
+  // The square unit forms x = a^2 + b^2 three multiplier bits a cycle, and
+  // the root unit takes two root bits of x a cycle while the square unit goes
+  // on with the next hypothesis. A root takes 16 cycles, so the last score is
+  // written 16 * HYPS_PER_TILE + 13 cycles after start.
+  localparam int LAST = HYPS_PER_TILE - 1;
+
+  // CLOCK GATE
+  logic gated_clk;
+  logic gate_enable;
+
+  assign gate_enable = start || busy || !rst_n;
+
+  ske_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // OPERANDS
+  // The longest window keeps |A| and |B| at most 2^33, so a and b fit 32 bits.
+  logic [2:0]  square_hyp;
+  logic [39:0] select_a;
+  logic [39:0] select_b;
+  logic [31:0] magnitude_a;
+  logic [31:0] magnitude_b;
+  logic [31:0] operand_a;
+  logic [31:0] operand_b;
+  logic        load_square;
+  logic [2:0]  load_hyp;
+  logic        select_enabled;
+
+  always_comb begin
+    select_a       = '0;
+    select_b       = '0;
+    select_enabled = 1'b0;
+    for (int h = 0; h < HYPS_PER_TILE; h++) begin
+      if (load_hyp == 3'(h)) begin
+        select_a       = acc_a[h];
+        select_b       = acc_b[h];
+        select_enabled = enabled[h];
+      end
+    end
+  end
+
+  assign magnitude_a = 32'((select_a[39] ? -select_a : select_a) >> 2);
+  assign magnitude_b = 32'((select_b[39] ? -select_b : select_b) >> 2);
+  assign operand_a   = select_enabled ? magnitude_a : 32'd0;
+  assign operand_b   = select_enabled ? magnitude_b : 32'd0;
+
+  // SQUARE UNIT
+  logic        square_run;     // digit products in progress
+  logic        square_ready;   // x waits for the root unit
+  logic [3:0]  square_step;
+  logic [31:0] mult_a;
+  logic [31:0] mult_b;
+  logic [2:0]  digit_a;
+  logic [2:0]  digit_b;
+  logic [35:0] partial;
+  logic [33:0] square_high;
+  logic [32:0] square_low;
+  logic [36:0] square_sum;
+  logic [5:0]  next_digit_base;
+  logic        root_take;
+  logic        root_busy;
+
+  assign root_take       = square_ready && !root_busy;
+  assign load_square     = start || (root_take && (square_hyp != 3'(LAST)));
+  assign load_hyp        = start ? 3'd0 : square_hyp + 3'd1;
+  assign next_digit_base = 6'(square_step + 4'd1) * 6'd3;
+  assign square_sum      = 37'(square_high) + 37'(partial);
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      square_run   <= 1'b0;
+      square_ready <= 1'b0;
+      square_hyp   <= '0;
+      square_step  <= '0;
+    end else if (load_square) begin
+      square_run   <= 1'b1;
+      square_ready <= 1'b0;
+      square_hyp   <= load_hyp;
+      square_step  <= '0;
+    end else if (square_run) begin
+      square_step  <= square_step + 4'd1;
+      square_run   <= square_step != 4'd11;
+      square_ready <= square_step == 4'd11;
+    end else if (root_take) begin
+      square_ready <= 1'b0;
+    end
+  end
+
+  // Step s forms the product of digit s (s = 0 to 10) and adds the product of
+  // digit s - 1 (s = 1 to 11), whose three low bits are final.
+  always_ff @(posedge gated_clk) begin
+    if (load_square) begin
+      mult_a      <= operand_a;
+      mult_b      <= operand_b;
+      digit_a     <= operand_a[2:0];
+      digit_b     <= operand_b[2:0];
+      square_high <= '0;
+    end else if (square_run) begin
+      digit_a <= next_digit_base < 6'd32 ? 3'(mult_a >> next_digit_base) : 3'd0;
+      digit_b <= next_digit_base < 6'd32 ? 3'(mult_b >> next_digit_base) : 3'd0;
+      partial <= 36'(mult_a) * 36'(digit_a) + 36'(mult_b) * 36'(digit_b);
+      if (square_step != 4'd0) begin
+        square_high <= square_sum[36:3];
+        square_low  <= {square_sum[2:0], square_low[32:3]};
+      end
+    end
+  end
+
+  // ROOT UNIT
+  // Radix-4 digit recurrence. The root q, the remainder and u = 3q + 1 are
+  // kept so that the three trial subtractions 8q + 1, 16q + 4 and 24q + 9 run
+  // side by side. The first digit comes from the top four bits at load.
+  logic [2:0]  root_hyp;
+  logic [3:0]  root_step;
+  logic [59:0] radicand;
+  logic [33:0] remainder;
+  logic [31:0] root;
+  logic [33:0] root_3p1;
+  logic [3:0]  top_bits;
+  logic [1:0]  first_digit;
+  logic [37:0] shifted;
+  // Only the sign and the low 34 bits of a trial are read, because a
+  // remainder never exceeds 2q.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [38:0] trial_1;
+  logic [38:0] trial_2;
+  logic [38:0] trial_3;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0]  digit;
+  logic [33:0] next_remainder;
+  logic [33:0] next_root_3p1;
+  logic [31:0] next_root;
+
+  assign top_bits = square_high[30:27];
+
+  always_comb begin
+    if (top_bits >= 4'd9) begin
+      first_digit = 2'd3;
+    end else if (top_bits >= 4'd4) begin
+      first_digit = 2'd2;
+    end else if (top_bits != 4'd0) begin
+      first_digit = 2'd1;
+    end else begin
+      first_digit = 2'd0;
+    end
+  end
+
+  assign shifted = {remainder, radicand[59:56]};
+  assign trial_1 = {1'b0, shifted} - {4'd0, root, 3'b001};
+  assign trial_2 = {1'b0, shifted} - {3'd0, root, 4'b0100};
+  assign trial_3 = {1'b0, shifted} - {2'd0, root_3p1, 3'b001};
+
+  always_comb begin
+    if (!trial_3[38]) begin
+      digit          = 2'd3;
+      next_remainder = 34'(trial_3);
+      next_root_3p1  = {root_3p1[31:0] + 32'd1, 2'b10};
+    end else if (!trial_2[38]) begin
+      digit          = 2'd2;
+      next_remainder = 34'(trial_2);
+      next_root_3p1  = {root_3p1[31:0], 2'b11};
+    end else if (!trial_1[38]) begin
+      digit          = 2'd1;
+      next_remainder = 34'(trial_1);
+      next_root_3p1  = {root_3p1[31:0], 2'b00};
+    end else begin
+      digit          = 2'd0;
+      next_remainder = 34'(shifted);
+      next_root_3p1  = {root_3p1[31:0] - 32'd1, 2'b01};
+    end
+  end
+
+  assign next_root = {root[29:0], digit};
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n || start) begin
+      root_busy <= 1'b0;
+      root_step <= '0;
+      root_hyp  <= '0;
+    end else if (root_take) begin
+      root_busy <= 1'b1;
+      root_step <= '0;
+      root_hyp  <= square_hyp;
+    end else if (root_busy) begin
+      root_step <= root_step + 4'd1;
+      root_busy <= root_step != 4'd14;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (root_take) begin
+      radicand  <= {square_high[26:0], square_low};
+      remainder <= 34'(top_bits - 4'(first_digit) * 4'(first_digit));
+      root      <= 32'(first_digit);
+      root_3p1  <= 34'(first_digit) * 34'd3 + 34'd1;
+    end else if (root_busy) begin
+      radicand  <= {radicand[55:0], 4'd0};
+      remainder <= next_remainder;
+      root      <= next_root;
+      root_3p1  <= next_root_3p1;
+    end
+  end
+
+  // SCORES
+  always_ff @(posedge gated_clk) begin
+    for (int h = 0; h < HYPS_PER_TILE; h++) begin
+      if (root_busy && root_step == 4'd14 && root_hyp == 3'(h)) begin
+        scores[h] <= next_root;
+      end
+    end
+  end
+
+  assign busy = square_run || square_ready || root_busy;
+
+endmodule
