@@ -1,0 +1,162 @@
+// Registered spine from the port to the tiles and the OR-merged score return.
+module ske_spine (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             beat_valid,
+  input  logic             beat_first,
+  input  logic             beat_last,
+  input  logic [15:0]      beat_i,
+  input  logic [15:0]      beat_q,
+
+  input  logic             coef_valid,
+  input  logic [5:0]       coef_index,
+  input  logic [34:0]      coef_data,
+
+  // west quarter feeds tiles 0, 1, 4 and 5, east quarter tiles 2, 3, 6 and 7
+  output logic             west_rst_n,
+  output logic             west_stream_valid,
+  output logic             west_stream_first,
+  output logic             west_stream_last,
+  output logic [15:0]      west_stream_i,
+  output logic [15:0]      west_stream_q,
+  output logic             west_coef_valid,
+  output logic [5:0]       west_coef_index,
+  output logic [34:0]      west_coef_data,
+
+  output logic             east_rst_n,
+  output logic             east_stream_valid,
+  output logic             east_stream_first,
+  output logic             east_stream_last,
+  output logic [15:0]      east_stream_i,
+  output logic [15:0]      east_stream_q,
+  output logic             east_coef_valid,
+  output logic [5:0]       east_coef_index,
+  output logic [34:0]      east_coef_data,
+
+  input  logic [7:0]       tile_score_valid,
+  input  logic [7:0][5:0]  tile_score_index,
+  input  logic [7:0][31:0] tile_score_data,
+
+  output logic             score_valid,
+  output logic [5:0]       score_index,
+  output logic [31:0]      score_data
+);
+
+  // RESET PIPELINE
+  // The reset takes as many registers as a beat from the pins, so every tile
+  // leaves reset in the same cycle.
+  logic port_rst_n;
+  logic centre_rst_n;
+
+  always_ff @(posedge clk) begin
+    port_rst_n   <= rst_n;
+    centre_rst_n <= port_rst_n;
+    west_rst_n   <= centre_rst_n;
+    east_rst_n   <= centre_rst_n;
+  end
+
+  // CENTRE REGISTER
+  logic        centre_stream_valid;
+  logic        centre_stream_first;
+  logic        centre_stream_last;
+  logic [15:0] centre_stream_i;
+  logic [15:0] centre_stream_q;
+  logic        centre_coef_valid;
+  logic [5:0]  centre_coef_index;
+  logic [34:0] centre_coef_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      centre_stream_valid <= 1'b0;
+      centre_stream_first <= 1'b0;
+      centre_stream_last  <= 1'b0;
+      centre_coef_valid   <= 1'b0;
+    end else begin
+      centre_stream_valid <= beat_valid;
+      centre_stream_first <= beat_first;
+      centre_stream_last  <= beat_last;
+      centre_coef_valid   <= coef_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_valid) begin
+      centre_stream_i <= beat_i;
+      centre_stream_q <= beat_q;
+    end
+    if (coef_valid) begin
+      centre_coef_index <= coef_index;
+      centre_coef_data  <= coef_data;
+    end
+  end
+
+  // QUARTER REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      west_stream_valid <= 1'b0;
+      west_stream_first <= 1'b0;
+      west_stream_last  <= 1'b0;
+      west_coef_valid   <= 1'b0;
+      east_stream_valid <= 1'b0;
+      east_stream_first <= 1'b0;
+      east_stream_last  <= 1'b0;
+      east_coef_valid   <= 1'b0;
+    end else begin
+      west_stream_valid <= centre_stream_valid;
+      west_stream_first <= centre_stream_first;
+      west_stream_last  <= centre_stream_last;
+      west_coef_valid   <= centre_coef_valid;
+      east_stream_valid <= centre_stream_valid;
+      east_stream_first <= centre_stream_first;
+      east_stream_last  <= centre_stream_last;
+      east_coef_valid   <= centre_coef_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (centre_stream_valid) begin
+      west_stream_i <= centre_stream_i;
+      west_stream_q <= centre_stream_q;
+      east_stream_i <= centre_stream_i;
+      east_stream_q <= centre_stream_q;
+    end
+    if (centre_coef_valid) begin
+      west_coef_index <= centre_coef_index;
+      west_coef_data  <= centre_coef_data;
+      east_coef_index <= centre_coef_index;
+      east_coef_data  <= centre_coef_data;
+    end
+  end
+
+  // SCORE RETURN
+  // A tile drives zeros outside its slot, so the merge is a plain OR.
+  logic        west_score_valid;
+  logic [5:0]  west_score_index;
+  logic [31:0] west_score_data;
+  logic        east_score_valid;
+  logic [5:0]  east_score_index;
+  logic [31:0] east_score_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      west_score_valid <= 1'b0;
+      east_score_valid <= 1'b0;
+      score_valid      <= 1'b0;
+    end else begin
+      west_score_valid <= tile_score_valid[0] | tile_score_valid[1] | tile_score_valid[4] | tile_score_valid[5];
+      east_score_valid <= tile_score_valid[2] | tile_score_valid[3] | tile_score_valid[6] | tile_score_valid[7];
+      score_valid      <= west_score_valid | east_score_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    west_score_index <= tile_score_index[0] | tile_score_index[1] | tile_score_index[4] | tile_score_index[5];
+    west_score_data  <= tile_score_data[0] | tile_score_data[1] | tile_score_data[4] | tile_score_data[5];
+    east_score_index <= tile_score_index[2] | tile_score_index[3] | tile_score_index[6] | tile_score_index[7];
+    east_score_data  <= tile_score_data[2] | tile_score_data[3] | tile_score_data[6] | tile_score_data[7];
+    score_index      <= west_score_index | east_score_index;
+    score_data       <= west_score_data | east_score_data;
+  end
+
+endmodule
