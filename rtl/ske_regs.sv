@@ -34,12 +34,12 @@ module ske_regs #(
 );
 
   // DEFAULTS
-  // The coarse grid runs from -1 to just under +1 sample for every N.
-  // FINE_STEP_DEFAULT is the fine spacing that the reference model's skew
-  // sweep settles on.
+  // The coarse grid runs from -1 to just under +1 sample for every N. The
+  // fine spacing of 3/64 sample comes from the reference model's skew sweep
+  // and spans two coarse steps on each side of the winner at every size.
   localparam logic [15:0] COARSE_STEP_DEFAULT  = 16'((32768 + HYPS / 2) / HYPS);
   localparam logic [15:0] COARSE_START_DEFAULT = 16'(-(HYPS / 2) * ((32768 + HYPS / 2) / HYPS));
-  localparam logic [15:0] FINE_STEP_DEFAULT    = 16'd256;
+  localparam logic [15:0] FINE_STEP_DEFAULT    = 16'd768;
   localparam logic [31:0] ID_VALUE             = {16'h534B, 8'(HYPS), 8'h01};
 
   // HYP_ENABLE holds at most 32 bits, so hypotheses above 31 stay enabled.
