@@ -1,0 +1,46 @@
+set clk_period 10000
+set outside_share 0.5
+
+# CLOCKS
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 20 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# DRIVERS AND LOADS
+# The timing views are written with TIMING_VIEW set, so that no driving cell
+# is counted into their arcs.
+if {![info exists ::env(TIMING_VIEW)]} {
+    set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports clk]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {rst_n stream_* coef_* scan_in* scan_en}]
+}
+set_load 2 [all_outputs]
+
+source [file join [expr {[info exists ::env(SDC_HELPER_DIR)] ? $::env(SDC_HELPER_DIR) : "/opt/signoff"}] sdc.tcl]
+set outside [at_mean_arrival clk]
+
+# SCAN INTERFACE
+# The scan enable is timed, not held, so that both the shift and the capture
+# cycle of the test clock are checked.
+set scan_inputs [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max [expr {$outside_share * $clk_period}] $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max [expr {$outside_share * $clk_period}] [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# SPINE INTERFACE
+set spine_inputs [get_ports {rst_n stream_* coef_*}]
+set_input_delay {*}$outside -max [expr {$outside_share * $clk_period}] $spine_inputs
+set_input_delay {*}$outside -min 0 $spine_inputs
+
+set spine_outputs [get_ports {score_*}]
+set_output_delay {*}$outside -max [expr {$outside_share * $clk_period}] $spine_outputs
+set_output_delay {*}$outside -min 0 $spine_outputs
+
+# tile_id is tied to a constant at the top and never switches, so no path
+# from it is timed.
+set_false_path -from [get_ports tile_id*]

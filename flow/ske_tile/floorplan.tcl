@@ -1,0 +1,90 @@
+source flow/common/load.tcl
+source flow/common/scan.tcl
+source flow/common/grid.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Bits of a bus in index order, for pins that follow the data flow.
+proc port_bits {pattern} {
+    lsort -dictionary [lmap port [get_ports $pattern] { get_name $port }]
+}
+
+# CORE SIZE
+# The cell area counts every flop as its scan twin. The side is a whole
+# number of steps, each a whole number of rows, sites and M1 to M5 tracks.
+set cell_area 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+        set master [[ord::get_db] findMaster "SDFHx${drive}_ASAP7_75t_$vt"]
+    }
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set step $::env(CORE_SIZE_STEP)
+set side [expr {round(sqrt($cell_area / $utilization) / $step) * $step}]
+puts [format "tile: cell area %.1f um2 with scan flops, side %.2f um, utilization %.1f%%" \
+    $cell_area $side [expr {100.0 * $cell_area / ($side * $side)}]]
+
+initialize_floorplan -die_area "0 0 $side $side" -core_area "0 0 $side $side" -site $::env(PLACE_SITE)
+source $::env(MAKE_TRACKS)
+
+# SCAN SWAP
+set scan_enable [[$block findBTerm scan_en] getNet]
+puts "tile: [scan_swap $scan_enable] flops swapped for scan flops"
+
+# TAPS
+tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME)
+
+# POWER GRID
+source flow/ske_tile/pdn.tcl
+
+# PINS
+# Every pin is on the spine edge (north). Inputs lie west of the clock and
+# outputs east of it, in the order in which the stream and the scores run
+# along the spine. Each group takes a stretch of the edge in proportion to its
+# size, because a group can't straddle an M5 strap.
+set pin_layer M5
+set track_offset 0.012
+set track_pitch 0.048
+set pin_x [expr {$track_offset + round(($side / 2 - $track_offset) / $track_pitch) * $track_pitch}]
+set strap_span [expr {2 * $grid_m5_width + $grid_m5_spacing}]
+for {set x $grid_m5_offset} {$x < $side} {set x [expr {$x + $grid_m5_pitch}]} {
+    if {$pin_x > $x - 0.1 && $pin_x < $x + $strap_span + 0.1} {
+        set pin_x [expr {$x + $strap_span + 2 * $track_pitch}]
+    }
+}
+place_pin -pin_name clk -layer $pin_layer -location [list $pin_x $side]
+
+proc constrain_groups {groups begin end} {
+    set total 0
+    foreach group $groups { incr total [llength $group] }
+    set position $begin
+    foreach group $groups {
+        set next [expr {$position + ($end - $begin) * [llength $group] / double($total)}]
+        set_io_pin_constraint -pin_names $group -region top:[format %.3f $position]-[format %.3f $next] -group -order
+        set position $next
+    }
+}
+
+set west_groups [list \
+    [concat [port_bits scan_in*] [port_bits tile_id*] rst_n] \
+    [concat coef_valid [port_bits coef_index*]] \
+    [port_bits coef_data*] \
+    {stream_valid stream_first stream_last} \
+    [port_bits stream_i*] \
+    [port_bits stream_q*]]
+set east_groups [list \
+    [concat scan_en score_valid [port_bits score_index*]] \
+    [port_bits score_data*] \
+    [port_bits scan_out*]]
+set gap 1.0
+constrain_groups $west_groups 1.0 [expr {$pin_x - $gap}]
+constrain_groups $east_groups [expr {$pin_x + $gap}] [expr {$side - 1.0}]
+place_pins -hor_layers M4 -ver_layers $pin_layer -corner_avoidance 1.0
+
+# RESULTS
+file mkdir $::env(STAGE_DIR)/reports
+report_design_area > $::env(STAGE_DIR)/reports/area.rpt
+write_db $::env(STAGE_DIR)/ske_tile.odb

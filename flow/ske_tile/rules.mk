@@ -1,0 +1,100 @@
+# TILE
+TILE_DIR           ?= build/ske_tile
+TILE_RTL           = $(addprefix rtl/,ske_tile.sv ske_tile_front.sv ske_hypothesis.sv ske_magnitude.sv \
+                       ske_tile_report.sv ske_clock_gate.sv ske_sync.sv ske_reset_sync.sv)
+TILE_SDC           = constraints/ske_tile.func.sdc
+# Left empty, the RTL's default of HYPS_PER_TILE holds.
+TILE_HYPS_PER_TILE ?=
+TILE_PARAMETERS    = $(if $(TILE_HYPS_PER_TILE),HYPS_PER_TILE=$(TILE_HYPS_PER_TILE))
+
+# SYNTHESIS
+# The estimate carries the flow's derate, and a price on leaky Vts holds the
+# SLVT share under its limit.
+TILE_SYNTH_FIGURES  ?= derate 0.05 leak_price 0.15
+TILE_NETLIST        = $(TILE_DIR)/synth/ske_tile.v
+TILE_SYNTH_SETTINGS = $(TILE_PARAMETERS) $(TILE_SYNTH_FIGURES) $(SLOW_LIB_FILES) $(DONT_USE_CELLS)
+
+$(TILE_DIR)/synth/inputs.sha: FORCE
+	$(call content_stamp,$@,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl,$(TILE_SYNTH_SETTINGS))
+
+$(TILE_NETLIST): $(TILE_DIR)/synth/inputs.sha
+	@echo "synthesis of ske_tile $(TILE_PARAMETERS)"
+	@DESIGN_NAME=ske_tile VERILOG_FILES='$(TILE_RTL)' SDC_FILE=$(TILE_SDC) \
+	SYNTH_PARAMETERS='$(TILE_PARAMETERS)' SYNTH_FIGURES='$(TILE_SYNTH_FIGURES)' \
+	SYNTH_LIB_FILES='$(SLOW_LIB_FILES)' SYNTH_LEF_FILES='$(LEF_FILES)' \
+	SYNTH_NETLIST=$@.tmp SYNTH_REPORTS_DIR=$(TILE_DIR)/synth/reports \
+	$(SYNTH) > $(TILE_DIR)/synth/synth.log 2>&1 || { tail -20 $(TILE_DIR)/synth/synth.log; exit 1; }
+	mv $@.tmp $@
+
+tile-synth: $(TILE_NETLIST)
+
+
+# LAYOUT
+# Every stage reads the settings below from the environment, as ORFS
+# variables, and writes its database to its own folder.
+TILE_LAYOUT_ENV = DESIGN_NAME=ske_tile SDC_FILE=$(TILE_SDC) \
+	CORE_UTILIZATION=$(TILE_CORE_UTILIZATION) CORE_SIZE_STEP=$(TILE_CORE_SIZE_STEP) \
+	PLACE_DENSITY=$(TILE_PLACE_DENSITY)
+TILE_CORE_UTILIZATION ?= 68
+TILE_CORE_SIZE_STEP   ?= 2.16
+TILE_PLACE_DENSITY    ?= 0.76
+TILE_LAYOUT_SETTINGS  = $(TILE_LAYOUT_ENV) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(LEF_FILES) $(DONT_USE_CELLS)
+TILE_COMMON_SCRIPTS   = flow/common/load.tcl flow/common/scan.tcl flow/common/grid.tcl
+
+# FLOORPLAN
+TILE_FLOORPLAN = $(TILE_DIR)/floorplan/ske_tile.odb
+
+$(TILE_DIR)/floorplan/inputs.sha: $(TILE_NETLIST) FORCE
+	$(call content_stamp,$@,$(TILE_NETLIST) $(TILE_SDC) $(TILE_COMMON_SCRIPTS) flow/ske_tile/floorplan.tcl flow/ske_tile/pdn.tcl,$(TILE_LAYOUT_SETTINGS))
+
+$(TILE_FLOORPLAN): $(TILE_DIR)/floorplan/inputs.sha
+	@echo "floorplan of ske_tile"
+	@$(TILE_LAYOUT_ENV) INPUT_NETLIST=$(TILE_NETLIST) STAGE_DIR=$(TILE_DIR)/floorplan \
+	$(PNR) -log $(TILE_DIR)/floorplan/floorplan.log flow/ske_tile/floorplan.tcl > /dev/null 2>&1 \
+	|| { tail -20 $(TILE_DIR)/floorplan/floorplan.log; exit 1; }
+	@grep "^tile:" $(TILE_DIR)/floorplan/floorplan.log
+
+tile-floorplan: $(TILE_FLOORPLAN)
+
+# PLACEMENT
+TILE_PLACED = $(TILE_DIR)/place/ske_tile.odb
+
+$(TILE_DIR)/place/inputs.sha: $(TILE_FLOORPLAN) FORCE
+	$(call content_stamp,$@,$(TILE_FLOORPLAN) $(TILE_SDC) $(TILE_COMMON_SCRIPTS) flow/ske_tile/place.tcl,$(TILE_LAYOUT_SETTINGS))
+
+$(TILE_PLACED): $(TILE_DIR)/place/inputs.sha
+	@echo "placement of ske_tile"
+	@$(TILE_LAYOUT_ENV) INPUT_DB=$(TILE_FLOORPLAN) STAGE_DIR=$(TILE_DIR)/place \
+	$(PNR) -log $(TILE_DIR)/place/place.log flow/ske_tile/place.tcl > /dev/null 2>&1 \
+	|| { tail -20 $(TILE_DIR)/place/place.log; exit 1; }
+	@grep "^tile:" $(TILE_DIR)/place/place.log
+
+tile-place: $(TILE_PLACED)
+
+.PHONY: tile-synth tile-floorplan tile-place tile-abstract tile-picture
+
+# A script of one's own on a saved stage: make tile-script SCRIPT=x.tcl STAGE=place
+STAGE ?= place
+tile-script:
+	@$(TILE_LAYOUT_ENV) INPUT_DB=$(TILE_DIR)/$(STAGE)/ske_tile.odb STAGE_DIR=$(TILE_DIR)/$(STAGE) $(PNR) $(SCRIPT)
+
+.PHONY: tile-script
+
+# ABSTRACT
+# LEF and one Liberty view a corner, for the top, from the latest tile stage
+# (placement for now).
+TILE_ABSTRACT_SOURCE ?= $(TILE_PLACED)
+TILE_ABSTRACT = $(TILE_DIR)/abstract/ske_tile.lef
+
+$(TILE_DIR)/abstract/inputs.sha: $(TILE_ABSTRACT_SOURCE) FORCE
+	$(call content_stamp,$@,$(TILE_ABSTRACT_SOURCE) $(TILE_SDC) flow/common/load.tcl flow/ske_tile/abstract.tcl,$(TILE_LAYOUT_SETTINGS))
+
+$(TILE_ABSTRACT): $(TILE_DIR)/abstract/inputs.sha
+	@echo "abstract of ske_tile from $(TILE_ABSTRACT_SOURCE)"
+	@for corner in slow fast; do \
+	  $(TILE_LAYOUT_ENV) CORNERS=$$corner TIMING_VIEW=1 INPUT_DB=$(TILE_ABSTRACT_SOURCE) ABSTRACT_DIR=$(TILE_DIR)/abstract \
+	  $(PNR) -log $(TILE_DIR)/abstract/$$corner.log flow/ske_tile/abstract.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(TILE_DIR)/abstract/$$corner.log; exit 1; }; \
+	done
+
+tile-abstract: $(TILE_ABSTRACT)
