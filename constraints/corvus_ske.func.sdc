@@ -15,7 +15,8 @@ set_load 4 [all_outputs]
 # TEST
 # Scan shifting is timed in its own mode, so sign-off holds scan_en low here.
 # The flow reads this file without SIGNOFF_MODE and leaves scan_en free, so
-# that the shift paths get hold repair.
+# that the shift paths get hold repair. scan_en has no input delay in this
+# mode, because it never switches at the core clock's rate.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
 }
@@ -45,7 +46,7 @@ set_output_delay {*}$ring -max 2500 [get_ports {ring_out_valid ring_out_data[*]}
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # SCAN PORTS
-set core_scan_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core -max [expr {0.50 * $clk_period}] $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in

@@ -1,0 +1,85 @@
+source [file join [file dirname [info script]] read.tcl]
+
+# DIE
+# The tile is square. Four columns and two rows with 12 um channels between
+# them and around them give a die of 4T+60 by 2T+30, exactly 2:1.
+set tile_master [[ord::get_db] findMaster ske_tile]
+set dbu [[ord::get_db_block] getDefUnits]
+set edge [expr {[$tile_master getWidth] / double($dbu)}]
+set channel 12.0
+set margin_x 12.0
+set margin_y 9.0
+set die_width [expr {4 * $edge + 3 * $channel + 2 * $margin_x}]
+set die_height [expr {2 * $edge + $channel + 2 * $margin_y}]
+puts "tile edge $edge um, die $die_width x $die_height um"
+
+initialize_floorplan -die_area "0 0 $die_width $die_height" \
+  -core_area "0 0 $die_width $die_height" -site $::env(PLACE_SITE)
+source $::env(MAKE_TRACKS)
+
+# TILES
+# South row west to east, north row east to west and mirrored, so that
+# u_tile_4 stands above u_tile_3 and every tile's pin edge faces the spine.
+set column_pitch [expr {$edge + $channel}]
+set south_y $margin_y
+set north_y [expr {$margin_y + $edge + $channel}]
+for {set column 0} {$column < 4} {incr column} {
+  set x [expr {$margin_x + $column * $column_pitch}]
+  place_macro -macro_name u_tile_$column -location "$x $south_y" -orientation R0 -exact
+  place_macro -macro_name u_tile_[expr {7 - $column}] -location "$x $north_y" -orientation MX -exact
+}
+foreach tile [get_cells u_tile_*] {
+  [[ord::get_db_block] findInst [get_full_name $tile]] setPlacementStatus FIRM
+}
+
+# ROWS AND TAPS
+# Rows are cut under the tiles and their halo, so standard cells stand only
+# in the channels and margins.
+tapcell -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y)
+
+# PINS
+# Samples on the west edge at the spine, the skew word on the east edge at
+# the spine, the ring in the middle of the south edge below the central
+# channel, the core scan ports below the first channel, and the clock and
+# core reset at the south-west corner where the clock spine arrives.
+set spine_y [expr {$margin_y + $edge + $channel / 2}]
+set centre_x [expr {$die_width / 2}]
+set first_channel_x [expr {$margin_x + $edge + $channel / 2}]
+
+place_pin -pin_name clk -layer $::env(IO_PLACER_V) -location "2.0 0" -force_to_die_boundary
+place_pin -pin_name rst_n -layer $::env(IO_PLACER_V) -location "4.0 0" -force_to_die_boundary
+
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return $names
+}
+
+set_io_pin_constraint -region "left:[expr {$spine_y - 10}]-[expr {$spine_y + 10}]" \
+  -pin_names [port_names {smp_*}]
+set_io_pin_constraint -region "right:[expr {$spine_y - 8}]-[expr {$spine_y + 8}]" \
+  -pin_names [port_names {skw_*}]
+set_io_pin_constraint -region "bottom:[expr {$centre_x - 5}]-[expr {$centre_x + 5}]" \
+  -pin_names [port_names {ring_* scan_in[8] scan_out[8]}]
+set_io_pin_constraint -region "bottom:[expr {$first_channel_x - 5}]-[expr {$first_channel_x + 5}]" \
+  -pin_names [concat scan_en [lmap chain {0 1 2 3 4 5 6 7} { list scan_in\[$chain\] scan_out\[$chain\] }]]
+place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
+
+# POWER GRID
+source [file join [file dirname [info script]] pdn.tcl]
+
+# SCAN FLOPS
+source [file join [file dirname [info script]] scan_swap.tcl]
+
+# SAVE
+write_db $::env(RESULTS_DIR)/2_floorplan.odb
+write_def $::env(RESULTS_DIR)/2_floorplan.def
+report_design_area
