@@ -1,0 +1,60 @@
+include = ["signoff/corvus_ske.limits.toml"]
+design = "design.json"
+
+[files]
+synth = "build/corvus_ske/synth/corvus_ske.v"
+def = "build/corvus_ske/final/corvus_ske.def"
+gds = "build/corvus_ske/final/corvus_ske.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/corvus_ske.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/corvus_ske.shift.sdc"]
+
+# HARDENED TILE
+[[macro]]
+name = "ske_tile"
+lef = "build/ske_tile/abstract/ske_tile.lef"
+gds = "build/ske_tile/final/ske_tile.gds"
+lib = { slow = "build/ske_tile/abstract/ske_tile_slow.lib", fast = "build/ske_tile/abstract/ske_tile_fast.lib", typical = "build/ske_tile/abstract/ske_tile_typical.lib" }
+
+# PORTS THE LOCKED LIMITS LEAVE OPEN
+[[timing.port]]
+name = "smp_ready"
+modes = ["func"]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "skw_ready"
+modes = ["func"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own scan segments and chain 8 are stitched into the placed netlist"
+
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
