@@ -40,6 +40,9 @@ module ske_ring_node (
   logic        holding;
 
   // INPUT REGISTER
+  // After a reset the node may wake up inside a frame, so it takes no byte
+  // until the ring has been idle for a cycle.
+  logic       aligned;
   logic       in_valid;
   logic [7:0] in_data;
   logic [2:0] in_position;    // byte number within its frame
@@ -47,11 +50,13 @@ module ske_ring_node (
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
+      aligned     <= 1'b0;
       in_valid    <= 1'b0;
       in_data     <= '0;
       in_position <= '0;
     end else begin
-      in_valid <= ring_in_valid;
+      aligned  <= aligned | ~ring_in_valid;
+      in_valid <= ring_in_valid & aligned;
       in_data  <= ring_in_data;
       if (in_valid && in_position != LAST_BYTE) begin
         in_position <= in_position + 3'd1;
