@@ -13,8 +13,8 @@ module ske_hypothesis (
   input  logic                  qf_first,
   input  logic [3:0][15:0]      i_square_diff,   // by I delay m, stage 6
   input  logic [3:0][15:0]      i_lag_diff,
-  input  logic                  acc_valid,       // stage 7
-  input  logic                  acc_first,
+  input  logic                  late_valid,      // stage 5
+  input  logic                  late_first,
 
   output logic                  enabled,
   output logic signed [39:0]    acc_a,
@@ -126,6 +126,23 @@ module ske_hypothesis (
     q_lag_diff    <= qf_even_late * qf_step;
   end
 
+  // STAGE 6 FLAGS
+  // Each hypothesis keeps its own copy, so the wide clears below are driven
+  // locally. The gate is open while a beat is in stage 5, so the copies are
+  // zero whenever it closes.
+  logic tone_valid;
+  logic acc_restart;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      tone_valid  <= 1'b0;
+      acc_restart <= 1'b0;
+    end else begin
+      tone_valid  <= late_valid;
+      acc_restart <= late_first;
+    end
+  end
+
   // SUMS WITH THE I TERMS
   // The I terms arrive as I^2 and I*I' on 8-bit samples, so they are scaled by
   // four to the 1-fractional-bit format of If.
@@ -141,27 +158,28 @@ module ske_hypothesis (
   assign i_square_scaled = {i_square_term, 2'b00};
   assign i_lag_scaled    = {i_lag_term, 2'b00};
 
+  // An empty stage carries zero, so the accumulators need no enable.
   always_ff @(posedge gated_clk) begin
-    tone_a <= q_square_diff + 20'(i_square_scaled);
-    tone_b <= q_lag_diff + 21'(i_lag_scaled);
+    if (!rst_n || !tone_valid) begin
+      tone_a <= '0;
+      tone_b <= '0;
+    end else begin
+      tone_a <= q_square_diff + 20'(i_square_scaled);
+      tone_b <= q_lag_diff + 21'(i_lag_scaled);
+    end
   end
 
   // ACCUMULATORS
-  // A first beat restarts the sums, which also discards a window that was
-  // started again.
-  logic signed [39:0] base_a;
-  logic signed [39:0] base_b;
-
-  assign base_a = acc_first ? 40'sd0 : acc_a;
-  assign base_b = acc_first ? 40'sd0 : acc_b;
-
+  // The sums are cleared while a first beat is one stage short of them, so
+  // that the wide restart select stays out of the adder loop. The beat that
+  // is dropped at that edge belongs to the window being discarded.
   always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
+    if (!rst_n || acc_restart) begin
       acc_a <= '0;
       acc_b <= '0;
-    end else if (acc_valid) begin
-      acc_a <= base_a + 40'(tone_a);
-      acc_b <= base_b + 40'(tone_b);
+    end else begin
+      acc_a <= acc_a + 40'(tone_a);
+      acc_b <= acc_b + 40'(tone_b);
     end
   end
 

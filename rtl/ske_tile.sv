@@ -43,13 +43,13 @@ module ske_tile #(
   logic [HYPS_PER_TILE-1:0] coef_write;
   logic [34:0]              coef_word;
   logic                     pipe_busy;
-  logic [4:0][7:0]          q_window;
+  logic [HYPS_PER_TILE-1:0][4:0][7:0] q_window;
   logic                     qf_valid;
   logic                     qf_first;
   logic [3:0][15:0]         i_square_diff;
   logic [3:0][15:0]         i_lag_diff;
-  logic                     acc_valid;
-  logic                     acc_first;
+  logic                     late_valid;
+  logic                     late_first;
   logic                     window_end;
   logic                     last_taken;
 
@@ -75,8 +75,8 @@ module ske_tile #(
     .qf_first      (qf_first),
     .i_square_diff (i_square_diff),
     .i_lag_diff    (i_lag_diff),
-    .acc_valid     (acc_valid),
-    .acc_first     (acc_first),
+    .late_valid    (late_valid),
+    .late_first    (late_first),
     .window_end    (window_end),
     .last_taken    (last_taken)
   );
@@ -94,13 +94,13 @@ module ske_tile #(
       .coef_write    (coef_write[h]),
       .coef_word     (coef_word),
       .pipe_busy     (pipe_busy),
-      .q_window      (q_window),
+      .q_window      (q_window[h]),
       .qf_valid      (qf_valid),
       .qf_first      (qf_first),
       .i_square_diff (i_square_diff),
       .i_lag_diff    (i_lag_diff),
-      .acc_valid     (acc_valid),
-      .acc_first     (acc_first),
+      .late_valid    (late_valid),
+      .late_first    (late_first),
       .enabled       (enabled[h]),
       .acc_a         (acc_a[h]),
       .acc_b         (acc_b[h])

@@ -20,13 +20,13 @@ module ske_tile_front #(
   output logic [34:0]              coef_word,
 
   output logic                     pipe_busy,       // a window beat is in stages 2 to 7
-  output logic [4:0][7:0]          q_window,        // Q[2b-3] .. Q[2b+1], stage 2
+  output logic [HYPS_PER_TILE-1:0][4:0][7:0] q_window,  // Q[2b-3] .. Q[2b+1], stage 2
   output logic                     qf_valid,        // stage 4
   output logic                     qf_first,
   output logic [3:0][15:0]         i_square_diff,   // by I delay m, stage 6
   output logic [3:0][15:0]         i_lag_diff,
-  output logic                     acc_valid,       // stage 7
-  output logic                     acc_first,
+  output logic                     late_valid,      // stage 5
+  output logic                     late_first,
   output logic                     window_end,      // the last beat is in the accumulators
   output logic                     last_taken       // the last beat is in the input register
 );
@@ -81,7 +81,7 @@ module ske_tile_front #(
 
   // BEAT PIPELINE
   logic [7:2] stage_valid;
-  logic [7:2] stage_first;
+  logic [6:2] stage_first;
   logic [7:2] stage_last;
 
   always_ff @(posedge clk) begin
@@ -93,7 +93,7 @@ module ske_tile_front #(
       window_end  <= 1'b0;
     end else begin
       stage_valid <= {stage_valid[6:2], take};
-      stage_first <= {stage_first[6:2], take && in_first};
+      stage_first <= {stage_first[5:2], take && in_first};
       stage_last  <= {stage_last[6:2], last_taken};
       pipe_busy   <= take || (stage_valid[6:2] != '0);
       window_end  <= stage_valid[7] && stage_last[7];
@@ -102,14 +102,18 @@ module ske_tile_front #(
 
   assign qf_valid  = stage_valid[4];
   assign qf_first  = stage_first[4];
-  assign acc_valid = stage_valid[7];
-  assign acc_first = stage_first[7];
+  assign late_valid = stage_valid[5];
+  assign late_first = stage_first[5];
 
   // Q HISTORY
-  // Samples before the first one of a window read as zero.
+  // Samples before the first one of a window read as zero. Each hypothesis
+  // gets its own copy, because one register would drive the eight products
+  // of every hypothesis across the tile.
   always_ff @(posedge clk) begin
-    if (take) begin
-      q_window <= {in_q, in_first ? 24'd0 : q_window[4:2]};
+    for (int h = 0; h < HYPS_PER_TILE; h++) begin
+      if (take) begin
+        q_window[h] <= {in_q, in_first ? 24'd0 : q_window[h][4:2]};
+      end
     end
   end
 
