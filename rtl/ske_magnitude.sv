@@ -18,7 +18,7 @@ module ske_magnitude #(
   // The square unit forms x = a^2 + b^2 three multiplier bits a cycle, and
   // the root unit takes two root bits of x a cycle while the square unit goes
   // on with the next hypothesis. A root takes 16 cycles, so the last score is
-  // written 16 * HYPS_PER_TILE + 13 cycles after start.
+  // written 16 * HYPS_PER_TILE + 14 cycles after start.
   localparam int LAST = HYPS_PER_TILE - 1;
 
   // CLOCK GATE
@@ -36,7 +36,13 @@ module ske_magnitude #(
 
   // OPERANDS
   // The longest window keeps |A| and |B| at most 2^33, so a and b fit 32 bits.
+  // The operands of the next hypothesis are formed a cycle ahead, so the
+  // square unit starts one cycle after start.
+  logic        start_late;
   logic [2:0]  square_hyp;
+  logic [2:0]  next_hyp;
+  logic [31:0] staged_a;
+  logic [31:0] staged_b;
   logic [39:0] select_a;
   logic [39:0] select_b;
   logic [31:0] magnitude_a;
@@ -44,7 +50,6 @@ module ske_magnitude #(
   logic [31:0] operand_a;
   logic [31:0] operand_b;
   logic        load_square;
-  logic [2:0]  load_hyp;
   logic        select_enabled;
 
   always_comb begin
@@ -52,7 +57,7 @@ module ske_magnitude #(
     select_b       = '0;
     select_enabled = 1'b0;
     for (int h = 0; h < HYPS_PER_TILE; h++) begin
-      if (load_hyp == 3'(h)) begin
+      if (next_hyp == 3'(h)) begin
         select_a       = acc_a[h];
         select_b       = acc_b[h];
         select_enabled = enabled[h];
@@ -65,6 +70,11 @@ module ske_magnitude #(
   assign operand_a   = select_enabled ? magnitude_a : 32'd0;
   assign operand_b   = select_enabled ? magnitude_b : 32'd0;
 
+  always_ff @(posedge gated_clk) begin
+    staged_a <= operand_a;
+    staged_b <= operand_b;
+  end
+
   // SQUARE UNIT
   logic        square_run;     // digit products in progress
   logic        square_ready;   // x waits for the root unit
@@ -73,7 +83,8 @@ module ske_magnitude #(
   logic [31:0] mult_b;
   logic [2:0]  digit_a;
   logic [2:0]  digit_b;
-  logic [35:0] partial;
+  logic [34:0] partial_a;
+  logic [34:0] partial_b;
   logic [33:0] square_high;
   logic [32:0] square_low;
   logic [36:0] square_sum;
@@ -82,10 +93,18 @@ module ske_magnitude #(
   logic        root_busy;
 
   assign root_take       = square_ready && !root_busy;
-  assign load_square     = start || (root_take && (square_hyp != 3'(LAST)));
-  assign load_hyp        = start ? 3'd0 : square_hyp + 3'd1;
+  assign load_square     = start_late || (root_take && (square_hyp != 3'(LAST)));
+  assign next_hyp        = (square_run || square_ready) ? square_hyp + 3'd1 : 3'd0;
   assign next_digit_base = 6'(square_step + 4'd1) * 6'd3;
-  assign square_sum      = 37'(square_high) + 37'(partial);
+  assign square_sum      = 37'(square_high) + 37'(partial_a) + 37'(partial_b);
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      start_late <= 1'b0;
+    end else begin
+      start_late <= start;
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -96,7 +115,7 @@ module ske_magnitude #(
     end else if (load_square) begin
       square_run   <= 1'b1;
       square_ready <= 1'b0;
-      square_hyp   <= load_hyp;
+      square_hyp   <= start_late ? 3'd0 : square_hyp + 3'd1;
       square_step  <= '0;
     end else if (square_run) begin
       square_step  <= square_step + 4'd1;
@@ -107,19 +126,22 @@ module ske_magnitude #(
     end
   end
 
-  // Step s forms the product of digit s (s = 0 to 10) and adds the product of
-  // digit s - 1 (s = 1 to 11), whose three low bits are final.
+  // Step s forms the products of digit s (s = 0 to 10) and adds those of
+  // digit s - 1 (s = 1 to 11), whose three low bits are final. The two
+  // products are added in the next step, because their sum does not fit
+  // beside the multiplication in one cycle.
   always_ff @(posedge gated_clk) begin
     if (load_square) begin
-      mult_a      <= operand_a;
-      mult_b      <= operand_b;
-      digit_a     <= operand_a[2:0];
-      digit_b     <= operand_b[2:0];
+      mult_a      <= staged_a;
+      mult_b      <= staged_b;
+      digit_a     <= staged_a[2:0];
+      digit_b     <= staged_b[2:0];
       square_high <= '0;
     end else if (square_run) begin
       digit_a <= next_digit_base < 6'd32 ? 3'(mult_a >> next_digit_base) : 3'd0;
       digit_b <= next_digit_base < 6'd32 ? 3'(mult_b >> next_digit_base) : 3'd0;
-      partial <= 36'(mult_a) * 36'(digit_a) + 36'(mult_b) * 36'(digit_b);
+      partial_a <= 35'(mult_a) * 35'(digit_a);
+      partial_b <= 35'(mult_b) * 35'(digit_b);
       if (square_step != 4'd0) begin
         square_high <= square_sum[36:3];
         square_low  <= {square_sum[2:0], square_low[32:3]};
@@ -194,7 +216,7 @@ module ske_magnitude #(
   assign next_root = {root[29:0], digit};
 
   always_ff @(posedge gated_clk) begin
-    if (!rst_n || start) begin
+    if (!rst_n || start_late) begin
       root_busy <= 1'b0;
       root_step <= '0;
       root_hyp  <= '0;
@@ -231,6 +253,6 @@ module ske_magnitude #(
     end
   end
 
-  assign busy = square_run || square_ready || root_busy;
+  assign busy = start_late || square_run || square_ready || root_busy;
 
 endmodule

@@ -15,28 +15,50 @@ module ske_tile_report #(
 );
 
   // Cycles from the last beat in the input register to the first score of
-  // tile 0 on the output pins. The last score is written 16 * H + 20 cycles
-  // after that beat (drain 7, magnitude 16 * H + 13), which is 100 at the
+  // tile 0 on the output pins. The last score is written 16 * H + 21 cycles
+  // after that beat (drain 7, magnitude 16 * H + 14), which is 101 at the
   // largest size of 5, so 104 serves every size.
   localparam int SCORE_DELAY = 104;
 
-  // SLOT COUNTER
-  // The counter reads 0 in the cycle after the last beat. Score k leaves its
-  // register in cycle SCORE_DELAY + tile_id * H + k after that beat.
-  logic [7:0]  count;
-  logic        counting;
+  // SLOT TIMING
+  // The wait count is loaded with the distance to the slot and the slot
+  // opens when it reaches one. Score k leaves its register in cycle
+  // SCORE_DELAY + tile_id * H + k after the last beat.
   logic [5:0]  first_index;
-  logic [7:0]  slot_start;
-  logic [7:0]  slot_offset;
+  logic [7:0]  wait_count;
+  logic        waiting;
+  logic        sending;
+  logic [2:0]  sent_hyp;
   logic        in_slot;
   logic [2:0]  slot_hyp;
   logic [31:0] slot_score;
 
   assign first_index = 6'(tile_id) * 6'(HYPS_PER_TILE);
-  assign slot_start  = 8'(SCORE_DELAY - 2) + 8'(first_index);
-  assign slot_offset = count - slot_start;
-  assign in_slot     = counting && (count >= slot_start) && (slot_offset < 8'(HYPS_PER_TILE));
-  assign slot_hyp    = slot_offset[2:0];
+  assign in_slot     = sending || (waiting && wait_count == 8'd1);
+  assign slot_hyp    = sending ? sent_hyp : 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting    <= 1'b0;
+      sending    <= 1'b0;
+      wait_count <= '0;
+      sent_hyp   <= '0;
+    end else if (last_taken) begin
+      waiting    <= 1'b1;
+      sending    <= 1'b0;
+      wait_count <= 8'(SCORE_DELAY - 1) + 8'(first_index);
+    end else if (waiting) begin
+      wait_count <= wait_count - 8'd1;
+      if (wait_count == 8'd1) begin
+        waiting  <= 1'b0;
+        sending  <= HYPS_PER_TILE > 1;
+        sent_hyp <= 3'd1;
+      end
+    end else if (sending) begin
+      sent_hyp <= sent_hyp + 3'd1;
+      sending  <= sent_hyp != 3'(HYPS_PER_TILE - 1);
+    end
+  end
 
   always_comb begin
     slot_score = '0;
@@ -44,19 +66,6 @@ module ske_tile_report #(
       if (slot_hyp == 3'(h)) begin
         slot_score = scores[h];
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      count    <= '0;
-      counting <= 1'b0;
-    end else if (last_taken) begin
-      count    <= '0;
-      counting <= 1'b1;
-    end else if (counting) begin
-      count    <= count + 8'd1;
-      counting <= slot_offset != 8'(HYPS_PER_TILE - 1);
     end
   end
 
