@@ -2,33 +2,33 @@
 module ske_tile_front #(
   parameter int HYPS_PER_TILE = 4
 ) (
-  input  logic                     clk,
-  input  logic                     rst_n,
-  input  logic [2:0]               tile_id,
+  input  logic                               clk,
+  input  logic                               rst_n,
+  input  logic [2:0]                         tile_id,
 
-  input  logic                     stream_valid,
-  input  logic                     stream_first,
-  input  logic                     stream_last,
-  input  logic [15:0]              stream_i,
-  input  logic [15:0]              stream_q,
+  input  logic                               stream_valid,
+  input  logic                               stream_first,
+  input  logic                               stream_last,
+  input  logic [15:0]                        stream_i,
+  input  logic [15:0]                        stream_q,
 
-  input  logic                     coef_valid,
-  input  logic [5:0]               coef_index,
-  input  logic [34:0]              coef_data,
+  input  logic                               coef_valid,
+  input  logic [5:0]                         coef_index,
+  input  logic [34:0]                        coef_data,
 
-  output logic [HYPS_PER_TILE-1:0] coef_write,
-  output logic [34:0]              coef_word,
+  output logic [HYPS_PER_TILE-1:0]           coef_write,
+  output logic [34:0]                        coef_word,
 
-  output logic                     pipe_busy,       // a window beat is in stages 2 to 7
-  output logic [HYPS_PER_TILE-1:0][4:0][7:0] q_window,  // Q[2b-3] .. Q[2b+1], stage 2
-  output logic                     qf_valid,        // stage 4
-  output logic                     qf_first,
-  output logic [3:0][15:0]         i_square_diff,   // by I delay m, stage 6
-  output logic [3:0][15:0]         i_lag_diff,
-  output logic                     late_valid,      // stage 5
-  output logic                     late_first,
-  output logic                     window_end,      // the last beat is in the accumulators
-  output logic                     last_taken       // the last beat is in the input register
+  output logic                               pipe_busy,      // a window beat is in stages 2 to 7
+  output logic [HYPS_PER_TILE-1:0][4:0][7:0] q_window,       // Q[2b-3] .. Q[2b+1], stage 2
+  output logic                               qf_valid,       // stage 4
+  output logic                               qf_first,
+  output logic [3:0][15:0]                   i_square_diff,  // by I delay m, stage 6
+  output logic [3:0][15:0]                   i_lag_diff,
+  output logic                               late_valid,     // stage 5
+  output logic                               late_first,
+  output logic                               window_end,     // the last beat is in the accumulators
+  output logic                               last_taken      // the last beat is in the input register
 );
 
   // INPUT REGISTERS
@@ -100,8 +100,8 @@ module ske_tile_front #(
     end
   end
 
-  assign qf_valid  = stage_valid[4];
-  assign qf_first  = stage_first[4];
+  assign qf_valid   = stage_valid[4];
+  assign qf_first   = stage_first[4];
   assign late_valid = stage_valid[5];
   assign late_first = stage_first[5];
 
