@@ -1,0 +1,31 @@
+# Simulator runs of the checks in checks/. A check writes its file list and
+# calls a target, for example
+#   make -s -f tools/sim.mk rtl-sim SIM_FILES=LIST.f SIM_TOP=TOP SIM_LOG=LOG
+
+SIMULATOR   ?= poppy
+SIM_SEED    ?= 1
+SIM_THREADS ?= 2
+SIM_ARGS    ?=
+SIM_DEFINES ?=
+
+# RTL
+# Four states, every register from X. A run from power-up can leave out the
+# design's own assertions (SIM_ASSERTIONS=off), because those whose disable
+# condition is still X during the reset fire on it.
+SIM_ASSERTIONS ?= on
+RTL_SIM = $(SIMULATOR) sim --threads $(SIM_THREADS) --seed $(SIM_SEED) \
+          $(if $(filter off,$(SIM_ASSERTIONS)),--no-assert)
+
+# GATE LEVEL
+# The kit's cell models run without their specify blocks, so the netlist runs
+# with zero delay and no timing checks.
+GATE_SIM = $(SIMULATOR) sim -nospecify --threads $(SIM_THREADS) --seed $(SIM_SEED) \
+           $(addprefix -D,$(SIM_DEFINES))
+
+rtl-sim:
+	$(RTL_SIM) -f $(SIM_FILES) --top $(SIM_TOP) $(SIM_ARGS) > $(SIM_LOG) 2>&1
+
+gate-sim:
+	$(GATE_SIM) -f $(SIM_FILES) --top $(SIM_TOP) $(SIM_ARGS) > $(SIM_LOG) 2>&1
+
+.PHONY: rtl-sim gate-sim
