@@ -126,8 +126,9 @@ module ske_tile #(
   );
 
   // The slot of tile 0 opens after the magnitude unit has written its last
-  // score at the largest size.
-  assert property (@(posedge clk) disable iff (!reset_n) score_valid |-> !magnitude_busy);
+  // score at the largest size. The check waits for a known reset, because the
+  // reset reaches the tile some cycles after power-up.
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) score_valid |-> !magnitude_busy);
 
   // REPORT
   ske_tile_report #(
