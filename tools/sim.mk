@@ -9,12 +9,8 @@ SIM_ARGS    ?=
 SIM_DEFINES ?=
 
 # RTL
-# Four states, every register from X. A run from power-up can leave out the
-# design's own assertions (SIM_ASSERTIONS=off), because those whose disable
-# condition is still X during the reset fire on it.
-SIM_ASSERTIONS ?= on
-RTL_SIM = $(SIMULATOR) sim --threads $(SIM_THREADS) --seed $(SIM_SEED) \
-          $(if $(filter off,$(SIM_ASSERTIONS)),--no-assert)
+# Four states, every register from X.
+RTL_SIM = $(SIMULATOR) sim --threads $(SIM_THREADS) --seed $(SIM_SEED)
 
 # GATE LEVEL
 # The kit's cell models run without their specify blocks, so the netlist runs
