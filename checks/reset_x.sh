@@ -29,7 +29,7 @@ done
 # RUN
 rm -f "$work/sim.log"
 timeout "${CHECKS_TIMEOUT:-1800}" make -s -C "$root" -f tools/sim.mk rtl-sim SIM_FILES="$work/files.f" SIM_TOP=reset_x_tb \
-  SIM_LOG="$work/sim.log" SIM_ARGS="+cycles=$cycles" SIM_ASSERTIONS=off
+  SIM_LOG="$work/sim.log" SIM_ARGS="+cycles=$cycles"
 status=$?
 
 # VERDICT
