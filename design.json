@@ -1,6 +1,7 @@
 {
   "top": "corvus_ske",
   "files": [
+    "rtl/ske_pkg.sv",
     "rtl/ske_clock_gate.sv",
     "rtl/ske_sync.sv",
     "rtl/ske_reset_sync.sv",
@@ -54,9 +55,7 @@
       "tb/ske_port_monitor.sv",
       "tb/corvus_ske_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
       "tests/cases"
     ],
@@ -68,13 +67,19 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=stream",
-      "+test=disable"
+      "+test=disable",
+      "+test=reset_core +seed=2",
+      "+test=reset_ring +seed=3",
+      "+test=ring +seed=4",
+      "+test=stream +seed=5"
     ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/ske_model.py",
-  "macros": ["ske_tile"],
+  "macros": [
+    "ske_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/corvus_ske/config.mk",

@@ -1,6 +1,7 @@
 {
   "top": "ske_tile",
   "files": [
+    "rtl/ske_pkg.sv",
     "rtl/ske_clock_gate.sv",
     "rtl/ske_sync.sv",
     "rtl/ske_reset_sync.sv",
@@ -42,9 +43,7 @@
       "tb/ske_port_monitor.sv",
       "tb/corvus_ske_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
       "tests/cases"
     ],

@@ -1,6 +1,6 @@
 // I/Q skew search engine: spine, search controller, register ring and eight tiles.
 module corvus_ske #(
-  parameter int HYPS_PER_TILE = 4
+  parameter int HYPS_PER_TILE = ske_pkg::HYPS_PER_TILE
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -167,9 +167,7 @@ module corvus_ske #(
   logic [7:0] scan_tile_6;
   logic [7:0] scan_tile_7;
 
-  ske_tile #(
-    .HYPS_PER_TILE (HYPS_PER_TILE)
-  ) u_tile_0 (
+  ske_tile u_tile_0 (
     .clk          (clk),
     .rst_n        (west_rst_n),
     .tile_id      (3'd0),
@@ -189,9 +187,7 @@ module corvus_ske #(
     .scan_out     (scan_tile_0)
   );
 
-  ske_tile #(
-    .HYPS_PER_TILE (HYPS_PER_TILE)
-  ) u_tile_1 (
+  ske_tile u_tile_1 (
     .clk          (clk),
     .rst_n        (west_rst_n),
     .tile_id      (3'd1),
@@ -211,9 +207,7 @@ module corvus_ske #(
     .scan_out     (scan_tile_1)
   );
 
-  ske_tile #(
-    .HYPS_PER_TILE (HYPS_PER_TILE)
-  ) u_tile_2 (
+  ske_tile u_tile_2 (
     .clk          (clk),
     .rst_n        (east_rst_n),
     .tile_id      (3'd2),
@@ -233,9 +227,7 @@ module corvus_ske #(
     .scan_out     (scan_tile_2)
   );
 
-  ske_tile #(
-    .HYPS_PER_TILE (HYPS_PER_TILE)
-  ) u_tile_3 (
+  ske_tile u_tile_3 (
     .clk          (clk),
     .rst_n        (east_rst_n),
     .tile_id      (3'd3),
@@ -255,9 +247,7 @@ module corvus_ske #(
     .scan_out     (scan_tile_3)
   );
 
-  ske_tile #(
-    .HYPS_PER_TILE (HYPS_PER_TILE)
-  ) u_tile_4 (
+  ske_tile u_tile_4 (
     .clk          (clk),
     .rst_n        (west_rst_n),
     .tile_id      (3'd4),
@@ -277,9 +267,7 @@ module corvus_ske #(
     .scan_out     (scan_tile_4)
   );
 
-  ske_tile #(
-    .HYPS_PER_TILE (HYPS_PER_TILE)
-  ) u_tile_5 (
+  ske_tile u_tile_5 (
     .clk          (clk),
     .rst_n        (west_rst_n),
     .tile_id      (3'd5),
@@ -299,9 +287,7 @@ module corvus_ske #(
     .scan_out     (scan_tile_5)
   );
 
-  ske_tile #(
-    .HYPS_PER_TILE (HYPS_PER_TILE)
-  ) u_tile_6 (
+  ske_tile u_tile_6 (
     .clk          (clk),
     .rst_n        (east_rst_n),
     .tile_id      (3'd6),
@@ -321,9 +307,7 @@ module corvus_ske #(
     .scan_out     (scan_tile_6)
   );
 
-  ske_tile #(
-    .HYPS_PER_TILE (HYPS_PER_TILE)
-  ) u_tile_7 (
+  ske_tile u_tile_7 (
     .clk          (clk),
     .rst_n        (east_rst_n),
     .tile_id      (3'd7),

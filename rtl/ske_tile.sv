@@ -1,6 +1,6 @@
 // Hardened tile of the skew search: HYPS_PER_TILE hypotheses, their magnitudes and the score slot.
 module ske_tile #(
-  parameter int HYPS_PER_TILE = 4
+  parameter int HYPS_PER_TILE = ske_pkg::HYPS_PER_TILE
 ) (
   input  logic        clk,
   input  logic        rst_n,
