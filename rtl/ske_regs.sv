@@ -42,8 +42,9 @@ module ske_regs #(
   localparam logic [15:0] FINE_STEP_DEFAULT    = 16'd768;
   localparam logic [31:0] ID_VALUE             = {16'h534B, 8'(HYPS), 8'h01};
 
-  // HYP_ENABLE holds at most 32 bits, so hypotheses above 31 stay enabled.
+  // Hypotheses above 31 have their enables in HYP_ENABLE_HIGH.
   localparam int ENABLE_BITS = (HYPS < 32) ? HYPS : 32;
+  localparam int HIGH_BITS   = (HYPS > 32) ? HYPS - 32 : 1;
   localparam int INDEX_WIDTH = $clog2(HYPS);
 
   localparam logic [7:0] ID_ADDRESS            = 8'h00;
@@ -55,20 +56,25 @@ module ske_regs #(
   localparam logic [7:0] HYP_ENABLE_ADDRESS    = 8'h06;
   localparam logic [7:0] RESULT_ADDRESS        = 8'h07;
   localparam logic [7:0] COARSE_RESULT_ADDRESS = 8'h08;
+  localparam logic [7:0] HYP_ENABLE_HIGH_ADDRESS = 8'h09;
 
   localparam logic [1:0] STATUS_DONE     = 2'd0;
   localparam logic [1:0] STATUS_REFUSED  = 2'd2;
 
   // SETTINGS
   logic [ENABLE_BITS-1:0] enable_bits;
+  logic [HIGH_BITS-1:0]   enable_high_bits;
+  logic                   high_present;
   logic                   truncated_seen;
   logic                   write_allowed;
 
   generate
-    if (HYPS > ENABLE_BITS) begin : g_fixed_enables
-      assign hyp_enable = {{(HYPS - ENABLE_BITS){1'b1}}, enable_bits};
-    end else begin : g_all_enables
-      assign hyp_enable = enable_bits;
+    if (HYPS > ENABLE_BITS) begin : g_high_enables
+      assign hyp_enable   = {enable_high_bits, enable_bits};
+      assign high_present = 1'b1;
+    end else begin : g_low_enables
+      assign hyp_enable   = enable_bits;
+      assign high_present = 1'b0;
     end
   endgenerate
 
@@ -79,6 +85,7 @@ module ske_regs #(
       coarse_step    <= COARSE_STEP_DEFAULT;
       fine_step      <= FINE_STEP_DEFAULT;
       enable_bits    <= '1;
+      enable_high_bits <= '1;
       truncated_seen <= 1'b0;
     end else begin
       if (truncated) begin
@@ -91,6 +98,7 @@ module ske_regs #(
           COARSE_STEP_ADDRESS:  coarse_step    <= access_data[15:0];
           FINE_STEP_ADDRESS:    fine_step      <= access_data[15:0];
           HYP_ENABLE_ADDRESS:   enable_bits    <= access_data[ENABLE_BITS-1:0];
+          HYP_ENABLE_HIGH_ADDRESS: enable_high_bits <= access_data[HIGH_BITS-1:0];
           default: begin
           end
         endcase
@@ -169,6 +177,14 @@ module ske_regs #(
       end
       COARSE_RESULT_ADDRESS: begin
         access_read_data = coarse_result;
+      end
+      HYP_ENABLE_HIGH_ADDRESS: begin
+        if (high_present) begin
+          access_read_data = 32'(enable_high_bits);
+          write_allowed    = 1'b1;
+        end else begin
+          access_status = STATUS_REFUSED;
+        end
       end
       default: begin
         if (score_address) begin
