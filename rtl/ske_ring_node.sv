@@ -41,7 +41,9 @@ module ske_ring_node (
 
   // INPUT REGISTER
   // After a reset the node may wake up inside a frame, so it takes no byte
-  // until the ring has been idle for a cycle.
+  // until the ring has been idle for a cycle. The register keeps sampling
+  // the pins during reset, because the synchronized reset is released a
+  // cycle after byte 0 of a frame sent right after ring_rst_n rises.
   logic       aligned;
   logic       in_valid;
   logic [7:0] in_data;
@@ -50,9 +52,9 @@ module ske_ring_node (
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      aligned     <= 1'b0;
-      in_valid    <= 1'b0;
-      in_data     <= '0;
+      aligned     <= ~ring_in_valid;
+      in_valid    <= ring_in_valid & aligned;
+      in_data     <= ring_in_data;
       in_position <= '0;
     end else begin
       aligned  <= aligned | ~ring_in_valid;
