@@ -5,7 +5,7 @@ import numpy as np
 import coef_table
 
 # FORMATS
-HYPS_PER_TILE = 4
+HYPS_PER_TILE = 5
 TILES = 8
 MAX_BEATS = 8192
 WORD_MIN = -(1 << 15)
