@@ -204,7 +204,7 @@ last byte of its response, is dropped.
 Registers
 ^^^^^^^^^
 
-Registers are 32 bits wide. Unused bits read as zero and ignore writes. A
+Reset values are given for N = 40. Registers are 32 bits wide. Unused bits read as zero and ignore writes. A
 write takes effect at the start of the next search, because the controller
 takes a copy of every setting when a search starts.
 
@@ -219,7 +219,7 @@ takes a copy of every setting when a search starts.
    * - 0x00
      - ID
      - RO
-     - 0x534B2001
+     - 0x534B2801
      - [31:16] 0x534B, [15:8] N, [7:0] version 1
    * - 0x01
      - CONTROL
@@ -235,12 +235,12 @@ takes a copy of every setting when a search starts.
    * - 0x03
      - COARSE_START
      - RW
-     - 0xC000
+     - 0xC004
      - [15:0] Q2.14 delay of coarse hypothesis 0
    * - 0x04
      - COARSE_STEP
      - RW
-     - 0x0400
+     - 0x0333
      - [15:0] Q2.14 coarse spacing
    * - 0x05
      - FINE_STEP
@@ -250,8 +250,8 @@ takes a copy of every setting when a search starts.
    * - 0x06
      - HYP_ENABLE
      - RW
-     - all ones
-     - [N-1:0] one bit per hypothesis
+     - 0xFFFFFFFF
+     - [31:0] one bit per hypothesis, hypotheses 0 to 31
    * - 0x07
      - RESULT
      - RO
@@ -262,6 +262,12 @@ takes a copy of every setting when a search starts.
      - RO
      - 0
      - [15:0] coarse winner's delay, [31:24] coarse winner
+   * - 0x09
+     - HYP_ENABLE_HIGH
+     - RW
+     - 0x000000FF
+     - [N-33:0] hypotheses 32 to N-1. Present only when N is above 32,
+       otherwise an unknown address
    * - 0x40 + g
      - SCORE[g]
      - RO
