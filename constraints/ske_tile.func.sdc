@@ -22,10 +22,10 @@ if {[info exists SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
 # The timing views are written with TIMING_VIEW set, so that no driving cell
 # is counted into their arcs.
 if {![info exists ::env(TIMING_VIEW)]} {
-    set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports clk]
-    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {rst_n stream_* coef_* scan_in* scan_en}]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {rst_n tile_id* stream_* coef_* scan_in* scan_en}]
 }
-set_load 2 [all_outputs]
+set_load 4 [all_outputs]
 
 # SPINE INTERFACE
 # The inputs leave the spine registers at the quarter points, and the outputs
@@ -41,9 +41,10 @@ set spine_outputs [get_ports {score_*}]
 set_output_delay {*}$outside -max [expr {$outside_share * $clk_period}] $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 
-# tile_id is tied to a constant at the top and never switches, so no path
-# from it is timed.
-set_false_path -from [get_ports tile_id*]
+# tile_id is tied to a constant at the top. It is timed as a spine input all
+# the same, which costs little and needs no exception.
+set_input_delay {*}$outside -max [expr {$outside_share * $clk_period}] [get_ports tile_id*]
+set_input_delay {*}$outside -min 0 [get_ports tile_id*]
 
 # SCAN INTERFACE
 set_input_delay {*}$outside -max [expr {$outside_share * $clk_period}] [get_ports scan_in*]

@@ -15,10 +15,10 @@ set_timing_derate -late 1.05 -net_delay
 # The timing views are written with TIMING_VIEW set, so that no driving cell
 # is counted into their arcs.
 if {![info exists ::env(TIMING_VIEW)]} {
-    set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports clk]
-    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {rst_n stream_* coef_* scan_in* scan_en}]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {rst_n tile_id* stream_* coef_* scan_in* scan_en}]
 }
-set_load 2 [all_outputs]
+set_load 4 [all_outputs]
 
 source [file join [expr {[info exists ::env(SDC_HELPER_DIR)] ? $::env(SDC_HELPER_DIR) : "/opt/signoff"}] sdc.tcl]
 set outside [at_mean_arrival clk]
@@ -41,6 +41,7 @@ set spine_outputs [get_ports {score_*}]
 set_output_delay {*}$outside -max [expr {$outside_share * $clk_period}] $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 
-# tile_id is tied to a constant at the top and never switches, so no path
-# from it is timed.
-set_false_path -from [get_ports tile_id*]
+# tile_id is tied to a constant at the top. It is timed as a spine input all
+# the same, which costs little and needs no exception.
+set_input_delay {*}$outside -max [expr {$outside_share * $clk_period}] [get_ports tile_id*]
+set_input_delay {*}$outside -min 0 [get_ports tile_id*]

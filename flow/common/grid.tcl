@@ -5,8 +5,9 @@
 # Rails on every row
 set grid_rail_width 0.018
 
-# Vertical straps in the rows of both levels
-set grid_m5_width  0.12
+# Vertical straps in the rows of both levels. At 0.12 um these gave a fifth
+# of the tile's drop more than at 0.216 um.
+set grid_m5_width  0.216
 set grid_m5_pitch  5.4
 set grid_m5_offset 0.3
 set grid_m5_spacing 0.072

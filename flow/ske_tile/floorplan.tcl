@@ -55,7 +55,7 @@ for {set x $grid_m5_offset} {$x < $side} {set x [expr {$x + $grid_m5_pitch}]} {
         set pin_x [expr {$x + $strap_span + 2 * $track_pitch}]
     }
 }
-place_pin -pin_name clk -layer $pin_layer -location [list $pin_x $side]
+place_pin -pin_name clk -layer $pin_layer -location [list $pin_x $side] -force_to_die_boundary
 
 proc constrain_groups {groups begin end} {
     set total 0

@@ -34,6 +34,9 @@ repair_timing -setup
 detailed_placement
 check_placement
 
+# New cells take their supplies.
+global_connect
+
 # REPORTS
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} > $reports/setup.rpt

@@ -1,6 +1,6 @@
 # TILE
 TILE_DIR           ?= build/ske_tile
-TILE_RTL           = $(addprefix rtl/,ske_tile.sv ske_tile_front.sv ske_hypothesis.sv ske_magnitude.sv \
+TILE_RTL           = $(addprefix rtl/,ske_pkg.sv ske_tile.sv ske_tile_front.sv ske_hypothesis.sv ske_magnitude.sv \
                        ske_tile_report.sv ske_clock_gate.sv ske_sync.sv ske_reset_sync.sv)
 TILE_SDC           = constraints/ske_tile.func.sdc
 # Left empty, the RTL's default of HYPS_PER_TILE holds.
@@ -98,3 +98,34 @@ $(TILE_ABSTRACT): $(TILE_DIR)/abstract/inputs.sha
 	done
 
 tile-abstract: $(TILE_ABSTRACT)
+
+# DROP
+# The tile's own grid at the slow corner, with every input toggling at the
+# given rate. Drop scales with power, so the result is read per W/mm2.
+TILE_IR_SETTINGS = IR_CORNER=slow IR_VOLTAGE=0.63 IR_INPUT_ACTIVITY=0.2
+
+$(TILE_DIR)/ir/inputs.sha: $(TILE_PLACED) FORCE
+	$(call content_stamp,$@,$(TILE_PLACED) $(TILE_SDC) flow/common/load.tcl flow/common/grid.tcl flow/ske_tile/ir.tcl,$(TILE_LAYOUT_SETTINGS) $(TILE_IR_SETTINGS))
+
+$(TILE_DIR)/ir/ir.log: $(TILE_DIR)/ir/inputs.sha
+	@echo "drop of ske_tile's grid"
+	@$(TILE_LAYOUT_ENV) $(TILE_IR_SETTINGS) INPUT_DB=$(TILE_PLACED) STAGE_DIR=$(TILE_DIR)/ir \
+	$(PNR) -log $(TILE_DIR)/ir/ir.log.tmp flow/ske_tile/ir.tcl > /dev/null 2>&1 \
+	|| { tail -20 $(TILE_DIR)/ir/ir.log.tmp; exit 1; }
+	@mv $(TILE_DIR)/ir/ir.log.tmp $@
+	@grep "^tile:\|^Net\|Total power\|Worstcase IR\|Percentage" $@
+
+tile-ir: $(TILE_DIR)/ir/ir.log
+
+.PHONY: tile-ir
+
+# PICTURE
+TILE_PICTURE = doc/images/ske_tile_placed.png
+
+$(TILE_PICTURE): $(TILE_PLACED) flow/ske_tile/picture.tcl
+	@mkdir -p $(dir $@)
+	@INPUT_DEF=$(TILE_DIR)/place/ske_tile.def IMAGE_FILE=$@ \
+	$(PICTURE) flow/ske_tile/picture.tcl > $(TILE_DIR)/place/picture.log 2>&1 \
+	|| { tail -20 $(TILE_DIR)/place/picture.log; exit 1; }
+
+tile-picture: $(TILE_PICTURE)

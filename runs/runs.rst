@@ -1,0 +1,48 @@
+Runs
+====
+
+One line for each run that decided something. Slacks are in ps at the slow
+corner for setup and the fast corner for hold, with the 5% derate and the
+clock uncertainty, under ideal clocks before the clock tree. Synthesis gives
+only its estimate of the layout's WNS. Overflow is the placer's density
+overflow until global routing gives a routing overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC count
+     - area (um2)
+   * - :doc:`001_tile_synthesis`
+     - tile, H = 4
+     - synthesis
+     - -7
+     - n/a
+     - not timed
+     - n/a
+     - n/a
+     - 2,601
+   * - :doc:`001_tile_synthesis`
+     - tile, H = 5
+     - synthesis
+     - -7
+     - n/a
+     - not timed
+     - n/a
+     - n/a
+     - 3,086
+   * - :doc:`002_tile_placement`
+     - tile, H = 4
+     - placement
+     - +13.8
+     - 0
+     - +1.8
+     - 0.099
+     - not run
+     - 2,878
