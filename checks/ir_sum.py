@@ -29,10 +29,7 @@ def number(value, where):
     return float(value)
 
 
-def drops(report, path):
-    """Drop in percent of the supply, by net; WORST where the report has one figure only."""
-    found = {}
-    figures = report.get("figures", {})
+def figure_table(figures, path, found):
     if not isinstance(figures, dict):
         raise ReportError(f"{path}: figures is not a table")
     for key, value in figures.items():
@@ -48,9 +45,20 @@ def drops(report, path):
             net = match.group("after") or match.group("before")
             found[net] = number(value, f"{path}: {key}")
 
-    for check in report.get("checks", []) if isinstance(report.get("checks"), list) else []:
-        if not isinstance(check, dict) or check.get("name") != "ir":
-            continue
+
+def drops(report, path):
+    """Drop in percent of the supply, by net; WORST where the report has one figure only."""
+    found = {}
+    figure_table(report.get("figures", {}), path, found)
+
+    # The ir check holds its own figures and one item a net.
+    checks = report.get("checks", {})
+    if isinstance(checks, dict):
+        check = checks.get("ir")
+    else:
+        check = next((entry for entry in checks if isinstance(entry, dict) and entry.get("name") == "ir"), None)
+    if isinstance(check, dict):
+        figure_table(check.get("figures", {}), path, found)
         for item in check.get("items", []) or []:
             if not isinstance(item, dict) or "name" not in item:
                 continue

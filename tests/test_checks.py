@@ -157,7 +157,11 @@ def test_ir_sum(tmp_path):
         {"name": "VSS", "figures": {"ir_drop_pct": 2.0}}]}]}))
     assert "3.250%" in assert_fail(command, tmp_path)
 
-    top.write_text(json.dumps({"figures": {"power_mw": 40.0}}))
+    top.write_text(json.dumps({"figures": {"power_mw": 40.0}, "checks": {"ir": {"status": "pass", "figures": {
+        "ir_drop_pct": 1.7}, "items": [{"name": "VDD", "status": "pass"}]}}}))
+    assert "2.875%" in assert_pass(command, tmp_path)
+
+    top.write_text(json.dumps({"figures": {"power_mw": 40.0}, "checks": {"ir": {"status": "fail", "figures": {}}}}))
     assert_fail(command, tmp_path)
     top.write_text(json.dumps({"figures": {"ir_drop_pct": "n/a"}}))
     assert_fail(command, tmp_path)
