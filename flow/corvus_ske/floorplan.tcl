@@ -1,4 +1,5 @@
-source [file join [file dirname [info script]] read.tcl]
+source flow/common/load.tcl
+source flow/common/scan.tcl
 
 # DIE
 # The tile is square. Four columns and two rows with 12 um channels between
@@ -77,7 +78,10 @@ place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
 source [file join [file dirname [info script]] pdn.tcl]
 
 # SCAN FLOPS
-source [file join [file dirname [info script]] scan_swap.tcl]
+# The swap replaces the flops, so exceptions of the SDC that name them are
+# dropped in this session; the next stage reads the SDC again.
+puts "scan flops: [scan_swap [[ord::get_db_block] findNet scan_en]]"
+global_connect
 
 # SAVE
 write_db $::env(RESULTS_DIR)/2_floorplan.odb

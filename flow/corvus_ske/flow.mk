@@ -4,6 +4,7 @@ include flow/corvus_ske/config.mk
 
 TOP_DIR = build/corvus_ske
 TOP_SCRIPTS = flow/corvus_ske
+COMMON_SCRIPTS = flow/common/load.tcl flow/common/scan.tcl flow/common/grid.tcl
 
 # SYNTHESIS
 SYNTH_DIR = $(TOP_DIR)/synth
@@ -23,7 +24,7 @@ $(SYNTH_OUT): $(SYNTH_DIR)/inputs.sha
 # FLOORPLAN
 FLOORPLAN_DIR = $(TOP_DIR)/floorplan
 FLOORPLAN_OUT = $(FLOORPLAN_DIR)/2_floorplan.odb
-FLOORPLAN_SCRIPTS = $(addprefix $(TOP_SCRIPTS)/,read.tcl floorplan.tcl pdn.tcl scan_swap.tcl) flow/common/grid.tcl
+FLOORPLAN_SCRIPTS = $(addprefix $(TOP_SCRIPTS)/,floorplan.tcl pdn.tcl) $(COMMON_SCRIPTS)
 
 floorplan: $(FLOORPLAN_OUT)
 
@@ -31,7 +32,7 @@ $(FLOORPLAN_DIR)/inputs.sha: FORCE $(SYNTH_OUT) $(TILE_ABSTRACT)/ske_tile.lef
 	$(call content_stamp,$@,$(SYNTH_OUT) $(SDC_FILE) $(LEF_FILES) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(FLOORPLAN_SCRIPTS),$(DONT_USE_CELLS) $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y) $(IO_PLACER_H) $(IO_PLACER_V))
 
 $(FLOORPLAN_OUT): $(FLOORPLAN_DIR)/inputs.sha
-	NETLIST=$(SYNTH_OUT) RESULTS_DIR=$(FLOORPLAN_DIR) \
+	INPUT_NETLIST=$(SYNTH_OUT) RESULTS_DIR=$(FLOORPLAN_DIR) \
 	  /usr/bin/time -f 'floorplan: %e s, %M kB' $(PNR) $(TOP_SCRIPTS)/floorplan.tcl > $(FLOORPLAN_DIR)/floorplan.log 2>&1 \
 	  || { tail -20 $(FLOORPLAN_DIR)/floorplan.log; exit 1; }
 	@tail -1 $(FLOORPLAN_DIR)/floorplan.log
@@ -39,7 +40,7 @@ $(FLOORPLAN_OUT): $(FLOORPLAN_DIR)/inputs.sha
 # PLACEMENT
 PLACE_DIR = $(TOP_DIR)/place
 PLACE_OUT = $(PLACE_DIR)/3_place.odb
-PLACE_SCRIPTS = $(addprefix $(TOP_SCRIPTS)/,read.tcl place.tcl scan_stitch.tcl)
+PLACE_SCRIPTS = $(addprefix $(TOP_SCRIPTS)/,place.tcl regions.tcl scan_stitch.tcl) $(COMMON_SCRIPTS)
 
 place: $(PLACE_OUT)
 
@@ -47,7 +48,7 @@ $(PLACE_DIR)/inputs.sha: FORCE $(FLOORPLAN_OUT)
 	$(call content_stamp,$@,$(FLOORPLAN_OUT) $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(PLACE_SCRIPTS),$(DONT_USE_CELLS) $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(TNS_END_PERCENT))
 
 $(PLACE_OUT): $(PLACE_DIR)/inputs.sha
-	DESIGN_DB=$(FLOORPLAN_OUT) RESULTS_DIR=$(PLACE_DIR) \
+	INPUT_DB=$(FLOORPLAN_OUT) RESULTS_DIR=$(PLACE_DIR) \
 	  /usr/bin/time -f 'placement: %e s, %M kB' $(PNR) $(TOP_SCRIPTS)/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
 	  || { tail -20 $(PLACE_DIR)/place.log; exit 1; }
 	@tail -1 $(PLACE_DIR)/place.log
@@ -66,7 +67,7 @@ check: $(PLACE_OUT)
 
 .PHONY: synth floorplan place picture check
 
-# A script of one's own on a saved stage: make -f flow/corvus_ske/flow.mk run-script SCRIPT=file DESIGN_DB=file
+# A script of one's own on a saved stage: make -f flow/corvus_ske/flow.mk run-script SCRIPT=file INPUT_DB=file
 run-script:
 	$(PNR) $(SCRIPT)
 

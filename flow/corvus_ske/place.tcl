@@ -1,7 +1,8 @@
-source [file join [file dirname [info script]] read.tcl]
-read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/common/load.tcl
+source flow/common/scan.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+source [file join [file dirname [info script]] regions.tcl]
 
 # FIRST GLOBAL PLACEMENT
 # Only to give the scan flops a place; the netlist changes after it.
@@ -26,6 +27,9 @@ repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# New cells take their supplies.
+global_connect
 
 # REPORTS
 estimate_parasitics -placement

@@ -1,7 +1,8 @@
 # TOP LEVEL
-# The top's stages run in a make of their own, so that its ORFS settings
-# stay apart from the tile's.
-TOP_FLOW = $(MAKE) --no-print-directory -f flow/corvus_ske/flow.mk
+# The top's stages run in a make of their own with a clean environment, so
+# that its ORFS settings stay apart from the tile's and the platform's lists
+# are not built twice.
+TOP_FLOW = env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$(FLOW_HOME)" $(MAKE) --no-print-directory -f flow/corvus_ske/flow.mk
 
 .PHONY: top-synth top-floorplan top-place top-picture top-check
 top-synth:

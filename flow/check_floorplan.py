@@ -1,0 +1,290 @@
+#!/usr/bin/env python3
+"""Holds each level's placed DEF and flow settings to the floorplan and scan targets."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+# TARGETS
+TILE_UTILIZATION = 68
+CHANNEL = 12.0
+MARGIN_X = 12.0
+MARGIN_Y = 9.0
+TILE_TOP_LAYER = 6
+TOP_TOP_LAYER = 7
+POWER_ONLY_LAYERS = {"M8", "M9"}
+CHAINS = 9
+TILE_CHAINS = 8
+FIRST_STAGE = re.compile(r"_sync\.meta")
+PIN_SIDES = [
+    (re.compile(r"smp_"), "west"),
+    (re.compile(r"skw_"), "east"),
+    (re.compile(r"ring_|scan_|rst_n$|clk$"), "south"),
+]
+PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+
+
+class Def:
+    """The parts of a DEF that the checks read."""
+
+    def __init__(self, path):
+        text = Path(path).read_text()
+        self.units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        box = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+        self.die = [int(value) / self.units for value in box.groups()]
+        self.components = {}
+        for match in re.finditer(
+                r"^\s*- (\S+) (\S+)(?:[^;]*?\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+))?[^;]*;",
+                section(text, "COMPONENTS"), re.M):
+            name, master, x, y, orient = match.groups()
+            location = (int(x) / self.units, int(y) / self.units) if x is not None else None
+            self.components[unescape(name)] = (master, location, orient)
+        self.pins = {}
+        for block in re.split(r"^\s*- ", section(text, "PINS"), flags=re.M)[1:]:
+            name = unescape(block.split()[0])
+            layer = re.search(r"\+ LAYER (\S+)", block)
+            place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", block)
+            net = re.search(r"\+ NET (\S+)", block)
+            self.pins[name] = {
+                "layer": layer.group(1) if layer else None,
+                "location": (int(place.group(1)) / self.units, int(place.group(2)) / self.units) if place else None,
+                "net": unescape(net.group(1)) if net else name,
+            }
+        self.nets = {}
+        self.net_layers = {}
+        for block in re.split(r"^\s*- ", section(text, "NETS"), flags=re.M)[1:]:
+            name = unescape(block.split()[0])
+            self.nets[name] = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", block.split("+")[0])]
+            self.net_layers[name] = set(re.findall(r"(?:ROUTED|NEW) (\w+)", block))
+        self.pin_net = {connection: net for net, connections in self.nets.items() for connection in connections}
+        self.special_layers = {}
+        for block in re.split(r"^\s*- ", section(text, "SPECIALNETS"), flags=re.M)[1:]:
+            name = unescape(block.split()[0])
+            self.special_layers[name] = set(re.findall(r"(?:ROUTED|NEW) (\w+)", block))
+
+
+def section(text, name):
+    match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
+    return match.group(1) if match else ""
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        for name, width, height in re.findall(r"MACRO (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", Path(path).read_text(), re.S):
+            sizes[name] = (float(width), float(height))
+    return sizes
+
+
+def make_settings(path):
+    settings = {}
+    for name, value in re.findall(r"^(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$", Path(path).read_text(), re.M):
+        settings.setdefault(name, value)
+    return settings
+
+
+def layer_number(layer):
+    match = re.fullmatch(r"M(\d+)", layer or "")
+    return int(match.group(1)) if match else None
+
+
+# SCAN CHAINS
+def trace_chain(design, start_net, end_pin, through):
+    """Follows a chain from a net to the output port and returns the scan cells in order.
+
+    through maps a macro's scan input pin to its scan output pin. Scan inputs
+    are followed first, then buffers, and inverters, which repair may have put on a chain.
+    """
+    stack = [(start_net, [])]
+    seen = set()
+    while stack:
+        net, order = stack.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        if end_pin in [pin for inst, pin in design.nets.get(net, []) if inst == "PIN"]:
+            return order
+        steps = []
+        for inst, pin in design.nets.get(net, []):
+            master = design.components.get(inst, ("",))[0]
+            if pin == "SI" and master.startswith("SDFH"):
+                steps.append((2, output_net(design, inst, "QN"), order + [inst]))
+            elif (inst, pin) in through:
+                steps.append((2, output_net(design, inst, through[(inst, pin)]), order + [inst]))
+            elif pin == "A" and PASS_THROUGH.match(master):
+                steps.append((1, output_net(design, inst, "Y"), order))
+        stack.extend((next_net, path) for _, next_net, path in sorted(steps, key=lambda step: step[0]))
+    return None
+
+
+def output_net(design, inst, pin):
+    return design.pin_net.get((inst, pin))
+
+
+def check_chains(design, chain_count, through, errors):
+    flops = {name for name, (master, _, _) in design.components.items() if master.startswith("SDFH")}
+    if not flops:
+        errors.append("no scan flops")
+        return
+    chained = set()
+    for chain in range(chain_count):
+        start = design.pins.get(f"scan_in[{chain}]")
+        if start is None:
+            errors.append(f"no port scan_in[{chain}]")
+            continue
+        order = trace_chain(design, start["net"], f"scan_out[{chain}]", through)
+        if order is None:
+            errors.append(f"scan chain {chain} does not reach scan_out[{chain}]")
+            continue
+        members = [inst for inst in order if inst in flops]
+        if not members:
+            errors.append(f"scan chain {chain} holds no scan flop of this level")
+            continue
+        if FIRST_STAGE.search(order[-1]):
+            errors.append(f"scan chain {chain} ends on the synchronizer stage {order[-1]}")
+        twice = chained.intersection(members)
+        if twice:
+            errors.append(f"scan chain {chain} repeats {sorted(twice)[0]}")
+        chained.update(members)
+    loose = flops - chained
+    if loose:
+        errors.append(f"{len(loose)} scan flops are on no chain, such as {sorted(loose)[0]}")
+
+
+# TILE
+def check_tile(design, settings, errors):
+    if settings.get("TILE_CORE_UTILIZATION") != str(TILE_UTILIZATION):
+        errors.append(f"tile starting utilization is {settings.get('TILE_CORE_UTILIZATION')}, not {TILE_UTILIZATION}")
+    x0, y0, x1, y1 = design.die
+    if abs((x1 - x0) - (y1 - y0)) > 1e-6:
+        errors.append(f"tile outline {x1 - x0:.3f} x {y1 - y0:.3f} um is not square")
+    for name, pin in design.pins.items():
+        number = layer_number(pin["layer"])
+        if number is not None and number > TILE_TOP_LAYER:
+            errors.append(f"tile pin {name} is on {pin['layer']}, above M{TILE_TOP_LAYER}")
+    check_layers(design, TILE_TOP_LAYER, set(), errors)
+    check_chains(design, TILE_CHAINS, {}, errors)
+
+
+# TOP
+def check_top(design, settings, tile_size, errors):
+    if layer_number(settings.get("MAX_ROUTING_LAYER")) != TOP_TOP_LAYER:
+        errors.append(f"top MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}, not M{TOP_TOP_LAYER}")
+    x0, y0, x1, y1 = design.die
+    width, height = x1 - x0, y1 - y0
+    if abs(width - 2 * height) > 1e-6:
+        errors.append(f"top outline {width:.3f} x {height:.3f} um is not 2:1")
+    edge = tile_size[0]
+    if abs(tile_size[0] - tile_size[1]) > 1e-6:
+        errors.append(f"tile {tile_size[0]} x {tile_size[1]} um is not square")
+    if abs(width - (4 * edge + 3 * CHANNEL + 2 * MARGIN_X)) > 1e-3 or abs(height - (2 * edge + CHANNEL + 2 * MARGIN_Y)) > 1e-3:
+        errors.append(f"top outline {width:.3f} x {height:.3f} um is not 4T+60 by 2T+30 for T = {edge}")
+
+    tiles = {}
+    for index in range(8):
+        component = design.components.get(f"u_tile_{index}")
+        if component is None or component[1] is None:
+            errors.append(f"u_tile_{index} is missing or not placed")
+            continue
+        tiles[index] = component
+    if len(tiles) < 8:
+        return
+    south = [tiles[index] for index in range(4)]
+    north = [tiles[index] for index in (7, 6, 5, 4)]
+    for row_name, row, orient in (("south", south, "N"), ("north", north, "FS")):
+        for (master, location, placed_orient), index in zip(row, range(4)):
+            if placed_orient != orient:
+                errors.append(f"{row_name} row tile {index} is placed {placed_orient}, not {orient}")
+        for (_, west, _), (_, east, _) in zip(row, row[1:]):
+            gap = east[0] - (west[0] + edge)
+            if gap <= 0 or gap > CHANNEL + 1e-6:
+                errors.append(f"{row_name} row channel of {gap:.3f} um (west to east order, at most {CHANNEL} um)")
+        if abs(row[0][1][0] - x0 - MARGIN_X) > 1e-6 or abs(x1 - row[-1][1][0] - edge - MARGIN_X) > 1e-6:
+            errors.append(f"{row_name} row margins are not {MARGIN_X} um")
+    for (_, below, _), (_, above, _) in zip(south, north):
+        if abs(below[0] - above[0]) > 1e-6:
+            errors.append("north row tiles do not stand above the south row in snake order")
+        spine = above[1] - (below[1] + edge)
+        if spine <= 0 or spine > CHANNEL + 1e-6:
+            errors.append(f"spine channel of {spine:.3f} um (at most {CHANNEL} um)")
+    if abs(south[0][1][1] - y0 - MARGIN_Y) > 1e-6 or abs(y1 - north[0][1][1] - edge - MARGIN_Y) > 1e-6:
+        errors.append(f"south and north margins are not {MARGIN_Y} um")
+
+    for name, pin in design.pins.items():
+        if name in ("VDD", "VSS"):
+            continue
+        number = layer_number(pin["layer"])
+        if number is None or number > TOP_TOP_LAYER:
+            errors.append(f"top pin {name} is on {pin['layer']}, not M1 to M{TOP_TOP_LAYER}")
+        if pin["location"] is None:
+            errors.append(f"top pin {name} is not placed")
+            continue
+        x, y = pin["location"]
+        side = {abs(x - x0): "west", abs(x1 - x): "east", abs(y - y0): "south", abs(y1 - y): "north"}
+        found = side[min(side)]
+        for pattern, wanted in PIN_SIDES:
+            if pattern.match(name) and found != wanted:
+                errors.append(f"top pin {name} is on the {found} edge, not the {wanted} edge")
+    clock = design.pins.get("clk")
+    if clock and clock["location"] and clock["location"][0] - x0 > MARGIN_X:
+        errors.append("clk is not at the south-west corner")
+
+    check_layers(design, TOP_TOP_LAYER, POWER_ONLY_LAYERS, errors)
+    through = {(f"u_tile_{index}", f"scan_in[{chain}]"): f"scan_out[{chain}]" for index in range(8) for chain in range(TILE_CHAINS)}
+    check_chains(design, CHAINS, through, errors)
+
+
+def check_layers(design, top_layer, power_only, errors):
+    for name, layers in design.net_layers.items():
+        for layer in layers:
+            number = layer_number(layer)
+            if number is not None and (number > top_layer or layer in power_only):
+                errors.append(f"signal net {name} is routed on {layer}")
+                break
+    for name, layers in design.special_layers.items():
+        if layers & power_only and name not in ("VDD", "VSS"):
+            errors.append(f"special net {name} uses the power-only layers")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--tile-def", default="build/ske_tile/place/ske_tile.def")
+    parser.add_argument("--tile-settings", default="flow/ske_tile/rules.mk")
+    parser.add_argument("--top-def", default="build/corvus_ske/place/3_place.def")
+    parser.add_argument("--top-settings", default="flow/corvus_ske/config.mk")
+    parser.add_argument("--tile-lef", default="build/ske_tile/abstract/ske_tile.lef")
+    parser.add_argument("--level", choices=("tile", "top", "both"), default="both")
+    args = parser.parse_args()
+
+    errors = []
+    try:
+        if args.level in ("tile", "both"):
+            tile_errors = []
+            check_tile(Def(args.tile_def), make_settings(args.tile_settings), tile_errors)
+            errors += [f"tile: {error}" for error in tile_errors]
+        if args.level in ("top", "both"):
+            size = lef_sizes([args.tile_lef]).get("ske_tile")
+            if size is None:
+                raise FileNotFoundError(f"no ske_tile in {args.tile_lef}")
+            top_errors = []
+            check_top(Def(args.top_def), make_settings(args.top_settings), size, top_errors)
+            errors += [f"top: {error}" for error in top_errors]
+    except (OSError, AttributeError, ValueError) as error:
+        print(f"FAIL: cannot check: {error}")
+        return 1
+
+    for error in errors:
+        print(f"FAIL: {error}")
+    if errors:
+        return 1
+    print(f"PASS: floorplan and scan targets of {args.level}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
