@@ -38,7 +38,8 @@ Cell counts
 The plan expected about 40,000 cells and 2,400 flops a tile. The flops are
 close to that, but the logic came out at less than half. Each hypothesis adds
 about 3,400 cells, so 40,000 would need H = 10 or so, outside the accepted
-range of 2 to 5. The nearest size in range is H = 5, with 22,635 cells. The
+range of 2 to 5. The nearest size in range is H = 5, with 22,635 cells, and
+the RTL now takes that size (:doc:`003_tile_placement_h5`). The
 sign-off estimate in ``signoff/ske_tile.limits.toml`` (80,000 cells) is far
 above either.
 

@@ -46,3 +46,12 @@ overflow until global routing gives a routing overflow.
      - 0.099
      - not run
      - 2,878
+   * - :doc:`003_tile_placement_h5`
+     - tile, H = 5
+     - placement
+     - -40.0
+     - -2,422
+     - +1.6
+     - 0.100
+     - not run
+     - 3,428
