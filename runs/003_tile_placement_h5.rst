@@ -65,7 +65,7 @@ is a product register of ``ske_hypothesis``, fed from ``u_front.q_window``:
    * - ``u_front.q_window[130]``
      - ``gen_hyp[3].u_hypothesis.prod_odd[3][13]``
      - 17
-     -
+     - 670
      - -35.4
    * - ``gen_hyp[1].u_hypothesis.qf_even_late[1]``
      - ``gen_hyp[1].u_hypothesis.q_lag_diff[16]``
