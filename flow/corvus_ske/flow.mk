@@ -3,6 +3,7 @@ include tools/tools.mk
 include flow/corvus_ske/config.mk
 
 TOP_DIR = build/corvus_ske
+PYTHON ?= python3
 TOP_SCRIPTS = flow/corvus_ske
 COMMON_SCRIPTS = flow/common/load.tcl flow/common/scan.tcl flow/common/grid.tcl
 
@@ -53,6 +54,12 @@ $(PLACE_OUT): $(PLACE_DIR)/inputs.sha
 	  || { tail -20 $(PLACE_DIR)/place.log; exit 1; }
 	@tail -1 $(PLACE_DIR)/place.log
 
+# BUMPS
+# The supply bumps as the sign-off configuration's power sources. The file is
+# committed and made again whenever the die or the M9 straps move.
+bumps: $(FLOORPLAN_OUT)
+	$(PYTHON) $(TOP_SCRIPTS)/bumps.py --def $(FLOORPLAN_DIR)/2_floorplan.def --output $(TOP_SCRIPTS)/bumps.toml
+
 # PICTURE
 PICTURE_OUT = doc/images/corvus_ske_placed.png
 
@@ -65,7 +72,7 @@ picture: $(PLACE_OUT)
 check: $(PLACE_OUT)
 	$(PYTHON) flow/check_floorplan.py --level top
 
-.PHONY: synth floorplan place picture check
+.PHONY: synth floorplan place bumps picture check
 
 # A script of one's own on a saved stage: make -f flow/corvus_ske/flow.mk run-script SCRIPT=file INPUT_DB=file
 run-script:

@@ -17,13 +17,12 @@ set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
 set mesh_width 1.6
 set mesh_pitch 6.25
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
-proc first_edge {centre pitch width} {
-  set edge [expr {$centre - $pitch / 4 - $width / 2}]
-  return [format %.3f [expr {$edge - floor($edge / $pitch) * $pitch}]]
+proc first_strap {centre pitch} {
+  set first [expr {$centre - $pitch / 4}]
+  return [format %.3f [expr {$first - floor($first / $pitch) * $pitch}]]
 }
-set mesh_offset_x [first_edge $centre_x $mesh_pitch $mesh_width]
-set mesh_offset_y [first_edge $centre_y $mesh_pitch $mesh_width]
-
+set mesh_offset_x [first_strap $centre_x $mesh_pitch]
+set mesh_offset_y [first_strap $centre_y $mesh_pitch]
 
 # CORE GRID
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER

@@ -44,7 +44,7 @@ proc place_group {name patterns boxes} {
 }
 
 # SPINE
-place_group spine_centre {u_spine.centre_* u_spine.score_* u_spine.port_*} \
+place_group spine_centre {u_spine.centre_* u_spine.port_*} \
   [list [list [expr {$centre - $reach}] $spine_low [expr {$centre + $reach}] $spine_high]]
 place_group spine_west {u_spine.west_*} \
   [list [list [expr {$quarter_west - $reach}] $spine_low [expr {$quarter_west + $reach}] $spine_high]]

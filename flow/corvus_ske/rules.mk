@@ -4,7 +4,7 @@
 # are not built twice.
 TOP_FLOW = env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$(FLOW_HOME)" $(MAKE) --no-print-directory -f flow/corvus_ske/flow.mk
 
-.PHONY: top-synth top-floorplan top-place top-picture top-check
+.PHONY: top-synth top-floorplan top-place top-bumps top-picture top-check
 top-synth:
 	$(TOP_FLOW) synth
 
@@ -13,6 +13,9 @@ top-floorplan:
 
 top-place:
 	$(TOP_FLOW) place
+
+top-bumps:
+	$(TOP_FLOW) bumps
 
 top-picture:
 	$(TOP_FLOW) picture
