@@ -196,10 +196,10 @@ def check_top(design, settings, tile_size, errors):
         return
     south = [tiles[index] for index in range(4)]
     north = [tiles[index] for index in (7, 6, 5, 4)]
-    for row_name, row, orient in (("south", south, "N"), ("north", north, "FS")):
-        for (master, location, placed_orient), index in zip(row, range(4)):
+    for row_name, row, names, orient in (("south", south, range(4), "N"), ("north", north, (7, 6, 5, 4), "FS")):
+        for (master, location, placed_orient), index in zip(row, names):
             if placed_orient != orient:
-                errors.append(f"{row_name} row tile {index} is placed {placed_orient}, not {orient}")
+                errors.append(f"{row_name} row tile u_tile_{index} is placed {placed_orient}, not {orient}")
         for (_, west, _), (_, east, _) in zip(row, row[1:]):
             gap = east[0] - (west[0] + edge)
             if gap <= 0 or gap > CHANNEL + 1e-6:
