@@ -40,10 +40,11 @@ module ske_ring_node (
   logic        holding;
 
   // INPUT REGISTER
-  // After a reset the node may wake up inside a frame, so it takes no byte
-  // until the ring has been idle for a cycle. The register keeps sampling
-  // the pins during reset, because the synchronized reset is released a
-  // cycle after byte 0 of a frame sent right after ring_rst_n rises.
+  // The input register and its framing run through a ring reset, so that a
+  // frame sent right after ring_rst_n rises keeps its byte 0, which arrives
+  // while the synchronized reset is still low. Only after power-up may the
+  // node wake inside a frame, so it takes no byte until the ring has been
+  // idle for a cycle.
   logic       aligned;
   logic       in_valid;
   logic [7:0] in_data;
@@ -51,20 +52,13 @@ module ske_ring_node (
   logic       in_request;     // the frame of this byte is a request
 
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
-      aligned     <= ~ring_in_valid;
-      in_valid    <= ring_in_valid & aligned;
-      in_data     <= ring_in_data;
-      in_position <= '0;
+    aligned  <= aligned | ~ring_in_valid;
+    in_valid <= ring_in_valid & aligned;
+    in_data  <= ring_in_data;
+    if (in_valid && in_position != LAST_BYTE) begin
+      in_position <= in_position + 3'd1;
     end else begin
-      aligned  <= aligned | ~ring_in_valid;
-      in_valid <= ring_in_valid & aligned;
-      in_data  <= ring_in_data;
-      if (in_valid && in_position != LAST_BYTE) begin
-        in_position <= in_position + 3'd1;
-      end else begin
-        in_position <= '0;
-      end
+      in_position <= '0;
     end
   end
 
@@ -86,8 +80,9 @@ module ske_ring_node (
   end
 
   always_ff @(posedge ring_clk) begin
+    // the rest of a frame that the reset cut is dropped
     if (!ring_rst_n) begin
-      frame_mode <= FORWARD;
+      frame_mode <= DROP;
       in_request <= 1'b0;
     end else if (in_valid && in_position == 3'd0) begin
       frame_mode <= byte_mode;
