@@ -78,14 +78,16 @@ set_false_path -hold -from [get_clocks ring_clk] -to $request_sync
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to $acknowledge_sync
 set_false_path -hold -from [get_clocks clk] -to $acknowledge_sync
 # The request word is launched with the request and held until the
-# acknowledge returns, and the answer word is launched with the acknowledge
-# and held until the request falls. The core writes the request word on its
-# third edge after the request and the ring takes the answer on its third
-# edge after the acknowledge, so one core period bounds the settling with
-# margin.
+# acknowledge returns. The core takes it on its third edge after the
+# request rises, so at least two core periods (1,356 ps) after launch. The
+# bound of 1,000 ps keeps over 300 ps of that for the difference between the
+# two clock trees, which -ignore_clock_latency leaves out.
 set request_word [get_cells {u_ring_bridge.request_write* u_ring_bridge.request_address* u_ring_bridge.request_data*}]
-set answer_word [get_cells {u_ring_bridge.answer_status* u_ring_bridge.answer_data*}]
-set_max_delay -ignore_clock_latency $clk_period -from $request_word -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 1000 -from $request_word -to [get_clocks clk]
 set_false_path -hold -from $request_word -to [get_clocks clk]
+# The answer word is launched with the acknowledge and held until the
+# request falls. The ring takes it on its third edge after the acknowledge,
+# so one core period bounds its settling with margin.
+set answer_word [get_cells {u_ring_bridge.answer_status* u_ring_bridge.answer_data*}]
 set_max_delay -ignore_clock_latency $clk_period -from $answer_word -to [get_clocks ring_clk]
 set_false_path -hold -from $answer_word -to [get_clocks ring_clk]
