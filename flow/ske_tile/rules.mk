@@ -10,7 +10,7 @@ TILE_PARAMETERS    = $(if $(TILE_HYPS_PER_TILE),HYPS_PER_TILE=$(TILE_HYPS_PER_TI
 # SYNTHESIS
 # The estimate carries the flow's derate, and a price on leaky Vts holds the
 # SLVT share under its limit.
-TILE_SYNTH_FIGURES  ?= derate 0.05 leak_price 0.15
+TILE_SYNTH_FIGURES  ?= derate 0.05 leak_price 0.08
 TILE_NETLIST        = $(TILE_DIR)/synth/ske_tile.v
 TILE_SYNTH_SETTINGS = $(TILE_PARAMETERS) $(TILE_SYNTH_FIGURES) $(SLOW_LIB_FILES) $(DONT_USE_CELLS)
 
@@ -71,7 +71,89 @@ $(TILE_PLACED): $(TILE_DIR)/place/inputs.sha
 
 tile-place: $(TILE_PLACED)
 
-.PHONY: tile-synth tile-floorplan tile-place tile-abstract tile-picture
+# BACK END
+# Settings of the stages behind placement. Clock buffers are LVT, and the
+# tree's skew bound is the tile's share of the clock budget.
+TILE_BACKEND_ENV = TILE_SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) TILE_CLOCK_LAYERS=$(TILE_CLOCK_LAYERS) \
+	CTS_ROOT_BUFFER=$(TILE_CTS_ROOT_BUFFER) CTS_BUFFERS='$(TILE_CTS_BUFFERS)' CTS_MAX_SKEW=$(TILE_CTS_MAX_SKEW) CTS_OPTIONS='$(TILE_CTS_OPTIONS)' \
+	SETUP_SLACK_MARGIN=$(TILE_SETUP_SLACK_MARGIN) HOLD_SLACK_MARGIN=$(TILE_HOLD_SLACK_MARGIN)
+TILE_SIGNAL_LAYERS      ?= M2-M6
+TILE_CLOCK_LAYERS       ?= M4-M6
+TILE_CTS_ROOT_BUFFER    ?= BUFx12_ASAP7_75t_L
+TILE_CTS_BUFFERS        ?= BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
+TILE_CTS_MAX_SKEW       ?= 60
+TILE_CTS_OPTIONS        ?=
+TILE_SETUP_SLACK_MARGIN ?= 0
+TILE_HOLD_SLACK_MARGIN  ?= 5
+TILE_BACKEND_SETTINGS   = $(TILE_LAYOUT_SETTINGS) $(TILE_BACKEND_ENV)
+
+# CLOCK TREE
+TILE_CTS = $(TILE_DIR)/cts/ske_tile.odb
+
+$(TILE_DIR)/cts/inputs.sha: $(TILE_PLACED) FORCE
+	$(call content_stamp,$@,$(TILE_PLACED) $(TILE_SDC) flow/common/load.tcl flow/ske_tile/cts.tcl,$(TILE_BACKEND_SETTINGS))
+
+$(TILE_CTS): $(TILE_DIR)/cts/inputs.sha
+	@echo "clock tree of ske_tile"
+	@$(TILE_LAYOUT_ENV) $(TILE_BACKEND_ENV) INPUT_DB=$(TILE_PLACED) STAGE_DIR=$(TILE_DIR)/cts \
+	$(PNR) -log $(TILE_DIR)/cts/cts.log flow/ske_tile/cts.tcl > /dev/null 2>&1 \
+	|| { tail -20 $(TILE_DIR)/cts/cts.log; exit 1; }
+	@grep "^tile:" $(TILE_DIR)/cts/cts.log
+
+tile-cts: $(TILE_CTS)
+
+# ROUTING
+# Decaps fill the larger gaps and fillers the rest, before detailed routing.
+# Each Vt has its own, since a gap takes the implant of its neighbours.
+TILE_ROUTED = $(TILE_DIR)/route/ske_tile.odb
+TILE_ROUTING_LAYER_ADJUSTMENT ?= 0.25
+TILE_FILL_CELLS ?= $(foreach vt,L R SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
+TILE_ROUTE_ENV  = ROUTING_LAYER_ADJUSTMENT=$(TILE_ROUTING_LAYER_ADJUSTMENT) TILE_FILL_CELLS='$(TILE_FILL_CELLS)'
+
+$(TILE_DIR)/route/inputs.sha: $(TILE_CTS) FORCE
+	$(call content_stamp,$@,$(TILE_CTS) $(TILE_SDC) flow/common/load.tcl flow/ske_tile/route.tcl,$(TILE_BACKEND_SETTINGS) $(TILE_ROUTE_ENV))
+
+$(TILE_ROUTED): $(TILE_DIR)/route/inputs.sha
+	@echo "routing of ske_tile"
+	@$(TILE_LAYOUT_ENV) $(TILE_BACKEND_ENV) $(TILE_ROUTE_ENV) INPUT_DB=$(TILE_CTS) STAGE_DIR=$(TILE_DIR)/route \
+	$(PNR) -log $(TILE_DIR)/route/route.log flow/ske_tile/route.tcl > /dev/null 2>&1 \
+	|| { tail -20 $(TILE_DIR)/route/route.log; exit 1; }
+	@grep "^tile:\|overflow" $(TILE_DIR)/route/route.log
+
+tile-route: $(TILE_ROUTED)
+
+# FINAL
+# Netlist, DEF, parasitics of each corner and the GDS, merged from the DEF
+# and the kit's cell layouts.
+TILE_FINAL      = $(TILE_DIR)/final/ske_tile.gds
+TILE_FINAL_ENV  = PHYSICAL_CELLS='TAPCELL* DECAP* FILLER*'
+TILE_GDS_PYTHON ?= $(PYTHON_EXE)
+TILE_GDS_ENV    = GDS_LEF_FILES='$(TECH_LEF) $(LEF_FILES)' GDS_CELL_FILES='$(GDS_FILES)'
+
+$(TILE_DIR)/final/inputs.sha: $(TILE_ROUTED) FORCE
+	$(call content_stamp,$@,$(TILE_ROUTED) $(TILE_SDC) flow/common/load.tcl flow/ske_tile/final.tcl flow/ske_tile/gds.py,$(TILE_BACKEND_SETTINGS) $(TILE_FINAL_ENV) $(TILE_GDS_ENV))
+
+$(TILE_FINAL): $(TILE_DIR)/final/inputs.sha
+	@echo "final views of ske_tile"
+	@$(TILE_LAYOUT_ENV) $(TILE_BACKEND_ENV) $(TILE_FINAL_ENV) INPUT_DB=$(TILE_ROUTED) STAGE_DIR=$(TILE_DIR)/final \
+	$(PNR) -log $(TILE_DIR)/final/final.log flow/ske_tile/final.tcl > /dev/null 2>&1 \
+	|| { tail -20 $(TILE_DIR)/final/final.log; exit 1; }
+	@grep "^tile:" $(TILE_DIR)/final/final.log
+	@$(TILE_GDS_ENV) $(TILE_GDS_PYTHON) flow/ske_tile/gds.py $(TILE_DIR)/final/ske_tile.def $@.tmp $(KLAYOUT_TECH_FILE) \
+	> $(TILE_DIR)/final/gds.log 2>&1 || { tail -20 $(TILE_DIR)/final/gds.log; exit 1; }
+	@mv $@.tmp $@
+	@cat $(TILE_DIR)/final/gds.log
+
+TILE_FINAL_PICTURE = doc/images/ske_tile.png
+
+$(TILE_FINAL_PICTURE): $(TILE_FINAL) flow/ske_tile/picture.tcl
+	@INPUT_DEF=$(TILE_DIR)/final/ske_tile.def IMAGE_FILE=$@ \
+	$(PICTURE) flow/ske_tile/picture.tcl > $(TILE_DIR)/final/picture.log 2>&1 \
+	|| { tail -20 $(TILE_DIR)/final/picture.log; exit 1; }
+
+tile-final: $(TILE_FINAL) $(TILE_FINAL_PICTURE)
+
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract tile-picture
 
 # A script of one's own on a saved stage: make tile-script SCRIPT=x.tcl STAGE=place
 STAGE ?= place
