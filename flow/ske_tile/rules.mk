@@ -126,7 +126,7 @@ tile-route: $(TILE_ROUTED)
 # Netlist, DEF, parasitics of each corner and the GDS, merged from the DEF
 # and the kit's cell layouts.
 TILE_FINAL      = $(TILE_DIR)/final/ske_tile.gds
-TILE_FINAL_ENV  = PHYSICAL_CELLS='TAPCELL* DECAP* FILLER*'
+TILE_FINAL_ENV  = PHYSICAL_CELLS='TAPCELL* DECAP* FILLER*' SPEF_CORNERS='slow fast typical'
 TILE_GDS_PYTHON ?= $(PYTHON_EXE)
 TILE_GDS_ENV    = GDS_LEF_FILES='$(TECH_LEF) $(LEF_FILES)' GDS_CELL_FILES='$(GDS_FILES)'
 
@@ -139,9 +139,9 @@ $(TILE_FINAL): $(TILE_DIR)/final/inputs.sha
 	$(PNR) -log $(TILE_DIR)/final/final.log flow/ske_tile/final.tcl > /dev/null 2>&1 \
 	|| { tail -20 $(TILE_DIR)/final/final.log; exit 1; }
 	@grep "^tile:" $(TILE_DIR)/final/final.log
-	@$(TILE_GDS_ENV) $(TILE_GDS_PYTHON) flow/ske_tile/gds.py $(TILE_DIR)/final/ske_tile.def $@.tmp $(KLAYOUT_TECH_FILE) \
+	@$(TILE_GDS_ENV) $(TILE_GDS_PYTHON) flow/ske_tile/gds.py $(TILE_DIR)/final/ske_tile.def $(TILE_DIR)/final/partial.gds $(KLAYOUT_TECH_FILE) \
 	> $(TILE_DIR)/final/gds.log 2>&1 || { tail -20 $(TILE_DIR)/final/gds.log; exit 1; }
-	@mv $@.tmp $@
+	@mv $(TILE_DIR)/final/partial.gds $@
 	@cat $(TILE_DIR)/final/gds.log
 
 TILE_FINAL_PICTURE = doc/images/ske_tile.png
@@ -163,18 +163,23 @@ tile-script:
 .PHONY: tile-script
 
 # ABSTRACT
-# LEF and one Liberty view a corner, for the top, from the latest tile stage
-# (placement for now).
-TILE_ABSTRACT_SOURCE ?= $(TILE_PLACED)
-TILE_ABSTRACT = $(TILE_DIR)/abstract/ske_tile.lef
+# LEF and one Liberty view a corner, for the top, from the routed tile with
+# its extracted parasitics. TILE_ABSTRACT_SOURCE=$(TILE_PLACED) gives an early
+# one from the placement.
+TILE_ABSTRACT_SOURCE  ?= $(TILE_DIR)/final/ske_tile.odb
+TILE_ABSTRACT_CORNERS = slow fast typical
+TILE_ABSTRACT         = $(TILE_DIR)/abstract/ske_tile.lef
+TILE_ABSTRACT_SPEF    = $(if $(filter $(TILE_DIR)/final/%,$(TILE_ABSTRACT_SOURCE)),$(TILE_DIR)/final/ske_tile.$$corner.spef)
 
-$(TILE_DIR)/abstract/inputs.sha: $(TILE_ABSTRACT_SOURCE) FORCE
-	$(call content_stamp,$@,$(TILE_ABSTRACT_SOURCE) $(TILE_SDC) flow/common/load.tcl flow/ske_tile/abstract.tcl,$(TILE_LAYOUT_SETTINGS))
+$(TILE_DIR)/abstract/inputs.sha: $(if $(TILE_ABSTRACT_SPEF),$(TILE_FINAL),$(TILE_ABSTRACT_SOURCE)) FORCE
+	$(call content_stamp,$@,$(TILE_ABSTRACT_SOURCE) $(TILE_SDC) flow/common/load.tcl flow/ske_tile/abstract.tcl,$(TILE_LAYOUT_SETTINGS) $(TILE_ABSTRACT_CORNERS))
 
 $(TILE_ABSTRACT): $(TILE_DIR)/abstract/inputs.sha
 	@echo "abstract of ske_tile from $(TILE_ABSTRACT_SOURCE)"
-	@for corner in slow fast; do \
-	  $(TILE_LAYOUT_ENV) CORNERS=$$corner TIMING_VIEW=1 INPUT_DB=$(TILE_ABSTRACT_SOURCE) ABSTRACT_DIR=$(TILE_DIR)/abstract \
+	@for corner in $(TILE_ABSTRACT_CORNERS); do \
+	  $(TILE_LAYOUT_ENV) CORNERS=$$corner TYPICAL_LIB_FILES='$(TC_NLDM_LIB_FILES)' TIMING_VIEW=1 \
+	  INPUT_DB=$(TILE_ABSTRACT_SOURCE) ABSTRACT_DIR=$(TILE_DIR)/abstract \
+	  $(if $(TILE_ABSTRACT_SPEF),ABSTRACT_SPEF=$(TILE_ABSTRACT_SPEF)) \
 	  $(PNR) -log $(TILE_DIR)/abstract/$$corner.log flow/ske_tile/abstract.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(TILE_DIR)/abstract/$$corner.log; exit 1; }; \
 	done
