@@ -18,6 +18,7 @@ PICTURE          = QT_QPA_PLATFORM=offscreen $(OPENROAD_VIEWER) -exit -no_splash
 # SIMULATION AND EQUIVALENCE
 SIMULATOR         ?= poppy
 EQUIVALENCE_CHECK ?= eqcheck
+include tools/equiv.mk
 
 # The port budget helper that the SDC files source.
 export SDC_HELPER_DIR ?= /opt/signoff

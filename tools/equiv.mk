@@ -1,0 +1,27 @@
+# Equivalence of a level's final netlist with its RTL. A level's rules call
+#   $(call equiv_run,FOLDER,TOP,RTL FILES,NETLIST,REMOVED PORTS,HELD INPUTS)
+# with HELD INPUTS as name:value pairs, for example scan_en:0.
+
+EQUIV_BUDGET_S ?= 1800
+EQUIV_LIBS     ?= $(SLOW_LIB_FILES)
+
+equiv_comma := ,
+equiv_empty :=
+equiv_space := $(equiv_empty) $(equiv_empty)
+
+# The checker refuses paths through symbolic links and inputs in its working
+# folder, so it runs in the real folder with its inputs in in/ below.
+define equiv_run
+	@rm -rf $(1)/in $(1)/job.yaml $(1)/equiv.log && mkdir -p $(1)/in
+	@$(GATESYN) ref --top $(2) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --remove-port ,$(5)) \
+	  --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+	@python3 tools/equiv_ports.py $(4) $(1)/in/net.v $(5)
+	@sed -e "s|@TOP@|$(2)|g" \
+	  -e "s|@LIBS@|$(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(EQUIV_LIBS)))|" \
+	  -e "s|@CONSTANTS@|$(subst :,:$(equiv_space),$(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(6))))|" \
+	  -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" -e "s|@THREADS@|$(NUM_CORES)|" \
+	  tools/equiv.job > $(1)/job.yaml
+	@cd $$(realpath $(1)) && $(EQUIVALENCE_CHECK) --config job.yaml > equiv.log 2>&1; \
+	status=$$?; tail -5 equiv.log; \
+	if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
+endef
