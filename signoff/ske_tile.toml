@@ -1,4 +1,4 @@
-include = ["signoff/ske_tile.limits.toml"]
+include = ["signoff/ske_tile.limits.toml", "signoff/ske_tile.power.toml"]
 design = "designs/ske_tile.json"
 
 [files]

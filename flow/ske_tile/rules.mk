@@ -153,7 +153,29 @@ $(TILE_FINAL_PICTURE): $(TILE_FINAL) flow/ske_tile/picture.tcl
 
 tile-final: $(TILE_FINAL) $(TILE_FINAL_PICTURE)
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract tile-picture
+# SUPPLY SOURCES
+# The sign-off's drop analysis feeds the tile where the top's M7 straps
+# cross its M6 straps. Run again when the grid or the side changes.
+TILE_POWER_SOURCES = signoff/ske_tile.power.toml
+
+tile-ir-sources: $(TILE_FINAL)
+	@python3 flow/ske_tile/ir_sources.py flow/common/grid.tcl $(TILE_DIR)/final/ske_tile.def $(TILE_POWER_SOURCES)
+
+.PHONY: tile-ir-sources
+
+# EQUIVALENCE
+# The final netlist against the RTL, in functional mode. The scan outputs,
+# which the RTL ties low, are left out of both sides.
+TILE_EQUIV = $(TILE_DIR)/equiv/proved
+
+$(TILE_EQUIV): $(TILE_FINAL) $(TILE_RTL) tools/equiv.mk tools/equiv.job tools/equiv_ports.py
+	@echo "equivalence of ske_tile's final netlist with its RTL"
+	$(call equiv_run,$(TILE_DIR)/equiv,ske_tile,$(TILE_RTL),$(TILE_DIR)/final/ske_tile.v,scan_out,scan_en:0)
+	@touch $@
+
+tile-equiv: $(TILE_EQUIV)
+
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-equiv tile-abstract tile-picture
 
 # A script of one's own on a saved stage: make tile-script SCRIPT=x.tcl STAGE=place
 STAGE ?= place
