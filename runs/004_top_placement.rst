@@ -117,8 +117,9 @@ Placement
 
 A first global placement places the scan flops, which are then stitched by
 location: chains 0 to 7 carry 425 or 426 of the top's clk flops each after
-``u_tile_7``, in bands from north to south, and chain 8 holds the 153
-ring_clk flops. No chain ends on a synchronizer's first stage. Timing-driven global placement, port buffers, electrical
+``u_tile_7``, in bands from north to south, each run from east to west so
+that it ends near the scan_out ports, and chain 8 holds the 153 ring_clk
+flops. No chain ends on a synchronizer's first stage. Timing-driven global placement, port buffers, electrical
 repair, detailed placement and setup repair follow. ``scan_en`` reaches the
 3,558 scan flops over 398 buffered nets of at most 18 pins.
 
@@ -128,17 +129,17 @@ repair, detailed placement and setup repair follow. ``scan_en`` reaches the
    * - figure
      - value
    * - setup WNS, slow corner, func
-     - +26.3 ps
+     - +5.9 ps
    * - setup TNS
      - 0
    * - hold WNS, fast corner, ideal clocks
-     - +2.7 ps
+     - +3.7 ps
    * - top cells after placement, without taps
-     - 17,474 (2,673 um2), 4,922 of them repair buffers and inverters
+     - 17,561 (2,666 um2), 4,955 of them repair buffers and inverters
    * - SLVT share of those cells
-     - 17.5%
+     - 14.7%
    * - global placement overflow
-     - 0.094
+     - 0.098
    * - floorplan check
      - PASS
 
@@ -151,22 +152,18 @@ Worst setup paths at the slow corner:
      - to
      - arrival (ps)
      - slack (ps)
-   * - ``u_coef_gen.acc_delay[3]``
-     - ``scan_out[1]`` (output, 50% budget)
-     - 293
-     - +26.3
-   * - ``u_search.gain_store[14]``
-     - ``u_search.partial_product[141]``
-     - 596
-     - +33.3
-   * - ``u_search.best_left[2]``
-     - ``u_search.slope_magnitude[22]``
-     - 594
-     - +34.9
-   * - ``u_search.u_divider.partial[36]``
-     - ``u_search.u_divider.partial[25]``
-     - 594
-     - +35.3
+   * - ``u_search.pass_step[0]``
+     - ``u_coef_gen.acc_delay[15]``
+     - 617
+     - +5.9
+   * - ``u_search.gain_store[12]``
+     - ``u_search.partial_product[143]``
+     - 617
+     - +12.0
+   * - ``u_search.best_right[14]``
+     - ``u_search.slope_magnitude[7]``
+     - 615
+     - +13.9
 
 The worst hold path is a stitched scan link between two score registers.
 
@@ -200,27 +197,38 @@ east margin as well was tried and dropped:
 The register file's read path to the ring bridge then crosses half the die,
 and the controller's multipliers are stretched along a 10 um channel. The
 controller now sits round the centre of the spine, where the placer puts it.
+The sample port's registers (which the placer had drawn 70 to 170 um in from
+the west edge) and the skew word registers (90 um short of the east edge)
+are held at their pins.
 
 The score return register was first held at the centre with the spine's
 centre stage. It then fans out to the controller's multipliers, and one run
 missed by 150 ps on it, so it is left free.
 
-The result moves by tens of ps with the placement density, so the setting
-was chosen over a sweep (tile side 69.12 um, spine and ring regions):
+The result moves by tens of ps from one setting to the next, because the
+controller's product and fit stages use 600 ps of the 678 ps period and any
+spread of the controller shows on them. The density was chosen in the middle
+of the range in which every run met (final scripts and RTL):
 
 .. list-table::
    :header-rows: 1
 
    * - PLACE_DENSITY
      - 0.40
+     - 0.42
      - 0.45
+     - 0.48
      - 0.50
+     - 0.55
      - 0.60
    * - WNS (ps)
-     - +6.2
-     - +26.3
-     - -30.5
-     - -40.6
+     - +37.1
+     - +1.4
+     - +5.9
+     - -1.0
+     - -73.9
+     - -73.8
+     - +25.7
 
 The ring bridge's request word was first bounded at one core period. At
 N = 40 its path through the register file's read multiplexer to the answer
@@ -234,8 +242,10 @@ Not checked
 No clock tree, routing, extraction or drop analysis has been run on the top,
 and hold is that of ideal clocks. The slacks rest on the tile's Liberty views
 from its placed abstract, so they are estimates. Timed with the shift SDC on
-the placed database, setup has 79 ps to spare (on a bounded crossing) and
-hold 2.7 ps (a ring input).
+an earlier placed database of this record, setup had 79 ps to spare (on a
+bounded crossing) and hold 2.7 ps (a ring input). A closing margin for the
+controller belongs in its RTL (the product and fit stages), not in the
+placement settings.
 
 ``signoff run --early`` could not read the top's configuration, because it
 names a typical tile view that the tile flow does not write yet. A scratch

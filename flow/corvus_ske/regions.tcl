@@ -43,6 +43,17 @@ proc place_group {name patterns boxes} {
   puts "region $name: $count cells"
 }
 
+# PORT REGISTERS
+# The sample port's registers stand in the west margin and the spine's west
+# end, at the sample pins. The skew word registers stand in the east margin
+# at the skew word pins.
+set margin 12.0
+place_group ingress {u_ingress.*} [list \
+  [list 0 [expr {$spine_low - $reach}] $margin [expr {$spine_high + $reach}]] \
+  [list $margin $spine_low [expr {$margin + $reach}] $spine_high]]
+place_group skew_word {u_search.skw_*} \
+  [list [list [expr {$die_width - $margin}] [expr {$spine_low - $reach}] $die_width [expr {$spine_high + $reach}]]]
+
 # SPINE
 place_group spine_centre {u_spine.centre_* u_spine.port_*} \
   [list [list [expr {$centre - $reach}] $spine_low [expr {$centre + $reach}] $spine_high]]

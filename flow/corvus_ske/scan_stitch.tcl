@@ -30,6 +30,9 @@ foreach inst [scan_flops] {
 
 # CHAINS 0 TO 7
 # The tile's chain output gets a net of its own, which heads the segment.
+# Each band is run from east to west, so that the segment ends near the
+# scan_out ports at the south-west; the long link is then the one from the
+# tile, which has the whole period, not the one to the port.
 set tile [$block findInst u_tile_7]
 set chain 0
 foreach segment [scan_order_bands $core_flops 8 $column_width] {
@@ -37,7 +40,7 @@ foreach segment [scan_order_bands $core_flops 8 $column_width] {
   set head [odb::dbNet_create $block "scan_segment_$chain"]
   $tile_out disconnect
   $tile_out connect $head
-  set segment [scan_fix_tail $segment $first_stages]
+  set segment [scan_fix_tail [lreverse $segment] $first_stages]
   scan_stitch $head $segment "scan_out\[$chain\]" $port_buffer
   puts "scan chain $chain: u_tile_7, then [llength $segment] top flops ending at [[lindex $segment end] getName]"
   incr chain
