@@ -30,14 +30,14 @@ tile-synth: $(TILE_NETLIST)
 
 
 # LAYOUT
+# The settings of each stage are in config.mk.
+include flow/ske_tile/config.mk
+
 # Every stage reads the settings below from the environment, as ORFS
 # variables, and writes its database to its own folder.
 TILE_LAYOUT_ENV = DESIGN_NAME=ske_tile SDC_FILE=$(TILE_SDC) \
 	CORE_UTILIZATION=$(TILE_CORE_UTILIZATION) CORE_SIZE_STEP=$(TILE_CORE_SIZE_STEP) \
 	PLACE_DENSITY=$(TILE_PLACE_DENSITY)
-TILE_CORE_UTILIZATION ?= 68
-TILE_CORE_SIZE_STEP   ?= 2.16
-TILE_PLACE_DENSITY    ?= 0.76
 TILE_LAYOUT_SETTINGS  = $(TILE_LAYOUT_ENV) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(LEF_FILES) $(DONT_USE_CELLS)
 TILE_COMMON_SCRIPTS   = flow/common/load.tcl flow/common/scan.tcl flow/common/grid.tcl
 
@@ -72,19 +72,9 @@ $(TILE_PLACED): $(TILE_DIR)/place/inputs.sha
 tile-place: $(TILE_PLACED)
 
 # BACK END
-# Settings of the stages behind placement. Clock buffers are LVT, and the
-# tree's skew bound is the tile's share of the clock budget.
 TILE_BACKEND_ENV = TILE_SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) TILE_CLOCK_LAYERS=$(TILE_CLOCK_LAYERS) \
 	CTS_ROOT_BUFFER=$(TILE_CTS_ROOT_BUFFER) CTS_BUFFERS='$(TILE_CTS_BUFFERS)' CTS_MAX_SKEW=$(TILE_CTS_MAX_SKEW) CTS_OPTIONS='$(TILE_CTS_OPTIONS)' \
 	SETUP_SLACK_MARGIN=$(TILE_SETUP_SLACK_MARGIN) HOLD_SLACK_MARGIN=$(TILE_HOLD_SLACK_MARGIN)
-TILE_SIGNAL_LAYERS      ?= M2-M6
-TILE_CLOCK_LAYERS       ?= M4-M6
-TILE_CTS_ROOT_BUFFER    ?= BUFx12_ASAP7_75t_L
-TILE_CTS_BUFFERS        ?= BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
-TILE_CTS_MAX_SKEW       ?= 60
-TILE_CTS_OPTIONS        ?=
-TILE_SETUP_SLACK_MARGIN ?= 0
-TILE_HOLD_SLACK_MARGIN  ?= 5
 TILE_BACKEND_SETTINGS   = $(TILE_LAYOUT_SETTINGS) $(TILE_BACKEND_ENV)
 
 # CLOCK TREE
@@ -103,11 +93,7 @@ $(TILE_CTS): $(TILE_DIR)/cts/inputs.sha
 tile-cts: $(TILE_CTS)
 
 # ROUTING
-# Decaps fill the larger gaps and fillers the rest, before detailed routing.
-# Each Vt has its own, since a gap takes the implant of its neighbours.
 TILE_ROUTED = $(TILE_DIR)/route/ske_tile.odb
-TILE_ROUTING_LAYER_ADJUSTMENT ?= 0.25
-TILE_FILL_CELLS ?= $(foreach vt,L R SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
 TILE_ROUTE_ENV  = ROUTING_LAYER_ADJUSTMENT=$(TILE_ROUTING_LAYER_ADJUSTMENT) TILE_FILL_CELLS='$(TILE_FILL_CELLS)'
 
 $(TILE_DIR)/route/inputs.sha: $(TILE_CTS) FORCE

@@ -1,0 +1,25 @@
+# FLOORPLAN
+TILE_CORE_UTILIZATION ?= 68
+TILE_CORE_SIZE_STEP   ?= 2.16
+
+# PLACEMENT
+TILE_PLACE_DENSITY ?= 0.76
+
+# CLOCK TREE
+# Clock buffers are LVT, and the skew bound is the tile's share of the clock
+# budget. The same bound makes the tree balance the gated branches against
+# the free one.
+TILE_SIGNAL_LAYERS      ?= M2-M6
+TILE_CLOCK_LAYERS       ?= M4-M6
+TILE_CTS_ROOT_BUFFER    ?= BUFx12_ASAP7_75t_L
+TILE_CTS_BUFFERS        ?= BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
+TILE_CTS_MAX_SKEW       ?= 60
+TILE_CTS_OPTIONS        ?=
+TILE_SETUP_SLACK_MARGIN ?= 0
+TILE_HOLD_SLACK_MARGIN  ?= 5
+
+# ROUTING
+# Decaps fill the larger gaps and fillers the rest, before detailed routing.
+# Each Vt has its own, since a gap takes the implant of its neighbours.
+TILE_ROUTING_LAYER_ADJUSTMENT ?= 0.25
+TILE_FILL_CELLS ?= $(foreach vt,L R SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
