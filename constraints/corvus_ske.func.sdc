@@ -46,11 +46,14 @@ set_output_delay {*}$ring -max 2500 [get_ports {ring_out_valid ring_out_data[*]}
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # SCAN PORTS
+# The chains do not shift in this mode, so the scan ports get the budget of
+# the other core ports. Their paths into the tiles start at the mean arrival
+# at the top's registers and end at a tile clock pin some 250 ps earlier.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core -max [expr {0.50 * $clk_period}] $core_scan_in
+set_input_delay {*}$core -max [expr {0.40 * $clk_period}] $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max [expr {0.50 * $clk_period}] $core_scan_out
+set_output_delay {*}$core -max [expr {0.40 * $clk_period}] $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$ring -max [expr {0.50 * $ring_period}] [get_ports {scan_in[8]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[8]}]

@@ -2,7 +2,7 @@
 export DESIGN_NAME = corvus_ske
 export VERILOG_FILES = $(sort $(wildcard rtl/*.sv))
 export SDC_FILE = constraints/corvus_ske.func.sdc
-export NUM_CORES = 4
+export NUM_CORES = 6
 
 # HARDENED TILE
 TILE_ABSTRACT = build/ske_tile/abstract
@@ -30,3 +30,22 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+# Clock buffers are LVT, like the flops. The skew bound covers the whole
+# hierarchy, tiles' internal insertion included.
+export CTS_LAYERS        = M4-M6
+export CTS_ROOT_BUFFER   = BUFx12_ASAP7_75t_L
+export CTS_BUFFERS       = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_MAX_SKEW      = 60
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 5
+
+# ROUTING
+# Decaps fill the larger gaps and fillers the rest, each in every Vt, since a
+# gap takes the implant of its neighbours.
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+export FILL_CELLS = $(foreach vt,L R SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
+
+# FINAL
+export PHYSICAL_CELLS = TAPCELL* DECAP* FILLER*

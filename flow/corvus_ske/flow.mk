@@ -54,6 +54,88 @@ $(PLACE_OUT): $(PLACE_DIR)/inputs.sha
 	  || { tail -20 $(PLACE_DIR)/place.log; exit 1; }
 	@tail -1 $(PLACE_DIR)/place.log
 
+# CLOCK TREE
+CTS_DIR = $(TOP_DIR)/cts
+CTS_OUT = $(CTS_DIR)/4_cts.odb
+CTS_SETTINGS = $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CTS_LAYERS) \
+  $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(TNS_END_PERCENT)
+
+cts: $(CTS_OUT)
+
+$(CTS_DIR)/inputs.sha: FORCE $(PLACE_OUT)
+	$(call content_stamp,$@,$(PLACE_OUT) $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(TOP_SCRIPTS)/cts.tcl $(COMMON_SCRIPTS),$(CTS_SETTINGS))
+
+$(CTS_OUT): $(CTS_DIR)/inputs.sha
+	INPUT_DB=$(PLACE_OUT) RESULTS_DIR=$(CTS_DIR) \
+	  /usr/bin/time -f 'clock tree: %e s, %M kB' $(PNR) $(TOP_SCRIPTS)/cts.tcl > $(CTS_DIR)/cts.log 2>&1 \
+	  || { tail -20 $(CTS_DIR)/cts.log; exit 1; }
+	@tail -1 $(CTS_DIR)/cts.log
+
+# ROUTING
+# Global routing and its repair are judged before the detailed route starts.
+ROUTE_DIR = $(TOP_DIR)/route
+GRT_OUT = $(ROUTE_DIR)/5_1_grt.odb
+ROUTE_OUT = $(ROUTE_DIR)/5_route.odb
+ROUTE_SETTINGS = $(CTS_SETTINGS) $(ROUTING_LAYER_ADJUSTMENT) $(FILL_CELLS)
+
+route: $(ROUTE_OUT)
+
+$(ROUTE_DIR)/inputs.sha: FORCE $(CTS_OUT)
+	$(call content_stamp,$@,$(CTS_OUT) $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(TOP_SCRIPTS)/global_route.tcl $(COMMON_SCRIPTS),$(ROUTE_SETTINGS))
+
+$(GRT_OUT): $(ROUTE_DIR)/inputs.sha
+	INPUT_DB=$(CTS_OUT) RESULTS_DIR=$(ROUTE_DIR) \
+	  /usr/bin/time -f 'global route: %e s, %M kB' $(PNR) $(TOP_SCRIPTS)/global_route.tcl > $(ROUTE_DIR)/global_route.log 2>&1 \
+	  || { tail -20 $(ROUTE_DIR)/global_route.log; exit 1; }
+	@grep "^global_route:\|^repaired:\|overflow" $(ROUTE_DIR)/global_route.log; tail -1 $(ROUTE_DIR)/global_route.log
+
+$(ROUTE_DIR)/detail.sha: FORCE $(GRT_OUT)
+	$(call content_stamp,$@,$(GRT_OUT) $(TOP_SCRIPTS)/detail_route.tcl,$(ROUTE_SETTINGS))
+
+$(ROUTE_OUT): $(ROUTE_DIR)/detail.sha
+	INPUT_DB=$(GRT_OUT) GUIDE_FILE=$(ROUTE_DIR)/5_1_grt.guide RESULTS_DIR=$(ROUTE_DIR) \
+	  /usr/bin/time -f 'detailed route: %e s, %M kB' $(PNR) $(TOP_SCRIPTS)/detail_route.tcl > $(ROUTE_DIR)/detail_route.log 2>&1 \
+	  || { tail -20 $(ROUTE_DIR)/detail_route.log; exit 1; }
+	@grep "violations\|faults\|^routed:" $(ROUTE_DIR)/detail_route.log; tail -1 $(ROUTE_DIR)/detail_route.log
+
+# FINAL
+# Netlist, DEF and database, and the GDS merged from the DEF, the kit's cell
+# layouts and the tile's own GDS.
+FINAL_DIR = $(TOP_DIR)/final
+FINAL_OUT = $(FINAL_DIR)/$(DESIGN_NAME).gds
+TILE_GDS = build/ske_tile/final/ske_tile.gds
+GDS_PYTHON ?= $(PYTHON_EXE)
+FINAL_PICTURE = doc/images/$(DESIGN_NAME).png
+
+final: $(FINAL_OUT) $(FINAL_PICTURE)
+
+$(FINAL_DIR)/inputs.sha: FORCE $(ROUTE_OUT)
+	$(call content_stamp,$@,$(ROUTE_OUT) $(SDC_FILE) $(TILE_GDS) $(TOP_SCRIPTS)/final.tcl $(TOP_SCRIPTS)/gds.py,$(PHYSICAL_CELLS) $(GDS_FILES))
+
+$(FINAL_OUT): $(FINAL_DIR)/inputs.sha
+	INPUT_DB=$(ROUTE_OUT) RESULTS_DIR=$(FINAL_DIR) \
+	  /usr/bin/time -f 'final: %e s, %M kB' $(PNR) $(TOP_SCRIPTS)/final.tcl > $(FINAL_DIR)/final.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/final.log; exit 1; }
+	@grep "^final:" $(FINAL_DIR)/final.log
+	GDS_LEF_FILES='$(TECH_LEF) $(LEF_FILES)' GDS_CELL_FILES='$(GDS_FILES) $(TILE_GDS)' \
+	  $(GDS_PYTHON) $(TOP_SCRIPTS)/gds.py $(FINAL_DIR)/$(DESIGN_NAME).def $(FINAL_DIR)/partial.gds $(KLAYOUT_TECH_FILE) \
+	  > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+	@mv $(FINAL_DIR)/partial.gds $@
+	@cat $(FINAL_DIR)/gds.log
+
+$(FINAL_PICTURE): $(FINAL_OUT) $(TOP_SCRIPTS)/picture.tcl
+	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def PICTURE_PNG=$@ \
+	  $(PICTURE) $(TOP_SCRIPTS)/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+
+# SIGN-OFF
+# The whole run reads the final DEF and GDS. It takes most of the machine's
+# memory, so nothing else large should run beside it.
+SIGNOFF_CORES ?= $(NUM_CORES)
+
+signoff: $(FINAL_OUT)
+	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_NAME)
+
 # BUMPS
 # The supply bumps as the sign-off configuration's power sources. The file is
 # committed and made again whenever the die or the M9 straps move.
@@ -72,7 +154,7 @@ picture: $(PLACE_OUT)
 check: $(PLACE_OUT)
 	$(PYTHON) flow/check_floorplan.py --level top
 
-.PHONY: synth floorplan place bumps picture check
+.PHONY: synth floorplan place cts route final signoff bumps picture check
 
 # A script of one's own on a saved stage: make -f flow/corvus_ske/flow.mk run-script SCRIPT=file INPUT_DB=file
 run-script:

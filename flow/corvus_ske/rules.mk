@@ -4,7 +4,7 @@
 # are not built twice.
 TOP_FLOW = env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$(FLOW_HOME)" $(MAKE) --no-print-directory -f flow/corvus_ske/flow.mk
 
-.PHONY: top-synth top-floorplan top-place top-bumps top-picture top-check
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-signoff top-bumps top-picture top-check
 top-synth:
 	$(TOP_FLOW) synth
 
@@ -13,6 +13,18 @@ top-floorplan:
 
 top-place:
 	$(TOP_FLOW) place
+
+top-cts:
+	$(TOP_FLOW) cts
+
+top-route:
+	$(TOP_FLOW) route
+
+top-final:
+	$(TOP_FLOW) final
+
+top-signoff:
+	$(TOP_FLOW) signoff
 
 top-bumps:
 	$(TOP_FLOW) bumps
