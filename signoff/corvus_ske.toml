@@ -33,6 +33,21 @@ name = "skw_ready"
 modes = ["func"]
 input_pct = [0, 40]
 
+# Scan ports keep their delays in mode func, so that the layout repairs hold
+# on them: 40% of the core period each way, and half the ring period on
+# chain 8.
+[[timing.port]]
+name = "scan_*8]"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
