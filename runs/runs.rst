@@ -3,9 +3,9 @@ Runs
 
 One line for each run that decided something. Slacks are in ps at the slow
 corner for setup and the fast corner for hold, with the 5% derate and the
-clock uncertainty, under ideal clocks before the clock tree. Synthesis gives
-only its estimate of the layout's WNS. Overflow is the placer's density
-overflow until global routing gives a routing overflow.
+clock uncertainty, under ideal clocks before the clock tree and propagated
+after it. Synthesis gives only its estimate of the layout's WNS. Overflow is
+the placer's density overflow until global routing gives a routing overflow.
 
 .. list-table::
    :header-rows: 1
@@ -55,3 +55,39 @@ overflow until global routing gives a routing overflow.
      - 0.100
      - not run
      - 3,428
+   * - :doc:`005_tile_backend`
+     - tile, H = 5
+     - clock tree
+     - -67.7
+     - -308
+     - +7.5
+     - n/a
+     - not run
+     - 3,502
+   * - :doc:`005_tile_backend`
+     - tile, H = 5
+     - global route
+     - -66.9
+     - -305
+     - +6.1
+     - 0
+     - not run
+     - 3,502
+   * - :doc:`005_tile_backend`
+     - tile, H = 5
+     - detailed route
+     - -55.5
+     - -247
+     - +5.6
+     - 0
+     - 0
+     - 3,534
+   * - :doc:`005_tile_backend`
+     - tile, H = 5
+     - sign-off
+     - -54.6
+     - -238
+     - +6.3
+     - 0
+     - 0
+     - 3,511
