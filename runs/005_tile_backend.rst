@@ -155,6 +155,31 @@ The drop sources are the 91 crossings for each net of the top's M7 straps
 with the tile's M6 straps, written to ``signoff/ske_tile.power.toml`` by
 ``flow/ske_tile/ir_sources.py``.
 
+.. list-table::
+   :header-rows: 1
+
+   * - stage (6 threads)
+     - run time
+     - peak memory
+   * - clock tree and repair
+     - 37 s
+     - 1.0 GB
+   * - global and detailed routing
+     - 9 s
+     - 1.1 GB
+   * - final views, GDS and picture
+     - 14 s
+     - 0.7 GB
+   * - abstract (three sessions)
+     - 6 s
+     - 0.4 GB
+   * - equivalence
+     - 16 s
+     - 0.4 GB
+   * - whole sign-off
+     - 8 min
+     - about 8 GB
+
 Sign-off
 --------
 
