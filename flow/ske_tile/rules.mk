@@ -161,6 +161,14 @@ $(TILE_EQUIV): $(TILE_FINAL) $(TILE_RTL) tools/equiv.mk tools/equiv.job tools/eq
 
 tile-equiv: $(TILE_EQUIV)
 
+# SIGN-OFF
+# The whole run, on the final views and the drop sources that follow them.
+# It takes about 8 minutes, so nothing else large should run beside it.
+tile-signoff: $(TILE_FINAL) $(TILE_ABSTRACT)
+	signoff run signoff/ske_tile.toml --out build/signoff/ske_tile
+
+.PHONY: tile-signoff
+
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-equiv tile-abstract tile-picture
 
 # A script of one's own on a saved stage: make tile-script SCRIPT=x.tcl STAGE=place
