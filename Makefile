@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/common/platform.mk
 include flow/ske_tile/rules.mk
 -include flow/corvus_ske/rules.mk
+-include checks/checks.mk
 
 help:
 	@echo "make tile-synth tile-floorplan tile-place tile-abstract tile-picture"

@@ -1,0 +1,63 @@
+# FLAT CHECKS
+# Both levels' final netlists and parasitics, timed as one design by the
+# router. In the file patterns, CORNER stands for slow, fast or typical and
+# MODE for func or shift.
+CHECKS_WORK       ?= build/checks
+FLAT_WORK         ?= $(CHECKS_WORK)/flat
+FLAT_TOP_DESIGN   ?= corvus_ske
+FLAT_TILE_DESIGN  ?= ske_tile
+FLAT_TILE_NETLIST ?= build/ske_tile/final/ske_tile.v
+FLAT_TILE_SPEF    ?= build/ske_tile/final/ske_tile.CORNER.spef
+FLAT_TOP_NETLIST  ?= build/corvus_ske/final/corvus_ske.v
+FLAT_TOP_SPEF     ?= build/corvus_ske/final/corvus_ske.CORNER.spef
+FLAT_SDC          ?= constraints/corvus_ske.MODE.sdc
+FLAT_MODES        ?= func shift
+FLAT_CLOCK        ?= clk
+
+# Only the first corner is judged.
+CLOCK_TREE_CORNERS    ?= typical slow
+CLOCK_INSERTION_LIMIT ?= 650
+CLOCK_TILE_SKEW_LIMIT ?= 60
+CLOCK_SKEW_LIMIT      ?= 120
+
+FLAT_ENV = TECH_LEF='$(TECH_LEF)' LEF_FILES='$(LEF_FILES)' \
+	SLOW_LIB_FILES='$(SLOW_LIB_FILES)' FAST_LIB_FILES='$(FAST_LIB_FILES)' TYPICAL_LIB_FILES='$(TC_NLDM_LIB_FILES)' \
+	FLAT_TOP=$(FLAT_TOP_DESIGN) FLAT_TILE=$(FLAT_TILE_DESIGN) \
+	FLAT_TILE_NETLIST='$(FLAT_TILE_NETLIST)' FLAT_TILE_SPEF='$(FLAT_TILE_SPEF)' \
+	FLAT_TOP_NETLIST='$(FLAT_TOP_NETLIST)' FLAT_TOP_SPEF='$(FLAT_TOP_SPEF)' \
+	FLAT_SDC='$(FLAT_SDC)' FLAT_CLOCK=$(FLAT_CLOCK) FLAT_REPORTS=$(FLAT_WORK)
+
+# $(call flat_session,LABEL,LOG,SETTINGS,SCRIPT): runs one session of the
+# router into $(FLAT_WORK)/LOG.log and prints its result lines. A session that
+# stops without a FAIL line of its own gets one here, so that a check which
+# cannot run fails.
+define flat_session
+log=$(FLAT_WORK)/$(2).log; \
+if $(FLAT_ENV) $(3) $(PNR) $(4) > $$log 2>&1; then \
+  grep -h '^\(PASS\|clock tree\) ' $$log || { status=1; echo "FAIL $(1): no result, see $$log"; }; \
+else \
+  status=1; \
+  grep -h '^\(PASS\|FAIL\|clock tree\) ' $$log; \
+  reason=$$(grep -m1 '^\[ERROR' $$log || grep -m1 '^Error' $$log); \
+  grep -q '^FAIL ' $$log || echo "FAIL $(1): stopped$${reason:+ ($$reason)}, see $$log"; \
+fi
+endef
+
+.PHONY: flat-timing clock-tree
+flat-timing:
+	@mkdir -p $(FLAT_WORK)
+	@status=0; \
+	for mode in $(FLAT_MODES); do \
+	  $(call flat_session,flat timing $$mode,timing.$$mode,FLAT_MODE=$$mode,checks/flat_timing.tcl); \
+	done; \
+	exit $$status
+
+clock-tree:
+	@mkdir -p $(FLAT_WORK)
+	@status=0; \
+	for corner in $(CLOCK_TREE_CORNERS); do \
+	  $(call flat_session,clock tree $$corner,clock_tree.$$corner,FLAT_CORNER=$$corner CLOCK_TREE_CORNER=$(firstword $(CLOCK_TREE_CORNERS)) \
+	    CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_TILE_SKEW_LIMIT=$(CLOCK_TILE_SKEW_LIMIT) \
+	    CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT),checks/clock_tree.tcl); \
+	done; \
+	exit $$status
