@@ -50,7 +50,17 @@
     "seconds": 40,
     "instance": "dut.u_tile_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=skews",
+      "+test=ring",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=stream",
+      "+test=disable",
+      "+test=reset_core +seed=2",
+      "+test=reset_ring +seed=3",
+      "+test=ring +seed=4",
+      "+test=stream +seed=5"
     ],
     "timescale": "1ns/1ps"
   },

@@ -495,16 +495,18 @@ module corvus_ske #(
 
   // ASSERTIONS
   // A beat taken into the window stands at every tile's stream pins three
-  // cycles later, so the tile's input register makes four.
+  // cycles later, so the tile's input register makes four. The checks wait
+  // for the reset pin as well, because the synchronizer's asynchronous clear
+  // sees no edge when a simulation starts with the pin already low.
   beat_reaches_tiles : assert property (
-    @(posedge clk) disable iff (!core_rst_n)
+    @(posedge clk) disable iff (!rst_n || !core_rst_n)
     $past(beat_accept, 3) |-> (west_stream_valid && east_stream_valid
                                && west_stream_i == $past(smp_i, 3) && west_stream_q == $past(smp_q, 3)
                                && east_stream_i == $past(smp_i, 3) && east_stream_q == $past(smp_q, 3))
   );
 
   no_beat_without_take : assert property (
-    @(posedge clk) disable iff (!core_rst_n)
+    @(posedge clk) disable iff (!rst_n || !core_rst_n)
     (west_stream_valid || east_stream_valid) |-> $past(beat_accept, 3)
   );
 

@@ -204,11 +204,17 @@ module ske_tile_front #(
 
   // COEFFICIENT ROUTING
   // The write strobe comes straight from the input register so that the
-  // bank's clock gate opens on the next edge.
+  // bank's clock gate opens on the next edge. The tile's first index is
+  // registered, because tile_id arrives with a spine input's budget and the
+  // clock gates' enables have no time for it. The pin is static, so the
+  // register holds its value after the first edge.
   logic [5:0] first_index;
   logic [5:0] local_index;
 
-  assign first_index = 6'(tile_id) * 6'(HYPS_PER_TILE);
+  always_ff @(posedge clk) begin
+    first_index <= 6'(tile_id) * 6'(HYPS_PER_TILE);
+  end
+
   assign local_index = in_coef_index - first_index;
   assign coef_word   = in_coef_data;
 
