@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# Every check of a landing. Each step runs even when an earlier one failed,
+# and the last line counts them.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+export NUM_CORES=${NUM_CORES:-8}
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -25 "$log" | sed 's/^/      /'
+  fi
+}
+
+# A sign-off run exits 0 on PASS, on PARTIAL, and on OPEN when every item
+# that failed stands on the pending list.
+signoff_run() {
+  local out=$1
+  shift
+  signoff run "$@" --out "$out"
+}
+
+# MODEL AND OWN SCRIPTS
+step unit_tests python3 -m pytest -q tests
+step coefficient_rom python3 model/coef_table.py --check
+step model_sweep python3 model/sweep.py --quick
+step reset_from_x checks/reset_x.sh
+
+# RTL, BENCH, COVERAGE AND MUTANTS
+step signoff_top_function signoff_run build/ci/signoff_top_function signoff/corvus_ske.toml --only lock,design,bench,coverage,mutants
+step signoff_tile_function signoff_run build/ci/signoff_tile_function signoff/ske_tile.toml --only lock,design,bench,coverage,mutants
+
+# FLOW AT FULL SIZE, TILE THEN TOP
+step tile_flow make tile-final tile-abstract
+step top_flow make top-final
+step flow_results python3 flow/check_results.py
+step floorplan_check python3 flow/check_floorplan.py --level both
+step tile_early signoff_run build/ci/signoff_tile_early signoff/ske_tile.toml --early build/ske_tile/place/ske_tile.def
+step top_early signoff_run build/ci/signoff_top_early signoff/corvus_ske.toml --early build/corvus_ske/place/3_place.def
+
+# OWN CHECKS ON THE NETLISTS
+step tile_equivalence make tile-equiv
+step vt_share python3 checks/vt_share.py build/ske_tile/final/ske_tile.v build/corvus_ske/final/corvus_ske.v
+step sample_latency python3 checks/latency.py build/corvus_ske/final/corvus_ske.v build/ske_tile/final/ske_tile.v
+step tile_scan_shift checks/scan_shift.sh build/ske_tile/final/ske_tile.v
+step top_scan_shift checks/scan_shift.sh build/corvus_ske/final/corvus_ske.v build/ske_tile/final/ske_tile.v
+
+echo "ci: ${failures[*]:-no failures}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
