@@ -154,6 +154,8 @@ def test_flat_timing_passes(tmp_path):
         "PASS flat timing func slow setup", "PASS flat timing func fast hold",
         "PASS flat timing shift slow setup", "PASS flat timing shift fast hold"], output
     assert (tmp_path / "work" / "timing.func.slow.setup.rpt").is_file()
+    summary = (tmp_path / "work" / "timing.func.summary.rpt").read_text()
+    assert "between levels" in summary and "within a tile" in summary, summary
 
 
 def test_flat_timing_fails_on_setup(tmp_path):
