@@ -91,3 +91,21 @@ the placer's density overflow until global routing gives a routing overflow.
      - 0
      - 0
      - 3,511
+   * - :doc:`007_tile_placement_vt`
+     - tile, H = 5
+     - placement
+     - -3.8
+     - -14
+     - +1.8
+     - 0.100
+     - not run
+     - 3,420
+   * - :doc:`006_tile_signoff`
+     - tile, H = 5
+     - sign-off
+     - +14.1
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 3,442
