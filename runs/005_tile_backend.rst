@@ -2,7 +2,7 @@ Tile clock tree, routing and sign-off
 =====================================
 
 We took the placed five-hypothesis tile (synthesis at a leakage price of
-0.08, :doc:`004_tile_placement_vt`, the tile's RTL as of commit 6f4f618) through the
+0.08, :doc:`007_tile_placement_vt`, the tile's RTL as of commit 6f4f618) through the
 clock tree, routing and the final views with ``make tile-cts tile-route
 tile-final tile-abstract tile-equiv``, and ran the whole sign-off on it. The
 tile is routed with no violation and its abstract is written from the
