@@ -13,7 +13,8 @@ module ske_spine (
   input  logic [5:0]       coef_index,
   input  logic [34:0]      coef_data,
 
-  // west quarter feeds tiles 0, 1, 4 and 5, east quarter tiles 2, 3, 6 and 7
+  // west quarter feeds tiles 0, 1, 6 and 7, east quarter tiles 2, 3, 4 and 5, as
+  // the north row runs from east to west
   output logic             west_rst_n,
   output logic             west_stream_valid,
   output logic             west_stream_first,
@@ -144,17 +145,17 @@ module ske_spine (
       east_score_valid <= 1'b0;
       score_valid      <= 1'b0;
     end else begin
-      west_score_valid <= tile_score_valid[0] | tile_score_valid[1] | tile_score_valid[4] | tile_score_valid[5];
-      east_score_valid <= tile_score_valid[2] | tile_score_valid[3] | tile_score_valid[6] | tile_score_valid[7];
+      west_score_valid <= tile_score_valid[0] | tile_score_valid[1] | tile_score_valid[6] | tile_score_valid[7];
+      east_score_valid <= tile_score_valid[2] | tile_score_valid[3] | tile_score_valid[4] | tile_score_valid[5];
       score_valid      <= west_score_valid | east_score_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    west_score_index <= tile_score_index[0] | tile_score_index[1] | tile_score_index[4] | tile_score_index[5];
-    west_score_data  <= tile_score_data[0] | tile_score_data[1] | tile_score_data[4] | tile_score_data[5];
-    east_score_index <= tile_score_index[2] | tile_score_index[3] | tile_score_index[6] | tile_score_index[7];
-    east_score_data  <= tile_score_data[2] | tile_score_data[3] | tile_score_data[6] | tile_score_data[7];
+    west_score_index <= tile_score_index[0] | tile_score_index[1] | tile_score_index[6] | tile_score_index[7];
+    west_score_data  <= tile_score_data[0] | tile_score_data[1] | tile_score_data[6] | tile_score_data[7];
+    east_score_index <= tile_score_index[2] | tile_score_index[3] | tile_score_index[4] | tile_score_index[5];
+    east_score_data  <= tile_score_data[2] | tile_score_data[3] | tile_score_data[4] | tile_score_data[5];
     score_index      <= west_score_index | east_score_index;
     score_data       <= west_score_data | east_score_data;
   end
