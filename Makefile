@@ -10,7 +10,40 @@ include flow/ske_tile/rules.mk
 -include checks/checks.mk
 
 help:
-	@echo "make tile-synth tile-floorplan tile-place tile-abstract tile-picture"
-	@echo "make top-synth top-floorplan top-place"
+	@echo "tile: make tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract tile-equiv tile-signoff"
+	@echo "top:  make top-synth top-floorplan top-place top-cts top-route top-final top-signoff"
+	@echo "both: make flat-timing clock-tree handoff signoff"
 
-.PHONY: help
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty, netlist, SPEF and SDC of each level. A view that the
+# flow has not written stops the target.
+HANDOFF_DIR = build/handoff
+
+TILE_HANDOFF = build/ske_tile/final/ske_tile.gds build/ske_tile/final/ske_tile.v \
+	build/ske_tile/final/ske_tile.slow.spef build/ske_tile/final/ske_tile.typical.spef build/ske_tile/final/ske_tile.fast.spef \
+	build/ske_tile/abstract/ske_tile.lef build/ske_tile/abstract/ske_tile_slow.lib \
+	build/ske_tile/abstract/ske_tile_typical.lib build/ske_tile/abstract/ske_tile_fast.lib \
+	constraints/ske_tile.func.sdc constraints/ske_tile.shift.sdc
+
+TOP_HANDOFF = build/corvus_ske/final/corvus_ske.gds build/corvus_ske/final/corvus_ske.v \
+	build/corvus_ske/final/corvus_ske.def \
+	constraints/corvus_ske.func.sdc constraints/corvus_ske.shift.sdc
+
+handoff: tile-final tile-abstract top-final
+	@mkdir -p $(HANDOFF_DIR)/ske_tile $(HANDOFF_DIR)/corvus_ske
+	cp $(TILE_HANDOFF) $(HANDOFF_DIR)/ske_tile/
+	cp $(TOP_HANDOFF) $(HANDOFF_DIR)/corvus_ske/
+
+# SIGN-OFF OF BOTH LEVELS
+# The tile first, because the top's levels check reads the tile's verdict.
+signoff: handoff
+	$(MAKE) tile-signoff
+	$(MAKE) top-signoff
+	$(MAKE) flat-timing clock-tree
+	python3 checks/vt_share.py build/ske_tile/final/ske_tile.v build/corvus_ske/final/corvus_ske.v
+	python3 checks/latency.py build/corvus_ske/final/corvus_ske.v build/ske_tile/final/ske_tile.v
+	checks/scan_shift.sh build/corvus_ske/final/corvus_ske.v build/ske_tile/final/ske_tile.v
+	checks/reset_x.sh
+	python3 checks/ir_sum.py
+
+.PHONY: help handoff signoff
