@@ -38,7 +38,7 @@ def run_case(args):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Skew sweep of the reference model against the 1/32 sample limit.")
-    parser.add_argument("--sizes", type=int, nargs="+", default=[32, 24, 40], help="hypotheses per pass (N)")
+    parser.add_argument("--sizes", type=int, nargs="+", default=[40, 32, 24], help="hypotheses per pass (N)")
     parser.add_argument("--fine-steps", type=int, nargs="+", default=[None], help="FINE_STEP codes, default per N")
     parser.add_argument("--seeds", type=int, default=10, help="windows per skew")
     parser.add_argument("--step", type=float, default=0.05, help="skew spacing in samples")
@@ -46,7 +46,7 @@ def main(argv=None):
     parser.add_argument("--snr", type=float, default=qam_signal.SNR_DB)
     parser.add_argument("--timing", type=float, default=0.0, help="common sampling offset in samples")
     parser.add_argument("--jobs", type=int, default=2)
-    parser.add_argument("--quick", action="store_true", help="seven skews, one window each, N = 32")
+    parser.add_argument("--quick", action="store_true", help="seven skews, one window each, N = 40")
     parser.add_argument("--table", action="store_true", help="print every skew's estimate")
     args = parser.parse_args(argv)
 
@@ -54,7 +54,7 @@ def main(argv=None):
     seeds = args.seeds
     sizes = args.sizes
     if args.quick:
-        skews, seeds, sizes = QUICK_SKEWS, 1, [32]
+        skews, seeds, sizes = QUICK_SKEWS, 1, [40]
     options = {"rolloff": args.rolloff, "snr_db": args.snr, "timing": args.timing}
 
     cases = [(size, index, skew, repeat, fine_step, options)
