@@ -297,7 +297,10 @@ Concurrent requests
    * - ring request outstanding at a ring reset
      - performed completely or not at all, response lost
    * - ring read of SCORE[g] while scores arrive
-     - returns the previous pass's value or the new one, each whole
+     - returns the previous pass's value or the new one, each whole. The
+       corrected scores are written in hypothesis order, one a cycle, so
+       SCORE[g] takes its new value exactly one cycle of ``clk`` after
+       SCORE[g-1]
 
 Tile ports
 ----------
