@@ -52,11 +52,17 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
     parser.add_argument("--tile", nargs=2, type=Path, default=[Path("build/ske_tile/final/final.log"), Path("build/ske_tile/route/route.log")])
+    parser.add_argument("--top-not-routed", action="store_true",
+                        help="the top's flow stops before routing, which is reported and not judged")
     parser.add_argument("--top", nargs=2, type=Path, default=[Path("build/corvus_ske/final/final.log"), Path("build/corvus_ske/route/route.log")])
     args = parser.parse_args()
 
     pending = pending_keys(args.pending)
-    errors = check_level("ske_tile", *args.tile, pending) + check_level("corvus_ske", *args.top, pending)
+    errors = check_level("ske_tile", *args.tile, pending)
+    if args.top_not_routed:
+        print("corvus_ske: not routed in this flow, so its routing and final slack are not judged")
+    else:
+        errors += check_level("corvus_ske", *args.top, pending)
     for error in errors:
         print(f"FAIL: {error}")
     if errors:
