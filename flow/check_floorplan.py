@@ -81,6 +81,14 @@ def lef_sizes(paths):
     return sizes
 
 
+def tile_settings(paths):
+    settings = {}
+    for path in paths:
+        for name, value in make_settings(path).items():
+            settings.setdefault(name, value)
+    return settings
+
+
 def make_settings(path):
     settings = {}
     for name, value in re.findall(r"^(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$", Path(path).read_text(), re.M):
@@ -254,7 +262,7 @@ def check_layers(design, top_layer, power_only, errors):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--tile-def", default="build/ske_tile/place/ske_tile.def")
-    parser.add_argument("--tile-settings", default="flow/ske_tile/rules.mk")
+    parser.add_argument("--tile-settings", nargs="+", default=["flow/ske_tile/config.mk", "flow/ske_tile/rules.mk"])
     parser.add_argument("--top-def", default="build/corvus_ske/place/3_place.def")
     parser.add_argument("--top-settings", default="flow/corvus_ske/config.mk")
     parser.add_argument("--tile-lef", default="build/ske_tile/abstract/ske_tile.lef")
@@ -265,7 +273,7 @@ def main():
     try:
         if args.level in ("tile", "both"):
             tile_errors = []
-            check_tile(Def(args.tile_def), make_settings(args.tile_settings), tile_errors)
+            check_tile(Def(args.tile_def), tile_settings(args.tile_settings), tile_errors)
             errors += [f"tile: {error}" for error in tile_errors]
         if args.level in ("top", "both"):
             size = lef_sizes([args.tile_lef]).get("ske_tile")
