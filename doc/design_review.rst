@@ -56,43 +56,46 @@ First round
      - The core half of the bridge is reset only by the synchronized ring
        reset, completes every request, and answers with status 1 while the
        registers are in reset.
-     - Bench ``resets`` run: core reset in each cycle of a ring transfer,
-       and an access in the first cycle after the core reset ends.
+     - Bench ``reset_core`` run: core reset in each cycle of a ring
+       transfer, and an access in the first cycle after the core reset ends.
+       Passes.
    * - DR-06
      - Clock-gate enables without the reset left gated registers unknown
        after power-up and uncleared by a core reset between passes.
      - medium-high
      - Every clock gate is also enabled while its domain's reset is asserted.
-     - Four-state reset simulation. Bench ``resets`` run with a core reset
-       between passes.
+     - Own reset-from-X check (no control output unknown, passes). Bench
+       ``reset_core`` run with a core reset between passes (passes).
    * - DR-07
      - A ring reset dropped request, address and data together, so the core
        could write data 0 to address 0.
      - medium
      - Address and data held without reset until the acknowledge. The ring
        half leaves reset waiting for the acknowledge to fall.
-     - Bench ``resets`` run: ring reset in each cycle of a transfer, final
-       register value old or new.
+     - Bench ``reset_ring`` run: ring reset in each cycle of a write, final
+       register value old or new. Passes.
    * - DR-08
      - 560 ps of logic per stage ignored the derate, and one compression tree
        for four products takes about 750 ps at SS.
      - high
      - 515 ps per stage, two compression stages for the FIR and the squares.
-     - Placed timing at SS at both levels (placement run records).
+     - Placed timing at SS: tile -3.8 ps (Tile placement with a lower
+       leakage price), top +5.9 ps (Top placement). The tile signs off at
+       +14.1 ps.
    * - DR-09
      - The tile's IR run fed every M6 strap, but current enters M6 only at
        the top's M7 crossings, so part of the drop was counted nowhere.
      - medium
      - The tile's IR sources sit at the M7 crossings, from one shared pitch
        setting. Split 0.6% tile and 1.8% top at the workload's power.
-     - Tile and top IR runs and the own script that sums both levels at 1.25
-       times power.
+     - Tile IR run in sign-off, fed at the crossings: 0.54% against 0.6%.
+       The top's IR run and the own summing script are not run yet.
    * - DR-10
      - 200 ps of tile insertion was too little for a gated 40,000-cell tile.
      - medium
      - Top 330 ps, tile 300 ps.
-     - Own insertion and skew script on the flat design after the clock
-       trees.
+     - Own clock-tree check on the flat design. The tile alone has 151 ps of
+       insertion and 13 ps of skew. Not yet run on a routed top.
    * - DR-11
      - Turnarounds gate the datapath for about 11% of a search, so power
        averaged over the workload run understates window power.
@@ -100,20 +103,22 @@ First round
      - The power window covers window beats and their drain, bounded by
        figures that the workload run prints.
      - Bench ``workload`` run (``power_from_ns``, ``power_to_ns``) and the
-       sign-off power window.
+       sign-off power window, used by the tile's power and IR checks.
    * - DR-12
      - The tile's flop count was taken as 1,800, about 2,400 by the stage
        list.
      - low
      - Tile edge and die size from the first synthesis with scan flops.
-     - First synthesis run record.
+     - First synthesis run record: 3,310 flops and 22,600 cells a tile at
+       five hypotheses.
    * - DR-13
      - A registered ``scan_en`` at the tile pins would shift chain data into
        the tile's own scan enable.
      - low
      - ``clk``, ``scan_en`` and ``tile_id`` are not registered at the tile
        pins.
-     - Scan shift simulation through every chain.
+     - Own scan shift check through every chain of the tile and the top
+       (passes on the placed netlists).
    * - DR-14
      - A disabled neighbour of the fine winner scores 0 and bends the fit.
      - low
@@ -147,14 +152,15 @@ Second round
      - One request on the whole ring at a time, with a timeout for a lost
        response. Frames that arrive while the node holds a request are
        dropped (Interface, Register ring).
-     - Bench ``ring`` run.
+     - Bench ``ring`` run (one request at a time, a frame behind a held
+       request dropped).
    * - R2-3
      - A request that a ring reset meets could be lost, yet the plan said it
        was performed.
      - medium
      - Performed completely or not at all, the core write is a single-cycle
        action, software reads back.
-     - Bench ``resets`` run with a ring reset in each cycle of a transfer,
+     - Bench ``reset_ring`` run with a ring reset in each cycle of a write,
        accepting either outcome.
    * - R2-4
      - No tile port carried the hypothesis enable, so a disabled hypothesis
