@@ -42,9 +42,12 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 5
 
 # ROUTING
+# The spine channel carries every horizontal wire between the tile rows, and
+# any reserve on its layers left it overflowing (0.15: 14,000 overflows,
+# 0: 361), so the global router sees every track.
 # Decaps fill the larger gaps and fillers the rest, each in every Vt, since a
 # gap takes the implant of its neighbours.
-export ROUTING_LAYER_ADJUSTMENT = 0.25
+export ROUTING_LAYER_ADJUSTMENT = 0.0
 export FILL_CELLS = $(foreach vt,L R SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
 
 # FINAL

@@ -2,7 +2,7 @@
 # The top's stages run in a make of their own with a clean environment, so
 # that its ORFS settings stay apart from the tile's and the platform's lists
 # are not built twice.
-TOP_FLOW = env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$(FLOW_HOME)" $(MAKE) --no-print-directory -f flow/corvus_ske/flow.mk
+TOP_FLOW = env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$(FLOW_HOME)" PYTHON_EXE="$(PYTHON_EXE)" $(MAKE) --no-print-directory -f flow/corvus_ske/flow.mk
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-signoff top-bumps top-picture top-check
 top-synth:
