@@ -1,4 +1,4 @@
-include = ["signoff/corvus_ske.limits.toml"]
+include = ["signoff/corvus_ske.limits.toml", "flow/corvus_ske/bumps.toml"]
 design = "design.json"
 
 [files]
@@ -68,6 +68,35 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own scan segments and chain 8 are stitched into the placed netlist"
+
+# CLOCK DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_bridge.acknowledge", "u_ring_bridge.request"]
+reason = "four-phase handshake of the ring bridge, each level taken by a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.meta", "u_core_reset_sync.rst_n"]
+reason = "core reset, asserted at once and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_bridge_reset_sync.meta", "u_bridge_reset_sync.rst_n", "u_ring_reset_sync.meta", "u_ring_reset_sync.rst_n"]
+reason = "ring reset, asserted at once and released through a synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.answer_status", "u_ring_bridge.answer_data"]
+to = ["u_ring_bridge.response_status", "u_ring_bridge.response_data"]
+reason = "the answer is held while the acknowledge is high, and the ring half loads it only once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.request_write", "u_ring_bridge.request_address", "u_ring_bridge.request_data"]
+reason = "the request word is held until the acknowledge returns, and the core half acts on it only once the synchronized request is seen"
 
 [power]
 workload = "test=workload"
