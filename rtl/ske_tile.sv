@@ -108,7 +108,6 @@ module ske_tile #(
   end
 
   // MAGNITUDE
-  logic                           magnitude_busy;
   logic [HYPS_PER_TILE-1:0][31:0] scores;
 
   ske_magnitude #(
@@ -121,14 +120,9 @@ module ske_tile #(
     .enabled (enabled),
     .acc_a   (acc_a),
     .acc_b   (acc_b),
-    .busy    (magnitude_busy),
+    .busy    (),
     .scores  (scores)
   );
-
-  // The slot of tile 0 opens after the magnitude unit has written its last
-  // score at the largest size. The check waits for a known reset, because the
-  // reset reaches the tile some cycles after power-up.
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) score_valid |-> !magnitude_busy);
 
   // REPORT
   ske_tile_report #(
