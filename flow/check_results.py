@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 SLACK = re.compile(r"^(\w+): (slow|fast|typical) corner: worst setup slack (-?[\d.]+), worst hold slack (-?[\d.]+)")
-VIOLATIONS = re.compile(r"^(\w+): (router violations|wiring faults|antenna violations) (\d+)")
+VIOLATIONS = re.compile(r"^(\w+: )?(router violations|wiring faults|antenna violations) (\d+)")
 
 
 def pending_keys(path):
@@ -28,13 +28,18 @@ def check_level(level, final_log, route_log, pending):
     slacks = [match for match in slacks if match]
     counts = [VIOLATIONS.match(line) for line in route_log.read_text().splitlines()]
     counts = [match for match in counts if match]
-    if not slacks:
-        errors.append(f"{level}: no slack line in {final_log}")
+    if not slacks and f"flow_{level}_slack" not in pending:
+        errors.append(f"{level}: no slack line in {final_log}, not pending as flow_{level}_slack")
+    elif not slacks:
+        print(f"pending flow_{level}_slack: no slack line in {final_log}")
     if not any(match.group(2) == "router violations" for match in counts):
         errors.append(f"{level}: no router violation count in {route_log}")
     for match in counts:
-        if int(match.group(3)) != 0:
-            errors.append(f"{level}: {match.group(2)} {match.group(3)}")
+        key = f"flow_{level}_" + match.group(2).replace(" ", "_")
+        if int(match.group(3)) != 0 and key not in pending:
+            errors.append(f"{level}: {match.group(2)} {match.group(3)}, not pending as {key}")
+        elif int(match.group(3)) != 0:
+            print(f"pending {key}: {match.group(3)}")
     for match in slacks:
         corner, setup, hold = match.group(2), float(match.group(3)), float(match.group(4))
         for kind, value in (("setup", setup), ("hold", hold)):
@@ -54,7 +59,7 @@ def main():
     parser.add_argument("--tile", nargs=2, type=Path, default=[Path("build/ske_tile/final/final.log"), Path("build/ske_tile/route/route.log")])
     parser.add_argument("--top-not-routed", action="store_true",
                         help="the top's flow stops before routing, which is reported and not judged")
-    parser.add_argument("--top", nargs=2, type=Path, default=[Path("build/corvus_ske/final/final.log"), Path("build/corvus_ske/route/route.log")])
+    parser.add_argument("--top", nargs=2, type=Path, default=[Path("build/corvus_ske/final/final.log"), Path("build/corvus_ske/route/detail_route.log")])
     args = parser.parse_args()
 
     pending = pending_keys(args.pending)

@@ -6,9 +6,9 @@ cd "$(dirname "$0")/.."
 
 export NUM_CORES=${NUM_CORES:-8}
 
-# The top runs as far as its flow goes clean. Until its routing has no
-# faults, that is the clock tree, and the own checks read its placed netlist.
-TOP_STAGE=${TOP_STAGE:-cts}
+# The top runs through its final stage. Until its flow reaches one, a lower
+# stage can be given, and the own checks then read its placed netlist.
+TOP_STAGE=${TOP_STAGE:-final}
 if [ "$TOP_STAGE" = final ]; then
   TOP_NETLIST=build/corvus_ske/final/corvus_ske.v
 else

@@ -37,3 +37,12 @@ def test_router_violations_fail(tmp_path):
 def test_missing_counts_fail(tmp_path):
     assert run(tmp_path, GOOD_FINAL, "nothing here\n").returncode == 1
     assert run(tmp_path, "", GOOD_ROUTE).returncode == 1
+
+
+def test_listed_violations_pass(tmp_path):
+    route = GOOD_ROUTE.replace("router violations 0", "router violations 4")
+    assert run(tmp_path, GOOD_FINAL, route, "flow_ske_tile_router_violations  4 left\n").returncode == 0
+
+
+def test_missing_slack_passes_only_when_pending(tmp_path):
+    assert run(tmp_path, "", GOOD_ROUTE, "flow_ske_tile_slack  not extracted\n").returncode == 0
