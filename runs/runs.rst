@@ -109,3 +109,48 @@ the placer's density overflow until global routing gives a routing overflow.
      - 0
      - 0
      - 3,442
+   * - :doc:`004_top_placement`
+     - top
+     - placement
+     - +5.9
+     - 0
+     - +3.7
+     - 0.45 density
+     - not run
+     - 2,666
+   * - :doc:`008_top_backend`
+     - top
+     - clock tree
+     - +22.5
+     - 0
+     - +6.4
+     - n/a
+     - not run
+     - 2,651
+   * - :doc:`008_top_backend`
+     - top
+     - global route
+     - -60.6
+     - -390
+     - -30.2
+     - 0
+     - not run
+     - 2,651
+   * - :doc:`008_top_backend`
+     - top
+     - detailed route
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 14,000
+     - 2,651
+   * - :doc:`008_top_backend`
+     - top
+     - sign-off
+     - -8.5
+     - -8.5
+     - -4.7
+     - 0
+     - 1,919 DRC, 16,230 router
+     - 2,651
