@@ -237,3 +237,19 @@ the tiles' Liberty views. The first whole run judged the drop without the bump
 sources (VDD and VSS fed only over their M8 pin shapes, 23%). With the bumps
 as sources the drop is 1.76% on VDD and 1.91% on VSS, against 1.8%, both
 worst at a clock leaf buffer in the spine at x = 245 um.
+
+Repeat at the RTL freeze
+------------------------
+
+The whole run was repeated on commit ca18053, after the tile's own run had
+passed again and the tile's slot assertion was dropped::
+
+    PASS  levels: ske_tile (SIGNOFF PASS on this GDS and RTL)
+    PASS  gatesim (22 runs from the synthesized and the final netlist)
+    SIGNOFF FAIL corvus_ske (not signed off): 22 passed; failed: gatesim, levels; open: routing, ir, drc, lvs, slack
+
+gatesim and levels failed only on their own pending rows, which passed and
+are now removed. The run with those rows gone is OPEN: routing, ir, drc, lvs
+and slack are the misses, all listed. The recorded figures are unchanged:
+setup -8.5 ps, hold -4.7 ps, VSS drop 1.91%, 164.7 mW, 12,186 cells of the
+top's own.
