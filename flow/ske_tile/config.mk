@@ -5,12 +5,18 @@ TILE_CORE_SIZE_STEP   ?= 2.16
 # PLACEMENT
 TILE_PLACE_DENSITY ?= 0.76
 
+# LAYERS
+# Signals and the clock route on M2 to M5. M6 holds only the supply straps,
+# which are the tile's supply pins, so that the top can route its horizontal
+# wires on M6 across the tiles between them: the 12 um spine alone is too
+# narrow for what crosses the die.
+TILE_SIGNAL_LAYERS      ?= M2-M5
+TILE_CLOCK_LAYERS       ?= M4-M5
+
 # CLOCK TREE
 # Clock buffers are LVT, and the skew bound is the tile's share of the clock
 # budget. The same bound makes the tree balance the gated branches against
 # the free one.
-TILE_SIGNAL_LAYERS      ?= M2-M6
-TILE_CLOCK_LAYERS       ?= M4-M6
 TILE_CTS_ROOT_BUFFER    ?= BUFx12_ASAP7_75t_L
 TILE_CTS_BUFFERS        ?= BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
 TILE_CTS_MAX_SKEW       ?= 60

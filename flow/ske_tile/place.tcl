@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 set reports $::env(STAGE_DIR)/reports
 file mkdir $reports
 
-set_routing_layers -signal M2-M6 -clock M2-M6
+set_routing_layers -signal $::env(TILE_SIGNAL_LAYERS) -clock $::env(TILE_SIGNAL_LAYERS)
 # The platform's clock wire value is far above that of M5, where the tree
 # will run.
 set_wire_rc -clock -layer M5

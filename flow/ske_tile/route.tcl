@@ -50,7 +50,8 @@ check_placement
 puts "tile: antenna violations [check_antennas -report_file $reports/antenna.rpt]"
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/drc.rpt -verbose 1
+lassign [split $::env(TILE_SIGNAL_LAYERS) -] bottom_layer top_layer
+detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 drt::check_drc -output_file $reports/drc_check.rpt
 puts "tile: router violations [llength [regexp -all -inline -line {^\s*violation type} [exec cat $reports/drc_check.rpt]]]"
 puts "tile: wiring faults [check_wiring]"
