@@ -50,5 +50,10 @@ export HOLD_SLACK_MARGIN  = 5
 export ROUTING_LAYER_ADJUSTMENT = 0.0
 export FILL_CELLS = $(foreach vt,L R SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
 
+# ECO
+# Hold margin of the repair on the extracted route.
+export ECO_HOLD_MARGIN = 8
+
 # FINAL
 export PHYSICAL_CELLS = TAPCELL* DECAP* FILLER*
+export SPEF_CORNERS = slow fast typical

@@ -19,12 +19,22 @@ write_verilog -remove_cells [lsort -unique $physical_cells] $::env(RESULTS_DIR)/
 write_def $::env(RESULTS_DIR)/$::env(DESIGN_NAME).def
 write_db $::env(RESULTS_DIR)/$::env(DESIGN_NAME).odb
 
-# REPORTS
+# PARASITICS
+# The kit has one set of extraction rules, so every corner gets the same
+# values, typical too. Each corner's file is read back for its own timing.
 # Extraction refuses a layout with shorts, and then only the area is given.
 file delete $reports/summary.rpt $reports/latency.rpt
 if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
   puts "final: no parasitics, $message"
 } else {
+  foreach corner $::env(SPEF_CORNERS) {
+    write_spef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).$corner.spef
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME).$corner.spef
+  }
+
+  # REPORTS
   foreach corner $::env(CORNERS) {
     report_checks -corner $corner -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/$corner.setup.rpt
     report_checks -corner $corner -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/$corner.hold.rpt

@@ -98,6 +98,24 @@ $(ROUTE_OUT): $(ROUTE_DIR)/detail.sha
 	  || { tail -20 $(ROUTE_DIR)/detail_route.log; exit 1; }
 	@grep "violations\|faults\|^routed:" $(ROUTE_DIR)/detail_route.log; tail -1 $(ROUTE_DIR)/detail_route.log
 
+# ECO
+# Hold that misses only on the extracted route is repaired on the routed
+# database, and only the changed nets are routed again.
+ECO_DIR = $(TOP_DIR)/eco
+ECO_OUT = $(ECO_DIR)/5_eco.odb
+ECO_SETTINGS = $(ROUTE_SETTINGS) $(ECO_HOLD_MARGIN)
+
+eco: $(ECO_OUT)
+
+$(ECO_DIR)/inputs.sha: FORCE $(ROUTE_OUT)
+	$(call content_stamp,$@,$(ROUTE_OUT) $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(TOP_SCRIPTS)/eco.tcl $(ECO_REPAIR_HOOK) $(COMMON_SCRIPTS),$(ECO_SETTINGS))
+
+$(ECO_OUT): $(ECO_DIR)/inputs.sha
+	INPUT_DB=$(ROUTE_OUT) RESULTS_DIR=$(ECO_DIR) \
+	  /usr/bin/time -f 'eco: %e s, %M kB' $(PNR) $(TOP_SCRIPTS)/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+	@grep "^before_eco:\|^after_eco:\|^eco:\|violations\|faults" $(ECO_DIR)/eco.log; tail -1 $(ECO_DIR)/eco.log
+
 # FINAL
 # Netlist, DEF and database, and the GDS merged from the DEF, the kit's cell
 # layouts and the tile's own GDS.
@@ -109,11 +127,11 @@ FINAL_PICTURE = doc/images/$(DESIGN_NAME).png
 
 final: $(FINAL_OUT) $(FINAL_PICTURE)
 
-$(FINAL_DIR)/inputs.sha: FORCE $(ROUTE_OUT)
-	$(call content_stamp,$@,$(ROUTE_OUT) $(SDC_FILE) $(TILE_GDS) $(TOP_SCRIPTS)/final.tcl $(TOP_SCRIPTS)/gds.py,$(PHYSICAL_CELLS) $(GDS_FILES))
+$(FINAL_DIR)/inputs.sha: FORCE $(ECO_OUT)
+	$(call content_stamp,$@,$(ECO_OUT) $(SDC_FILE) $(TILE_GDS) $(TOP_SCRIPTS)/final.tcl $(TOP_SCRIPTS)/gds.py,$(PHYSICAL_CELLS) $(SPEF_CORNERS) $(GDS_FILES))
 
 $(FINAL_OUT): $(FINAL_DIR)/inputs.sha
-	INPUT_DB=$(ROUTE_OUT) RESULTS_DIR=$(FINAL_DIR) \
+	INPUT_DB=$(ECO_OUT) RESULTS_DIR=$(FINAL_DIR) \
 	  /usr/bin/time -f 'final: %e s, %M kB' $(PNR) $(TOP_SCRIPTS)/final.tcl > $(FINAL_DIR)/final.log 2>&1 \
 	  || { tail -20 $(FINAL_DIR)/final.log; exit 1; }
 	@grep "^final:" $(FINAL_DIR)/final.log
@@ -154,7 +172,7 @@ picture: $(PLACE_OUT)
 check: $(PLACE_OUT)
 	$(PYTHON) flow/check_floorplan.py --level top
 
-.PHONY: synth floorplan place cts route final signoff bumps picture check
+.PHONY: synth floorplan place cts route eco final signoff bumps picture check
 
 # A script of one's own on a saved stage: make -f flow/corvus_ske/flow.mk run-script SCRIPT=file INPUT_DB=file
 run-script:
