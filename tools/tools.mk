@@ -19,6 +19,9 @@ PICTURE          = QT_QPA_PLATFORM=offscreen $(OPENROAD_VIEWER) -exit -no_splash
 # command.
 export ECO_REPAIR_HOOK ?= tools/eco_repair.tcl
 
+# Timer settings of the flat checks.
+export FLAT_TIMER_HOOK ?= tools/flat_timer.tcl
+
 # SIMULATION AND EQUIVALENCE
 SIMULATOR         ?= poppy
 EQUIVALENCE_CHECK ?= eqcheck
