@@ -45,6 +45,13 @@ foreach corner $corners {
   }
 }
 
+# TIMER SETTINGS
+# The tool's own settings, which hold the flat timing to sign-off's reading
+# (see tools/).
+if {$::env(FLAT_TIMER_HOOK) ne ""} {
+  source $::env(FLAT_TIMER_HOOK)
+}
+
 # CONSTRAINTS
 # The top's SDC of the mode, with its own derate. Its port budgets are read
 # after the tree, so they count from the register nearest the mean clock
