@@ -59,7 +59,7 @@ def main():
     parser.add_argument("--tile", nargs=2, type=Path, default=[Path("build/ske_tile/final/final.log"), Path("build/ske_tile/route/route.log")])
     parser.add_argument("--top-not-routed", action="store_true",
                         help="the top's flow stops before routing, which is reported and not judged")
-    parser.add_argument("--top", nargs=2, type=Path, default=[Path("build/corvus_ske/final/final.log"), Path("build/corvus_ske/route/detail_route.log")])
+    parser.add_argument("--top", nargs=2, type=Path, default=[Path("build/corvus_ske/final/final.log"), Path("build/corvus_ske/eco/eco.log")])
     args = parser.parse_args()
 
     pending = pending_keys(args.pending)

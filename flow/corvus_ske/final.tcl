@@ -39,6 +39,11 @@ if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
     report_checks -corner $corner -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/$corner.setup.rpt
     report_checks -corner $corner -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/$corner.hold.rpt
     report_clock_latency -corner $corner -include_internal_latency -digits 1 >> $reports/latency.rpt
+    set setup [format %.2f [worst_slack -corner $corner -max]]
+    set hold [format %.2f [worst_slack -corner $corner -min]]
+    set channel [open $reports/summary.rpt a]
+    puts $channel "$corner corner: worst setup slack $setup, worst hold slack $hold"
+    close $channel
   }
   report_worst_slack -max >> $reports/summary.rpt
   report_tns -max >> $reports/summary.rpt
