@@ -11,7 +11,7 @@ include flow/ske_tile/rules.mk
 
 help:
 	@echo "tile: make tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract tile-equiv tile-signoff"
-	@echo "top:  make top-synth top-floorplan top-place top-cts top-route top-final top-signoff"
+	@echo "top:  make top-synth top-floorplan top-place top-cts top-route top-eco top-final top-signoff"
 	@echo "both: make flat-timing clock-tree handoff signoff"
 
 # HAND-OFF VIEWS
@@ -27,6 +27,7 @@ TILE_HANDOFF = build/ske_tile/final/ske_tile.gds build/ske_tile/final/ske_tile.v
 
 TOP_HANDOFF = build/corvus_ske/final/corvus_ske.gds build/corvus_ske/final/corvus_ske.v \
 	build/corvus_ske/final/corvus_ske.def \
+	build/corvus_ske/final/corvus_ske.slow.spef build/corvus_ske/final/corvus_ske.typical.spef build/corvus_ske/final/corvus_ske.fast.spef \
 	constraints/corvus_ske.func.sdc constraints/corvus_ske.shift.sdc
 
 handoff: tile-final tile-abstract top-final

@@ -42,9 +42,11 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 5
 
 # ROUTING
-# The spine channel carries every horizontal wire between the tile rows, and
-# any reserve on its layers left it overflowing (0.15: 14,000 overflows,
-# 0: 361), so the global router sees every track.
+# The global router sees every track. While the tiles blocked M6, the spine
+# channel carried every horizontal wire between the tile rows, and any
+# reserve on its layers left it overflowing (0.15: 14,000 overflows, 0: 361).
+# With M6 open over the tiles the route at 0 ends with one track over on one
+# gcell edge and the detailed route with no violation, so it is kept.
 # Decaps fill the larger gaps and fillers the rest, each in every Vt, since a
 # gap takes the implant of its neighbours.
 export ROUTING_LAYER_ADJUSTMENT = 0.0
