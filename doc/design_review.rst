@@ -80,22 +80,26 @@ First round
      - high
      - 515 ps per stage, two compression stages for the FIR and the squares.
      - Placed timing at SS: tile -3.8 ps (Tile placement with a lower
-       leakage price), top +5.9 ps (Top placement). The tile signs off at
-       +14.1 ps.
+       leakage price), top +5.9 ps (Top placement). Sign-off setup slack at
+       SS: tile +20.6 ps, top +22.6 ps; flat timing of both levels +15.2 ps
+       (Top routed over the tiles on M6 run record).
    * - DR-09
      - The tile's IR run fed every M6 strap, but current enters M6 only at
        the top's M7 crossings, so part of the drop was counted nowhere.
      - medium
      - The tile's IR sources sit at the M7 crossings, from one shared pitch
        setting. Split 0.6% tile and 1.8% top at the workload's power.
-     - Tile IR run in sign-off, fed at the crossings: 0.54% against 0.6%.
-       The top's IR run and the own summing script are not run yet.
+     - Tile IR run in sign-off, fed at the crossings: 0.48% against 0.6%.
+       Top IR run fed at the bumps: 1.49% against 1.8%. Own summing script
+       at 1.25 times power: 2.46% against 3% (Top routed over the tiles on
+       M6 run record).
    * - DR-10
      - 200 ps of tile insertion was too little for a gated 40,000-cell tile.
      - medium
      - Top 330 ps, tile 300 ps.
-     - Own clock-tree check on the flat design. The tile alone has 151 ps of
-       insertion and 13 ps of skew. Not yet run on a routed top.
+     - Own clock-tree check on the flat routed design at TT: 256 to 285 ps
+       of insertion, 15.6 ps of skew inside a tile, 29.0 ps across the
+       hierarchy (Top routed over the tiles on M6 run record).
    * - DR-11
      - Turnarounds gate the datapath for about 11% of a search, so power
        averaged over the workload run understates window power.
@@ -118,7 +122,7 @@ First round
      - ``clk``, ``scan_en`` and ``tile_id`` are not registered at the tile
        pins.
      - Own scan shift check through every chain of the tile and the top
-       (passes on the placed netlists).
+       (passes on the final netlists).
    * - DR-14
      - A disabled neighbour of the fine winner scores 0 and bends the fit.
      - low

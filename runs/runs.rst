@@ -6,6 +6,8 @@ corner for setup and the fast corner for hold, with the 5% derate and the
 clock uncertainty, under ideal clocks before the clock tree and propagated
 after it. Synthesis gives only its estimate of the layout's WNS. Overflow is
 the placer's density overflow until global routing gives a routing overflow.
+Area is the standard-cell area; "(taps)" marks the flow's own figure, which
+counts tap cells too, and at the top has the tiles' area taken off.
 
 .. list-table::
    :header-rows: 1
@@ -154,3 +156,57 @@ the placer's density overflow until global routing gives a routing overflow.
      - 0
      - 1,919 DRC, 16,230 router
      - 2,651
+   * - :doc:`009_top_routing_m6`
+     - tile, H = 5
+     - detailed route, M2 to M5
+     - +12.0
+     - 0
+     - +7.9
+     - 1 track
+     - 0
+     - 3,467 (taps)
+   * - :doc:`009_top_routing_m6`
+     - tile, H = 5
+     - sign-off
+     - +20.6
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 3,445
+   * - :doc:`009_top_routing_m6`
+     - top
+     - global route, M6 over the tiles
+     - +7.5
+     - 0
+     - +3.0
+     - 1 track
+     - not run
+     - 2,782 (taps)
+   * - :doc:`009_top_routing_m6`
+     - top
+     - detailed route
+     - +24.5
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 2,782 (taps)
+   * - :doc:`009_top_routing_m6`
+     - top
+     - ECO, hold to 8 ps
+     - +27.1
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 2,864 (taps)
+   * - :doc:`009_top_routing_m6`
+     - top
+     - sign-off
+     - +22.6
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 2,686
