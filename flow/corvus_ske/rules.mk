@@ -4,7 +4,7 @@
 # are not built twice.
 TOP_FLOW = env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$(FLOW_HOME)" PYTHON_EXE="$(PYTHON_EXE)" $(MAKE) --no-print-directory -f flow/corvus_ske/flow.mk
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-signoff top-bumps top-picture top-check
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-equiv top-signoff top-bumps top-picture top-check
 top-synth:
 	$(TOP_FLOW) synth
 
@@ -37,3 +37,17 @@ top-picture:
 
 top-check:
 	$(TOP_FLOW) check
+
+# EQUIVALENCE
+# The final netlist against the RTL, in functional mode, with the tiles
+# compared at their pins on both sides. The scan outputs, which the RTL ties
+# low, are left out of both sides. Both clocks are listed. An x of the RTL
+# may take any value: four reads of the 40-entry enable and score arrays can
+# pass their end from index registers that the search keeps below 40, and
+# with such an x held free the check finds no relation between the
+# registers and gives no answer.
+TOP_RTL = $(sort $(wildcard rtl/*.sv))
+
+top-equiv: top-final
+	@echo "equivalence of corvus_ske's final netlist with its RTL"
+	$(call equiv_run,build/corvus_ske/equiv,corvus_ske,$(TOP_RTL),build/corvus_ske/final/corvus_ske.v,scan_out,scan_en:0,ske_tile,clk ring_clk,dont_care)
