@@ -12,7 +12,7 @@ include flow/ske_tile/rules.mk
 help:
 	@echo "tile: make tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract tile-equiv tile-signoff"
 	@echo "top:  make top-synth top-floorplan top-place top-cts top-route top-eco top-final top-signoff"
-	@echo "both: make flat-timing clock-tree handoff signoff"
+	@echo "both: make flat-timing clock-tree ir-maps handoff signoff"
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty, netlist, SPEF and SDC of each level. A view that the
@@ -46,5 +46,16 @@ signoff: handoff
 	checks/scan_shift.sh build/corvus_ske/final/corvus_ske.v build/ske_tile/final/ske_tile.v
 	checks/reset_x.sh
 	python3 checks/ir_sum.py
+	$(MAKE) ir-maps
 
-.PHONY: help handoff signoff
+# DROP MAPS
+# Per-rail maps of each level's static drop at the workload's power, from
+# the sign-off runs' drop results, drawn red at the level's share of the
+# limit (tile 0.6%, top 1.8% of 0.7 V). The pictures are generated files.
+IR_MAP_DIR = doc/images
+
+ir-maps:
+	python3 checks/ir_map.py --full-scale 4.2 --pixel 0.25 build/signoff/ske_tile/ir $(IR_MAP_DIR)/ir_ske_tile
+	python3 checks/ir_map.py --full-scale 12.6 build/signoff/corvus_ske/ir $(IR_MAP_DIR)/ir_corvus_ske
+
+.PHONY: help handoff signoff ir-maps

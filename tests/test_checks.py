@@ -271,3 +271,35 @@ def test_reset_x(tmp_path):
 
     shutil.rmtree(rtl)
     assert_fail(command, tmp_path)
+
+
+# IR MAPS
+def ir_csv(path, rows):
+    lines = ["Instance,Terminal,Layer,X location,Y location,Voltage"] + rows
+    path.write_text("\n".join(lines) + "\n")
+
+
+def test_ir_map(tmp_path):
+    good = tmp_path / "good"
+    good.mkdir()
+    ir_csv(good / "VDD.voltage.csv", ["a,VDD,M1,1.0,1.0,0.695", "b,VDD,M1,3.0,2.0,0.690"])
+    ir_csv(good / "VSS.voltage.csv", ["a,VSS,M1,1.0,1.0,0.004", "b,VSS,M1,3.0,2.0,0.001"])
+    result = subprocess.run(["python3", "checks/ir_map.py", str(good), str(tmp_path / "map")],
+                            cwd=ROOT, capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "VDD worst 10.00 mV" in result.stdout and "VSS worst 4.00 mV" in result.stdout
+    for rail in ("VDD", "VSS"):
+        assert (tmp_path / f"map_{rail}.png").read_bytes().startswith(b"\x89PNG")
+
+    # A line that cannot be read, and a rail that is missing, fail.
+    bad = tmp_path / "bad"
+    bad.mkdir()
+    ir_csv(bad / "VDD.voltage.csv", ["a,VDD,M1,1.0,1.0,not-a-number"])
+    ir_csv(bad / "VSS.voltage.csv", ["a,VSS,M1,1.0,1.0,0.004"])
+    result = subprocess.run(["python3", "checks/ir_map.py", str(bad), str(tmp_path / "bad_map")],
+                            cwd=ROOT, capture_output=True, text=True)
+    assert result.returncode != 0 and "FAIL ir_map" in result.stdout
+    (bad / "VDD.voltage.csv").unlink()
+    result = subprocess.run(["python3", "checks/ir_map.py", str(bad), str(tmp_path / "bad_map")],
+                            cwd=ROOT, capture_output=True, text=True)
+    assert result.returncode != 0 and "is missing" in result.stdout
