@@ -18,15 +18,15 @@ corvus_ske,wire_length_um,202131
 ske_tile,bench_power_from_ns,3105.58
 ske_tile,bench_power_to_ns,4507.01
 ske_tile,bench_search_cycles,4472
-ske_tile,cell_area_um2,3442.43
+ske_tile,cell_area_um2,3444.6
 ske_tile,core_area_um2,4777.57
 ske_tile,die_area_um2,4777.57
 ske_tile,excepted_endpoints,0
 ske_tile,exceptions,1
-ske_tile,hold_slack_ns,0.007682
+ske_tile,hold_slack_ns,0.007906
 ske_tile,period_ns,0.678
-ske_tile,power_mw,19.8637
-ske_tile,setup_slack_ns,0.014108
+ske_tile,power_mw,20.0934
+ske_tile,setup_slack_ns,0.020578
 ske_tile,synth_cells,22500
 ske_tile,timed_endpoints,16666
-ske_tile,wire_length_um,83094.9
+ske_tile,wire_length_um,82493.3
