@@ -77,3 +77,12 @@ Own checks
 share, sample latency, scan shift through every chain, summed IR drop, flat
 timing and clock insertion and skew. Each is seen to fail on a bad input in
 ``tests/``.
+
+Equivalence
+-----------
+
+``make tile-equiv`` and ``make top-equiv`` prove each level's final netlist
+equal to its RTL in functional mode (``scan_en`` held at 0, scan outputs
+left out), both in CI. At the top the tiles are compared at their pins, and
+an x of the RTL may take any value (``tools/README.rst``). Each failed with
+exit 1 on a copy of its netlist with one AND2 turned into an OR2.

@@ -135,9 +135,11 @@ nothing fell under any more, and on the recorded figures, which moved::
     FAIL  lvs          7 of 8 items passed, 214 s
             fail pending/*: nothing fails under the pending row corvus_ske:lvs: remove the row
     FAIL  routing      6 of 7 items passed, 233 s
+            fail pending/*: nothing fails under the pending row corvus_ske:routing: remove the row
     FAIL  ir           2 of 3 items passed, 383 s
             fail pending/drop/VSS: nothing fails under the pending row corvus_ske:ir:drop/VSS: remove the row
     FAIL  drc          3 of 4 items passed, 1166 s
+            fail pending/*: nothing fails under the pending row corvus_ske:drc: remove the row
     PASS  mutants      2 of 2 items passed, 1204 s
     FAIL  record       16 of 18 items passed, 0 s
             fail setup_slack_ns: 0.022585, recorded as -0.008516 (within 0.0136)
@@ -173,5 +175,20 @@ The summed drop at 1.25 times the workload power is
 1.25 x (0.475 + 1.491) = 2.46% of the supply (own check, limit 3%). The top's
 drop fell from 1.91% with the route finished round the east spine quarter.
 
-The pending list was then emptied and the top's run repeated with
-``--record``; its result is in the section below.
+The pending list was then emptied (commit 47dd72d) and the top's whole run
+repeated with ``--record`` on the same layout (22 minutes)::
+
+    PASS  slack        42 of 42 items passed, 158 s
+    PASS  lvs          7 of 7 items passed, 215 s
+    PASS  routing      6 of 6 items passed, 227 s
+    PASS  ir           2 of 2 items passed, 333 s
+    PASS  drc          3 of 3 items passed, 1210 s
+    PASS  mutants      2 of 2 items passed, 1302 s
+    PASS  levels       1 of 1 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS corvus_ske: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Both levels are now signed off on the same tile layout. Not checked: the
+DRC deck ran on a sample of windows at each level (tile 36 of 49, top 116
+of 578); ASAP7 has no LVS deck, so LVS traced metal to the cells' pins and
+extracted no devices, and the top's LVS traced the tiles to their pins only.
