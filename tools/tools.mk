@@ -1,6 +1,9 @@
 # Tools of the flow. Nothing outside this folder names them.
 
-export NUM_CORES ?= 6
+# Threads of each tool. The tile's signed-off layout was built at 8 and a
+# clean checkout rebuilds it byte for byte at 8 (the top pins its own 6 in
+# its config.mk), so the default is 8.
+export NUM_CORES ?= 8
 
 # SYNTHESIS
 GATESYN ?= gatesyn
