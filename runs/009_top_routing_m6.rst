@@ -192,3 +192,98 @@ Both levels are now signed off on the same tile layout. Not checked: the
 DRC deck ran on a sample of windows at each level (tile 36 of 49, top 116
 of 578); ASAP7 has no LVS deck, so LVS traced metal to the cells' pins and
 extracted no devices, and the top's LVS traced the tiles to their pins only.
+
+Both recorded runs whole
+------------------------
+
+The tile's run with ``--record`` at commit 24b2209 (9 minutes)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    N/A   macros       the layout holds no macro
+    PASS  placement    4 of 4 items passed, 12 s
+    PASS  grid         7 of 7 items passed, 19 s
+    PASS  size         2 of 2 items passed, 30 s
+    PASS  structure    6 of 6 items passed, 33 s
+    PASS  design       14 of 14 items passed, 46 s
+    PASS  crossings    4 of 4 items passed, 63 s
+    PASS  bench        14 of 14 items passed, 63 s
+    PASS  equiv        5 of 5 items passed, 68 s
+    PASS  coverage     3 of 3 items passed, 70 s
+    PASS  parasitics   3 of 3 items passed, 76 s
+    PASS  electrical   13 of 13 items passed, 76 s
+    PASS  slack        30 of 30 items passed, 78 s
+    PASS  corners      11 of 11 items passed, 80 s
+    PASS  routing      6 of 6 items passed, 101 s
+    PASS  lvs          7 of 7 items passed, 112 s
+    PASS  exceptions   3 of 3 items passed, 171 s
+    PASS  constrained  19 of 19 items passed, 171 s
+    PASS  clocks       10 of 10 items passed, 171 s
+    PASS  sdc          20 of 20 items passed, 171 s
+    PASS  rtl          6 of 6 items passed, 287 s
+    PASS  gatesim      22 of 22 items passed, 468 s
+    PASS  mutants      2 of 2 items passed, 484 s
+    PASS  drc          3 of 3 items passed, 485 s
+    PASS  power        3 of 3 items passed, 499 s
+    PASS  ir           2 of 2 items passed, 535 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ske_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The top's run with ``--record`` at commit 47dd72d (22 minutes)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 14 s
+    PASS  size         2 of 2 items passed, 21 s
+    PASS  structure    6 of 6 items passed, 22 s
+    PASS  design       14 of 14 items passed, 35 s
+    PASS  equiv        6 of 6 items passed, 39 s
+    PASS  grid         7 of 7 items passed, 51 s
+    PASS  crossings    7 of 7 items passed, 109 s
+    PASS  rtl          6 of 6 items passed, 131 s
+    PASS  parasitics   3 of 3 items passed, 157 s
+    PASS  electrical   13 of 13 items passed, 158 s
+    PASS  slack        42 of 42 items passed, 158 s
+    PASS  corners      11 of 11 items passed, 164 s
+    PASS  bench        15 of 15 items passed, 183 s
+    PASS  macros       7 of 7 items passed, 191 s
+    PASS  lvs          7 of 7 items passed, 215 s
+    PASS  power        4 of 4 items passed, 220 s
+    PASS  routing      6 of 6 items passed, 227 s
+    PASS  constrained  19 of 19 items passed, 297 s
+    PASS  clocks       16 of 16 items passed, 298 s
+    PASS  exceptions   3 of 3 items passed, 298 s
+    PASS  sdc          21 of 21 items passed, 298 s
+    PASS  coverage     3 of 3 items passed, 311 s
+    PASS  ir           2 of 2 items passed, 333 s
+    PASS  gatesim      22 of 22 items passed, 453 s
+    PASS  drc          3 of 3 items passed, 1210 s
+    PASS  mutants      2 of 2 items passed, 1302 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS corvus_ske: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+More DRC windows
+----------------
+
+The deck runs on a random sample of windows, and ``--seed`` draws others.
+``--only drc`` with seeds 2 and 3 at the top and seed 2 in the tile
+(commit aed817b) passed too: the top clean on three draws of 116 of its 578
+windows, the tile on two draws of 36 of its 49. Windows may repeat between
+draws, so the area covered is not known exactly.
+
+CI
+--
+
+``.ci/run`` from a clean clone of commit aed817b with an empty HOME passed
+18 of 18 steps in 11 minutes on 8 cores. Its rebuilt final DEF of each
+level equals the signed-off one byte for byte.
