@@ -11,7 +11,7 @@ include flow/ske_tile/rules.mk
 
 help:
 	@echo "tile: make tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract tile-equiv tile-signoff"
-	@echo "top:  make top-synth top-floorplan top-place top-cts top-route top-eco top-final top-signoff"
+	@echo "top:  make top-synth top-floorplan top-place top-cts top-route top-eco top-final top-abstract top-equiv top-signoff"
 	@echo "both: make flat-timing clock-tree ir-maps handoff signoff"
 
 # HAND-OFF VIEWS
@@ -28,9 +28,11 @@ TILE_HANDOFF = build/ske_tile/final/ske_tile.gds build/ske_tile/final/ske_tile.v
 TOP_HANDOFF = build/corvus_ske/final/corvus_ske.gds build/corvus_ske/final/corvus_ske.v \
 	build/corvus_ske/final/corvus_ske.def \
 	build/corvus_ske/final/corvus_ske.slow.spef build/corvus_ske/final/corvus_ske.typical.spef build/corvus_ske/final/corvus_ske.fast.spef \
+	build/corvus_ske/abstract/corvus_ske.lef build/corvus_ske/abstract/corvus_ske_slow.lib \
+	build/corvus_ske/abstract/corvus_ske_typical.lib build/corvus_ske/abstract/corvus_ske_fast.lib \
 	constraints/corvus_ske.func.sdc constraints/corvus_ske.shift.sdc
 
-handoff: tile-final tile-abstract top-final
+handoff: tile-final tile-abstract top-final top-abstract
 	@mkdir -p $(HANDOFF_DIR)/ske_tile $(HANDOFF_DIR)/corvus_ske
 	cp $(TILE_HANDOFF) $(HANDOFF_DIR)/ske_tile/
 	cp $(TOP_HANDOFF) $(HANDOFF_DIR)/corvus_ske/

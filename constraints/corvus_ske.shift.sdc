@@ -9,7 +9,11 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views are written with TIMING_VIEW set, so that no driving cell
+# is counted into their arcs.
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # TEST

@@ -50,6 +50,10 @@ Views
 -----
 
 ``make handoff`` writes the GDS, LEF, Liberty (slow, typical and fast),
-netlist, SPEF and SDC of both levels into ``build/handoff``. The tile's views
-are written one corner a session, from constraints without a driving cell, so
-that the fast view carries the fast clock-to-output.
+netlist, SPEF and SDC of both levels into ``build/handoff``. Each level's
+views are written one corner a session, from constraints without a driving
+cell, so that the fast view carries the fast clock-to-output. The top's
+Liberty views take the clock's source latency as 0, which the chip adds. In
+the top's LEF every layer up to M9 is blocked, and the supply pins are the
+M9 straps under the bumps (1.6 um wide, VDD and VSS alternating at 3.125 um),
+as well as the grid's edge shapes on lower layers.

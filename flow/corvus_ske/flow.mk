@@ -146,6 +146,28 @@ $(FINAL_PICTURE): $(FINAL_OUT) $(TOP_SCRIPTS)/picture.tcl
 	  $(PICTURE) $(TOP_SCRIPTS)/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 
+# VIEWS FOR THE CHIP
+# LEF and a Liberty view for each corner, each corner in a session of its
+# own, from the final database and the top's parasitics of that corner.
+ABSTRACT_DIR = $(TOP_DIR)/abstract
+ABSTRACT_OUT = $(ABSTRACT_DIR)/$(DESIGN_NAME).lef
+ABSTRACT_CORNERS = slow fast typical
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_ABSTRACT)/ske_tile_typical.lib
+
+abstract: $(ABSTRACT_OUT)
+
+$(ABSTRACT_DIR)/inputs.sha: FORCE $(FINAL_OUT)
+	$(call content_stamp,$@,$(FINAL_DIR)/$(DESIGN_NAME).odb $(foreach corner,$(ABSTRACT_CORNERS),$(FINAL_DIR)/$(DESIGN_NAME).$(corner).spef) $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES) $(TOP_SCRIPTS)/abstract.tcl $(COMMON_SCRIPTS),$(ABSTRACT_CORNERS))
+
+$(ABSTRACT_OUT): $(ABSTRACT_DIR)/inputs.sha
+	@for corner in $(ABSTRACT_CORNERS); do \
+	  CORNERS=$$corner TIMING_VIEW=1 INPUT_DB=$(FINAL_DIR)/$(DESIGN_NAME).odb ABSTRACT_DIR=$(ABSTRACT_DIR) \
+	  ABSTRACT_SPEF=$(FINAL_DIR)/$(DESIGN_NAME).$$corner.spef \
+	  $(PNR) -log $(ABSTRACT_DIR)/$$corner.log $(TOP_SCRIPTS)/abstract.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(ABSTRACT_DIR)/$$corner.log; exit 1; }; \
+	done
+	@ls $(ABSTRACT_DIR)/*.lib $(ABSTRACT_OUT)
+
 # SIGN-OFF
 # The whole run reads the final DEF and GDS. It takes most of the machine's
 # memory, so nothing else large should run beside it.
@@ -172,7 +194,7 @@ picture: $(PLACE_OUT)
 check: $(PLACE_OUT)
 	$(PYTHON) flow/check_floorplan.py --level top
 
-.PHONY: synth floorplan place cts route eco final signoff bumps picture check
+.PHONY: synth floorplan place cts route eco final abstract signoff bumps picture check
 
 # A script of one's own on a saved stage: make -f flow/corvus_ske/flow.mk run-script SCRIPT=file INPUT_DB=file
 run-script:

@@ -25,7 +25,9 @@ set mesh_offset_x [first_strap $centre_x $mesh_pitch]
 set mesh_offset_y [first_strap $centre_y $mesh_pitch]
 
 # CORE GRID
-define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
+# The M9 straps, under the bumps, are the block's supply pins, so that the
+# chip's view of the block has its supply where the bumps feed it.
+define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid top -layer M1 -width $grid_rail_width -followpins
 add_pdn_stripe -grid top -layer M2 -width $grid_rail_width -followpins
 add_pdn_stripe -grid top -layer M5 -width $grid_m5_width -spacing $grid_m5_spacing \

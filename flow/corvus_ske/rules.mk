@@ -4,7 +4,7 @@
 # are not built twice.
 TOP_FLOW = env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$(FLOW_HOME)" PYTHON_EXE="$(PYTHON_EXE)" $(MAKE) --no-print-directory -f flow/corvus_ske/flow.mk
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-equiv top-signoff top-bumps top-picture top-check
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-abstract top-equiv top-signoff top-bumps top-picture top-check
 top-synth:
 	$(TOP_FLOW) synth
 
@@ -25,6 +25,9 @@ top-eco:
 
 top-final:
 	$(TOP_FLOW) final
+
+top-abstract:
+	$(TOP_FLOW) abstract
 
 top-signoff:
 	$(TOP_FLOW) signoff
