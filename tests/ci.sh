@@ -58,6 +58,7 @@ step tile_flow make tile-final tile-abstract
 step top_flow make top-$TOP_STAGE
 if [ "$TOP_STAGE" = final ]; then
   step flow_results python3 flow/check_results.py
+  step handoff_views make handoff
 else
   step flow_results python3 flow/check_results.py --top-not-routed
 fi
