@@ -287,3 +287,29 @@ CI
 ``.ci/run`` from a clean clone of commit aed817b with an empty HOME passed
 18 of 18 steps in 11 minutes on 8 cores. Its rebuilt final DEF of each
 level equals the signed-off one byte for byte.
+
+Supply pins and views for the chip
+----------------------------------
+
+The top's LEF for the chip first had its supply only as edge shapes on M1,
+M2, M6 and M8, while the bumps feed the M9 straps. The top's grid now makes
+the M9 straps its supply pins, and the top gets its own LEF and a Liberty
+view a corner (commit a53f0b0). The pins moved the route a little (flow
+setup +27.0 ps, hold +8.9 ps, 0 router violations), so the top's whole run
+was repeated on it, without ``--record``, and its record check compared the
+figures with those recorded before (20.6 minutes)::
+
+    PASS  slack        42 of 42 items passed, 100 s
+    PASS  lvs          7 of 7 items passed, 199 s
+    PASS  routing      6 of 6 items passed, 210 s
+    PASS  ir           2 of 2 items passed, 395 s
+    PASS  drc          3 of 3 items passed, 1152 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS corvus_ske: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Setup +22.8 ps, hold +8.3 ps, drop 1.22% on VDD and 1.45% on VSS, so the
+summed drop at 1.25 times power is 1.25 x (0.475 + 1.446) = 2.40%. Flat
+timing (+15.2 ps setup, +8.2 ps hold), the flat clock check (256 to 285 ps,
+15.6 and 29.0 ps of skew), equivalence, scan shift, SLVT share (17.3%) and
+latency (4 stages) pass on it.
+
