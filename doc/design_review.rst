@@ -81,7 +81,7 @@ First round
      - 515 ps per stage, two compression stages for the FIR and the squares.
      - Placed timing at SS: tile -3.8 ps (Tile placement with a lower
        leakage price), top +5.9 ps (Top placement). Sign-off setup slack at
-       SS: tile +20.6 ps, top +22.6 ps; flat timing of both levels +15.2 ps
+       SS: tile +20.6 ps, top +22.8 ps; flat timing of both levels +15.2 ps
        (Top routed over the tiles on M6 run record).
    * - DR-09
      - The tile's IR run fed every M6 strap, but current enters M6 only at
@@ -90,8 +90,8 @@ First round
      - The tile's IR sources sit at the M7 crossings, from one shared pitch
        setting. Split 0.6% tile and 1.8% top at the workload's power.
      - Tile IR run in sign-off, fed at the crossings: 0.48% against 0.6%.
-       Top IR run fed at the bumps: 1.49% against 1.8%. Own summing script
-       at 1.25 times power: 2.46% against 3% (Top routed over the tiles on
+       Top IR run fed at the bumps: 1.45% against 1.8%. Own summing script
+       at 1.25 times power: 2.40% against 3% (Top routed over the tiles on
        M6 run record).
    * - DR-10
      - 200 ps of tile insertion was too little for a gated 40,000-cell tile.

@@ -210,3 +210,12 @@ counts tap cells too, and at the top has the tiles' area taken off.
      - 0
      - 0
      - 2,686
+   * - :doc:`009_top_routing_m6`
+     - top
+     - sign-off, M9 supply pins
+     - +22.8
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 2,686
