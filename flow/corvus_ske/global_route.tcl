@@ -28,8 +28,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
 
 # GLOBAL ROUTE
-# A few hundred gcell edges in the spine stay one or two tracks over, which
-# the detailed router takes up, so the global route does not stop on them.
+# A gcell edge that stays a track over is left to the detailed router, so
+# the global route does not stop on it (one edge, one track, in the last
+# run).
 global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_stage global_route
@@ -40,8 +41,10 @@ foreach corner $::env(CORNERS) {
 
 # REPAIR
 # None here. The placement's repair holds the nets' electrical limits, and
-# every repair tried on the global routes (repair_design alone too) left the
-# incremental route with tens of thousands of overflows in the spine.
+# the misses that only the extracted route shows are repaired in the ECO
+# stage. While the tiles blocked M6, every repair tried on the global routes
+# (repair_design alone too) left the incremental route with tens of
+# thousands of overflows in the spine.
 
 # FILL
 # Decaps and fillers go in ahead of detailed routing, so that the router sees
