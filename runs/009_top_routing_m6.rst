@@ -286,7 +286,9 @@ CI
 
 ``.ci/run`` from a clean clone of commit aed817b with an empty HOME passed
 18 of 18 steps in 11 minutes on 8 cores. Its rebuilt final DEF of each
-level equals the signed-off one byte for byte.
+level equals the signed-off one byte for byte. From commit 8f8361c, with the
+top's M9 supply pins and the hand-off views, it passed 19 of 19 steps in 9.4
+minutes, again with both final DEFs equal to those signed off.
 
 Supply pins and views for the chip
 ----------------------------------
