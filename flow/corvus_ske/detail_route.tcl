@@ -27,7 +27,8 @@ write_def $::env(RESULTS_DIR)/5_route.def
 # ROUTED TIMING
 # Extraction refuses a layout with shorts, and the database is kept for the
 # final stage all the same, so the slack is then left to sign-off.
-if {[catch {extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)} message]} {
+source flow/common/extract.tcl
+if {[catch {time_extracted $::env(RESULTS_DIR)/5_route.spef} message]} {
   puts "routed: no parasitics, $message"
 } else {
   report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \

@@ -9,6 +9,7 @@ set ::clock_tree_built 1
 source flow/common/load.tcl
 set_propagated_clock [all_clocks]
 
+source flow/common/extract.tcl
 set reports $::env(RESULTS_DIR)/reports
 file mkdir $reports
 
@@ -30,7 +31,7 @@ proc report_stage {stage} {
 }
 
 # BEFORE
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+time_extracted $::env(RESULTS_DIR)/before_eco.spef
 report_stage before_eco
 set cells_before [llength [[ord::get_db_block] getInsts]]
 
@@ -55,5 +56,5 @@ write_def $::env(RESULTS_DIR)/5_eco.def
 
 # AFTER
 # The timer holds the repair's own parasitics: extract again.
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+time_extracted $::env(RESULTS_DIR)/after_eco.spef
 report_stage after_eco

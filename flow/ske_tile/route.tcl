@@ -62,5 +62,6 @@ write_db $::env(STAGE_DIR)/ske_tile.odb
 write_def $::env(STAGE_DIR)/ske_tile.def
 
 # ROUTED TIMING
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+source flow/common/extract.tcl
+time_extracted $::env(STAGE_DIR)/ske_tile.spef
 report_stage detailed_route

@@ -97,7 +97,7 @@ TILE_ROUTED = $(TILE_DIR)/route/ske_tile.odb
 TILE_ROUTE_ENV  = ROUTING_LAYER_ADJUSTMENT=$(TILE_ROUTING_LAYER_ADJUSTMENT) TILE_FILL_CELLS='$(TILE_FILL_CELLS)'
 
 $(TILE_DIR)/route/inputs.sha: $(TILE_CTS) FORCE
-	$(call content_stamp,$@,$(TILE_CTS) $(TILE_SDC) flow/common/load.tcl flow/ske_tile/route.tcl,$(TILE_BACKEND_SETTINGS) $(TILE_ROUTE_ENV))
+	$(call content_stamp,$@,$(TILE_CTS) $(TILE_SDC) flow/common/load.tcl flow/common/extract.tcl flow/ske_tile/route.tcl,$(TILE_BACKEND_SETTINGS) $(TILE_ROUTE_ENV))
 
 $(TILE_ROUTED): $(TILE_DIR)/route/inputs.sha
 	@echo "routing of ske_tile"
