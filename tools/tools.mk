@@ -18,6 +18,9 @@ PNR           = $(OPENROAD_EXE) -exit -no_splash -no_init -threads $(NUM_CORES)
 OPENROAD_VIEWER ?= openroad
 PICTURE          = QT_QPA_PLATFORM=offscreen $(OPENROAD_VIEWER) -exit -no_splash -no_init
 
+# The router's own commands that the layout scripts call.
+export ROUTER_HOOK ?= tools/router.tcl
+
 # The top's ECO stage repairs the routed database with the router's own
 # command.
 export ECO_REPAIR_HOOK ?= tools/eco_repair.tcl
