@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
 source flow/common/load.tcl
+source $::env(ROUTER_HOOK)
 set_propagated_clock [all_clocks]
 
 set reports $::env(RESULTS_DIR)/reports
@@ -17,7 +18,7 @@ detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $::env(MIN_ROU
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 drt::check_drc -output_file $reports/drc_check.rpt
 puts "router violations [llength [regexp -all -inline -line {^\s*violation type} [exec cat $reports/drc_check.rpt]]]"
-puts "wiring faults [check_wiring]"
+puts "wiring faults [wiring_faults]"
 
 # SAVE
 # Written before extraction, which drops the router's patches.

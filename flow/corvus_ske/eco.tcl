@@ -7,6 +7,7 @@
 # reads ECO_HOLD_MARGIN and SETUP_SLACK_MARGIN.
 set ::clock_tree_built 1
 source flow/common/load.tcl
+source $::env(ROUTER_HOOK)
 set_propagated_clock [all_clocks]
 
 source flow/common/extract.tcl
@@ -48,7 +49,7 @@ check_placement
 # CHECKS
 drt::check_drc -output_file $reports/drc_check.rpt
 puts "router violations [llength [regexp -all -inline -line {^\s*violation type} [exec cat $reports/drc_check.rpt]]]"
-puts "wiring faults [check_wiring]"
+puts "wiring faults [wiring_faults]"
 
 # SAVE
 write_db $::env(RESULTS_DIR)/5_eco.odb

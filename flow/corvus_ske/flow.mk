@@ -90,7 +90,7 @@ $(GRT_OUT): $(ROUTE_DIR)/inputs.sha
 	@grep "^global_route:\|^repaired:\|overflow" $(ROUTE_DIR)/global_route.log; tail -1 $(ROUTE_DIR)/global_route.log
 
 $(ROUTE_DIR)/detail.sha: FORCE $(GRT_OUT)
-	$(call content_stamp,$@,$(GRT_OUT) $(TOP_SCRIPTS)/detail_route.tcl flow/common/extract.tcl,$(ROUTE_SETTINGS))
+	$(call content_stamp,$@,$(GRT_OUT) $(TOP_SCRIPTS)/detail_route.tcl flow/common/extract.tcl $(ROUTER_HOOK),$(ROUTE_SETTINGS))
 
 $(ROUTE_OUT): $(ROUTE_DIR)/detail.sha
 	INPUT_DB=$(GRT_OUT) GUIDE_FILE=$(ROUTE_DIR)/5_1_grt.guide RESULTS_DIR=$(ROUTE_DIR) \
@@ -108,7 +108,7 @@ ECO_SETTINGS = $(ROUTE_SETTINGS) $(ECO_HOLD_MARGIN)
 eco: $(ECO_OUT)
 
 $(ECO_DIR)/inputs.sha: FORCE $(ROUTE_OUT)
-	$(call content_stamp,$@,$(ROUTE_OUT) $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(TOP_SCRIPTS)/eco.tcl $(ECO_REPAIR_HOOK) flow/common/extract.tcl $(COMMON_SCRIPTS),$(ECO_SETTINGS))
+	$(call content_stamp,$@,$(ROUTE_OUT) $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(TOP_SCRIPTS)/eco.tcl $(ECO_REPAIR_HOOK) $(ROUTER_HOOK) flow/common/extract.tcl $(COMMON_SCRIPTS),$(ECO_SETTINGS))
 
 $(ECO_OUT): $(ECO_DIR)/inputs.sha
 	INPUT_DB=$(ROUTE_OUT) RESULTS_DIR=$(ECO_DIR) \

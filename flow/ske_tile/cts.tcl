@@ -1,4 +1,5 @@
 source flow/common/load.tcl
+source $::env(ROUTER_HOOK)
 
 set block [ord::get_db_block]
 set reports $::env(STAGE_DIR)/reports
@@ -28,7 +29,7 @@ set_wire_rc -clock -layer M5
 # REPAIR
 # Ends that can meet are closed even while others miss, so that the
 # misses left are the few that the RTL has to mend.
-set_opt_config -close_reachable 1
+close_reachable_ends
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)

@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
 source flow/common/load.tcl
+source $::env(ROUTER_HOOK)
 set_propagated_clock [all_clocks]
 
 set reports $::env(STAGE_DIR)/reports
@@ -28,7 +29,7 @@ estimate_parasitics -global_routing
 report_stage global_route
 
 # REPAIR
-set_opt_config -close_reachable 1
+close_reachable_ends
 repair_design
 repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
@@ -54,7 +55,7 @@ lassign [split $::env(TILE_SIGNAL_LAYERS) -] bottom_layer top_layer
 detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 drt::check_drc -output_file $reports/drc_check.rpt
 puts "tile: router violations [llength [regexp -all -inline -line {^\s*violation type} [exec cat $reports/drc_check.rpt]]]"
-puts "tile: wiring faults [check_wiring]"
+puts "tile: wiring faults [wiring_faults]"
 
 # RESULTS
 # Written before extraction, which drops the router's patches.

@@ -81,7 +81,7 @@ TILE_BACKEND_SETTINGS   = $(TILE_LAYOUT_SETTINGS) $(TILE_BACKEND_ENV)
 TILE_CTS = $(TILE_DIR)/cts/ske_tile.odb
 
 $(TILE_DIR)/cts/inputs.sha: $(TILE_PLACED) FORCE
-	$(call content_stamp,$@,$(TILE_PLACED) $(TILE_SDC) flow/common/load.tcl flow/ske_tile/cts.tcl,$(TILE_BACKEND_SETTINGS))
+	$(call content_stamp,$@,$(TILE_PLACED) $(TILE_SDC) flow/common/load.tcl $(ROUTER_HOOK) flow/ske_tile/cts.tcl,$(TILE_BACKEND_SETTINGS))
 
 $(TILE_CTS): $(TILE_DIR)/cts/inputs.sha
 	@echo "clock tree of ske_tile"
@@ -97,7 +97,7 @@ TILE_ROUTED = $(TILE_DIR)/route/ske_tile.odb
 TILE_ROUTE_ENV  = ROUTING_LAYER_ADJUSTMENT=$(TILE_ROUTING_LAYER_ADJUSTMENT) TILE_FILL_CELLS='$(TILE_FILL_CELLS)'
 
 $(TILE_DIR)/route/inputs.sha: $(TILE_CTS) FORCE
-	$(call content_stamp,$@,$(TILE_CTS) $(TILE_SDC) flow/common/load.tcl flow/common/extract.tcl flow/ske_tile/route.tcl,$(TILE_BACKEND_SETTINGS) $(TILE_ROUTE_ENV))
+	$(call content_stamp,$@,$(TILE_CTS) $(TILE_SDC) flow/common/load.tcl flow/common/extract.tcl $(ROUTER_HOOK) flow/ske_tile/route.tcl,$(TILE_BACKEND_SETTINGS) $(TILE_ROUTE_ENV))
 
 $(TILE_ROUTED): $(TILE_DIR)/route/inputs.sha
 	@echo "routing of ske_tile"
