@@ -288,7 +288,9 @@ CI
 18 of 18 steps in 11 minutes on 8 cores. Its rebuilt final DEF of each
 level equals the signed-off one byte for byte. From commit 8f8361c, with the
 top's M9 supply pins and the hand-off views, it passed 19 of 19 steps in 9.4
-minutes, again with both final DEFs equal to those signed off.
+minutes, again with both final DEFs equal to those signed off, and from
+commit e983931, with the layout scripts' tool commands moved behind hooks,
+19 of 19 in 8.7 minutes with the same DEFs.
 
 Supply pins and views for the chip
 ----------------------------------
