@@ -14,34 +14,51 @@ help:
 	@echo "top:  make top-synth top-floorplan top-place top-cts top-route top-eco top-final top-abstract top-equiv top-signoff"
 	@echo "both: make flat-timing clock-tree ir-maps handoff signoff"
 
-# HAND-OFF VIEWS
-# GDS, LEF, Liberty, netlist, SPEF and SDC of each level. A view that the
-# flow has not written stops the target.
+# HAND-OFF
+# Each level's final database (in the router's schema) and DEF (the portable
+# form), GDS, LEF, Liberty, netlist, SPEF and SDC; the scripts and settings
+# that generate each level's power grid and the top's bumps; and the per-rail
+# drop maps of the last sign-off runs. A file that the flow has not written
+# stops the target.
 HANDOFF_DIR = build/handoff
 
-TILE_HANDOFF = build/ske_tile/final/ske_tile.gds build/ske_tile/final/ske_tile.v \
+TILE_HANDOFF = build/ske_tile/final/ske_tile.odb build/ske_tile/final/ske_tile.def \
+	build/ske_tile/final/ske_tile.gds build/ske_tile/final/ske_tile.v \
 	build/ske_tile/final/ske_tile.slow.spef build/ske_tile/final/ske_tile.typical.spef build/ske_tile/final/ske_tile.fast.spef \
 	build/ske_tile/abstract/ske_tile.lef build/ske_tile/abstract/ske_tile_slow.lib \
 	build/ske_tile/abstract/ske_tile_typical.lib build/ske_tile/abstract/ske_tile_fast.lib \
 	constraints/ske_tile.func.sdc constraints/ske_tile.shift.sdc
 
-TOP_HANDOFF = build/corvus_ske/final/corvus_ske.gds build/corvus_ske/final/corvus_ske.v \
-	build/corvus_ske/final/corvus_ske.def \
+TOP_HANDOFF = build/corvus_ske/final/corvus_ske.odb build/corvus_ske/final/corvus_ske.def \
+	build/corvus_ske/final/corvus_ske.gds build/corvus_ske/final/corvus_ske.v \
 	build/corvus_ske/final/corvus_ske.slow.spef build/corvus_ske/final/corvus_ske.typical.spef build/corvus_ske/final/corvus_ske.fast.spef \
 	build/corvus_ske/abstract/corvus_ske.lef build/corvus_ske/abstract/corvus_ske_slow.lib \
 	build/corvus_ske/abstract/corvus_ske_typical.lib build/corvus_ske/abstract/corvus_ske_fast.lib \
 	constraints/corvus_ske.func.sdc constraints/corvus_ske.shift.sdc
 
+# Grid of both levels: the shared strap settings, each level's grid script,
+# and the generators of the points that feed each level's drop analysis (the
+# tile's feed points under the top's M7 straps, the top's bumps) with what
+# they wrote.
+TILE_GRID_HANDOFF = flow/common/grid.tcl flow/ske_tile/pdn.tcl flow/ske_tile/ir_sources.py signoff/ske_tile.power.toml
+TOP_GRID_HANDOFF  = flow/common/grid.tcl flow/corvus_ske/pdn.tcl flow/corvus_ske/bumps.py flow/corvus_ske/bumps.toml
+IR_MAPS_HANDOFF   = $(foreach level,ske_tile corvus_ske,$(foreach net,VDD VSS,$(IR_MAP_DIR)/ir_$(level)_$(net).png))
+
 handoff: tile-final tile-abstract top-final top-abstract
-	@mkdir -p $(HANDOFF_DIR)/ske_tile $(HANDOFF_DIR)/corvus_ske
+	@mkdir -p $(addprefix $(HANDOFF_DIR)/,ske_tile/grid corvus_ske/grid ir_maps)
 	cp $(TILE_HANDOFF) $(HANDOFF_DIR)/ske_tile/
 	cp $(TOP_HANDOFF) $(HANDOFF_DIR)/corvus_ske/
+	cp $(TILE_GRID_HANDOFF) $(HANDOFF_DIR)/ske_tile/grid/
+	cp $(TOP_GRID_HANDOFF) $(HANDOFF_DIR)/corvus_ske/grid/
+	cp $(IR_MAPS_HANDOFF) $(HANDOFF_DIR)/ir_maps/
 
 # SIGN-OFF OF BOTH LEVELS
 # The tile first, because the top's levels check reads the tile's verdict.
+# SIGNOFF_FLAGS go to both runs: make signoff SIGNOFF_FLAGS='--release --record'
+# gives the release runs.
 signoff: handoff
-	$(MAKE) tile-signoff
-	$(MAKE) top-signoff
+	$(MAKE) tile-signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
+	$(MAKE) top-signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
 	$(MAKE) flat-timing clock-tree
 	python3 checks/vt_share.py build/ske_tile/final/ske_tile.v build/corvus_ske/final/corvus_ske.v
 	python3 checks/latency.py build/corvus_ske/final/corvus_ske.v build/ske_tile/final/ske_tile.v

@@ -174,7 +174,7 @@ $(ABSTRACT_OUT): $(ABSTRACT_DIR)/inputs.sha
 SIGNOFF_CORES ?= $(NUM_CORES)
 
 signoff: $(FINAL_OUT)
-	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_NAME)
+	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_NAME)
 
 # BUMPS
 # The supply bumps as the sign-off configuration's power sources. The file is

@@ -30,7 +30,7 @@ top-abstract:
 	$(TOP_FLOW) abstract
 
 top-signoff:
-	$(TOP_FLOW) signoff
+	$(TOP_FLOW) signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
 
 top-bumps:
 	$(TOP_FLOW) bumps

@@ -165,7 +165,7 @@ tile-equiv: $(TILE_EQUIV)
 # The whole run, on the final views and the drop sources that follow them.
 # It takes about 8 minutes, so nothing else large should run beside it.
 tile-signoff: $(TILE_FINAL) $(TILE_ABSTRACT)
-	signoff run signoff/ske_tile.toml --out build/signoff/ske_tile
+	signoff run signoff/ske_tile.toml $(SIGNOFF_FLAGS) --out build/signoff/ske_tile
 
 .PHONY: tile-signoff
 
