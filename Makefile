@@ -54,8 +54,9 @@ handoff: tile-final tile-abstract top-final top-abstract
 
 # SIGN-OFF OF BOTH LEVELS
 # The tile first, because the top's levels check reads the tile's verdict.
-# SIGNOFF_FLAGS go to both runs: make signoff SIGNOFF_FLAGS='--release --record'
-# gives the release runs.
+# SIGNOFF_FLAGS go to both runs. SIGNOFF_FLAGS=--release gives the release
+# runs, which compare their figures with runs/signoff.csv, so the record is
+# written in runs of its own (SIGNOFF_FLAGS=--record).
 signoff: handoff
 	$(MAKE) tile-signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
 	$(MAKE) top-signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
