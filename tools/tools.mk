@@ -28,6 +28,10 @@ export ECO_REPAIR_HOOK ?= tools/eco_repair.tcl
 # Timer settings of the flat checks.
 export FLAT_TIMER_HOOK ?= tools/flat_timer.tcl
 
+# Probe of the timer's joint input switching on the accumulator loops
+# (make joint-switching).
+JOINT_SWITCHING_HOOK ?= tools/joint_switching.tcl
+
 # SIMULATION AND EQUIVALENCE
 SIMULATOR         ?= poppy
 EQUIVALENCE_CHECK ?= eqcheck
