@@ -61,3 +61,46 @@ clock-tree:
 	    CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT),checks/clock_tree.tcl); \
 	done; \
 	exit $$status
+
+# JOINT INPUT SWITCHING
+# The router's timer can time the inputs of a gate that carry one signal as
+# switching together. Each session times the accumulator loops at the slow
+# corner with that model as loaded, on and off, in these designs:
+# - the tile from its database and from its netlist,
+# - the tile's netlist under a one-instance top, once for each name in
+#   JOINT_COPIES,
+# - both levels, as the flat checks load them.
+# All read the tile's extracted parasitics. The shared-input count reads the
+# tile's final netlist. Figures only, no verdict.
+JOINT_WORK      ?= $(CHECKS_WORK)/joint
+JOINT_TILE_DB   ?= build/ske_tile/final/ske_tile.odb
+JOINT_COPIES    ?= u_tile_4 u_tile_7
+JOINT_ENDPOINT  ?= gen_hyp[4].u_hypothesis.acc_a[39]$$_SDFF_PP0_/D
+JOINT_ENDPOINTS ?= *u_hypothesis.acc_a*/D *u_hypothesis.acc_b*/D
+JOINT_CONE      ?= u_hypothesis\.acc_[ab]\[
+
+JOINT_ENV = $(FLAT_ENV) FLAT_TIMER_HOOK= FLAT_REPORTS=$(JOINT_WORK) JOINT_REPORTS=$(JOINT_WORK) \
+	JOINT_TILE_DB=$(JOINT_TILE_DB) SDC_FILE=$(TILE_SDC) \
+	JOINT_ENDPOINT='$(JOINT_ENDPOINT)' JOINT_ENDPOINTS='$(JOINT_ENDPOINTS)'
+
+.PHONY: joint-switching
+joint-switching:
+	@mkdir -p $(JOINT_WORK)
+	@status=0; \
+	log=$(JOINT_WORK)/shared_inputs.log; \
+	if python3 checks/shared_inputs.py $(FLAT_TILE_NETLIST) --cone '$(JOINT_CONE)' --list > $$log 2>&1; then \
+	  grep '^shared inputs' $$log; \
+	else \
+	  status=1; tail -1 $$log; \
+	fi; \
+	for view in tile-db tile-verilog $(addprefix copy:,$(JOINT_COPIES)) flat; do \
+	  log=$(JOINT_WORK)/$${view/:/.}.log; \
+	  if $(JOINT_ENV) JOINT_VIEW=$${view%%:*} JOINT_COPY=$${view#*:} $(PNR) $(JOINT_SWITCHING_HOOK) > $$log 2>&1 \
+	    && grep -q '^joint ' $$log; then \
+	    grep '^joint ' $$log; \
+	  else \
+	    status=1; \
+	    grep -h '^FAIL ' $$log || echo "FAIL joint switching $$view: stopped, see $$log"; \
+	  fi; \
+	done; \
+	exit $$status

@@ -303,3 +303,73 @@ def test_ir_map(tmp_path):
     result = subprocess.run(["python3", "checks/ir_map.py", str(bad), str(tmp_path / "bad_map")],
                             cwd=ROOT, capture_output=True, text=True)
     assert result.returncode != 0 and "is missing" in result.stdout
+
+
+# SHARED INPUTS
+def shared_netlist(extra=""):
+    ports = [("input", "", "clk"), ("input", "", "a"), ("input", "", "b"), ("input", "", "c"), ("input", "", "d")]
+    body = (
+        "  wire n, m, x, y, s, co;\n"
+        "  assign m = n;\n"
+        "  INVx1_ASAP7_75t_R inv (.A(a), .Y(n));\n"
+        "  AO221x1_ASAP7_75t_SL fold (.A1(n), .A2(b), .B1(n), .B2(c), .C(d), .Y(x));\n"
+        "  AO22x1_ASAP7_75t_R alias (.A1(n), .A2(b), .B1(m), .B2(c), .Y(y));\n"
+        "  FAx1_ASAP7_75t_L adder (.A(x), .B(b), .CI(c), .CON(co), .SN(s));\n"
+        "  AO32x1_ASAP7_75t_L tied (.A1(a), .A2(1'b1), .A3(1'b1), .B1(b), .B2(c), .Y());\n"
+        "  DFFHQNx1_ASAP7_75t_L \\u_hypothesis.acc_a[0]$_DFF_P_  (.CLK(clk), .D(x), .QN());\n"
+        "  DFFHQNx1_ASAP7_75t_L \\u_hypothesis.tone_a[0]$_DFF_P_  (.CLK(clk), .D(co), .QN());\n"
+        "  DFFHQNx1_ASAP7_75t_L u_other (.CLK(clk), .D(y), .QN());\n"
+    )
+    return module("ske_tile", ports, body + extra)
+
+
+def shared_run(netlist, *options):
+    return subprocess.run(["python3", "checks/shared_inputs.py", str(netlist), *map(str, options)],
+                          cwd=ROOT, capture_output=True, text=True)
+
+
+def test_shared_inputs(tmp_path):
+    netlist = tmp_path / "tile.v"
+    netlist.write_text(shared_netlist())
+    result = shared_run(netlist, "--cone", r"u_hypothesis\.acc_a\[", "--match", "alias", "--list")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "shared inputs: 2 of 8 cells" in result.stdout
+    assert "AO221x1_ASAP7_75t_SL  A1+B1 1" in result.stdout
+    assert "AO22x1_ASAP7_75t_R  A1+B1 1" in result.stdout
+    assert "matching alias: 1 of 1 cells" in result.stdout
+    assert "fan-in of u_hypothesis\\.acc_a\\[: 1 of 2 cells, 1 AO221x1_ASAP7_75t_SL" in result.stdout
+    assert "  fold AO221x1_ASAP7_75t_SL A1+B1" in result.stdout
+
+    liberty = tmp_path / "cells.lib"
+    liberty.write_text("library (tiny) {\n" + "".join(
+        f"  cell ({cell}) {{\n" + "".join(f"    pin ({pin}) {{ direction : {direction} ; }}\n" for pin, direction in pins)
+        + "  }\n" for cell, pins in [
+            ("INVx1_ASAP7_75t_R", [("A", "input"), ("Y", "output")]),
+            ("AO221x1_ASAP7_75t_SL", [("A1", "input"), ("A2", "input"), ("B1", "input"), ("B2", "input"), ("C", "input"), ("Y", "output")]),
+            ("AO22x1_ASAP7_75t_R", [("A1", "input"), ("A2", "input"), ("B1", "input"), ("B2", "input"), ("Y", "output")]),
+            ("FAx1_ASAP7_75t_L", [("A", "input"), ("B", "input"), ("CI", "input"), ("CON", "output"), ("SN", "output")]),
+            ("AO32x1_ASAP7_75t_L", [("A1", "input"), ("A2", "input"), ("A3", "input"), ("B1", "input"), ("B2", "input"), ("Y", "output")]),
+            ("DFFHQNx1_ASAP7_75t_L", [("CLK", "input"), ("D", "input"), ("QN", "output")])]) + "}\n")
+    result = shared_run(netlist, "--liberty", liberty)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "shared inputs: 2 of 8 cells" in result.stdout
+
+    # A netlist that cannot be read, or whose cells have no known pins, gives
+    # no count.
+    for bad in [shared_netlist("  always @(a) x = b;\n"),
+                shared_netlist("  AO99x1_ASAP7_75t_R odd (.A(a), .Y());\n"),
+                shared_netlist("  INVx1_ASAP7_75t_R wrong (.Z(a), .Y());\n"),
+                module("ske_tile", [("input", "", "a")], "")]:
+        netlist.write_text(bad)
+        result = shared_run(netlist)
+        assert result.returncode != 0 and "FAIL shared_inputs" in result.stdout, result.stdout
+        assert "shared inputs:" not in result.stdout
+
+    netlist.write_text(shared_netlist())
+    result = shared_run(netlist, "--cone", "no_such_register")
+    assert result.returncode != 0 and "no register matches" in result.stdout
+    liberty.write_text("library (tiny) {\n  cell (INVx1_ASAP7_75t_R) {\n    pin (A) { capacitance : 1 ; }\n  }\n}\n")
+    result = shared_run(netlist, "--liberty", liberty)
+    assert result.returncode != 0 and "has no direction" in result.stdout
+    result = shared_run(tmp_path / "missing.v")
+    assert result.returncode != 0 and "FAIL shared_inputs" in result.stdout
