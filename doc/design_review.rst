@@ -173,3 +173,44 @@ Second round
      - An enable bit in ``coef_data[34]``, stored beside the taps, closing
        the clock gate and forcing the score to 0.
      - Bench ``disabled`` run.
+
+Release findings
+----------------
+
+These were found on the signed-off design, while preparing release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - REL-1
+     - ``make signoff`` from a clean checkout laid out the tile a second
+       time inside its ``$(MAKE) tile-signoff`` call, after the top had
+       merged the first one. The platform appends the other Vts' libraries
+       to its exported lists, so a called make appended them again (25 slow
+       libraries for 15) and every stamp that holds a list changed. The
+       signed-off tile need not have been the one in the top.
+     - medium
+     - The platform's lists are dropped when they come from the
+       environment and built once at every level (``flow/common/platform.mk``).
+     - ``tests/test_platform_lists.py``, which fails on the platform file
+       before the fix. Release 1.0 runs: each stage built once from a clean
+       checkout, none on a second ``make signoff`` (run record Release 1.0).
+   * - REL-2
+     - A timer that times the inputs of a gate that carry one signal as
+       switching together read the tiles' accumulator loops -39.7 ps in the
+       flat design, against +36.8 ps with the inputs timed one by one and
+       +20.6 ps at sign-off. The reading follows the tile copy's instance
+       name (+32.0 ps to -39.7 ps on one netlist). Under the failing names
+       it charges the adders of the sum's upper bits, which take the sign
+       bit of the tone term and a carry that the sign bit drives.
+     - medium
+     - None in 1.0. The flat check times the inputs one by one, as sign-off
+       reads the tables, and the weakness is listed in the README. Removing
+       the reconvergent sign bit from the loop is the next job.
+     - ``make joint-switching``, figures in the run record Release 1.0.

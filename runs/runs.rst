@@ -219,3 +219,21 @@ counts tap cells too, and at the top has the tiles' area taken off.
      - 0
      - 0
      - 2,686
+   * - :doc:`010_release_1_0`
+     - tile
+     - release sign-off
+     - +20.6
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 3,444.6
+   * - :doc:`010_release_1_0`
+     - top
+     - release sign-off
+     - +22.8
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 2,686

@@ -2,19 +2,19 @@ name,figure,value
 corvus_ske,bench_power_from_ns,3105.58
 corvus_ske,bench_power_to_ns,4507.01
 corvus_ske,bench_search_cycles,4472
-corvus_ske,cell_area_um2,2686.22
+corvus_ske,cell_area_um2,2686.2
 corvus_ske,core_area_um2,56598.3
 corvus_ske,die_area_um2,56609.4
 corvus_ske,excepted_endpoints,656
 corvus_ske,exceptions,22
-corvus_ske,hold_slack_ns,0.008274
+corvus_ske,hold_slack_ns,0.008322
 corvus_ske,max_delays_ns,1.678
 corvus_ske,period_ns,0.678
 corvus_ske,power_mw,166.452
-corvus_ske,setup_slack_ns,0.022585
+corvus_ske,setup_slack_ns,0.022763
 corvus_ske,synth_cells,12245
 corvus_ske,timed_endpoints,15780
-corvus_ske,wire_length_um,202131
+corvus_ske,wire_length_um,202129
 ske_tile,bench_power_from_ns,3105.58
 ske_tile,bench_power_to_ns,4507.01
 ske_tile,bench_search_cycles,4472
