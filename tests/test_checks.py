@@ -273,6 +273,36 @@ def test_reset_x(tmp_path):
     assert_fail(command, tmp_path)
 
 
+# CLOCK GATES
+def mutated_rtl(folder, name, old, new):
+    shutil.copytree(ROOT / "rtl", folder)
+    source = folder / name
+    text = source.read_text()
+    patched = text.replace(old, new, 1)
+    assert patched != text
+    source.write_text(patched)
+    return folder
+
+
+def test_clock_gates(tmp_path):
+    command = ["checks/clock_gates.sh"]
+    assert "48 of 48 gates open in reset and 0 while idle" in assert_pass(command, tmp_path)
+
+    # Hypothesis gates open out of reset instead of in it
+    rtl = mutated_rtl(tmp_path / "hypothesis_reset", "ske_hypothesis.sv", "|| coef_write || !rst_n;", "|| coef_write || rst_n;")
+    assert "8 of 48 gates open in reset and 40 while idle" in assert_fail(command + [rtl], tmp_path)
+
+    # Magnitude gates without the reset term
+    rtl = mutated_rtl(tmp_path / "magnitude_reset", "ske_magnitude.sv", "start || busy || !rst_n;", "start || busy;")
+    assert "40 of 48 gates open in reset" in assert_fail(command + [rtl], tmp_path)
+
+    # Hypothesis gates that ignore the enable bit
+    rtl = mutated_rtl(tmp_path / "hypothesis_enable", "ske_hypothesis.sv", "(pipe_busy && enabled)", "pipe_busy")
+    assert "8 of 8 disabled" in assert_fail(command + [rtl], tmp_path)
+
+    assert_fail(command + [tmp_path / "missing"], tmp_path)
+
+
 # IR MAPS
 def ir_csv(path, rows):
     lines = ["Instance,Terminal,Layer,X location,Y location,Voltage"] + rows

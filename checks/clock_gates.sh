@@ -1,0 +1,62 @@
+#!/bin/bash
+# usage: checks/clock_gates.sh [RTL_DIR]
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+rtl_dir=$(realpath -e "${1:-$root/rtl}" 2>/dev/null) || { echo "FAIL clock_gates: no RTL folder ${1:-rtl}"; exit 1; }
+work=${CHECKS_WORK:-$root/build/checks}/clock_gates
+stdcell=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+mkdir -p "$work"
+
+# FILE LIST
+# The stream driver and ring master are the testbench's own, read as they are.
+sources=("$rtl_dir"/*.sv)
+if [ ! -f "${sources[0]}" ] || [ ! -f "$rtl_dir/corvus_ske.sv" ]; then
+  echo "FAIL clock_gates: no corvus_ske.sv in $rtl_dir"
+  exit 1
+fi
+for model in asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_INVBUF_RVT_TT_201020.v; do
+  [ -f "$stdcell/$model" ] || { echo "FAIL clock_gates: no cell model $stdcell/$model"; exit 1; }
+done
+bench=("$root/tb/ske_tb_pkg.sv" "$root/tb/ske_stream_driver.sv" "$root/tb/ske_ring_master.sv")
+for file in "${bench[@]}"; do
+  [ -f "$file" ] || { echo "FAIL clock_gates: no testbench file $file"; exit 1; }
+done
+{
+  printf '%s\n' "${sources[@]}"
+  echo "$stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+  echo "$stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
+  echo "$root/checks/asap7_icg_l.v"
+  printf '%s\n' "${bench[@]}"
+  echo "$root/checks/clock_gates_tb.sv"
+} > "$work/files.f"
+
+# RUN
+rm -f "$work/sim.log"
+timeout "${CHECKS_TIMEOUT:-600}" make -s -C "$root" -f tools/sim.mk rtl-sim SIM_FILES="$work/files.f" SIM_TOP=clock_gates_tb \
+  SIM_LOG="$work/sim.log"
+status=$?
+
+# VERDICT
+pattern='^clock_gates_tb: reset [0-9]+ of [0-9]+ gates open, drain [0-9]+ of [0-9]+ gates long \(at most [0-9]+ edges\), '
+pattern+='idle [0-9]+ of [0-9]+ gates open, window [0-9]+ of [0-9]+ disabled and [0-9]+ of [0-9]+ enabled hypothesis gates open, '
+pattern+='magnitude [0-9]+ of [0-9]+ gates open, [0-9]+ faults$'
+summary=$(grep -E "$pattern" "$work/sim.log" 2>/dev/null | tail -1)
+if [ -z "$summary" ]; then
+  echo "FAIL clock_gates: the simulation ended without a summary (exit $status, log $work/sim.log)"
+  tail -5 "$work/sim.log" 2>/dev/null
+  exit 1
+fi
+read -r reset_open gates drain_long _ drain_most idle_open _ disabled_open disabled enabled_open enabled \
+  magnitude_open magnitudes faults < <(echo "$summary" | sed -E 's/^clock_gates_tb//; s/[^0-9]+/ /g')
+figure="$reset_open of $gates gates open in reset and $idle_open while idle, $disabled_open of $disabled disabled"
+figure+=" and $enabled_open of $enabled enabled hypothesis gates open in a window, at most $drain_most edges after the release"
+if [ "$status" -ne 0 ] || [ "$gates" -eq 0 ] || [ "$disabled" -eq 0 ] || [ "$enabled" -eq 0 ] \
+   || [ "$reset_open" -ne "$gates" ] || [ "$drain_long" -ne 0 ] || [ "$idle_open" -ne 0 ] \
+   || [ "$disabled_open" -ne 0 ] || [ "$enabled_open" -ne "$enabled" ] \
+   || [ "$magnitude_open" -ne "$magnitudes" ] || [ "$faults" -ne 0 ]; then
+  echo "FAIL clock_gates: $figure, $drain_long gates open past the drain, $magnitude_open of $magnitudes magnitude gates open after the window, $faults faults (simulator exit $status)"
+  grep -m 3 -E '^clock_gates_tb: (in|fault),? ' "$work/sim.log"
+  exit 1
+fi
+echo "PASS clock_gates: $figure"
