@@ -65,6 +65,7 @@ signoff: handoff
 	python3 checks/latency.py build/corvus_ske/final/corvus_ske.v build/ske_tile/final/ske_tile.v
 	checks/scan_shift.sh build/corvus_ske/final/corvus_ske.v build/ske_tile/final/ske_tile.v
 	checks/reset_x.sh
+	checks/clock_gates.sh
 	python3 checks/ir_sum.py
 	$(MAKE) ir-maps
 

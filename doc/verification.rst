@@ -70,12 +70,23 @@ Both were found by reasoning and by comparing the port traces of all eleven
 runs. Sign-off's own proof did not settle them in its time, so they stay
 listed as survivors.
 
+The one survivor of the tile's whole runs inverts ``!rst_n`` in a
+hypothesis gate's enable. The gate then stays shut through the core reset
+and open at all other times. No run of the bench sees a port change, since
+the accumulators are cleared again at the start of each window and the
+pipeline registers are refilled by its beats. The bench is locked for release 1.0, so the own check
+``clock_gates`` covers it instead. It counts the edges of all 48 hypothesis
+and magnitude gates through a core reset, 300 idle cycles and a window with
+one hypothesis a tile disabled, and fails on this mutant (8 of 48 gates
+open in reset, 40 open while idle). The two other gates of the design, the
+register word gate and the search's gain gate, are not checked.
+
 Own checks
 ----------
 
-``checks/README.rst`` lists the project's own checks: reset from X, SLVT
-share, sample latency, scan shift through every chain, summed IR drop, flat
-timing and clock insertion and skew. Each is seen to fail on a bad input in
+``checks/README.rst`` lists the project's own checks: reset from X, clock
+gates, SLVT share, sample latency, scan shift through every chain, summed IR
+drop, flat timing and clock insertion and skew. Each is seen to fail on a bad input in
 ``tests/``.
 
 Equivalence
