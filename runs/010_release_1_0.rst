@@ -203,9 +203,21 @@ run that writes it) with the same figures. They left the tile's rows of
 run, before the M9 supply pins: setup 22.585 to 22.763 ps, hold 8.274 to
 8.322 ps, wire 202,131 to 202,129 um.
 
-An extra draw of the tile's DRC windows (``--only drc --seed 3``) was clean
-too, 36 of 49 windows, as were the earlier draws of seed 2 in the tile and
-seeds 2 and 3 at the top.
+The own clock-gate check came after the release runs (commit e05dde3) and
+is not in their ``make signoff``. Run on the same RTL it gives::
+
+   PASS clock_gates: 48 of 48 gates open in reset and 0 while idle, 0 of 8 disabled and 32 of 32 enabled hypothesis gates open in a window, at most 7 edges after the release
+
+It fails on the mutant that the tile's sign-off run leaves (a hypothesis
+gate's ``!rst_n`` inverted): 8 of 48 gates open in reset and 40 while idle.
+
+Extra draws of the DRC windows (``--only drc --seed N``) on the same
+layouts were clean too: seeds 3 and 4 in the tile (36 of 49 windows each)
+and seeds 4, 5 and 6 at the top (116 of 578 each, 13 to 14 minutes a draw
+on 6 threads). With the earlier draws of seed 2 in the tile and seeds 2
+and 3 at the top, that makes four clean draws of the tile and six of the
+top, the default draw of each release run included. Which windows the draws
+shared was not worked out.
 
 Not checked
 -----------
