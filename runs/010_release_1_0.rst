@@ -216,7 +216,7 @@ layouts were clean too: seeds 3 and 4 in the tile (36 of 49 windows each)
 and seeds 4, 5 and 6 at the top (116 of 578 each, 13 to 14 minutes a draw
 on 6 threads). With the earlier draws of seed 2 in the tile and seeds 2
 and 3 at the top, that makes four clean draws of the tile and six of the
-top, the default draw of each release run included. Which windows the draws
+top, the default draw of the release runs included. Which windows the draws
 shared was not worked out.
 
 Not checked
