@@ -173,13 +173,57 @@ module ske_hypothesis (
   // The sums are cleared while a first beat is one stage short of them, so
   // that the wide restart select stays out of the adder loop. The beat that
   // is dropped at that edge belongs to the window being discarded.
+  //
+  // Each sum is split at its term's width. The low bits add the term's bits,
+  // sign bit included, as unsigned numbers. The high bits then move by that
+  // sum's carry less the term's sign, which is +1, 0 or -1, so they are
+  // chosen among the high bits plus one, minus one and as they stand, all
+  // three built from the register alone. This is acc + sign-extended term
+  // bit for bit. Written as one sum, the sign bit reached every high bit on
+  // one adder input and again through the carry that it drives, and a timer
+  // that times such inputs as switching together charged the loop up to
+  // 76 ps (Release 1.0, accumulator loops with joint input switching).
+  localparam int A_LOW = 20;
+  localparam int B_LOW = 21;
+
+  logic [A_LOW:0]    acc_a_low;
+  logic [B_LOW:0]    acc_b_low;
+  logic [39-A_LOW:0] acc_a_up;
+  logic [39-A_LOW:0] acc_a_down;
+  logic [39-B_LOW:0] acc_b_up;
+  logic [39-B_LOW:0] acc_b_down;
+  logic [39:0]       acc_a_next;
+  logic [39:0]       acc_b_next;
+
+  assign acc_a_low  = {1'b0, acc_a[A_LOW-1:0]} + {1'b0, tone_a};
+  assign acc_a_up   = acc_a[39:A_LOW] + 1'b1;
+  assign acc_a_down = acc_a[39:A_LOW] - 1'b1;
+  assign acc_b_low  = {1'b0, acc_b[B_LOW-1:0]} + {1'b0, tone_b};
+  assign acc_b_up   = acc_b[39:B_LOW] + 1'b1;
+  assign acc_b_down = acc_b[39:B_LOW] - 1'b1;
+
+  always_comb begin
+    acc_a_next[A_LOW-1:0] = acc_a_low[A_LOW-1:0];
+    case ({acc_a_low[A_LOW], tone_a[A_LOW-1]})
+      2'b10:   acc_a_next[39:A_LOW] = acc_a_up;
+      2'b01:   acc_a_next[39:A_LOW] = acc_a_down;
+      default: acc_a_next[39:A_LOW] = acc_a[39:A_LOW];
+    endcase
+    acc_b_next[B_LOW-1:0] = acc_b_low[B_LOW-1:0];
+    case ({acc_b_low[B_LOW], tone_b[B_LOW-1]})
+      2'b10:   acc_b_next[39:B_LOW] = acc_b_up;
+      2'b01:   acc_b_next[39:B_LOW] = acc_b_down;
+      default: acc_b_next[39:B_LOW] = acc_b[39:B_LOW];
+    endcase
+  end
+
   always_ff @(posedge gated_clk) begin
     if (!rst_n || acc_restart) begin
       acc_a <= '0;
       acc_b <= '0;
     end else begin
-      acc_a <= acc_a + 40'(tone_a);
-      acc_b <= acc_b + 40'(tone_b);
+      acc_a <= acc_a_next;
+      acc_b <= acc_b_next;
     end
   end
 
