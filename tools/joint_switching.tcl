@@ -35,7 +35,10 @@ proc write_wrapper {netlist tile copy path} {
 # check's design of both levels. JOINT_PARASITICS=0 times the tile without
 # wire parasitics, except in flat.
 set corners {slow fast}
-set ::clock_tree_built 1
+set ideal_clock [expr {[info exists ::env(JOINT_IDEAL_CLOCK)] && $::env(JOINT_IDEAL_CLOCK) eq "1"}]
+if {!$ideal_clock} {
+  set ::clock_tree_built 1
+}
 set with_parasitics [expr {![info exists ::env(JOINT_PARASITICS)] || $::env(JOINT_PARASITICS) ne "0"}]
 switch $view {
   tile-db - tile-verilog {
@@ -47,7 +50,11 @@ switch $view {
       set ::env(INPUT_NETLIST) $::env(FLAT_TILE_NETLIST)
     }
     source flow/common/load.tcl
-    set_propagated_clock [all_clocks]
+    if {!$::ideal_clock} {
+      set_propagated_clock [all_clocks]
+    } else {
+      unset_propagated_clock [all_clocks]
+    }
     if {$with_parasitics} {
       foreach corner $corners {
         read_spef -corner $corner [string map [list CORNER $corner] $tile_spef]
@@ -75,7 +82,11 @@ switch $view {
     link_design -hier joint_copy
     read_sdc $::env(SDC_FILE)
     source $::env(PLATFORM_DIR)/setRC.tcl
-    set_propagated_clock [all_clocks]
+    if {!$::ideal_clock} {
+      set_propagated_clock [all_clocks]
+    } else {
+      unset_propagated_clock [all_clocks]
+    }
     if {$with_parasitics} {
       foreach corner $corners {
         read_spef -corner $corner -path $copy [string map [list CORNER $corner] $tile_spef]
@@ -87,8 +98,25 @@ switch $view {
     set mode func
     source checks/flat_load.tcl
   }
+  estimate {
+    # A placed tile's netlist and its parasitics estimated from the
+    # placement, one SPEF a corner, for the copy view.
+    set ::env(CORNERS) $corners
+    set ::env(DESIGN_NAME) $tile
+    set ::env(INPUT_DB) $::env(JOINT_TILE_DB)
+    source flow/common/load.tcl
+    estimate_parasitics -placement -spef_file $joint_reports/estimate.spef
+    write_verilog $::env(FLAT_TILE_NETLIST)
+    foreach corner $corners {
+      set written $joint_reports/estimate_$corner.spef
+      if {![file exists $written]} { fail "no estimate written for $corner" }
+      file rename -force $written [string map [list CORNER $corner] $tile_spef]
+    }
+    puts "joint estimate: netlist and parasitics of $::env(JOINT_TILE_DB) written"
+    exit 0
+  }
   default {
-    fail "unknown view, expected tile-db, tile-verilog, copy or flat"
+    fail "unknown view, expected tile-db, tile-verilog, copy, flat or estimate"
   }
 }
 
