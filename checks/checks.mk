@@ -75,7 +75,7 @@ clock-tree:
 JOINT_WORK      ?= $(CHECKS_WORK)/joint
 JOINT_TILE_DB   ?= build/ske_tile/final/ske_tile.odb
 JOINT_COPIES    ?= u_tile_4 u_tile_7
-JOINT_ENDPOINT  ?= gen_hyp[4].u_hypothesis.acc_a[39]$$_SDFF_PP0_/D
+JOINT_ENDPOINT  ?= gen_hyp[4].u_hypothesis.acc_a[39]$$_SDFF*/D
 JOINT_ENDPOINTS ?= *u_hypothesis.acc_a*/D *u_hypothesis.acc_b*/D
 JOINT_CONE      ?= u_hypothesis\.acc_[ab]\[
 
@@ -83,7 +83,34 @@ JOINT_ENV = $(FLAT_ENV) FLAT_TIMER_HOOK= FLAT_REPORTS=$(JOINT_WORK) JOINT_REPORT
 	JOINT_TILE_DB=$(JOINT_TILE_DB) SDC_FILE=$(TILE_SDC) \
 	JOINT_ENDPOINT='$(JOINT_ENDPOINT)' JOINT_ENDPOINTS='$(JOINT_ENDPOINTS)'
 
-.PHONY: joint-switching
+# joint-switching-placed times the placed tile alike, before the clock tree:
+# the netlist and parasitics estimated from the placement, in the tile's
+# own session and under each of the eight copy names.
+JOINT_PLACED_DB     ?= build/ske_tile/place/ske_tile.odb
+JOINT_PLACED_WORK   ?= $(JOINT_WORK)/placed
+JOINT_PLACED_COPIES ?= u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7
+JOINT_PLACED_ENV = $(FLAT_ENV) FLAT_TIMER_HOOK= JOINT_REPORTS=$(JOINT_PLACED_WORK) \
+	JOINT_TILE_DB=$(JOINT_PLACED_DB) SDC_FILE=$(TILE_SDC) JOINT_IDEAL_CLOCK=1 \
+	FLAT_TILE_NETLIST=$(JOINT_PLACED_WORK)/ske_tile.v FLAT_TILE_SPEF=$(JOINT_PLACED_WORK)/ske_tile.CORNER.spef \
+	JOINT_ENDPOINT='$(JOINT_ENDPOINT)' JOINT_ENDPOINTS='$(JOINT_ENDPOINTS)'
+
+.PHONY: joint-switching joint-switching-placed
+joint-switching-placed:
+	@mkdir -p $(JOINT_PLACED_WORK)
+	@status=0; \
+	for view in estimate tile-db $(addprefix copy:,$(JOINT_PLACED_COPIES)); do \
+	  log=$(JOINT_PLACED_WORK)/$${view/:/.}.log; \
+	  if $(JOINT_PLACED_ENV) JOINT_VIEW=$${view%%:*} JOINT_COPY=$${view#*:} $(PNR) $(JOINT_SWITCHING_HOOK) > $$log 2>&1 \
+	    && grep -q '^joint ' $$log; then \
+	    grep '^joint ' $$log; \
+	  else \
+	    status=1; \
+	    grep -h '^FAIL ' $$log || echo "FAIL joint switching $$view: stopped, see $$log"; \
+	    [ $$view != estimate ] || exit 1; \
+	  fi; \
+	done; \
+	exit $$status
+
 joint-switching:
 	@mkdir -p $(JOINT_WORK)
 	@status=0; \
