@@ -72,10 +72,39 @@ set_io_pin_constraint -region "bottom:[expr {$centre_x - 5}]-[expr {$centre_x + 
   -pin_names [port_names {ring_* scan_in[8] scan_out[8]}]
 set_io_pin_constraint -region "bottom:[expr {$first_channel_x - 5}]-[expr {$first_channel_x + 5}]" \
   -pin_names [concat scan_en [lmap chain {0 1 2 3 4 5 6 7} { list scan_in\[$chain\] scan_out\[$chain\] }]]
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
 
 # POWER GRID
 source [file join [file dirname [info script]] pdn.tcl]
+
+# The pins are placed once the grid stands, clear of the vertical supply
+# straps that run to the south and north edges on the pins' layer: a pin
+# under a strap cannot be reached without a short. Three ring pins in the
+# middle of the south edge came to lie under a VSS strap once the tile's
+# timing views changed, and their wires stayed shorted to it.
+proc strap_exclusions {layer clearance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set die [$block getDieArea]
+  set near [expr {round(1.0 * $dbu)}]
+  set exclusions {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+        if {[$box getDX] >= [$box getDY]} continue
+        set begin [format %.3f [expr {[$box xMin] / double($dbu) - $clearance}]]
+        set end [format %.3f [expr {[$box xMax] / double($dbu) + $clearance}]]
+        if {[$box yMin] - [$die yMin] < $near} { lappend exclusions -exclude bottom:$begin-$end }
+        if {[$die yMax] - [$box yMax] < $near} { lappend exclusions -exclude top:$begin-$end }
+      }
+    }
+  }
+  return $exclusions
+}
+set exclusions [strap_exclusions $::env(IO_PLACER_V) 0.1]
+puts "pins: [expr {[llength $exclusions] / 2}] stretches of the south and north edges under $::env(IO_PLACER_V) straps closed"
+place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) {*}$exclusions
 
 # SCAN FLOPS
 # The swap replaces the flops, so exceptions of the SDC that name them are
