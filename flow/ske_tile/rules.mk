@@ -165,12 +165,14 @@ tile-equiv: $(TILE_EQUIV)
 # Release 1.1 rebuilt the accumulators' sums (rtl/ske_hypothesis.sv) with
 # their function meant unchanged. The final netlist is proved equal to the RTL
 # of release 1.0 too, taken from the repository's history at the commit
-# below; with tile-equiv, both RTLs then equal one netlist.
+# below; with tile-equiv, both RTLs then equal one netlist. It runs at every
+# call (20 s), so that another commit is never taken for proved.
 TILE_RTL_1_0_COMMIT ?= ca18053
 TILE_RTL_1_0_DIR    = $(TILE_DIR)/equiv_1_0/rtl_1_0
 TILE_EQUIV_1_0      = $(TILE_DIR)/equiv_1_0/proved
 
-$(TILE_EQUIV_1_0): $(TILE_FINAL) tools/equiv.mk tools/equiv.job tools/equiv_ports.py
+$(TILE_EQUIV_1_0): $(TILE_FINAL) tools/equiv.mk tools/equiv.job tools/equiv_ports.py FORCE
+	@rm -f $@
 	@echo "equivalence of ske_tile's final netlist with the RTL of release 1.0 ($(TILE_RTL_1_0_COMMIT))"
 	@rm -rf $(TILE_RTL_1_0_DIR) && mkdir -p $(TILE_RTL_1_0_DIR)/rtl
 	@for file in $(TILE_RTL); do \
