@@ -32,6 +32,36 @@ add_pdn_stripe -grid top -layer M1 -width $grid_rail_width -followpins
 add_pdn_stripe -grid top -layer M2 -width $grid_rail_width -followpins
 add_pdn_stripe -grid top -layer M5 -width $grid_m5_width -spacing $grid_m5_spacing \
   -pitch $grid_m5_pitch -offset $grid_m5_offset
+# Channel ends. The rows stop at the tiles' halo, 1 um short of each tile,
+# and the straps above fall where their pitch puts them, which is no divisor
+# of the column pitch: in some channels the last VSS strap lies in the halo,
+# past the rows' ends, and the cells at a row's end were fed over up to
+# 4.5 um of M2 rail. Both releases' worst VSS drop at the top was such a cell,
+# a clock buffer at a channel's row end next to a tile. One pair of straps
+# just inside each end of the rows of every channel and margin, at the
+# tiles' column pitch, feeds those rails.
+proc tile_edges {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set lefts {}
+  set rights {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ske_tile"} continue
+    set box [$inst getBBox]
+    lappend lefts [expr {[$box xMin] / double($dbu)}]
+    lappend rights [expr {[$box xMax] / double($dbu)}]
+  }
+  if {[llength $lefts] < 2} { error "pdn: fewer than two tiles placed" }
+  return [list [lsort -real -unique $lefts] [lsort -real -unique $rights]]
+}
+lassign [tile_edges] tile_lefts tile_rights
+set column_pitch [expr {[lindex $tile_lefts 1] - [lindex $tile_lefts 0]}]
+set row_end_west [expr {fmod([lindex $tile_rights 0] + 1.2, $column_pitch)}]
+set row_end_east [expr {fmod([lindex $tile_lefts 0] - 2.0, $column_pitch)}]
+foreach offset [list $row_end_west $row_end_east] {
+  add_pdn_stripe -grid top -layer M5 -width $grid_m5_width -spacing $grid_m5_spacing \
+    -pitch [format %.3f $column_pitch] -offset [format %.3f $offset]
+}
 add_pdn_stripe -grid top -layer M6 -width $grid_m6_width -spacing $grid_m6_spacing \
   -pitch $grid_m6_pitch -offset $grid_m6_offset
 add_pdn_stripe -grid top -layer M7 -width $grid_m7_width -spacing $grid_m7_spacing \
