@@ -177,7 +177,8 @@ Second round
 Release findings
 ----------------
 
-These were found on the signed-off design, while preparing release 1.0.
+These were found on the signed-off design, while preparing releases 1.0
+and 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +211,25 @@ These were found on the signed-off design, while preparing release 1.0.
        it charges the adders of the sum's upper bits, which take the sign
        bit of the tone term and a carry that the sign bit drives.
      - medium
-     - None in 1.0. The flat check times the inputs one by one, as sign-off
-       reads the tables, and the weakness is listed in the README. Removing
-       the reconvergent sign bit from the loop is the next job.
-     - ``make joint-switching``, figures in the run record Release 1.0.
+     - Release 1.1: each sum is split at its term's width, and the high
+       bits are chosen among plus one, minus one and as they stand by the
+       low sum's carry and the term's sign, so no high bit sees the sign
+       twice (``rtl/ske_hypothesis.sv``, function unchanged). The flat
+       check runs with the timer's default again.
+     - ``make joint-switching-placed`` and ``make joint-switching``: the
+       loops read +18.3 ps with the model and +18.9 ps without, alike under
+       every copy name. Flat timing with the model on passes (+13.7 ps).
+       ``make tile-equiv-1.0`` proves the final tile equal to the 1.0 RTL.
+       Run record Release 1.1; 1.0 figures in run record Release 1.0.
+   * - REL-3
+     - With the 1.1 tile views the pin placer put three of the top's ring
+       pins in the middle of the south edge under a VSS strap of the M5
+       grid, which runs to the die edge. The detailed route kept 10
+       violations, three of them shorts of those pins to VSS. In 1.0 the
+       pins had fallen between two straps by chance.
+     - medium
+     - The top's pins are placed after the grid, with every stretch of the
+       south and north edges under an M5 supply strap closed to pins
+       (``flow/corvus_ske/floorplan.tcl``).
+     - The 1.1 top route: 0 router violations and sign-off's routing and
+       drc checks (run record Release 1.1).

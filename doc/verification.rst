@@ -49,12 +49,13 @@ checks the four-cycle latency from the sample port to the tiles.
 Results
 -------
 
-Sign-off's bench, coverage and mutant checks on the tile's whole run at
-commit e6039e2:
+Sign-off's bench, coverage and mutant checks on the tile's whole run of
+release 1.1 (clean checkout of commit b83329f; at e6039e2 the figures were
+97.8% and 96.9%):
 
 * every run passes in the bench check and on the synthesized and final
   netlists from three random starts and from all ones
-* 97.8% of lines and 96.9% of branches are covered
+* 97.9% of lines and 97.1% of branches are covered
 * 29 of 30 mutants over all modules and 20 of 20 in control logic are caught
 
 Two mutants of the top's run survive and cannot change any port:
