@@ -237,3 +237,30 @@ counts tap cells too, and at the top has the tiles' area taken off.
      - 0
      - 0
      - 2,686
+   * - :doc:`011_release_1_1`
+     - tile
+     - placement, 1.1 RTL
+     - +13.9
+     - 0
+     - -2.4
+     - 0.100
+     - not run
+     - 3,412 (taps)
+   * - :doc:`011_release_1_1`
+     - tile
+     - release sign-off
+     - +20.2
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 3,473.3
+   * - :doc:`011_release_1_1`
+     - top
+     - release sign-off
+     - +37.7
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 2,685.1
