@@ -12,7 +12,7 @@ include flow/ske_tile/rules.mk
 help:
 	@echo "tile: make tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract tile-equiv tile-signoff"
 	@echo "top:  make top-synth top-floorplan top-place top-cts top-route top-eco top-final top-abstract top-equiv top-signoff"
-	@echo "both: make flat-timing clock-tree ir-maps handoff signoff"
+	@echo "both: make flat-timing clock-tree ir-maps spares handoff signoff"
 
 # HAND-OFF
 # Each level's final database (in the router's schema) and DEF (the portable
@@ -44,13 +44,26 @@ TILE_GRID_HANDOFF = flow/common/grid.tcl flow/ske_tile/pdn.tcl flow/ske_tile/ir_
 TOP_GRID_HANDOFF  = flow/common/grid.tcl flow/corvus_ske/pdn.tcl flow/corvus_ske/bumps.py flow/corvus_ske/bumps.toml
 IR_MAPS_HANDOFF   = $(foreach level,ske_tile corvus_ske,$(foreach net,VDD VSS,$(IR_MAP_DIR)/ir_$(level)_$(net).png))
 
-handoff: tile-final tile-abstract top-final top-abstract
+handoff: tile-final tile-abstract top-final top-abstract spares
 	@mkdir -p $(addprefix $(HANDOFF_DIR)/,ske_tile/grid corvus_ske/grid ir_maps)
-	cp $(TILE_HANDOFF) $(HANDOFF_DIR)/ske_tile/
-	cp $(TOP_HANDOFF) $(HANDOFF_DIR)/corvus_ske/
+	cp $(TILE_HANDOFF) $(TILE_SPARE_LIST) $(HANDOFF_DIR)/ske_tile/
+	cp $(TOP_HANDOFF) $(TOP_SPARE_LIST) $(HANDOFF_DIR)/corvus_ske/
 	cp $(TILE_GRID_HANDOFF) $(HANDOFF_DIR)/ske_tile/grid/
 	cp $(TOP_GRID_HANDOFF) $(HANDOFF_DIR)/corvus_ske/grid/
 	cp $(IR_MAPS_HANDOFF) $(HANDOFF_DIR)/ir_maps/
+
+# SPARE CELLS
+# Count of each level's spares and the distance from every logic cell to the
+# nearest cluster, read from the final DEF, and the list of spares (name,
+# master, place) for the hand-off.
+TILE_SPARE_LIST = build/ske_tile/final/ske_tile.spares.csv
+TOP_SPARE_LIST  = build/corvus_ske/final/corvus_ske.spares.csv
+
+spares: tile-final top-final
+	python3 checks/spares.py ske_tile build/ske_tile/final/ske_tile.def 15 400 \
+	  --lef $(LEF_FILES) --list $(TILE_SPARE_LIST)
+	python3 checks/spares.py corvus_ske build/corvus_ske/final/corvus_ske.def 25 240 \
+	  --lef $(LEF_FILES) build/ske_tile/abstract/ske_tile.lef --list $(TOP_SPARE_LIST)
 
 # SIGN-OFF OF BOTH LEVELS
 # The tile first, because the top's levels check reads the tile's verdict.
@@ -79,4 +92,4 @@ ir-maps:
 	python3 checks/ir_map.py --full-scale 4.2 --pixel 0.25 build/signoff/ske_tile/ir $(IR_MAP_DIR)/ir_ske_tile
 	python3 checks/ir_map.py --full-scale 12.6 build/signoff/corvus_ske/ir $(IR_MAP_DIR)/ir_corvus_ske
 
-.PHONY: help handoff signoff ir-maps
+.PHONY: help handoff signoff ir-maps spares

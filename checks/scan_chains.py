@@ -12,6 +12,7 @@ PLAIN_FLOP = re.compile(r"^DFF")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
 RESET_SYNC_FLOP = re.compile(r"^DFFASR")
+SPARE = re.compile(r"^spare_")  # off the chains by design, inputs tied low
 
 
 class ChainError(Exception):
@@ -113,6 +114,8 @@ class Tracer:
         """Scan flops off every chain, and plain flops that should have been scanned."""
         left = []
         for instance in module.instances:
+            if SPARE.match(instance.name):
+                continue
             function = netlist.cell_function(instance.cell)
             if SCAN_FLOP.match(function) and instance.name not in self.visited[module.name]:
                 left.append(instance.name)

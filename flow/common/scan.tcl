@@ -39,9 +39,11 @@ proc scan_swap {enable_net} {
     return $count
 }
 
+# Spare flops stay off the chains.
 proc scan_flops {} {
     set flops {}
     foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]]} continue
         if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
     }
     return $flops

@@ -32,7 +32,13 @@ proc report_stage {stage} {
 }
 
 # BEFORE
+# The port budgets take as reference the register nearest to the clock's
+# mean arrival, which the SDC finds only once the tree is propagated and
+# extracted: read before that, a ring input's budget came from a register
+# 20 ps later than sign-off's, and its hold miss went unrepaired.
 time_extracted $::env(RESULTS_DIR)/before_eco.spef
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 report_stage before_eco
 set cells_before [llength [[ord::get_db_block] getInsts]]
 

@@ -106,6 +106,54 @@ set exclusions [strap_exclusions $::env(IO_PLACER_V) 0.1]
 puts "pins: [expr {[llength $exclusions] / 2}] stretches of the south and north edges under $::env(IO_PLACER_V) straps closed"
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) {*}$exclusions
 
+# SPARE CELLS
+# Clusters on the centre lines of the margins, the spine and the channels:
+# on each horizontal line at every channel and over the middle of every
+# tile column, and on each vertical line half way between the horizontal
+# ones. Every point where a row stands then lies within 21 um of a
+# cluster's centre.
+source flow/common/spares.tcl
+set spare_mix {
+    {inv   INVx2_ASAP7_75t_L   2}
+    {nand2 NAND2x1_ASAP7_75t_L 1}
+    {nor2  NOR2x1_ASAP7_75t_L  1}
+    {and2  AND2x2_ASAP7_75t_L  1}
+    {aoi21 AOI21x1_ASAP7_75t_L 1}
+    {oai21 OAI21x1_ASAP7_75t_L 1}
+    {xnor2 XNOR2x1_ASAP7_75t_L 1}
+    {ao22  AO22x1_ASAP7_75t_L  1}
+    {flop  SDFHx1_ASAP7_75t_L  1}
+}
+set west_x [expr {$margin_x / 2}]
+set east_x [expr {$die_width - $margin_x / 2}]
+set vertical_xs [list $west_x]
+for {set column 1} {$column < 4} {incr column} {
+  lappend vertical_xs [expr {$margin_x + $column * $column_pitch - $channel / 2}]
+}
+lappend vertical_xs $east_x
+set horizontal_xs {}
+foreach x [lrange $vertical_xs 0 end-1] next [lrange $vertical_xs 1 end] {
+  lappend horizontal_xs $x [expr {($x + $next) / 2}]
+}
+lappend horizontal_xs $east_x
+set south_line [expr {$margin_y / 2}]
+set north_line [expr {$die_height - $margin_y / 2}]
+set spare_centres {}
+foreach {name y} [list s $south_line m $spine_y n $north_line] {
+  set index 0
+  foreach x $horizontal_xs {
+    lappend spare_centres [list $name$index $x $y]
+    incr index
+  }
+}
+set index 0
+foreach x $vertical_xs {
+  lappend spare_centres [list v${index}s $x [expr {($south_line + $spine_y) / 2}]]
+  lappend spare_centres [list v${index}n $x [expr {($spine_y + $north_line) / 2}]]
+  incr index
+}
+puts "spares: [spare_clusters $spare_centres $spare_mix 2] spare cells in [llength $spare_centres] clusters"
+
 # SCAN FLOPS
 # The swap replaces the flops, so exceptions of the SDC that name them are
 # dropped in this session; the next stage reads the SDC again.

@@ -5,7 +5,7 @@ include flow/corvus_ske/config.mk
 TOP_DIR = build/corvus_ske
 PYTHON ?= python3
 TOP_SCRIPTS = flow/corvus_ske
-COMMON_SCRIPTS = flow/common/load.tcl flow/common/scan.tcl flow/common/grid.tcl
+COMMON_SCRIPTS = flow/common/load.tcl flow/common/scan.tcl flow/common/grid.tcl flow/common/spares.tcl
 
 # SYNTHESIS
 SYNTH_DIR = $(TOP_DIR)/synth

@@ -40,6 +40,35 @@ tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env
 # POWER GRID
 source flow/ske_tile/pdn.tcl
 
+# SPARE CELLS
+# Four by four clusters at the centres of a regular grid, so that every
+# point of the core lies within 12.2 um of a cluster's centre.
+source flow/common/spares.tcl
+set spare_mix {
+    {inv   INVx2_ASAP7_75t_L   4}
+    {buf   BUFx2_ASAP7_75t_L   1}
+    {nand2 NAND2x1_ASAP7_75t_L 3}
+    {nor2  NOR2x1_ASAP7_75t_L  3}
+    {and2  AND2x2_ASAP7_75t_L  2}
+    {or2   OR2x2_ASAP7_75t_L   1}
+    {aoi21 AOI21x1_ASAP7_75t_L 2}
+    {oai21 OAI21x1_ASAP7_75t_L 2}
+    {xor2  XOR2x1_ASAP7_75t_L  1}
+    {xnor2 XNOR2x1_ASAP7_75t_L 1}
+    {ao22  AO22x1_ASAP7_75t_L  2}
+    {flop  SDFHx1_ASAP7_75t_L  3}
+    {icg   ICGx1_ASAP7_75t_L   1}
+}
+set spare_grid 4
+set spare_centres {}
+for {set column 0} {$column < $spare_grid} {incr column} {
+    for {set row 0} {$row < $spare_grid} {incr row} {
+        lappend spare_centres [list c$column$row \
+            [expr {($column + 0.5) * $side / $spare_grid}] [expr {($row + 0.5) * $side / $spare_grid}]]
+    }
+}
+puts "tile: [spare_clusters $spare_centres $spare_mix 2] spare cells in [llength $spare_centres] clusters"
+
 # PINS
 # Every pin is on the spine edge (north). Inputs lie west of the clock and
 # outputs east of it, in the order in which the stream and the scores run
