@@ -99,6 +99,12 @@ def test_and_into_or(tmp_path, capsys):
     assert re.search(r"\\u_core\.r0\$_DFF_P_  \(\.CLK\(clknet_0_clk\),\s*\.D\(eco_net_1\)", patched)
 
 
+def test_net_names_of_an_earlier_patch_are_skipped(tmp_path, capsys):
+    old = case("old.v").replace("n_and", "eco_net_1")
+    verdict, out = passes(tmp_path, capsys, old=old)
+    assert ("net", "eco_net_2") in operations(out)
+
+
 def test_unchanged_netlist_gives_empty_patch(tmp_path, capsys):
     same = case("new_or.v").replace("OR2x2_ASAP7_75t_R g_or", "AND2x2_ASAP7_75t_R g_or")
     verdict, out = passes(tmp_path, capsys, new=same)
@@ -149,6 +155,22 @@ def test_rectification_at_the_endpoint(tmp_path, capsys):
     verdict, out = passes(tmp_path, capsys, new=new)
     assert "1 patch gates" in verdict
     assert "u_core.r1$_DFF_P_/D (differs by value): OR of the old value with old net b" in (out / "summary.txt").read_text()
+
+
+def test_split_around_the_new_register(tmp_path, capsys):
+    # y = (r1 & a) | (r1 & !a) | (seen & b) is the old y with one term added
+    new = case("new_sticky.v").replace(
+        "NAND2x1_ASAP7_75t_R g_y (.A(q1_n), .B(seen_n), .Y(n_y));",
+        "INVx1_ASAP7_75t_R g_r1 (.A(q1_n), .Y(n_r1));\n"
+        "  INVx1_ASAP7_75t_R g_s (.A(seen_n), .Y(n_s));\n"
+        "  INVx1_ASAP7_75t_R g_an (.A(a), .Y(n_an));\n"
+        "  AND2x2_ASAP7_75t_R g_p1 (.A(n_r1), .B(a), .Y(n_p1));\n"
+        "  AND2x2_ASAP7_75t_R g_p2 (.A(n_r1), .B(n_an), .Y(n_p2));\n"
+        "  AND2x2_ASAP7_75t_R g_p3 (.A(n_s), .B(b), .Y(n_p3));\n"
+        "  OR3x1_ASAP7_75t_R g_y (.A(n_p1), .B(n_p2), .C(n_p3), .Y(n_y));")
+    verdict, out = passes(tmp_path, capsys, new=new)
+    assert "3 patch gates" in verdict
+    assert "output y (differs by value): OR of old net n_y with the new register at new net y" in (out / "summary.txt").read_text()
 
 
 # SPARES RUN OUT
