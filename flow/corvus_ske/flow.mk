@@ -146,6 +146,25 @@ $(FINAL_PICTURE): $(FINAL_OUT) $(TOP_SCRIPTS)/picture.tcl
 	  $(PICTURE) $(TOP_SCRIPTS)/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 
+# METAL-ONLY ECO
+# The patch of flow/eco/patch.py on the released database (see
+# flow/eco/eco.mk, which passes the start and the tile's released views).
+METAL_ECO_DIR = $(TOP_DIR)/metal_eco
+
+metal-eco:
+	@mkdir -p $(METAL_ECO_DIR)
+	INPUT_DB=$(METAL_ECO_START)/$(DESIGN_NAME).odb RESULTS_DIR=$(METAL_ECO_DIR) PATCH_FILE=$(METAL_ECO_DIR)/patch/patch.txt \
+	ECO_SIGNAL_LAYERS=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) ECO_CLOCK_LAYERS=$(CTS_LAYERS) ECO_FILL_CELLS='$(FILL_CELLS)' \
+	  /usr/bin/time -f 'metal eco: %e s, %M kB' $(PNR) flow/eco/apply.tcl > $(METAL_ECO_DIR)/apply.log 2>&1 \
+	  || { tail -20 $(METAL_ECO_DIR)/apply.log; exit 1; }
+	@grep "^metal eco:" $(METAL_ECO_DIR)/apply.log
+	GDS_LEF_FILES='$(TECH_LEF) $(LEF_FILES)' GDS_CELL_FILES='$(GDS_FILES) $(TILE_GDS)' \
+	  $(GDS_PYTHON) $(TOP_SCRIPTS)/gds.py $(METAL_ECO_DIR)/$(DESIGN_NAME).def $(METAL_ECO_DIR)/$(DESIGN_NAME).gds $(KLAYOUT_TECH_FILE) \
+	  > $(METAL_ECO_DIR)/gds.log 2>&1 || { tail -20 $(METAL_ECO_DIR)/gds.log; exit 1; }
+	@cat $(METAL_ECO_DIR)/gds.log
+
+.PHONY: metal-eco
+
 # VIEWS FOR THE CHIP
 # LEF and a Liberty view for each corner, each corner in a session of its
 # own, from the final database and the top's parasitics of that corner.
