@@ -20,6 +20,22 @@ proc find_object {kind name} {
     error "metal eco: no [string tolower $kind] $name"
 }
 
+# Spares and their tie nets are untouchable; a used spare stays free, a tie
+# net is held again once its pin is taken off.
+proc rewire {iterm net} {
+    set inst [$iterm getInst]
+    if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        set held [$old isDoNotTouch]
+        $old setDoNotTouch 0
+        $iterm disconnect
+        $old setDoNotTouch $held
+    }
+    if {$net ne "NULL"} { $iterm connect $net }
+    return $old
+}
+
 # START
 set places {}
 foreach inst [$block getInsts] {
@@ -49,12 +65,8 @@ while {[gets $channel line] >= 0} {
             set net [find_object Net $net_name]
             set iterm [$inst findITerm $pin]
             if {$iterm eq "NULL"} { error "metal eco: line $line_number, $inst_name has no pin $pin" }
-            set old [$iterm getNet]
-            if {$old ne "NULL"} {
-                lappend touched [$old getName]
-                $iterm disconnect
-            }
-            $iterm connect $net
+            set old [rewire $iterm $net]
+            if {$old ne "NULL"} { lappend touched [$old getName] }
             lappend touched [$net getName]
             lappend used [$inst getName]
         }
@@ -62,11 +74,8 @@ while {[gets $channel line] >= 0} {
             lassign [lrange $words 1 end] inst_name pin
             set iterm [[find_object Inst $inst_name] findITerm $pin]
             if {$iterm eq "NULL"} { error "metal eco: line $line_number, $inst_name has no pin $pin" }
-            set old [$iterm getNet]
-            if {$old ne "NULL"} {
-                lappend touched [$old getName]
-                $iterm disconnect
-            }
+            set old [rewire $iterm NULL]
+            if {$old ne "NULL"} { lappend touched [$old getName] }
         }
         default {
             error "metal eco: line $line_number not understood: $line"
