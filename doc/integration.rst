@@ -46,13 +46,55 @@ request at a time and waits for its response, or 256 ring cycles when a
 response may have been lost in a reset. After a ring reset, software reads
 back any setting whose write may have met the reset.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry spare cells in clusters on a fixed pattern: 16 clusters of
+26 cells in every tile, on a four by four grid, and 37 clusters of 10 cells
+at the top, on the centre lines of the margins, the channels and the spine
+(specification, Spare cells). Each spare's inputs are tied low by its
+cluster's tie cell and its outputs are open. ``make handoff`` writes each
+level's list of spares (name, master and place in um) as
+``ske_tile.spares.csv`` and ``corvus_ske.spares.csv``.
+
+A functional change after tape-out is made in the RTL and taken into the
+released layout by the metal-only ECO stage of the level that holds it:
+
+#. Change the RTL in a copy of the project and run ``make top-metal-eco``
+   (or ``make tile-metal-eco``). The stage rebuilds the released layout from
+   the release commit (``ECO_BASE_COMMIT`` in ``flow/eco/eco.mk``) and stops
+   unless its DEFs match the checksums of the release runs
+   (``flow/eco/release.md5``). It then synthesizes the changed RTL.
+#. ``flow/eco/patch.py`` compares the released netlist with the new one by
+   random simulation, finds the registers, clock gate enables and outputs
+   whose function changed, builds the smallest new logic from nets that
+   already exist, and maps each new gate onto the nearest free spare of a
+   fitting function, splitting a gate into simpler ones where none is left.
+   A new register takes a spare flop, whose clock joins the leaf net of the
+   nearest register of its clock. ``build/LEVEL/metal_eco/patch/summary.txt``
+   lists what changed and every spare used, with its distances.
+#. The router cuts the used spares' ties, makes the new connections and
+   routes again only the touched nets. The stage stops if any cell was
+   added, removed or moved, or if the fill changed, and writes the netlist,
+   DEF and GDS into ``build/LEVEL/metal_eco``.
+#. ``make top-metal-eco-signoff`` judges the result: sign-off's frozen check
+   from the released DEF (base layers, placement, ports, pins, pin order and
+   outline kept), equivalence with the new synthesis and with the RTL,
+   routing, antennas and slack. A whole sign-off run of the changed level
+   follows before the masks are made.
+
+A change to the tile changes all eight copies, so the top's GDS must then be
+merged again with the new tile's GDS. A register that an ECO adds is outside
+the scan chains. The stage was tried once, on a new sticky status bit at the
+top (run record Release 1.2), and never on the tile.
+
 Views
 -----
 
 ``make handoff`` writes into ``build/handoff``, for both levels, the final
 database, DEF, GDS, LEF, Liberty (slow, typical and fast), netlist, SPEF of
-the three corners and SDC of both modes, with the power grid's scripts and
-the drop maps listed below. The final database (``ske_tile.odb``,
+the three corners, SDC of both modes and the list of spare cells, with the
+power grid's scripts and the drop maps listed below. The final database (``ske_tile.odb``,
 ``corvus_ske.odb``) is in the router's own database format, which
 tools/README.rst names with its version. OpenROAD cannot read it. The DEF
 beside it holds the same placement, wiring and grid and is the portable

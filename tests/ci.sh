@@ -63,6 +63,8 @@ if [ "$TOP_STAGE" = final ]; then
 else
   step flow_results python3 flow/check_results.py --top-not-routed
 fi
+step spares make spares
+step metal_eco_unchanged make top-metal-eco-unchanged
 step floorplan_check python3 flow/check_floorplan.py --level both
 step tile_early signoff_run build/ci/signoff_tile_early signoff/ske_tile.toml --early build/ske_tile/place/ske_tile.def
 step top_early signoff_run build/ci/signoff_top_early signoff/corvus_ske.toml --early build/corvus_ske/place/3_place.def

@@ -76,4 +76,12 @@ top-metal-eco: $(ECO_BASE_DONE) tile-abstract top-synth
 top-metal-eco-signoff: top-metal-eco
 	signoff run build/corvus_ske/metal_eco/corvus_ske.toml --only $(ECO_SIGNOFF_CHECKS) --out build/signoff/corvus_ske_metal_eco
 
-.PHONY: eco-base tile-metal-eco tile-metal-eco-signoff top-metal-eco top-metal-eco-signoff
+# UNCHANGED RTL
+# While the RTL is the released one, the patch is empty and the stage must
+# give the released DEF byte for byte.
+top-metal-eco-unchanged: top-metal-eco
+	@cmp build/corvus_ske/metal_eco/corvus_ske.def $(ECO_BASE_BUILD)/corvus_ske/final/corvus_ske.def \
+	  && echo "PASS metal eco: the RTL of $(ECO_BASE_COMMIT) gives the released DEF" \
+	  || { echo "FAIL metal eco: the DEF differs from the release"; exit 1; }
+
+.PHONY: top-metal-eco-unchanged eco-base tile-metal-eco tile-metal-eco-signoff top-metal-eco top-metal-eco-signoff
