@@ -233,3 +233,29 @@ and 1.1.
        (``flow/corvus_ske/floorplan.tcl``).
      - The 1.1 top route: 0 router violations and sign-off's routing and
        drc checks (run record Release 1.1).
+   * - REL-4
+     - Release 1.1 has no spare cells. A functional fix after tape-out, such
+       as one more sticky status bit and its read path, then needs a new
+       placement and every mask, and nothing in the project could take
+       changed RTL into the released layout.
+     - high
+     - Release 1.2: spare clusters on a fixed pattern in both levels (416
+       cells in the tile, 370 at the top, specification, Spare cells) and
+       the metal-only ECO stage (``make tile-metal-eco``, ``make
+       top-metal-eco``), which rebuilds the release from its commit, maps
+       the new logic onto spares and reroutes only the touched nets.
+     - ``make spares`` (worst distance 9.6 and 19.8 um) and ``make
+       top-metal-eco-unchanged`` in CI. The trial ``tests/eco_trial_top.patch``
+       in a scratch copy: sign-off's frozen, equiv, rtl, routing and slack
+       pass, no cell added or moved, 11 nets rerouted (run record Release
+       1.2). The tile's stage was not tried.
+   * - REL-5
+     - The top's ECO stage read the SDC before the route was extracted, so
+       the port budgets' reference register (nearest to the clock's mean
+       arrival) was not sign-off's. With the spares in, a ring input missed
+       hold at TT by 2.8 ps in sign-off while the stage saw +20.9 ps.
+     - medium
+     - The stage reads the SDC again after the first extraction
+       (``flow/corvus_ske/eco.tcl``).
+     - Release 1.2 runs: hold +9.4 ps at the top, all corners passing (run
+       record Release 1.2).

@@ -236,6 +236,13 @@ def test_scan_shift_tile(tmp_path):
                     .replace("  BUFx2_ASAP7_75t_R b_6", "  INVx1_ASAP7_75t_R w_6 (.A(q_6_1), .Y(n_6));\n  BUFx2_ASAP7_75t_R b_6"))
     assert_pass(command, tmp_path)
 
+    # A spare flop off the chains passes; the same flop under another name does not
+    spare = "  SDFHx1_ASAP7_75t_L NAME (.CLK(low), .D(low), .SE(low), .SI(low), .QN());\n  TIELOx1_ASAP7_75t_L spare_tie_a (.L(low));\n"
+    tile.write_text(scan_tile().replace("endmodule", spare.replace("NAME", "spare_a_flop_0") + "endmodule"))
+    assert_pass(command, tmp_path)
+    tile.write_text(scan_tile().replace("endmodule", spare.replace("NAME", "extra_flop_0") + "endmodule"))
+    assert "flops on no chain" in assert_fail(command, tmp_path)
+
     tile.unlink()
     assert_fail(command, tmp_path)
 
