@@ -253,7 +253,8 @@ and 1.1.
      - The top's ECO stage read the SDC before the route was extracted, so
        the port budgets' reference register (nearest to the clock's mean
        arrival) was not sign-off's. With the spares in, a ring input missed
-       hold at TT by 2.8 ps in sign-off while the stage saw +20.9 ps.
+       hold at TT by 2.8 ps in sign-off, and the flow read +20.9 ps on it
+       at the slow corner.
      - medium
      - The stage reads the SDC again after the first extraction
        (``flow/corvus_ske/eco.tcl``).

@@ -264,3 +264,30 @@ counts tap cells too, and at the top has the tiles' area taken off.
      - 0
      - 0
      - 2,685.1
+   * - :doc:`012_release_1_2`
+     - tile
+     - release sign-off, spares
+     - +22.8
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 3,533.8
+   * - :doc:`012_release_1_2`
+     - top
+     - release sign-off, spares
+     - +16.8
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 2,868.0
+   * - :doc:`012_release_1_2`
+     - top
+     - metal-only ECO trial, not released
+     - +13.4
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 2,868.0
