@@ -71,6 +71,11 @@ def operations(out):
     return [tuple(line.split()) for line in lines[1:] if not line.startswith("#")]
 
 
+def subdirectory(path, name):
+    (path / name).mkdir()
+    return path / name
+
+
 def without(text, pattern):
     return "\n".join(line for line in text.splitlines() if not re.search(pattern, line)) + "\n"
 
@@ -171,6 +176,89 @@ def test_split_around_the_new_register(tmp_path, capsys):
     verdict, out = passes(tmp_path, capsys, new=new)
     assert "3 patch gates" in verdict
     assert "output y (differs by value): OR of old net n_y with the new register at new net y" in (out / "summary.txt").read_text()
+
+
+# REWIRING OF OLD GATES
+# The old second register reads an AO21 of q0_n, and the new one the same AO21 of q0_n | (seen & !a).
+REWIRE_OLD = case("old.v").replace(
+    "NOR2x1_ASAP7_75t_R g_d1 (.A(q0_n), .B(c), .Y(n_d1));",
+    "BUFx2_ASAP7_75t_R g_bb (.A(b), .Y(n_bb));\n"
+    "  AO21x1_ASAP7_75t_R g_d1 (.A1(q0_n), .A2(n_bb), .B(c), .Y(n_d1));").replace("wire n_d1;", "wire n_d1;\n  wire n_bb;")
+
+
+def test_rewire_of_an_old_gate(tmp_path, capsys):
+    verdict, out = passes(tmp_path, capsys, old=REWIRE_OLD, new=case("new_rewire.v"))
+    assert "1 rewired old gates" in verdict
+    steps = operations(out)
+    rewired = [step for step in steps if step[1] == "g_d1"]
+    assert len(rewired) == 1 and rewired[0][2] == "A1" and rewired[0][3].startswith("eco_net_")
+    assert not [step for step in steps if step[1] == "u_core.r1$_DFF_P_"]
+    split = [step for step in steps if step[0] == "connect" and step[2] == "Y" and step[3] == rewired[0][3]]
+    assert len(split) == 1
+    summary = (out / "summary.txt").read_text()
+    assert "OR of old net q0_n with the new register at new net n_term, 1 old gates rewired above it" in summary
+    assert re.search(r"REWIRED OLD GATES \(1\)\n  g_d1 \(AO21x1_ASAP7_75t_R\) pin A1: q0_n -> eco_net_\d+, output n_d1", summary)
+    assert re.search(r"LONGEST NEW CONNECTION \d+\.\d um", summary)
+    patched = (out / "patched.v").read_text()
+    assert re.search(rf"g_d1 \(\.A1\({rewired[0][3]}\),\s*\.A2\(n_bb\)", patched)
+
+
+def test_rewire_is_smaller_than_a_copy(tmp_path, capsys, monkeypatch):
+    _, out = passes(subdirectory(tmp_path, "rewired"), capsys, old=REWIRE_OLD, new=case("new_rewire.v"))
+    monkeypatch.setattr(patch.Engine, "rewire", lambda *arguments: None)
+    verdict, copied = passes(subdirectory(tmp_path, "copied"), capsys, old=REWIRE_OLD, new=case("new_rewire.v"))
+    assert "0 rewired old gates" in verdict
+    assert len(used_spares(out)) < len(used_spares(copied))
+
+
+def rewire_breaking_another_endpoint():
+    # r2 reads the old AO21 too, and keeps its old value in the new netlist
+    old = REWIRE_OLD.replace("g_x (.A(m_out), .B(c)", "g_x (.A(m_out), .B(n_d1)")
+    new = case("new_rewire.v").replace("g_x (.A(m_out), .B(c)", "g_x (.A(m_out), .B(n_d1_old)").replace(
+        "  TIELOx1_ASAP7_75t_R tie_scan",
+        "  AO21x1_ASAP7_75t_R g_d1_old (.A1(q0_n), .A2(b), .B(c), .Y(n_d1_old));\n  TIELOx1_ASAP7_75t_R tie_scan")
+    return old, new.replace("wire n_b;", "wire n_b;\n  wire n_d1_old;")
+
+
+def test_rewire_that_breaks_another_endpoint_is_refused(tmp_path, capsys):
+    old, new = rewire_breaking_another_endpoint()
+    status, verdict, out = run(tmp_path, capsys, old=old, new=new)
+    assert status == 0 and "0 rewired old gates" in verdict, verdict
+    steps = operations(out)
+    assert not [step for step in steps if step[1] == "g_d1"]
+    assert [step for step in steps if step[1] == "u_core.r1$_DFF_P_" and step[2] == "D"]
+    summary = (out / "summary.txt").read_text()
+    assert "rewire of g_d1 refused, as it changed u_core.r2$_DFF_P_/D (value)" in summary
+    assert "REWIRED OLD GATES (0)" in summary
+
+
+def test_self_check_catches_a_rewire_that_breaks_another_endpoint(tmp_path, capsys, monkeypatch):
+    original = patch.Engine.build
+    monkeypatch.setattr(patch.Engine, "build", lambda self, refused=(): original(self))
+    old, new = rewire_breaking_another_endpoint()
+    fails(tmp_path, capsys, r"self-check finds 1 endpoints .*u_core\.r2\$_DFF_P_/D \(value\)", old=old, new=new)
+
+
+def test_rewire_needs_the_same_function(tmp_path, capsys):
+    # the old AO21 has q0_n on B, where the new one has the register term on A2
+    old = REWIRE_OLD.replace(".A1(q0_n), .A2(n_bb), .B(c)", ".A1(c), .A2(n_bb), .B(q0_n)")
+    verdict, out = passes(tmp_path, capsys, old=old, new=case("new_rewire.v"))
+    assert "0 rewired old gates" in verdict
+    assert not [step for step in operations(out) if step[1] == "g_d1"]
+
+
+# PLACEMENT OF SPARES
+def test_spare_stays_at_its_load(tmp_path, capsys):
+    # r2 sits by the first cluster and reads the complement of c, whose pin is by the second
+    layout = case("tiny.def").replace("u_core.r2$_DFF_P_ SDFHx1_ASAP7_75t_L + PLACED ( 8000 22000 )",
+                                      "u_core.r2$_DFF_P_ SDFHx1_ASAP7_75t_L + PLACED ( 5000 12000 )")
+    new = case("new_or.v").replace("OR2x2_ASAP7_75t_R g_or", "AND2x2_ASAP7_75t_R g_or").replace(
+        "XOR2x1_ASAP7_75t_R g_x (.A(m_out), .B(c), .Y(n_x));", "INVx1_ASAP7_75t_R g_x (.A(c), .Y(n_x));")
+    verdict, out = passes(tmp_path, capsys, new=new, layout=layout)
+    assert used_spares(out) == ["spare_c1_inv_0"]
+    summary = (out / "summary.txt").read_text()
+    assert "distance in um: c 59.8, eco_net_1 to u_core.r2$_DFF_P_/D 7.2" in summary
+    assert "LONGEST NEW CONNECTION 59.8 um (c from input c to spare_c1_inv_0)" in summary
 
 
 # SPARES RUN OUT
