@@ -262,17 +262,17 @@ def test_spare_stays_at_its_load(tmp_path, capsys):
 
 
 def test_spare_input_taps_the_nearest_copy(tmp_path, capsys):
-    # the new register's reset comes from the far pin rst_n or from its buffered copy by the second cluster
+    # the new register's reset comes from the far pin rst_n or from its buffered copy, which g_use reads by the second cluster
     old = case("old.v").replace("  TAPCELL_ASAP7_75t_R TAP_1 ();",
                                 "  BUFx2_ASAP7_75t_R g_rr (.A(rst_n), .Y(n_rr));\n"
                                 "  AND2x2_ASAP7_75t_R g_use (.A(n_rr), .B(a), .Y(n_use));\n"
                                 "  TAPCELL_ASAP7_75t_R TAP_1 ();").replace("wire n_x;", "wire n_x;\n  wire n_rr;\n  wire n_use;")
-    layout = case("tiny.def").replace("    - g_x XOR2x1", "    - g_rr BUFx2_ASAP7_75t_R + PLACED ( 31000 33000 ) N ;\n"
-                                      "    - g_use AND2x2_ASAP7_75t_R + PLACED ( 31000 32000 ) N ;\n    - g_x XOR2x1")
+    layout = case("tiny.def").replace("    - g_x XOR2x1", "    - g_rr BUFx2_ASAP7_75t_R + PLACED ( 36000 39000 ) N ;\n"
+                                      "    - g_use AND2x2_ASAP7_75t_R + PLACED ( 31000 33000 ) N ;\n    - g_x XOR2x1")
     verdict, out = passes(tmp_path, capsys, old=old, new=case("new_sticky.v"), layout=layout)
     read = [step[3] for step in operations(out) if step[0] == "connect"]
     assert "n_rr" in read and "rst_n" not in read
-    assert re.search(r"COPIES TAPPED \(1\)\n  rst_n taken from n_rr, up to \d+\.\d um nearer", (out / "summary.txt").read_text())
+    assert "COPIES TAPPED (1)\n  rst_n taken from n_rr, up to 9.0 um nearer" in (out / "summary.txt").read_text()
 
 
 # SPARES RUN OUT
