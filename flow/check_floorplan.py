@@ -17,6 +17,7 @@ POWER_ONLY_LAYERS = {"M8", "M9"}
 CHAINS = 9
 TILE_CHAINS = 8
 FIRST_STAGE = re.compile(r"_sync\.meta")
+SPARE = re.compile(r"^spare_")  # spare flops stay off the chains, inputs tied low
 PIN_SIDES = [
     (re.compile(r"smp_"), "west"),
     (re.compile(r"skw_"), "east"),
@@ -135,7 +136,8 @@ def output_net(design, inst, pin):
 
 
 def check_chains(design, chain_count, through, errors):
-    flops = {name for name, (master, _, _) in design.components.items() if master.startswith("SDFH")}
+    flops = {name for name, (master, _, _) in design.components.items()
+             if master.startswith("SDFH") and not SPARE.match(name)}
     if not flops:
         errors.append("no scan flops")
         return

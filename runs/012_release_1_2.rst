@@ -211,7 +211,8 @@ Trial of the metal-only ECO
 ---------------------------
 
 The stage was proved once at the top, in a scratch copy of the project at
-b4f285c with ``flow/eco`` taken from f582d8a, and
+b4f285c with ``flow/eco/apply.tcl`` from 381f7eb and ``flow/eco/patch.py``
+from a5db613 (67 unit tests), and
 ``tests/eco_trial_top.patch`` applied: one more sticky status bit
 (``fit_seen``, set by ``fit_flag`` and cleared by reset) read at bit 4 of
 STATUS. The trial is not released.
@@ -266,6 +267,12 @@ one pin of the old read mux gate was moved. The longest new connection is
      - each spare input taps the nearest buffered copy of its signal
      - all pass; setup +13.4 ps (``smp_first``, not a patched path), hold
        +9.4 ps
+
+The second and third tries ran on the program of f582d8a; its final form
+at a5db613 gives the third try's patch line for line, and sign-off of that
+patch gave the figures above again. The patched netlist alone
+(``patched.v``) was also proved equal to the changed RTL by the project's
+own equivalence check, and the released netlist was not.
 
 The worst setup path moved from +16.8 to +13.4 ps without passing through
 the patch: the router rerouted the touched nets and moved some neighbours.

@@ -8,7 +8,7 @@ CHECK = ROOT / "flow" / "check_floorplan.py"
 EDGE = 10.0
 
 
-def write_top(folder, height=50.0, north_orient="FS", smp_edge="west", break_chain=None):
+def write_top(folder, height=50.0, north_orient="FS", smp_edge="west", break_chain=None, extra_flop=None):
     """A top of 10 um tiles: die 100 x 50 um, one scan flop a chain."""
     units = 1000
     width = 4 * EDGE + 60
@@ -23,6 +23,8 @@ def write_top(folder, height=50.0, north_orient="FS", smp_edge="west", break_cha
         components.append(f"    - u_tile_{7 - column} ske_tile + FIXED ( {um(x)} {um(EDGE + 21)} ) {north_orient} ;")
     for chain in range(9):
         components.append(f"    - u_search.flop_{chain} SDFHx1_ASAP7_75t_L + PLACED ( {um(50 + chain)} {um(35)} ) N ;")
+    if extra_flop:
+        components.append(f"    - {extra_flop} SDFHx1_ASAP7_75t_L + FIXED ( {um(70)} {um(35)} ) N ;")
 
     pins = {"clk": ("south", 2.0), "rst_n": ("south", 4.0), "ring_in_valid": ("south", 50.0),
             "smp_valid": (smp_edge, 20.0), "skw_valid": ("east", 25.0)}
@@ -86,6 +88,16 @@ def test_bad_top_fails(tmp_path):
     assert "north row tile u_tile_7 is placed N, not FS" in result.stdout
     assert "top pin smp_valid is on the south edge, not the west edge" in result.stdout
     assert "scan chain 3 does not reach scan_out[3]" in result.stdout
+
+
+def test_spare_flop_off_the_chains(tmp_path):
+    write_top(tmp_path, extra_flop="spare_m0_flop_0")
+    result = run_check(tmp_path)
+    assert result.returncode == 0, result.stdout
+    write_top(tmp_path, extra_flop="u_regs.stray_flop")
+    result = run_check(tmp_path)
+    assert result.returncode == 1
+    assert "1 scan flops are on no chain, such as u_regs.stray_flop" in result.stdout
 
 
 def test_missing_def_fails(tmp_path):
