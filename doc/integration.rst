@@ -64,7 +64,13 @@ released layout by the metal-only ECO stage of the level that holds it:
    (or ``make tile-metal-eco``). The stage rebuilds the released layout from
    the release commit (``ECO_BASE_COMMIT`` in ``flow/eco/eco.mk``) and stops
    unless its DEFs match the checksums of the release runs
-   (``flow/eco/release.md5``). It then synthesizes the changed RTL.
+   (``flow/eco/release.md5``). It then synthesizes the changed RTL. The
+   release is rebuilt rather than kept as a committed database because the
+   flow gives both DEFs byte for byte from a clean checkout (CI checks it
+   at every landing), which keeps some 60 MB of binary layout out of the
+   repository. Should another tool version give a different layout, the
+   checksums stop the stage, and the database of the hand-off taken at the
+   release must then be used as the start.
 #. ``flow/eco/patch.py`` compares the released netlist with the new one by
    random simulation, finds the registers, clock gate enables and outputs
    whose function changed, builds the smallest new logic from nets that
