@@ -129,8 +129,11 @@ The own checks of the record's ``make signoff``:
 The flat checks run with the timer's joint switching on. ``make
 tile-equiv``, ``make tile-equiv-1.0`` and ``make top-equiv`` proved the
 final netlists, spares in, equal to the RTL (and the tile to the 1.0 RTL).
-Both final DEFs came out alike in the working tree, the record checkout
-and the ECO stage's own rebuild of the release:
+Both final DEFs came out alike in the working tree, the record checkout,
+the ECO stage's own rebuild of the release and a clean clone that ran CI
+(23 of 23 steps passed in 12.3 minutes with an empty HOME, commit 66da1d8;
+its first run, at bedf98f, had failed the floorplan check on the spare
+flops, see commit cd6fa45):
 
 .. code-block:: text
 
