@@ -149,6 +149,10 @@ of ``clk`` at which ``skw_ready`` is high, and ``skw_valid`` falls after it.
 No search starts while a word waits, so a new result never overwrites one.
 The core reset drops ``skw_valid``.
 
+STATUS.STALLED is set at an edge of ``clk`` where ``skw_valid`` is high and
+``skw_ready`` is low, that is, wherever the corrector held a word back. It
+stays set until the core reset, which clears it, and is 0 after reset.
+
 Register ring
 -------------
 
@@ -219,8 +223,9 @@ takes a copy of every setting when a search starts.
    * - 0x00
      - ID
      - RO
-     - 0x534B2801
-     - [31:16] 0x534B, [15:8] N, [7:0] version 1
+     - 0x534B2802
+     - [31:16] 0x534B, [15:8] N, [7:0] version 2 (release 1.3; version 1
+       had no STALLED bit)
    * - 0x01
      - CONTROL
      - RW
@@ -231,7 +236,9 @@ takes a copy of every setting when a search starts.
      - RO
      - 0
      - [0] BUSY, [1] WORD_WAITING, [2] FIT_FLAG of the last search,
-       [3] TRUNCATED (sticky until reset), [31:16] searches completed
+       [3] TRUNCATED (sticky until reset), [4] STALLED (sticky until
+       reset: a word was held back by ``skw_ready``), [31:16] searches
+       completed
    * - 0x03
      - COARSE_START
      - RW
@@ -291,7 +298,8 @@ Concurrent requests
      - cannot meet: ``smp_ready`` is low until the scores are in and the next
        pass is loaded
    * - new result while ``skw_ready`` is low
-     - the next search does not start, the word is held
+     - the next search does not start, the word is held, STATUS.STALLED is
+       set
    * - ring access during a core reset
      - answered with status 1, nothing done
    * - ring request outstanding at a ring reset

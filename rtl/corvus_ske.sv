@@ -434,6 +434,7 @@ module corvus_ske #(
     .hyp_enable        (hyp_enable),
     .busy              (busy),
     .word_waiting      (skw_valid),
+    .word_ready        (skw_ready),
     .fit_flag          (fit_flag),
     .truncated         (truncated),
     .search_count      (search_count),

@@ -22,6 +22,7 @@ module ske_regs #(
 
   input  logic            busy,
   input  logic            word_waiting,
+  input  logic            word_ready,
   input  logic            fit_flag,
   input  logic            truncated,
   input  logic [15:0]     search_count,
@@ -40,7 +41,7 @@ module ske_regs #(
   localparam logic [15:0] COARSE_STEP_DEFAULT  = 16'((32768 + HYPS / 2) / HYPS);
   localparam logic [15:0] COARSE_START_DEFAULT = 16'(-(HYPS / 2) * ((32768 + HYPS / 2) / HYPS));
   localparam logic [15:0] FINE_STEP_DEFAULT    = 16'd768;
-  localparam logic [31:0] ID_VALUE             = {16'h534B, 8'(HYPS), 8'h01};
+  localparam logic [31:0] ID_VALUE             = {16'h534B, 8'(HYPS), 8'h02};
 
   // Hypotheses above 31 have their enables in HYP_ENABLE_HIGH.
   localparam int ENABLE_BITS = (HYPS < 32) ? HYPS : 32;
@@ -66,6 +67,7 @@ module ske_regs #(
   logic [HIGH_BITS-1:0]   enable_high_bits;
   logic                   high_present;
   logic                   truncated_seen;
+  logic                   stalled;
   logic                   write_allowed;
 
   generate
@@ -87,9 +89,14 @@ module ske_regs #(
       enable_bits    <= '1;
       enable_high_bits <= '1;
       truncated_seen <= 1'b0;
+      stalled        <= 1'b0;
     end else begin
       if (truncated) begin
         truncated_seen <= 1'b1;
+      end
+      // the corrector held a skew word back
+      if (word_waiting && !word_ready) begin
+        stalled <= 1'b1;
       end
       if (access && access_write && write_allowed) begin
         case (access_address)
@@ -154,7 +161,7 @@ module ske_regs #(
         write_allowed    = 1'b1;
       end
       STATUS_ADDRESS: begin
-        access_read_data = {search_count, 12'd0, truncated_seen, fit_flag, word_waiting, busy};
+        access_read_data = {search_count, 11'd0, stalled, truncated_seen, fit_flag, word_waiting, busy};
       end
       COARSE_START_ADDRESS: begin
         access_read_data = {16'd0, coarse_start};
