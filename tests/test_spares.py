@@ -20,7 +20,19 @@ END TAPCELL_ASAP7_75t_L
 """
 
 
-def write_case(folder, logic_x=20.0, spares_per_cluster=2, components_text=None):
+def nets_text(spares_per_cluster, used=()):
+    nets = []
+    for label in ("a", "b"):
+        pins = [f"( spare_tie_{label} L )"]
+        pins += [f"( spare_{label}_inv_{index} A )" for index in range(spares_per_cluster)
+                 if f"spare_{label}_inv_{index}" not in used]
+        nets.append(f"- spare_low_{label} {' '.join(pins)} ;")
+    for index, name in enumerate(used):
+        nets.append(f"- n{index} ( _123_ Y ) ( {name} A ) ;")
+    return f"NETS {len(nets)} ;\n" + "\n".join(nets) + "\nEND NETS\n"
+
+
+def write_case(folder, logic_x=20.0, spares_per_cluster=2, components_text=None, used=(), nets=None):
     """Two clusters at x = 10 and 30 um on row 0, one logic cell and one tap."""
     units = 1000
     components = []
@@ -35,7 +47,8 @@ def write_case(folder, logic_x=20.0, spares_per_cluster=2, components_text=None)
         components_text = f"COMPONENTS {len(components)} ;\n" + "\n".join(components) + "\nEND COMPONENTS\n"
     (folder / "cells.lef").write_text(LEF)
     (folder / "case.def").write_text("VERSION 5.8 ;\nDESIGN case ;\nUNITS DISTANCE MICRONS 1000 ;\n"
-                                     "DIEAREA ( 0 0 ) ( 100000 10000 ) ;\n" + components_text + "END DESIGN\n")
+                                     "DIEAREA ( 0 0 ) ( 100000 10000 ) ;\n" + components_text
+                                     + (nets_text(spares_per_cluster, used) if nets is None else nets) + "END DESIGN\n")
 
 
 def run(folder, limit="15", minimum="4", extra=()):
@@ -50,7 +63,9 @@ def test_passes_near_cluster(tmp_path):
     assert result.returncode == 0, result.stdout
     assert "PASS spares case: 4 spares" in result.stdout
     rows = (tmp_path / "spares.csv").read_text().splitlines()
-    assert rows[1] == "name,master,x_um,y_um,orient"
+    assert rows[1] == "name,master,x_um,y_um,orient,used"
+    assert all(row.endswith(",no") for row in rows[2:])
+    assert "case: 0 used, 4 free" in result.stdout
     assert len(rows) == 2 + 4
     assert not any("tie" in row for row in rows)
 
@@ -88,3 +103,19 @@ def test_fails_on_unknown_master(tmp_path):
     result = run(tmp_path)
     assert result.returncode == 1
     assert "no LEF size of MYSTERY" in result.stdout
+
+
+def test_counts_used_spare(tmp_path):
+    write_case(tmp_path, used=("spare_b_inv_0",))
+    result = run(tmp_path, extra=("--list", str(tmp_path / "spares.csv")))
+    assert result.returncode == 0, result.stdout
+    assert "case: 1 used, 3 free" in result.stdout
+    assert "INVx2_ASAP7_75t_L used 1 free 3" in result.stdout
+    assert "spare_b_inv_0,INVx2_ASAP7_75t_L,30.200,0.000,N,yes" in (tmp_path / "spares.csv").read_text()
+
+
+def test_fails_without_nets(tmp_path):
+    write_case(tmp_path, nets="")
+    result = run(tmp_path)
+    assert result.returncode == 1
+    assert "FAIL spares: " in result.stdout and "no NETS section" in result.stdout

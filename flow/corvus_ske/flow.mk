@@ -163,7 +163,17 @@ metal-eco:
 	  > $(METAL_ECO_DIR)/gds.log 2>&1 || { tail -20 $(METAL_ECO_DIR)/gds.log; exit 1; }
 	@cat $(METAL_ECO_DIR)/gds.log
 
-.PHONY: metal-eco
+# Setup slack and arrival of every net of the release at the slow corner,
+# for the patch program's choice of nets and spares.
+metal-eco-timing:
+	@mkdir -p $(METAL_ECO_DIR)/patch
+	CORNERS=slow INPUT_DB=$(METAL_ECO_START)/$(DESIGN_NAME).odb TIMING_SPEF_DIR=$(METAL_ECO_START) \
+	TIMING_OUT=$(METAL_ECO_DIR)/patch/base_timing.txt \
+	  $(PNR) flow/eco/timing.tcl > $(METAL_ECO_DIR)/timing.log 2>&1 \
+	  || { tail -20 $(METAL_ECO_DIR)/timing.log; exit 1; }
+	@echo "release timing: $$(grep -c '^net ' $(METAL_ECO_DIR)/patch/base_timing.txt) nets, $$(grep -c '^required ' $(METAL_ECO_DIR)/patch/base_timing.txt) endpoints"
+
+.PHONY: metal-eco metal-eco-timing
 
 # VIEWS FOR THE CHIP
 # LEF and a Liberty view for each corner, each corner in a session of its

@@ -27,14 +27,17 @@ $(ECO_BASE_DONE):
 eco-base: $(ECO_BASE_DONE)
 
 # PATCH
-# $(call eco_patch,LEVEL,NEW_NETLIST)
-ECO_PATCH_FLAGS = --hold scan_en=0 --ignore 'output scan_out*'
+# $(call eco_patch,LEVEL,NEW_NETLIST[,MORE FLAGS])
+# A new register is stitched into the scan chain of its clock leaf. 16,384
+# vectors: with 4,096, a decode cover of the ID read (three old nets) held on
+# the sample and failed the self-check's fresh vectors.
+ECO_PATCH_FLAGS = --hold scan_en=0 --ignore 'output scan_out*' --vectors 16384 --stitch
 
 define eco_patch
 	@mkdir -p build/$(1)/metal_eco
 	python3 flow/eco/patch.py --old $(ECO_BASE_BUILD)/$(1)/final/$(1).v --new $(2) \
 	  --def $(ECO_BASE_BUILD)/$(1)/final/$(1).def --liberty '$(SLOW_LIB_FILES)' --top $(1) \
-	  --out build/$(1)/metal_eco/patch $(ECO_PATCH_FLAGS)
+	  --out build/$(1)/metal_eco/patch $(ECO_PATCH_FLAGS) $(3)
 endef
 
 # SIGN-OFF
@@ -67,10 +70,14 @@ tile-metal-eco-signoff: tile-metal-eco
 
 # TOP
 # The tiles stay as released, so their views come from the release too.
+# The release's slacks steer the patch's decodes and spares off late nets.
+ECO_TOP_BASE = METAL_ECO_START=$(ECO_BASE_BUILD)/corvus_ske/final \
+  TILE_ABSTRACT=$(ECO_BASE_BUILD)/ske_tile/abstract TILE_GDS=$(ECO_BASE_BUILD)/ske_tile/final/ske_tile.gds
+
 top-metal-eco: $(ECO_BASE_DONE) tile-abstract top-synth
-	$(call eco_patch,corvus_ske,build/corvus_ske/synth/corvus_ske.v)
-	$(TOP_FLOW) metal-eco METAL_ECO_START=$(ECO_BASE_BUILD)/corvus_ske/final \
-	  TILE_ABSTRACT=$(ECO_BASE_BUILD)/ske_tile/abstract TILE_GDS=$(ECO_BASE_BUILD)/ske_tile/final/ske_tile.gds
+	$(TOP_FLOW) metal-eco-timing $(ECO_TOP_BASE)
+	$(call eco_patch,corvus_ske,build/corvus_ske/synth/corvus_ske.v,--timing build/corvus_ske/metal_eco/patch/base_timing.txt)
+	$(TOP_FLOW) metal-eco $(ECO_TOP_BASE)
 	$(call eco_signoff_config,corvus_ske)
 
 top-metal-eco-signoff: top-metal-eco
