@@ -30,11 +30,13 @@ TILE_HANDOFF = build/ske_tile/final/ske_tile.odb build/ske_tile/final/ske_tile.d
 	build/ske_tile/abstract/ske_tile_typical.lib build/ske_tile/abstract/ske_tile_fast.lib \
 	constraints/ske_tile.func.sdc constraints/ske_tile.shift.sdc
 
-TOP_HANDOFF = build/corvus_ske/final/corvus_ske.odb build/corvus_ske/final/corvus_ske.def \
-	build/corvus_ske/final/corvus_ske.gds build/corvus_ske/final/corvus_ske.v \
-	build/corvus_ske/final/corvus_ske.slow.spef build/corvus_ske/final/corvus_ske.typical.spef build/corvus_ske/final/corvus_ske.fast.spef \
-	build/corvus_ske/abstract/corvus_ske.lef build/corvus_ske/abstract/corvus_ske_slow.lib \
-	build/corvus_ske/abstract/corvus_ske_typical.lib build/corvus_ske/abstract/corvus_ske_fast.lib \
+# The top is release 1.3, the metal-only ECO of release 1.2 (make top-release).
+TOP_RELEASE = build/corvus_ske/metal_eco
+TOP_HANDOFF = $(TOP_RELEASE)/corvus_ske.odb $(TOP_RELEASE)/corvus_ske.def \
+	$(TOP_RELEASE)/corvus_ske.gds $(TOP_RELEASE)/corvus_ske.v \
+	$(TOP_RELEASE)/corvus_ske.slow.spef $(TOP_RELEASE)/corvus_ske.typical.spef $(TOP_RELEASE)/corvus_ske.fast.spef \
+	$(TOP_RELEASE)/abstract/corvus_ske.lef $(TOP_RELEASE)/abstract/corvus_ske_slow.lib \
+	$(TOP_RELEASE)/abstract/corvus_ske_typical.lib $(TOP_RELEASE)/abstract/corvus_ske_fast.lib \
 	constraints/corvus_ske.func.sdc constraints/corvus_ske.shift.sdc
 
 # Grid of both levels: the shared strap settings, each level's grid script,
@@ -45,7 +47,7 @@ TILE_GRID_HANDOFF = flow/common/grid.tcl flow/ske_tile/pdn.tcl flow/ske_tile/ir_
 TOP_GRID_HANDOFF  = flow/common/grid.tcl flow/corvus_ske/pdn.tcl flow/corvus_ske/bumps.py flow/corvus_ske/bumps.toml
 IR_MAPS_HANDOFF   = $(foreach level,ske_tile corvus_ske,$(foreach net,VDD VSS,$(IR_MAP_DIR)/ir_$(level)_$(net).png))
 
-handoff: tile-final tile-abstract top-final top-abstract spares
+handoff: tile-final tile-abstract top-release spares
 	@mkdir -p $(addprefix $(HANDOFF_DIR)/,ske_tile/grid corvus_ske/grid ir_maps)
 	cp $(TILE_HANDOFF) $(TILE_SPARE_LIST) $(HANDOFF_DIR)/ske_tile/
 	cp $(TOP_HANDOFF) $(TOP_SPARE_LIST) $(HANDOFF_DIR)/corvus_ske/
@@ -58,12 +60,12 @@ handoff: tile-final tile-abstract top-final top-abstract spares
 # nearest cluster, read from the final DEF, and the list of spares (name,
 # master, place) for the hand-off.
 TILE_SPARE_LIST = build/ske_tile/final/ske_tile.spares.csv
-TOP_SPARE_LIST  = build/corvus_ske/final/corvus_ske.spares.csv
+TOP_SPARE_LIST  = $(TOP_RELEASE)/corvus_ske.spares.csv
 
-spares: tile-final top-final
+spares: tile-final top-release
 	python3 checks/spares.py ske_tile build/ske_tile/final/ske_tile.def 15 400 \
 	  --lef $(LEF_FILES) --list $(TILE_SPARE_LIST)
-	python3 checks/spares.py corvus_ske build/corvus_ske/final/corvus_ske.def 25 240 \
+	python3 checks/spares.py corvus_ske $(TOP_RELEASE)/corvus_ske.def 25 240 \
 	  --lef $(LEF_FILES) build/ske_tile/abstract/ske_tile.lef --list $(TOP_SPARE_LIST)
 
 # SIGN-OFF OF BOTH LEVELS
@@ -75,9 +77,9 @@ signoff: handoff
 	$(MAKE) tile-signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
 	$(MAKE) top-signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
 	$(MAKE) flat-timing clock-tree
-	python3 checks/vt_share.py build/ske_tile/final/ske_tile.v build/corvus_ske/final/corvus_ske.v
-	python3 checks/latency.py build/corvus_ske/final/corvus_ske.v build/ske_tile/final/ske_tile.v
-	checks/scan_shift.sh build/corvus_ske/final/corvus_ske.v build/ske_tile/final/ske_tile.v
+	python3 checks/vt_share.py build/ske_tile/final/ske_tile.v $(TOP_RELEASE)/corvus_ske.v
+	python3 checks/latency.py $(TOP_RELEASE)/corvus_ske.v build/ske_tile/final/ske_tile.v
+	checks/scan_shift.sh $(TOP_RELEASE)/corvus_ske.v build/ske_tile/final/ske_tile.v
 	checks/reset_x.sh
 	checks/clock_gates.sh
 	python3 checks/ir_sum.py

@@ -7,10 +7,12 @@ cd "$(dirname "$0")/.."
 export NUM_CORES=${NUM_CORES:-8}
 
 # The top runs through its final stage. Until its flow reaches one, a lower
-# stage can be given, and the own checks then read its placed netlist.
+# stage can be given, and the own checks then read its placed netlist. The
+# released top is the metal-only ECO of release 1.2, which the own checks
+# read once the flow is through.
 TOP_STAGE=${TOP_STAGE:-final}
 if [ "$TOP_STAGE" = final ]; then
-  TOP_NETLIST=build/corvus_ske/final/corvus_ske.v
+  TOP_NETLIST=build/corvus_ske/metal_eco/corvus_ske.v
 else
   TOP_NETLIST=build/corvus_ske/place/3_place.v
 fi
@@ -59,12 +61,12 @@ step tile_flow make tile-final tile-abstract
 step top_flow make top-$TOP_STAGE
 if [ "$TOP_STAGE" = final ]; then
   step flow_results python3 flow/check_results.py
+  step release_top make top-release
   step handoff_views make handoff
 else
   step flow_results python3 flow/check_results.py --top-not-routed
 fi
 step spares make spares
-step metal_eco_unchanged make top-metal-eco-unchanged
 step floorplan_check python3 flow/check_floorplan.py --level both
 step tile_early signoff_run build/ci/signoff_tile_early signoff/ske_tile.toml --early build/ske_tile/place/ske_tile.def
 step top_early signoff_run build/ci/signoff_top_early signoff/corvus_ske.toml --early build/corvus_ske/place/3_place.def

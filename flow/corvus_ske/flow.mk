@@ -125,7 +125,7 @@ TILE_GDS = build/ske_tile/final/ske_tile.gds
 GDS_PYTHON ?= $(PYTHON_EXE)
 FINAL_PICTURE = doc/images/$(DESIGN_NAME).png
 
-final: $(FINAL_OUT) $(FINAL_PICTURE)
+final: $(FINAL_OUT)
 
 $(FINAL_DIR)/inputs.sha: FORCE $(ECO_OUT)
 	$(call content_stamp,$@,$(ECO_OUT) $(SDC_FILE) $(TILE_GDS) $(TOP_SCRIPTS)/final.tcl $(TOP_SCRIPTS)/gds.py,$(PHYSICAL_CELLS) $(SPEF_CORNERS) $(GDS_FILES))
@@ -141,10 +141,6 @@ $(FINAL_OUT): $(FINAL_DIR)/inputs.sha
 	@mv $(FINAL_DIR)/partial.gds $@
 	@cat $(FINAL_DIR)/gds.log
 
-$(FINAL_PICTURE): $(FINAL_OUT) $(TOP_SCRIPTS)/picture.tcl
-	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def PICTURE_PNG=$@ \
-	  $(PICTURE) $(TOP_SCRIPTS)/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
-	  || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 
 # METAL-ONLY ECO
 # The patch of flow/eco/patch.py on the released database (see
@@ -173,7 +169,29 @@ metal-eco-timing:
 	  || { tail -20 $(METAL_ECO_DIR)/timing.log; exit 1; }
 	@echo "release timing: $$(grep -c '^net ' $(METAL_ECO_DIR)/patch/base_timing.txt) nets, $$(grep -c '^required ' $(METAL_ECO_DIR)/patch/base_timing.txt) endpoints"
 
-.PHONY: metal-eco metal-eco-timing
+# RELEASE VIEWS
+# Since release 1.3 the released top is the metal-only ECO of release 1.2,
+# so its parasitics, reports, chip views and picture come from the patched
+# database. The final script writes the netlist and DEF again from it.
+METAL_ECO_ABSTRACT = $(METAL_ECO_DIR)/abstract
+
+metal-eco-views:
+	INPUT_DB=$(METAL_ECO_DIR)/$(DESIGN_NAME).odb RESULTS_DIR=$(METAL_ECO_DIR) \
+	  $(PNR) $(TOP_SCRIPTS)/final.tcl > $(METAL_ECO_DIR)/final.log 2>&1 \
+	  || { tail -20 $(METAL_ECO_DIR)/final.log; exit 1; }
+	@grep "^final: .* corner" $(METAL_ECO_DIR)/final.log
+	@mkdir -p $(METAL_ECO_ABSTRACT)
+	@for corner in $(ABSTRACT_CORNERS); do \
+	  CORNERS=$$corner TIMING_VIEW=1 INPUT_DB=$(METAL_ECO_DIR)/$(DESIGN_NAME).odb ABSTRACT_DIR=$(METAL_ECO_ABSTRACT) \
+	  ABSTRACT_SPEF=$(METAL_ECO_DIR)/$(DESIGN_NAME).$$corner.spef \
+	  $(PNR) -log $(METAL_ECO_ABSTRACT)/$$corner.log $(TOP_SCRIPTS)/abstract.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(METAL_ECO_ABSTRACT)/$$corner.log; exit 1; }; \
+	done
+	PICTURE_DEF=$(METAL_ECO_DIR)/$(DESIGN_NAME).def PICTURE_PNG=$(FINAL_PICTURE) \
+	  $(PICTURE) $(TOP_SCRIPTS)/picture.tcl > $(METAL_ECO_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(METAL_ECO_DIR)/picture.log; exit 1; }
+
+.PHONY: metal-eco metal-eco-timing metal-eco-views
 
 # VIEWS FOR THE CHIP
 # LEF and a Liberty view for each corner, each corner in a session of its
@@ -202,7 +220,7 @@ $(ABSTRACT_OUT): $(ABSTRACT_DIR)/inputs.sha
 # memory, so nothing else large should run beside it.
 SIGNOFF_CORES ?= $(NUM_CORES)
 
-signoff: $(FINAL_OUT)
+signoff:
 	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_NAME)
 
 # BUMPS

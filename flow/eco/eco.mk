@@ -70,11 +70,15 @@ tile-metal-eco-signoff: tile-metal-eco
 
 # TOP
 # The tiles stay as released, so their views come from the release too.
+# The tiles stay as released: the tile built here must be the released one,
+# and its views and GDS then serve the top, as sign-off's levels check wants.
 # The release's slacks steer the patch's decodes and spares off late nets.
 ECO_TOP_BASE = METAL_ECO_START=$(ECO_BASE_BUILD)/corvus_ske/final \
-  TILE_ABSTRACT=$(ECO_BASE_BUILD)/ske_tile/abstract TILE_GDS=$(ECO_BASE_BUILD)/ske_tile/final/ske_tile.gds
+  TILE_ABSTRACT=build/ske_tile/abstract TILE_GDS=build/ske_tile/final/ske_tile.gds
 
-top-metal-eco: $(ECO_BASE_DONE) tile-abstract top-synth
+top-metal-eco: $(ECO_BASE_DONE) tile-final tile-abstract top-synth
+	@cmp build/ske_tile/final/ske_tile.def $(ECO_BASE_BUILD)/ske_tile/final/ske_tile.def \
+	  || { echo "FAIL metal eco: the tile built here is not the one of $(ECO_BASE_COMMIT)"; exit 1; }
 	$(TOP_FLOW) metal-eco-timing $(ECO_TOP_BASE)
 	$(call eco_patch,corvus_ske,build/corvus_ske/synth/corvus_ske.v,--timing build/corvus_ske/metal_eco/patch/base_timing.txt)
 	$(TOP_FLOW) metal-eco $(ECO_TOP_BASE)
@@ -83,12 +87,14 @@ top-metal-eco: $(ECO_BASE_DONE) tile-abstract top-synth
 top-metal-eco-signoff: top-metal-eco
 	signoff run build/corvus_ske/metal_eco/corvus_ske.toml --only $(ECO_SIGNOFF_CHECKS) --out build/signoff/corvus_ske_metal_eco
 
-# UNCHANGED RTL
-# While the RTL is the released one, the patch is empty and the stage must
-# give the released DEF byte for byte.
-top-metal-eco-unchanged: top-metal-eco
-	@cmp build/corvus_ske/metal_eco/corvus_ske.def $(ECO_BASE_BUILD)/corvus_ske/final/corvus_ske.def \
-	  && echo "PASS metal eco: the RTL of $(ECO_BASE_COMMIT) gives the released DEF" \
-	  || { echo "FAIL metal eco: the DEF differs from the release"; exit 1; }
+# RELEASE 1.3
+# The released top is the patch of the 1.3 RTL on release 1.2, with its
+# parasitics, chip views and picture. Its DEF must come out as released.
 
-.PHONY: top-metal-eco-unchanged eco-base tile-metal-eco tile-metal-eco-signoff top-metal-eco top-metal-eco-signoff
+top-release: top-metal-eco
+	$(TOP_FLOW) metal-eco-views $(ECO_TOP_BASE)
+	@md5sum -c flow/eco/release_1_3.md5 \
+	  && echo "PASS release 1.3: the ECO gives the released top DEF" \
+	  || { echo "FAIL release 1.3: the top DEF differs from the released one"; exit 1; }
+
+.PHONY: top-release eco-base tile-metal-eco tile-metal-eco-signoff top-metal-eco top-metal-eco-signoff
