@@ -466,3 +466,66 @@ def test_realizer_uses_tied_pins():
     nor2 = 0b0001
     options = patch.Realizer().options(nor2, 2, 1)
     assert options[0b01][1] in ((0, None), (None, 0), (0, 0))
+
+
+# SCAN STITCHING
+def test_new_register_is_stitched_into_its_leaf_chain(tmp_path, capsys):
+    verdict, out = passes(tmp_path, capsys, new=case("new_sticky.v"), extra=("--stitch",))
+    steps = operations(out)
+    flop = {step[2]: step[3] for step in steps if step[0] == "connect" and step[1] == "spare_c2_flop_0"}
+    assert flop["SE"] == "n_se"
+    followers = [step for step in steps if step[0] == "connect" and step[2] == "SI" and step[1] != "spare_c2_flop_0"]
+    assert len(followers) == 1
+    follower = followers[0][1]
+    old_si = {"u_core.r0$_DFF_P_": "scan_in", "u_core.r1$_DFF_P_": "q0_n", "u_core.r2$_DFF_P_": "q1_n"}[follower]
+    assert flop["SI"] == old_si
+    assert followers[0][3] == flop["QN"]
+    assert f"stitched ahead of {follower}" in (out / "summary.txt").read_text()
+
+
+def test_stitching_needs_a_scan_flop_on_the_leaf(tmp_path, capsys):
+    old = re.sub(r"\.SI\((scan_in|q0_n|q1_n)\)", ".SI()", case("old.v"))
+    fails(tmp_path, capsys, "no old scan flop on clock net clknet_0_clk", old=old, new=case("new_sticky.v"),
+          extra=("--stitch",))
+
+
+# RELEASE TIMING
+def test_timing_file_steers_nothing_wrong(tmp_path, capsys):
+    timing = tmp_path / "timing.txt"
+    timing.write_text("# net NAME slack_ps arrival_ps | required REGISTER/PIN required_ps\n"
+                      "net n_y 5.0 900.0\nnet q0_n 300.0 100.0\nrequired u_core.r1$_DFF_P_/D 950.0\n")
+    verdict, _ = passes(tmp_path, capsys, new=case("new_sticky.v"), extra=("--timing", str(timing)))
+    assert "2 changed endpoints" in verdict
+
+
+@pytest.mark.parametrize("text, expected", [
+    ("net n_y 5.0\n", "unreadable timing line"),
+    ("net n_y 5.0 900.0\n", "holds no net or no required time"),
+])
+def test_bad_timing_file_fails(tmp_path, capsys, text, expected):
+    timing = tmp_path / "timing.txt"
+    timing.write_text(text)
+    fails(tmp_path, capsys, expected, new=case("new_sticky.v"), extra=("--timing", str(timing)))
+
+
+def test_criticality_reads_slack_and_arrival():
+    engine = patch.Engine(None, None, None, {}, 64, 1)
+    engine.net_timing = {"late": (0.0, 900.0), "early": (0.0, 450.0), "slack": (250.0, 900.0)}
+    assert engine.criticality("late") == 1.0
+    assert engine.criticality("early") == 0.0
+    assert engine.criticality("slack") == 0.0
+    assert engine.criticality("unknown") == 0.0
+    engine.required = {"u.r/D": 1000.0}
+    assert engine.latest(("reg", "u.r", "D")) == 1000.0 - engine.PATCH_RESERVE_PS
+    assert engine.latest(("port", "y")) is None
+
+
+# STIMULUS
+def test_bus_bits_share_a_density():
+    stimulus = patch.Stimulus(1, 4096, {})
+    bits = [stimulus.value(("reg", f"u.address[{index}]$_DFF_P_", "QN")) for index in range(8)]
+    zero = stimulus.mask
+    for value in bits:
+        zero &= ~value
+    # drawn apart, all eight bits are low in about 16 of 4,096 vectors
+    assert bin(zero).count("1") > 200
