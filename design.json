@@ -71,7 +71,8 @@
       "+test=reset_core +seed=2",
       "+test=reset_ring +seed=3",
       "+test=ring +seed=4",
-      "+test=stream +seed=5"
+      "+test=stream +seed=5",
+      "+test=stall"
     ],
     "timescale": "1ns/1ps"
   },
