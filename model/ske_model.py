@@ -15,11 +15,22 @@ FINE_STEP = 768
 
 TAPS, CORR = coef_table.table()
 
+# REGISTERS
+ID_MARK = 0x534B
+ID_VERSION = 2                          # release 1.3, with STATUS.STALLED
+
 
 def hypotheses(hyps_per_tile=HYPS_PER_TILE):
     if not 2 <= hyps_per_tile <= 5:
         raise ValueError("HYPS_PER_TILE must lie in 2..5")
     return TILES * hyps_per_tile
+
+
+def id_word(count=None):
+    """ID register: the mark, N and the version."""
+    if count is None:
+        count = hypotheses()
+    return (ID_MARK << 16) | ((count & 0xFF) << 8) | ID_VERSION
 
 
 def sat16(value):

@@ -108,6 +108,12 @@ def test_fit():
     assert fit_of([0, 7, 7, 7, 0])["winner"] == 1
 
 
+# REGISTERS
+def test_id_word():
+    assert ske_model.id_word() == 0x534B2802
+    assert ske_model.id_word(ske_model.hypotheses(2)) == 0x534B1002
+
+
 # SEARCH
 def test_defaults():
     assert ske_model.default_settings(32) == {"coarse_start": -16384, "coarse_step": 1024,
