@@ -247,6 +247,67 @@ def test_rewire_needs_the_same_function(tmp_path, capsys):
     assert not [step for step in operations(out) if step[1] == "g_d1"]
 
 
+# ONE PIN MOVED
+# The old netlist has the complement of b for other logic; the new first register takes a & !b.
+MOVE_OLD = case("old.v").replace(
+    "  TAPCELL_ASAP7_75t_R TAP_1 ();",
+    "  INVx1_ASAP7_75t_R g_bn (.A(b), .Y(n_bn));\n"
+    "  AND2x2_ASAP7_75t_R g_other (.A(n_bn), .B(c), .Y(n_other));\n"
+    "  TAPCELL_ASAP7_75t_R TAP_1 ();").replace("wire n_and;", "wire n_and;\n  wire n_bn;\n  wire n_other;")
+MOVE_NEW = case("new_or.v").replace(
+    "OR2x2_ASAP7_75t_R g_or (.A(a), .B(b), .Y(n_or));",
+    "INVx1_ASAP7_75t_R g_bn (.A(b), .Y(n_bn));\n  AND2x2_ASAP7_75t_R g_or (.A(a), .B(n_bn), .Y(n_or));").replace(
+    "wire n_or;", "wire n_or;\n  wire n_bn;")
+MOVE_LAYOUT = case("tiny.def").replace("    - g_x XOR2x1", "    - g_bn INVx1_ASAP7_75t_R + PLACED ( 3500 4000 ) N ;\n"
+                                       "    - g_other AND2x2_ASAP7_75t_R + PLACED ( 3600 4500 ) N ;\n    - g_x XOR2x1")
+
+
+def test_one_pin_moved(tmp_path, capsys):
+    verdict, out = passes(tmp_path, capsys, old=MOVE_OLD, new=MOVE_NEW, layout=MOVE_LAYOUT)
+    assert "0 patch gates, 1 rewired old gates, 0 spares" in verdict
+    assert operations(out) == [("connect", "g_and", "B", "n_bn")]
+    summary = (out / "summary.txt").read_text()
+    assert "u_core.r0$_DFF_P_/D (differs by value): follows g_and, whose pin B moves from b to n_bn" in summary
+    assert "g_and (AND2x2_ASAP7_75t_R) pin B: b -> n_bn, output n_and" in summary
+
+
+def test_pin_move_is_smaller_than_a_copy(tmp_path, capsys, monkeypatch):
+    monkeypatch.setattr(patch.Engine, "pin_moves", lambda self: [])
+    verdict, out = passes(tmp_path, capsys, old=MOVE_OLD, new=MOVE_NEW, layout=MOVE_LAYOUT)
+    assert "0 rewired old gates" in verdict
+    assert used_spares(out)
+
+
+def test_pin_move_that_changes_another_endpoint_is_not_taken(tmp_path, capsys):
+    # r2 reads the old AND too, and keeps a & b in the new netlist
+    old = MOVE_OLD.replace("g_x (.A(m_out), .B(c)", "g_x (.A(m_out), .B(n_and)")
+    new = MOVE_NEW.replace("g_x (.A(m_out), .B(c)", "g_x (.A(m_out), .B(n_ab)").replace(
+        "  TIELOx1_ASAP7_75t_R tie_scan",
+        "  AND2x2_ASAP7_75t_R g_ab (.A(a), .B(b), .Y(n_ab));\n  TIELOx1_ASAP7_75t_R tie_scan").replace(
+        "wire n_bn;", "wire n_bn;\n  wire n_ab;")
+    verdict, out = passes(tmp_path, capsys, old=old, new=new, layout=MOVE_LAYOUT)
+    assert "0 rewired old gates" in verdict
+    assert not [step for step in operations(out) if step[1] == "g_and"]
+    assert used_spares(out)
+    assert "refused" not in (out / "summary.txt").read_text()
+
+
+def test_self_check_refuses_a_wrong_pin_move(tmp_path, capsys, monkeypatch):
+    monkeypatch.setattr(patch.Engine, "pin_moves", lambda self: [(False, False, 0, "g_and", "B", "b", "c")])
+    verdict, out = passes(tmp_path, capsys, old=MOVE_OLD, new=MOVE_NEW, layout=MOVE_LAYOUT)
+    assert "0 rewired old gates" in verdict
+    assert not [step for step in operations(out) if step[1] == "g_and"]
+    assert "rewire of g_and refused, as it changed u_core.r0$_DFF_P_/D (value)" in (out / "summary.txt").read_text()
+
+
+def test_self_check_catches_a_wrong_pin_move(tmp_path, capsys, monkeypatch):
+    original = patch.Engine.build
+    monkeypatch.setattr(patch.Engine, "build", lambda self, refused=(): original(self))
+    monkeypatch.setattr(patch.Engine, "pin_moves", lambda self: [(False, False, 0, "g_and", "B", "b", "c")])
+    fails(tmp_path, capsys, r"self-check finds 1 endpoints .*u_core\.r0\$_DFF_P_/D \(value\)",
+          old=MOVE_OLD, new=MOVE_NEW, layout=MOVE_LAYOUT)
+
+
 # PLACEMENT OF SPARES
 def test_spare_stays_at_its_load(tmp_path, capsys):
     # r2 sits by the first cluster and reads the complement of c, whose pin is by the second
