@@ -48,6 +48,10 @@ endef
 ECO_SIGNOFF_CHECKS = frozen,equiv,rtl,routing,antenna,slack
 
 # TILE
+# A compare of the tile's 8-bit slot count with a constant shows in about one
+# vector of 4,096, too few to tell which net a moved pin must take, so the
+# tile's patch runs on 65,536 (half a minute).
+tile-metal-eco: ECO_PATCH_FLAGS += --vectors 65536
 tile-metal-eco: $(ECO_BASE_DONE) tile-synth
 	$(call eco_patch,ske_tile,$(TILE_NETLIST))
 	@$(TILE_LAYOUT_ENV) $(TILE_BACKEND_ENV) INPUT_DB=$(ECO_BASE_BUILD)/ske_tile/final/ske_tile.odb \
