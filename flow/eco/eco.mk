@@ -89,3 +89,5 @@ top-metal-eco-unchanged: top-metal-eco
 	  || { echo "FAIL metal eco: the DEF differs from the release"; exit 1; }
 
 .PHONY: top-metal-eco-unchanged eco-base tile-metal-eco tile-metal-eco-signoff top-metal-eco top-metal-eco-signoff
+
+include flow/eco/tile.mk
