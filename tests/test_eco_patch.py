@@ -271,6 +271,19 @@ def test_one_pin_moved(tmp_path, capsys):
     assert "g_and (AND2x2_ASAP7_75t_R) pin B: b -> n_bn, output n_and" in summary
 
 
+def test_pin_moved_onto_a_spare_inverter(tmp_path, capsys):
+    # no net of the old netlist carries !b, so the pin takes b through a spare inverter
+    new = MOVE_NEW
+    verdict, out = passes(tmp_path, capsys, new=new)
+    assert "1 patch gates, 1 rewired old gates, 1 spares" in verdict
+    steps = operations(out)
+    inverter = [step for step in steps if step[1].endswith("_inv_0")]
+    assert ("connect", inverter[0][1], "A", "b") in inverter
+    output = [step[3] for step in inverter if step[2] == "Y"][0]
+    assert ("connect", "g_and", "B", output) in steps
+    assert "whose pin B moves from b to the complement of b" in (out / "summary.txt").read_text()
+
+
 def test_pin_move_is_smaller_than_a_copy(tmp_path, capsys, monkeypatch):
     monkeypatch.setattr(patch.Engine, "pin_moves", lambda self: [])
     verdict, out = passes(tmp_path, capsys, old=MOVE_OLD, new=MOVE_NEW, layout=MOVE_LAYOUT)
