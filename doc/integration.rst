@@ -77,7 +77,10 @@ released layout by the metal-only ECO stage of the level that holds it:
    already exist, and maps each new gate onto the nearest free spare of a
    fitting function, splitting a gate into simpler ones where none is left.
    A new register takes a spare flop, whose clock joins the leaf net of the
-   nearest register of its clock. ``build/LEVEL/metal_eco/patch/summary.txt``
+   nearest register of its clock. Where one pin of an old gate, moved onto
+   a net that exists (or its complement), gives every endpoint the gate
+   reaches its new value, that move is the patch, as for a changed constant
+   or condition bit. ``build/LEVEL/metal_eco/patch/summary.txt``
    lists what changed and every spare used, with its distances.
 #. The router cuts the used spares' ties, makes the new connections and
    routes again only the touched nets. The stage stops if any cell was
@@ -89,10 +92,32 @@ released layout by the metal-only ECO stage of the level that holds it:
    routing, antennas and slack. A whole sign-off run of the changed level
    follows before the masks are made.
 
-A change to the tile changes all eight copies, so the top's GDS must then be
-merged again with the new tile's GDS. A register that an ECO adds is outside
-the scan chains. The stage was tried once, on a new sticky status bit at the
-top (run record Release 1.2), and never on the tile.
+A register that an ECO adds is outside the scan chains. The stage was tried
+on a new sticky status bit at the top (run record Release 1.2) and on a
+changed compare in the tile (run record Tile ECO trial).
+
+A change to the tile changes all eight copies, and reaches the top in three
+steps after ``make tile-metal-eco`` and its sign-off:
+
+#. ``make tile-metal-eco-abstract`` extracts the ECO'd tile and writes its
+   LEF and its slow, fast and typical Liberty views, each corner in a
+   session of its own and without driving cells, the way ``make
+   tile-abstract`` writes the released ones. It stops unless the LEF has
+   the released abstract's size and pins, each pin with the same shapes:
+   the top was laid out against them, and a moved pin cannot be reached by
+   metal alone.
+#. ``make tile-metal-eco-top-merge`` merges the released top's DEF with the
+   kit's cells and the ECO'd tile's GDS into
+   ``build/corvus_ske/tile_eco_merge/corvus_ske.gds``. The top keeps its
+   released cells and wires. It also writes the top's sign-off
+   configuration beside it, with the released top DEF, the merged GDS and
+   the ECO'd tile's LEF, Liberty and GDS in the tile's ``[[macro]]``.
+#. ``make tile-metal-eco-top-signoff`` judges the merged top by drc, lvs and
+   slack, and a whole sign-off run of both levels follows before the masks
+   are made.
+
+On the released tile these steps give the released views byte for byte and
+the released top GDS shape for shape.
 
 Views
 -----

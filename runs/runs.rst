@@ -291,3 +291,21 @@ counts tap cells too, and at the top has the tiles' area taken off.
      - 0
      - 0
      - 2,868.0
+   * - :doc:`013_tile_eco_trial`
+     - tile
+     - metal-only ECO trial, not released
+     - +22.8
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 3,533.8
+   * - :doc:`013_tile_eco_trial`
+     - top
+     - released top merged with the ECO'd tile
+     - +16.8
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 2,868.0
