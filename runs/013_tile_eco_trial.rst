@@ -4,8 +4,9 @@ Tile ECO trial
 We took a one-bit change of the tile through the metal-only ECO stage for the
 first time, and then into the top: new tile views, the released top merged
 with the ECO'd tile's GDS, and sign-off of both levels. The trial is not
-released. It ran in a scratch copy of the project at 2c3fdd3 with
-``tests/eco_trial_tile.patch`` applied, on a copy of the release rebuilt from
+released. It ran in a scratch copy of the project, taken from c8513ca with
+``tests/eco_trial_tile.patch`` applied and the stage's files of each commit
+below copied in as they were made, on a copy of the release rebuilt from
 2141a80 (both DEFs matched ``flow/eco/release.md5``), at 4 threads.
 
 The trial change
@@ -22,7 +23,7 @@ whole adder. In the netlist the change is one literal of the compare
 its complement.
 
 The bench on the changed RTL gives the same verdicts as on the unchanged
-RTL of 2c3fdd3 in the workload, skews, stream, disable, reset_core and ring
+RTL of c8513ca in the workload, skews, stream, disable, reset_core and ring
 tests. Both fail the same checks of STATUS[4] and the ID version, which
 RTL 1.3 changed ahead of its bench.
 
