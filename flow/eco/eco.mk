@@ -102,3 +102,5 @@ top-release: top-metal-eco
 	  || { echo "FAIL release 1.3: the top DEF differs from the released one"; exit 1; }
 
 .PHONY: top-release eco-base tile-metal-eco tile-metal-eco-signoff top-metal-eco top-metal-eco-signoff
+
+include flow/eco/tile.mk
