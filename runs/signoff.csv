@@ -7,14 +7,14 @@ corvus_ske,core_area_um2,56598.3
 corvus_ske,die_area_um2,56609.4
 corvus_ske,excepted_endpoints,656
 corvus_ske,exceptions,22
-corvus_ske,hold_slack_ns,0.009356
+corvus_ske,hold_slack_ns,0.009355
 corvus_ske,max_delays_ns,1.678
 corvus_ske,period_ns,0.678
-corvus_ske,power_mw,164.624
-corvus_ske,setup_slack_ns,0.016762
-corvus_ske,synth_cells,12347
-corvus_ske,timed_endpoints,15780
-corvus_ske,wire_length_um,226943
+corvus_ske,power_mw,164.628
+corvus_ske,setup_slack_ns,0.013402
+corvus_ske,synth_cells,12223
+corvus_ske,timed_endpoints,15784
+corvus_ske,wire_length_um,227585
 ske_tile,bench_power_from_ns,3105.58
 ske_tile,bench_power_to_ns,4507.01
 ske_tile,bench_search_cycles,4472
