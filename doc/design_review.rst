@@ -260,3 +260,28 @@ and 1.1.
        (``flow/corvus_ske/eco.tcl``).
      - Release 1.2 runs: hold +9.4 ps at the top, all corners passing (run
        record Release 1.2).
+   * - REL-6
+     - A register that a metal-only ECO adds sits on a spare flop outside
+       every scan chain, so a release made that way would lose the faults
+       behind it and the own scan check would no longer see all flops
+       chained.
+     - medium
+     - The patch program stitches each new register by metal into the scan
+       chain of its clock leaf, ahead of the nearest scan flop there
+       (``--stitch`` in ``flow/eco/eco.mk``), with unit tests that fail when
+       the follower's scan input is not moved.
+     - Release 1.3: STALLED on chain 2 (3,738 flops); the own scan-shift
+       check shifts all 30,087 flops of the released top and sign-off's
+       shift mode passes (run record Release 1.3).
+   * - REL-7
+     - The ECO stage found changed endpoints by random simulation, which
+       missed the ID read of release 1.3 (an 8-bit address equal to 0), and
+       mapped spares by distance alone, which cost 39.9 ps of setup on the
+       first try.
+     - medium
+     - Bus bits share a density of ones, the top's patch runs on 16,384
+       vectors, decodes avoid nets that arrive late, and spares are chosen
+       with the release's slacks. Sign-off's equivalence checks stay the
+       proof of a patch.
+     - Release 1.3 runs: equiv and rtl pass, setup +13.4 ps (run record
+       Release 1.3).

@@ -77,7 +77,12 @@ released layout by the metal-only ECO stage of the level that holds it:
    already exist, and maps each new gate onto the nearest free spare of a
    fitting function, splitting a gate into simpler ones where none is left.
    A new register takes a spare flop, whose clock joins the leaf net of the
-   nearest register of its clock. Where one pin of an old gate, moved onto
+   nearest register of its clock, and which is stitched by metal into the
+   scan chain of that leaf, ahead of the nearest scan flop there
+   (``--stitch``): the chain grows by one flop and one inversion. At the top
+   the program reads the release's slack and arrival of every net
+   (``flow/eco/timing.tcl``), keeps late nets out of new decodes and puts
+   the spares of critical paths nearest to them. Where one pin of an old gate, moved onto
    a net that exists (or its complement), gives every endpoint the gate
    reaches its new value, that move is the patch, as for a changed constant
    or condition bit. ``build/LEVEL/metal_eco/patch/summary.txt``
@@ -89,11 +94,18 @@ released layout by the metal-only ECO stage of the level that holds it:
 #. ``make top-metal-eco-signoff`` judges the result: sign-off's frozen check
    from the released DEF (base layers, placement, ports, pins, pin order and
    outline kept), equivalence with the new synthesis and with the RTL,
-   routing, antennas and slack. A whole sign-off run of the changed level
-   follows before the masks are made.
+   routing, antennas and slack. Its ``[frozen]`` section keeps the clock
+   tree too, with each spare flop that the patch clocks as the listed
+   exception. A whole sign-off run of the changed level follows before the
+   masks are made.
 
-A register that an ECO adds is outside the scan chains. The stage was tried
-on a new sticky status bit at the top (run record Release 1.2) and on a
+Release 1.3 was made this way: ``make top-release`` runs the stage on the
+1.3 RTL, writes the patched top's parasitics, views and picture, and
+checks its DEF against ``flow/eco/release_1_3.md5``. ``make signoff`` and
+``make handoff`` take the top from ``build/corvus_ske/metal_eco`` since then
+(run record Release 1.3). ``checks/gds_layers.py`` lists the layers in
+which two GDS files differ, for the mask order. The stage was also tried on
+a new sticky status bit at the top (run record Release 1.2) and on a
 changed compare in the tile (run record Tile ECO trial).
 
 A change to the tile changes all eight copies, and reaches the top in three
@@ -122,8 +134,8 @@ the released top GDS shape for shape.
 Views
 -----
 
-``make handoff`` writes into ``build/handoff``, for both levels, the final
-database, DEF, GDS, LEF, Liberty (slow, typical and fast), netlist, SPEF of
+``make handoff`` writes into ``build/handoff``, for both levels (the top
+as released in 1.3, the metal-only ECO of 1.2), the final database, DEF, GDS, LEF, Liberty (slow, typical and fast), netlist, SPEF of
 the three corners, SDC of both modes and the list of spare cells, with the
 power grid's scripts and the drop maps listed below. The final database (``ske_tile.odb``,
 ``corvus_ske.odb``) is in the router's own database format, which

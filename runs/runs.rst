@@ -309,3 +309,30 @@ counts tap cells too, and at the top has the tiles' area taken off.
      - 0
      - 0
      - 2,868.0
+   * - :doc:`014_release_1_3`
+     - top
+     - metal-only ECO of 1.3, first try (decode on a late net)
+     - -39.9
+     - n/a
+     - +9.4
+     - 0
+     - 0
+     - 2,868.0
+   * - :doc:`014_release_1_3`
+     - top
+     - metal-only ECO of 1.3, second try (swap pass moved a critical gate)
+     - -15.8
+     - n/a
+     - +9.4
+     - 0
+     - 0
+     - 2,868.0
+   * - :doc:`014_release_1_3`
+     - top
+     - release sign-off, metal-only ECO of 1.2
+     - +13.4
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 2,868.0
