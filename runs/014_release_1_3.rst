@@ -150,7 +150,15 @@ Sign-off
    PASS vt_share: 18.7% SLVT (40500 of 216935 cells, tile counted 8 times), limit 28%
    PASS ir_sum: worst rail 1.850% of the supply at 1.25 times the workload power over 2 levels, limit 3%
 
-RELEASE_RUN_BLOCK
+The same checkout moved on to 5899d4f, which adds the record, then ran
+``make signoff SIGNOFF_FLAGS=--release`` and rebuilt the top by the ECO
+stage with the same DEF checksum:
+
+.. code-block:: text
+
+   SIGNOFF PASS ske_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS corvus_ske: 31 passed; not applicable: antenna, rebuilt, faults
 
 .. list-table::
    :header-rows: 1
