@@ -162,6 +162,11 @@ fails the bench:
 The bench of release 1.2 fails on the RTL of release 1.3 in ten of its
 eleven runs, on the ID and on STATUS bit 4; only ``workload`` passes.
 
+The tile's function run at the same commit, with the same twelve runs, gives
+97.9% of lines and 97.1% of branches, 29 of 30 mutants over all modules and
+20 of 20 in control logic. Its one survivor is the hypothesis gate's
+inverted ``!rst_n`` of release 1.1, below.
+
 The survivors of the three draws all lie outside the change, and none of
 them has been analysed beyond what is said here:
 
