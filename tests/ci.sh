@@ -62,6 +62,7 @@ step top_flow make top-$TOP_STAGE
 if [ "$TOP_STAGE" = final ]; then
   step flow_results python3 flow/check_results.py
   step release_top make top-release
+  step release_layers make release-layers
   step handoff_views make handoff
 else
   step flow_results python3 flow/check_results.py --top-not-routed

@@ -101,6 +101,16 @@ top-release: top-metal-eco
 	  && echo "PASS release 1.3: the ECO gives the released top DEF" \
 	  || { echo "FAIL release 1.3: the top DEF differs from the released one"; exit 1; }
 
-.PHONY: top-release eco-base tile-metal-eco tile-metal-eco-signoff top-metal-eco top-metal-eco-signoff
+# MASKS OF RELEASE 1.3
+# The released top's GDS against release 1.2's, cell by cell: only metal and
+# via layers from M1 up (drawing purpose) may differ, and every cell must
+# stay placed as it was (checks/gds_layers.py).
+RELEASE_METAL_LAYERS = 19/0 21/0 20/0 25/0 30/0 35/0 40/0 45/0 50/0 55/0 60/0 65/0 70/0 75/0 80/0 85/0 90/0
+
+release-layers: top-release
+	python3 checks/gds_layers.py $(ECO_BASE_BUILD)/corvus_ske/final/corvus_ske.gds \
+	  $(TOP_RELEASE)/corvus_ske.gds --allow $(RELEASE_METAL_LAYERS)
+
+.PHONY: release-layers top-release eco-base tile-metal-eco tile-metal-eco-signoff top-metal-eco top-metal-eco-signoff
 
 include flow/eco/tile.mk
