@@ -248,7 +248,11 @@ and 1.1.
        top-metal-eco-unchanged`` in CI. The trial ``tests/eco_trial_top.patch``
        in a scratch copy: sign-off's frozen, equiv, rtl, routing and slack
        pass, no cell added or moved, 11 nets rerouted (run record Release
-       1.2). The tile's stage was not tried.
+       1.2). Since release 1.3, CI runs ``make top-release`` (the released
+       top rebuilt by the stage and held to its DEF checksum) and ``make
+       release-layers`` in place of ``top-metal-eco-unchanged``, and the
+       tile's stage has had one trial in a scratch copy (run record Tile
+       ECO trial).
    * - REL-5
      - The top's ECO stage read the SDC before the route was extracted, so
        the port budgets' reference register (nearest to the clock's mean
