@@ -110,6 +110,16 @@ def build(directory):
     write_case(directory, "settings", i_samples, q_samples, result)
     rows.append(("settings", "Q late by 0.1 sample, COARSE_START -0.5, COARSE_STEP 1/32, FINE_STEP 1/64",
                  0.1, 2048, result))
+
+    # A falling coarse grid from +0.5 whose upper hypotheses lie below -1 sample
+    # (I delay 3), steps with bit 6 set, and a short window, so that the fit
+    # divides by a small denominator.
+    i_samples, q_samples = qam_signal.qam16_window(0.6, 100, beats=16)
+    result = ske_model.search(i_samples, q_samples, count=COUNT, coarse_start=8192, coarse_step=-832, fine_step=704)
+    assert not result["flag"]
+    write_case(directory, "steps", i_samples, q_samples, result)
+    rows.append(("steps", "Q late by 0.6 sample, COARSE_START +0.5, COARSE_STEP -13/256, FINE_STEP 11/256, "
+                 "window of 16 beats", 0.6, 16, result))
     return rows
 
 
