@@ -22,16 +22,19 @@ Bench runs
        and the power window
    * - ``skews``
      - Q late by 0.25 sample with its literal word, skews one sample apart,
-       both ends of the range, every score of both passes over the ring,
-       each word held while it is read (STALLED 1 from the first)
+       both ends of the range, a falling coarse grid whose upper hypotheses
+       take I delay 3 and a fit over a small denominator (case ``steps``),
+       every score of both passes over the ring, each word held while it is
+       read (STALLED 1 from the first)
    * - ``ring``
      - every register (ID 0x534B2802), refused writes and unknown
-       addresses, forwarding and its latency, cut frames, the order in
-       which SCORE words change
+       addresses, forwarding and its latency, cut frames, frames that arrive
+       while the node holds a write, the order in which SCORE words change
    * - ``reset_core``
      - core reset alone, in mid-window, between passes, while a word waits
        (STALLED cleared), during a coefficient load, in every cycle of a
-       ring transfer, and an access in the first cycle after it
+       ring transfer, an access in the first cycle after it, and the exact
+       cycle in which the core leaves reset
    * - ``reset_ring``
      - ring reset alone and with the core reset, in every cycle of a write
        (old or new value, never a mix), while a word waits (the word and
@@ -68,6 +71,179 @@ which is wrong in the same way as the RTL cannot hide a fault.
 
 Results
 -------
+
+Mutant draws 4 to 7
+^^^^^^^^^^^^^^^^^^^
+
+Sign-off's mutant check of the top with seeds 4 to 7 left 19 survivors on
+the bench of release 1.3. We added three checks, each judged against the
+specification or the model:
+
+* ``reset_core`` checks the cycle in which the core leaves reset. The core
+  reset is released through a two-flop synchronizer, at the second rising
+  edge of ``clk`` after ``rst_n`` rises, and a search then starts as it does
+  after the edge that takes a word. ``smp_ready`` must therefore rise
+  exactly two cycles later after a core reset than after a handshake (50
+  and 48 cycles at the reset values). It is measured twice at the end of
+  the run, after many resets.
+* ``skews`` runs a seventh model case, ``steps``: 16 beats with Q late by
+  0.6 sample, COARSE_START +0.5, COARSE_STEP -832 and FINE_STEP 704. The
+  falling grid puts coarse hypotheses 30 to 39 below -1 sample, so they
+  take I delay 3, both steps have bit 6 set, and the short window gives a
+  fit denominator of 308, small enough that an error of one in a partial
+  remainder moves the quotient.
+* ``ring`` sends a write with a second frame on the very next cycle, once
+  a write of other data to the same register and once a request for the
+  next node. The node holds the write when the second frame arrives, so
+  that frame must be dropped. No response or copy of it may appear, and
+  both the write's response and the register keep the write's data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - mutant
+     - verdict
+   * - 4
+     - bridge: REQUEST decode of ``response_valid`` compares with RELEASE
+     - survivor: every response starts one ring cycle later. The interface
+       fixes the latency of a forwarded byte, not that of the node's own
+       response, which crosses into ``clk`` and back.
+   * - 4
+     - divider: carry-in ``~negative`` stuck at 1
+     - caught by ``skews`` (word of ``steps`` 0xCD9F for 0xCDA2)
+   * - 4
+     - tile 6 magnitude: ``root_busy`` cleared by neither reset nor start
+     - survivor: after a core reset that cuts a root short, the unit
+       finishes a root into score 0 within 15 cycles. Every pass writes
+       all five scores before the tile sends them, and no pass starts that
+       soon after a reset.
+   * - 4
+     - tile 3 front: ``pipe_busy`` stuck at 1
+     - survivor: the hypothesis gates stay open while idle, which costs
+       power only
+   * - 5
+     - core reset synchronizer: first stage stuck at 1
+     - caught by ``reset_core`` (both seeds)
+   * - 5
+     - tile 0 magnitude: bit 1 of ``next_hyp`` stuck at 0
+     - proved by the mutant check to change no output
+   * - 5, 6
+     - tile 1 hypothesis 2: low limit -512 read as -511; tile 2 hypothesis
+       3: high limit compared with 507
+     - survivors: no filtered Q reaches either limit. The largest tap sum
+       of the 256 table entries is 181/128, so the rounded value stays
+       within -362 to 362.
+   * - 5
+     - search: FIT_PREP match inverted for ``slope_negative``
+     - survivor: the sign is loaded in the states around FIT_PREP instead,
+       from the same neighbours, which no longer change after the last
+       score
+   * - 5
+     - tile 0 magnitude: ``root_busy`` stuck at 1 in the score write
+     - survivor: ``root_step`` is 14 only while ``root_busy`` is high
+   * - 5
+     - search: ``scale_count == 1`` compared with 0
+     - survivor: the scaling runs one more cycle with a multiplier of zero,
+       so the same word comes one cycle later. The specification bounds the
+       search at 4,608 cycles and fixes no latency for the fit.
+   * - 5
+     - tile 7 hypothesis 3: gate enable stuck at 1
+     - survivor: a power enable held open
+   * - 5
+     - bridge: ``response_data`` loaded in every ring cycle
+     - survivor: the answer changes only when the core performs a request,
+       and the next request can reach the core only after this response
+       has left, so the same value is loaded again
+   * - 6
+     - bridge: the acknowledge falls while the request is still high
+     - survivor: the core repeats the access every second cycle until the
+       request falls. No register has a side effect on access, so a repeat
+       changes nothing, and a read returns a value that the interface
+       allows.
+   * - 6
+     - core reset synchronizer: first stage not reset
+     - caught by ``reset_core`` (both seeds)
+   * - 6
+     - tile 7 report: bit 0 of the slot counter stuck at 0; ingress:
+       ``accept`` stuck at 1 in ``accept & smp_first``
+     - proved by the mutant check to change no output
+   * - 7
+     - tile 6 front: bit 14 of ``square_diff_3`` stuck at 1
+     - caught by ``skews`` (coarse SCORE[30] of ``steps``)
+   * - 7
+     - search: ``denominator[0]`` inverted; coefficient generator:
+       ``acc_valid`` stuck at 1 for ``phase_index``; tile 4 report: bit 5 of
+       the score index stuck at 0
+     - proved by the mutant check to change no output
+   * - 7
+     - core reset synchronizer: first stage stuck at 1
+     - caught by ``reset_core`` (both seeds)
+   * - 7
+     - coefficient generator: bit 6 of the step stuck at 0
+     - caught by ``skews`` (coarse SCORE[1] of ``steps``)
+   * - 7
+     - ring node: request data taken from every byte at positions 3 to 6
+     - caught by ``ring`` (both seeds): the write's response carried the
+       dropped frame's data
+   * - 7
+     - tile 7 magnitude: gate not opened by the core reset
+     - survivor: the gate is open while any of the unit's busy flags is
+       set, so the reset still clears them, and the next start loads the
+       counters
+
+The verdicts of the survivors rest on reasoning about the RTL and, for the
+saturation limits, on the tap sums of the table, not on a proof. The three
+gate faults change only power, and the own check ``clock_gates`` fails on
+each of them, put into every tile of a scratch copy of the RTL. It counts
+40 hypothesis gates open while idle with ``pipe_busy`` or the gate enable
+stuck at 1, and 40 of 48 gates open in reset with the magnitude gate shut
+in reset.
+
+The new case also catches a survivor of seed 3, bit 10 of ``lag_diff_3``
+inverted in tile 6's front, which is the I term of delay 3 as well.
+
+Sign-off's lock, design, bench, coverage and mutant checks of the top at
+commit d612fbb pass with each seed below. All twelve runs pass, and
+coverage is 95.0% of lines (1,527 of 1,607) and 94.6% of branches (562 of
+594), against 93.0% and 92.8% before, because ``steps`` reaches eleven more
+phases of the table. The bench time is the simulation time of the twelve
+runs in each check, taken while other jobs shared the machine. Run back to
+back six times each on that machine, the twelve runs took a median of
+5.6 s, against 4.8 s for the bench before the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - mutants, all modules
+     - mutants, control logic
+     - bench
+   * - 3
+     - 29 of 30
+     - 18 of 20
+     - 10.1 s
+   * - 4
+     - 29 of 30
+     - 18 of 20
+     - 8.7 s
+   * - 5
+     - 29 of 30
+     - 15 of 20
+     - 7.7 s
+   * - 6
+     - 28 of 30
+     - 20 of 20
+     - 7.1 s
+   * - 7
+     - 30 of 30
+     - 19 of 20
+     - 10.7 s
+
+The tile's function run at the same commit gives 97.9% of lines and 97.1%
+of branches, 29 of 30 mutants over all modules and 20 of 20 in control
+logic. Its one survivor is still the hypothesis gate's inverted ``!rst_n``
+of release 1.1.
 
 Release 1.3
 ^^^^^^^^^^^
