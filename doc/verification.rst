@@ -201,7 +201,9 @@ stuck at 1, and 40 of 48 gates open in reset with the magnitude gate shut
 in reset.
 
 The new case also catches a survivor of seed 3, bit 10 of ``lag_diff_3``
-inverted in tile 6's front, which is the I term of delay 3 as well.
+inverted in tile 6's front, which is the I term of delay 3 as well. No
+mutant of seeds 4 to 7 lies in the logic of release 1.3, so over seven
+seeds the scratch faults below still stand in for it.
 
 Sign-off's lock, design, bench, coverage and mutant checks of the top at
 commit d612fbb pass with each seed below. All twelve runs pass, and
