@@ -201,13 +201,50 @@ The tile's figures are those of release 1.2. The synthesized cell count is
 that of the 1.3 RTL's own synthesis, which sign-off compares with the
 layout; the layout keeps 1.2's cells.
 
+Repeat from clean checkouts
+---------------------------
+
+The machine lost every build folder after the release runs. A clean clone
+of 9b45c66 then passed CI with an empty HOME (23 of 23 steps in 24.8
+minutes): it rebuilt release 1.2 from its commit and the 1.3 top with the
+released DEF checksum. ``make signoff`` from a clean clone of 7c7af0d gave
+the record's figures again, and two more DRC draws of the top's windows
+were clean:
+
+.. code-block:: text
+
+   SIGNOFF PASS ske_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS corvus_ske: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   signoff run signoff/corvus_ske.toml --only drc --seed 2: PASS drc 3 of 3 (116 of 578 windows)
+   signoff run signoff/corvus_ske.toml --only drc --seed 3: PASS drc 3 of 3 (116 of 578 windows)
+
+The bench then gained three checks for mutant survivors (Verification,
+Mutant draws 4 to 7), and ``make signoff`` from a clean clone of 6f2b93e
+ended both levels in SIGNOFF PASS once more, with every own check passing.
+The layout figures are unchanged (top setup +13.4 ps, hold +9.4 ps, power
+164.628 mW, drop 0.992%; flat +11.8 ps and +7.3 ps). The top's bench check
+now covers 95.0% of lines and 94.6% of branches, and its default draw
+catches 28 of 30 mutants and 19 of 20 in control logic.
+
+.. code-block:: text
+
+   SIGNOFF PASS ske_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS corvus_ske: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   PASS scan_shift: 9 chains of corvus_ske, 30087 flops (3737 3746 3738 3746 3738 3745 3738 3746 153), each shifted through and compared
+
+The lock check found no lock to compare from these clones, which stand
+outside the project's working folder, so it was not applicable there. In
+the working checkout at 6f2b93e, ``signoff lock`` passes (0 of 2 locked
+files missing or changed). The release check ran only in the release run
+at 5899d4f.
+
 Not checked
 -----------
 
-* The bench's mutant draws of three seeds reached no mutant in the new
+* The bench's mutant draws of seven seeds reached no mutant in the new
   logic; scratch faults of it stand in (Verification).
-* The DRC of the 1.3 top ran only on the windows of its record and release
-  draws; no extra seed was run.
+* The DRC of the 1.3 top ran on the windows of four draws (record, release,
+  seeds 2 and 3), not on the whole die.
 * The patch program's timing model is a fixed reserve and weights, and
   its changed endpoints and decodes rest on simulation; sign-off's equiv,
   rtl and slack checks of the ECO are the proof.

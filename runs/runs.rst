@@ -336,3 +336,12 @@ counts tap cells too, and at the top has the tiles' area taken off.
      - 0
      - 0
      - 2,868.0
+   * - :doc:`014_release_1_3`
+     - top
+     - whole sign-off from a clean clone of 6f2b93e, bench with the survivor checks
+     - +13.4
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 2,868.0
