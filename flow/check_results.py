@@ -55,7 +55,7 @@ def check_level(level, final_log, route_log, pending):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
+    parser.add_argument("--pending", type=Path, default=Path("tb/pending"))
     parser.add_argument("--tile", nargs=2, type=Path, default=[Path("build/ske_tile/final/final.log"), Path("build/ske_tile/route/route.log")])
     parser.add_argument("--top-not-routed", action="store_true",
                         help="the top's flow stops before routing, which is reported and not judged")
