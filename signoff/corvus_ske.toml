@@ -1,23 +1,10 @@
 include = ["signoff/corvus_ske.limits.toml", "flow/corvus_ske/bumps.toml"]
 design = "design.json"
 
-# Since release 1.3 the top is the metal-only ECO of release 1.2 (make
-# top-release): the 1.2 layers below the metal, with the patch's wiring.
 [files]
 synth = "build/corvus_ske/synth/corvus_ske.v"
-def = "build/corvus_ske/metal_eco/corvus_ske.def"
-gds = "build/corvus_ske/metal_eco/corvus_ske.gds"
-
-# RELEASE 1.2 BELOW THE METAL
-# The start is release 1.2's top as the ECO stage rebuilds it from its
-# commit. The new STALLED register is the spare flop spare_m4_flop_0, whose
-# clock pin moves from its cluster's tie to the clock leaf of its nearest
-# register, so that sink is the one change to the tree.
-[frozen]
-start = "build/eco_base/2141a80/build/corvus_ske/final/corvus_ske.def"
-keep = ["clock_tree", "base_layers", "placement", "ports", "pins", "pin_order", "outline"]
-except = ["spare_m4_flop_0"]
-reason = "release 1.3 is a metal-only change of release 1.2; the spare flop that takes the new STALLED register joins the clock tree at a leaf, and the tree's buffers, places and other sinks are kept"
+def = "build/corvus_ske/final/corvus_ske.def"
+gds = "build/corvus_ske/final/corvus_ske.gds"
 
 # MODES
 [[mode]]
