@@ -121,6 +121,7 @@ module corvus_ske #(
   ske_spine u_spine (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .beat_valid        (beat_valid),
     .beat_first        (beat_first),
     .beat_last         (beat_last),
@@ -396,6 +397,7 @@ module corvus_ske #(
   ) u_coef_gen (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .start      (coef_start),
     .base       (coef_base),
     .step       (coef_step),

@@ -5,6 +5,7 @@ module ske_coef_gen #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   // base, step and enable hold while the pass is generated
   input  logic                        start,
@@ -22,14 +23,30 @@ module ske_coef_gen #(
   localparam int         INDEX_WIDTH = $clog2(HYPS);
   localparam logic [5:0] LAST_INDEX  = 6'(HYPS - 1);
 
+  // CLOCK GATE
+  // Open while a pass is generated, until the last word's valid has fallen,
+  // and in reset.
+  logic                        acc_valid;
+  logic                        phase_valid;
+  logic                        gated_clk;
+  logic                        gate_enable;
+
+  assign gate_enable = start || acc_valid || phase_valid || coef_valid || !rst_n;
+
+  ske_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
   // DELAY ACCUMULATOR
   // The delay is accumulated without limits and saturated per hypothesis,
   // which gives sat16(base + g * step) without a multiplier.
-  logic                        acc_valid;
   logic [5:0]                  acc_index;
   logic signed [ACC_WIDTH-1:0] acc_delay;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       acc_valid <= 1'b0;
       acc_index <= '0;
@@ -42,7 +59,7 @@ module ske_coef_gen #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (start) begin
       acc_delay <= base;
     end else if (acc_valid) begin
@@ -68,12 +85,11 @@ module ske_coef_gen #(
   assign phase_wide = 11'((17'(delay) + 17'sd32) >>> 6);
   assign phase_code = (phase_wide > 11'sd511) ? 10'sd511 : phase_wide[9:0];
 
-  logic       phase_valid;
   logic [5:0] phase_index;
   logic [9:0] phase;
   logic       phase_enable;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       phase_valid <= 1'b0;
     end else begin
@@ -81,7 +97,7 @@ module ske_coef_gen #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (acc_valid) begin
       phase_index  <= acc_index;
       phase        <= phase_code;
@@ -103,7 +119,7 @@ module ske_coef_gen #(
   // m = 1 - k, with k the signed top two bits of the phase code
   assign whole_delay = 2'b01 - phase[9:8];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       coef_valid <= 1'b0;
       done       <= 1'b0;
@@ -113,7 +129,7 @@ module ske_coef_gen #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (phase_valid) begin
       coef_index <= phase_index;
       coef_data  <= {phase_enable, whole_delay, taps};

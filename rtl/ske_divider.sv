@@ -6,6 +6,7 @@ module ske_divider #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   // the quotient must fit QUOTIENT_WIDTH bits
   input  logic                      start,
@@ -38,8 +39,22 @@ module ske_divider #(
   assign addend       = SUM_WIDTH'(divisor_held) ^ {SUM_WIDTH{~negative}};
   assign next_partial = (DIVISOR_WIDTH + 1)'(trial + addend + {{(SUM_WIDTH - 1){1'b0}}, ~negative});
 
+  // CLOCK GATE
+  // Open from the start until done has fallen again, and in reset.
+  logic gated_clk;
+  logic gate_enable;
+
+  assign gate_enable = start || running || done || !rst_n;
+
+  ske_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
   // CONTROL
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       running   <= 1'b0;
       remaining <= '0;
@@ -58,7 +73,7 @@ module ske_divider #(
   end
 
   // DATAPATH
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (start) begin
       partial      <= (DIVISOR_WIDTH + 1)'(dividend[DIVIDEND_WIDTH-1:QUOTIENT_WIDTH]);
       low_bits     <= dividend[QUOTIENT_WIDTH-1:0];

@@ -33,7 +33,7 @@ module ske_hypothesis (
   endfunction
 
   // CLOCK GATE
-  // Open while a beat is in flight, while this bank loads, and in reset so
+  // Open while a beat is in flight, while the bank loads, and in reset so
   // that the gated registers see the synchronous reset.
   logic gated_clk;
   logic gate_enable;
@@ -48,17 +48,31 @@ module ske_hypothesis (
   );
 
   // COEFFICIENT BANK
+  // The bank holds its words through every window, so it has a gate of its
+  // own that opens only for its write and in reset.
+  logic bank_clk;
+  logic bank_enable;
+
+  assign bank_enable = coef_write || !rst_n;
+
+  ske_clock_gate u_bank_gate (
+    .clk         (clk),
+    .enable      (bank_enable),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk)
+  );
+
   logic [3:0][7:0] taps;
   logic [1:0]      i_delay;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge bank_clk) begin
     if (coef_write) begin
       taps    <= coef_word[31:0];
       i_delay <= coef_word[33:32];
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge bank_clk) begin
     if (!rst_n) begin
       enabled <= 1'b0;
     end else if (coef_write) begin

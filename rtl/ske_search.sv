@@ -111,7 +111,21 @@ module ske_search #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A score takes three edges through these registers, and they hold
+  // between scores, so their gate opens only while one is in flight.
+  logic score_clk;
+  logic score_enable;
+
+  assign score_enable = score_valid || product_valid || sum_valid;
+
+  ske_clock_gate u_score_gate (
+    .clk         (clk),
+    .enable      (score_enable),
+    .test_enable (scan_en),
+    .gated_clk   (score_clk)
+  );
+
+  always_ff @(posedge score_clk) begin
     if (score_valid) begin
       product_index <= score_index;
       for (int digit = 0; digit < 4; digit++) begin
@@ -177,6 +191,19 @@ module ske_search #(
 
   assign new_best = (received == 7'd0) | (corrected > best_score);
 
+  // The running maximum changes only at a pass start and at each score.
+  logic track_clk;
+  logic track_enable;
+
+  assign track_enable = coef_start || corrected_valid;
+
+  ske_clock_gate u_track_gate (
+    .clk         (clk),
+    .enable      (track_enable),
+    .test_enable (scan_en),
+    .gated_clk   (track_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       received <= '0;
@@ -187,7 +214,7 @@ module ske_search #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge track_clk) begin
     if (coef_start) begin
       track_delay    <= pass_base;
       previous_score <= '0;
@@ -247,6 +274,7 @@ module ske_search #(
   ) u_divider (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .start    (divide_start),
     .dividend ({slope_magnitude, 8'd0}),
     .divisor  (denominator),
@@ -367,7 +395,20 @@ module ske_search #(
   end
 
   // PASS DATA
-  always_ff @(posedge clk) begin
+  // Nothing here changes while a window runs or its scores return.
+  logic pass_clk;
+  logic pass_enable;
+
+  assign pass_enable = (state != WINDOW) && (state != SCORES) && (state != FIT_SUM);
+
+  ske_clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (pass_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk) begin
     case (state)
       IDLE: begin
         pass_base      <= ACC_WIDTH'($signed(coarse_start));
@@ -425,7 +466,19 @@ module ske_search #(
   end
 
   // RESULTS
-  always_ff @(posedge clk) begin
+  logic result_clk;
+  logic result_enable;
+
+  assign result_enable = (state == FIT_SUM) || (state == SCORES) || !rst_n;
+
+  ske_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_enable),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     if (!rst_n) begin
       skw_data      <= '0;
       result        <= '0;

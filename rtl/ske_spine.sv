@@ -2,6 +2,7 @@
 module ske_spine (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             beat_valid,
   input  logic             beat_first,
@@ -86,10 +87,39 @@ module ske_spine (
       centre_stream_i <= beat_i;
       centre_stream_q <= beat_q;
     end
-    if (coef_valid) begin
-      centre_coef_index <= coef_index;
-      centre_coef_data  <= coef_data;
-    end
+  end
+
+  // COEFFICIENT REGISTERS
+  // A coefficient word moves only while a pass loads, so each group of the
+  // word's registers has its own gate, placed with the group.
+  logic centre_coef_clk;
+  logic west_coef_clk;
+  logic east_coef_clk;
+
+  ske_clock_gate u_centre_coef_gate (
+    .clk         (clk),
+    .enable      (coef_valid),
+    .test_enable (scan_en),
+    .gated_clk   (centre_coef_clk)
+  );
+
+  ske_clock_gate u_west_coef_gate (
+    .clk         (clk),
+    .enable      (centre_coef_valid),
+    .test_enable (scan_en),
+    .gated_clk   (west_coef_clk)
+  );
+
+  ske_clock_gate u_east_coef_gate (
+    .clk         (clk),
+    .enable      (centre_coef_valid),
+    .test_enable (scan_en),
+    .gated_clk   (east_coef_clk)
+  );
+
+  always_ff @(posedge centre_coef_clk) begin
+    centre_coef_index <= coef_index;
+    centre_coef_data  <= coef_data;
   end
 
   // QUARTER REGISTERS
@@ -122,12 +152,16 @@ module ske_spine (
       east_stream_i <= centre_stream_i;
       east_stream_q <= centre_stream_q;
     end
-    if (centre_coef_valid) begin
-      west_coef_index <= centre_coef_index;
-      west_coef_data  <= centre_coef_data;
-      east_coef_index <= centre_coef_index;
-      east_coef_data  <= centre_coef_data;
-    end
+  end
+
+  always_ff @(posedge west_coef_clk) begin
+    west_coef_index <= centre_coef_index;
+    west_coef_data  <= centre_coef_data;
+  end
+
+  always_ff @(posedge east_coef_clk) begin
+    east_coef_index <= centre_coef_index;
+    east_coef_data  <= centre_coef_data;
   end
 
   // SCORE RETURN

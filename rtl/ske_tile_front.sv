@@ -5,6 +5,7 @@ module ske_tile_front #(
   input  logic                               clk,
   input  logic                               rst_n,
   input  logic [2:0]                         tile_id,
+  input  logic                               scan_en,
 
   input  logic                               stream_valid,
   input  logic                               stream_first,
@@ -56,8 +57,26 @@ module ske_tile_front #(
   end
 
   always_ff @(posedge clk) begin
-    in_i          <= stream_i;
-    in_q          <= stream_q;
+    in_i <= stream_i;
+    in_q <= stream_q;
+  end
+
+  // COEFFICIENT INPUT REGISTERS
+  // The coefficient word and index, and the tile's first index, change only
+  // while coefficients load, so their gate opens only then and in reset.
+  logic coef_clk;
+  logic coef_enable;
+
+  assign coef_enable = coef_valid || !rst_n;
+
+  ske_clock_gate u_coef_gate (
+    .clk         (clk),
+    .enable      (coef_enable),
+    .test_enable (scan_en),
+    .gated_clk   (coef_clk)
+  );
+
+  always_ff @(posedge coef_clk) begin
     in_coef_index <= coef_index;
     in_coef_data  <= coef_data;
   end
@@ -207,11 +226,11 @@ module ske_tile_front #(
   // bank's clock gate opens on the next edge. The tile's first index is
   // registered, because tile_id arrives with a spine input's budget and the
   // clock gates' enables have no time for it. The pin is static, so the
-  // register holds its value after the first edge.
+  // register takes it in reset and holds it.
   logic [5:0] first_index;
   logic [5:0] local_index;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge coef_clk) begin
     first_index <= 6'(tile_id) * 6'(HYPS_PER_TILE);
   end
 

@@ -5,6 +5,7 @@ module ske_tile_report #(
   input  logic                           clk,
   input  logic                           rst_n,
   input  logic [2:0]                     tile_id,
+  input  logic                           scan_en,
 
   input  logic                           last_taken,   // the last beat is in the input register
   input  logic [HYPS_PER_TILE-1:0][31:0] scores,
@@ -37,7 +38,23 @@ module ske_tile_report #(
   assign in_slot     = sending || (waiting && wait_count == 8'd1);
   assign slot_hyp    = sending ? sent_hyp : 3'd0;
 
-  always_ff @(posedge clk) begin
+  // CLOCK GATE
+  // Between slots every register holds, the outputs at zero, so the gate
+  // opens from the last beat until the outputs are cleared after the slot,
+  // and in reset.
+  logic gated_clk;
+  logic gate_enable;
+
+  assign gate_enable = last_taken || waiting || sending || score_valid || !rst_n;
+
+  ske_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       waiting    <= 1'b0;
       sending    <= 1'b0;
@@ -72,7 +89,7 @@ module ske_tile_report #(
   // OUTPUT REGISTERS
   // Outside the slot every output is zero, because the top ORs the buses of
   // all tiles.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n || !in_slot) begin
       score_valid <= 1'b0;
       score_index <= '0;
