@@ -30,13 +30,12 @@ TILE_HANDOFF = build/ske_tile/final/ske_tile.odb build/ske_tile/final/ske_tile.d
 	build/ske_tile/abstract/ske_tile_typical.lib build/ske_tile/abstract/ske_tile_fast.lib \
 	constraints/ske_tile.func.sdc constraints/ske_tile.shift.sdc
 
-# The top is release 1.3, the metal-only ECO of release 1.2 (make top-release).
-TOP_RELEASE = build/corvus_ske/metal_eco
+TOP_RELEASE = build/corvus_ske/final
 TOP_HANDOFF = $(TOP_RELEASE)/corvus_ske.odb $(TOP_RELEASE)/corvus_ske.def \
 	$(TOP_RELEASE)/corvus_ske.gds $(TOP_RELEASE)/corvus_ske.v \
 	$(TOP_RELEASE)/corvus_ske.slow.spef $(TOP_RELEASE)/corvus_ske.typical.spef $(TOP_RELEASE)/corvus_ske.fast.spef \
-	$(TOP_RELEASE)/abstract/corvus_ske.lef $(TOP_RELEASE)/abstract/corvus_ske_slow.lib \
-	$(TOP_RELEASE)/abstract/corvus_ske_typical.lib $(TOP_RELEASE)/abstract/corvus_ske_fast.lib \
+	build/corvus_ske/abstract/corvus_ske.lef build/corvus_ske/abstract/corvus_ske_slow.lib \
+	build/corvus_ske/abstract/corvus_ske_typical.lib build/corvus_ske/abstract/corvus_ske_fast.lib \
 	constraints/corvus_ske.func.sdc constraints/corvus_ske.shift.sdc
 
 # Grid of both levels: the shared strap settings, each level's grid script,
@@ -47,7 +46,7 @@ TILE_GRID_HANDOFF = flow/common/grid.tcl flow/ske_tile/pdn.tcl flow/ske_tile/ir_
 TOP_GRID_HANDOFF  = flow/common/grid.tcl flow/corvus_ske/pdn.tcl flow/corvus_ske/bumps.py flow/corvus_ske/bumps.toml
 IR_MAPS_HANDOFF   = $(foreach level,ske_tile corvus_ske,$(foreach net,VDD VSS,$(IR_MAP_DIR)/ir_$(level)_$(net).png))
 
-handoff: tile-final tile-abstract top-release spares
+handoff: tile-final tile-abstract top-final top-abstract spares
 	@mkdir -p $(addprefix $(HANDOFF_DIR)/,ske_tile/grid corvus_ske/grid ir_maps)
 	cp $(TILE_HANDOFF) $(TILE_SPARE_LIST) $(HANDOFF_DIR)/ske_tile/
 	cp $(TOP_HANDOFF) $(TOP_SPARE_LIST) $(HANDOFF_DIR)/corvus_ske/
@@ -62,7 +61,7 @@ handoff: tile-final tile-abstract top-release spares
 TILE_SPARE_LIST = build/ske_tile/final/ske_tile.spares.csv
 TOP_SPARE_LIST  = $(TOP_RELEASE)/corvus_ske.spares.csv
 
-spares: tile-final top-release
+spares: tile-final top-final
 	python3 checks/spares.py ske_tile build/ske_tile/final/ske_tile.def 15 400 \
 	  --lef $(LEF_FILES) --list $(TILE_SPARE_LIST)
 	python3 checks/spares.py corvus_ske $(TOP_RELEASE)/corvus_ske.def 25 240 \

@@ -7,12 +7,10 @@ cd "$(dirname "$0")/.."
 export NUM_CORES=${NUM_CORES:-8}
 
 # The top runs through its final stage. Until its flow reaches one, a lower
-# stage can be given, and the own checks then read its placed netlist. The
-# released top is the metal-only ECO of release 1.2, which the own checks
-# read once the flow is through.
+# stage can be given, and the own checks then read its placed netlist.
 TOP_STAGE=${TOP_STAGE:-final}
 if [ "$TOP_STAGE" = final ]; then
-  TOP_NETLIST=build/corvus_ske/metal_eco/corvus_ske.v
+  TOP_NETLIST=build/corvus_ske/final/corvus_ske.v
 else
   TOP_NETLIST=build/corvus_ske/place/3_place.v
 fi
@@ -61,8 +59,6 @@ step tile_flow make tile-final tile-abstract
 step top_flow make top-$TOP_STAGE
 if [ "$TOP_STAGE" = final ]; then
   step flow_results python3 flow/check_results.py
-  step release_top make top-release
-  step release_layers make release-layers
   step handoff_views make handoff
 else
   step flow_results python3 flow/check_results.py --top-not-routed

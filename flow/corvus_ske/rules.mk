@@ -29,7 +29,7 @@ top-final:
 top-abstract:
 	$(TOP_FLOW) abstract
 
-top-signoff: top-release
+top-signoff: top-final top-abstract
 	$(TOP_FLOW) signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
 
 top-bumps:
@@ -51,6 +51,6 @@ top-check:
 # registers and gives no answer.
 TOP_RTL = $(sort $(wildcard rtl/*.sv))
 
-top-equiv: top-release
+top-equiv: top-final
 	@echo "equivalence of corvus_ske's released netlist with its RTL"
-	$(call equiv_run,build/corvus_ske/equiv,corvus_ske,$(TOP_RTL),build/corvus_ske/metal_eco/corvus_ske.v,scan_out,scan_en:0,ske_tile,clk ring_clk,dont_care)
+	$(call equiv_run,build/corvus_ske/equiv,corvus_ske,$(TOP_RTL),build/corvus_ske/final/corvus_ske.v,scan_out,scan_en:0,ske_tile,clk ring_clk,dont_care)
