@@ -7,11 +7,16 @@
 
 # FREE SITES
 # Placed cells that a cluster must not overlap, by row.
+# Once the logic has a global placement, only fixed cells count, since the
+# legalizer moves the rest around a cluster.
+set spare_fixed_only 0
+
 proc spare_row_obstacles {row} {
     set box [$row getBBox]
     set obstacles {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+        if {$::spare_fixed_only && [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
         set cell [$inst getBBox]
         if {[$cell yMax] <= [$box yMin] || [$cell yMin] >= [$box yMax]} continue
         lappend obstacles [list [$cell xMin] [$cell xMax]]

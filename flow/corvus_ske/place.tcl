@@ -11,6 +11,43 @@ global_placement -density $::env(PLACE_DENSITY)
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# SPARES WHERE CHANGES LAND
+# Functional changes land mostly in the register block, the search
+# controller, the ring bridge and the spine's quarter registers, so each
+# gets a cluster of its own at the centre of its registers, on top of the
+# floorplan's pattern. The 1.3 change took spares from two pattern clusters
+# 40 um apart around the register read path.
+source flow/common/spares.tcl
+set spare_fixed_only 1
+set spare_mix {
+    {inv   INVx2_ASAP7_75t_L   2}
+    {nand2 NAND2x1_ASAP7_75t_L 1}
+    {nor2  NOR2x1_ASAP7_75t_L  1}
+    {and2  AND2x2_ASAP7_75t_L  1}
+    {aoi21 AOI21x1_ASAP7_75t_L 1}
+    {oai21 OAI21x1_ASAP7_75t_L 1}
+    {xnor2 XNOR2x1_ASAP7_75t_L 1}
+    {ao22  AO22x1_ASAP7_75t_L  1}
+    {flop  SDFHx1_ASAP7_75t_L  1}
+}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set spare_centres {}
+foreach {label pattern} {regs u_regs.* search u_search.* bridge u_ring_bridge.* west u_spine.west_* east u_spine.east_*} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach inst [scan_flops] {
+    if {![string match $pattern [plain [$inst getName]]]} continue
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {$count == 0} { error "spares: no registers match $pattern" }
+  lappend spare_centres [list $label [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+}
+puts "spares: [spare_clusters $spare_centres $spare_mix 2] spare cells in [llength $spare_centres] clusters at the change sites"
+
 # TIMING-DRIVEN GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
