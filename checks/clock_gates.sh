@@ -51,12 +51,40 @@ read -r reset_open gates drain_long _ drain_most idle_open _ disabled_open disab
   magnitude_open magnitudes faults < <(echo "$summary" | sed -E 's/^clock_gates_tb//; s/[^0-9]+/ /g')
 figure="$reset_open of $gates gates open in reset and $idle_open while idle, $disabled_open of $disabled disabled"
 figure+=" and $enabled_open of $enabled enabled hypothesis gates open in a window, at most $drain_most edges after the release"
+
+# GROUP GATES
+# Every group must be named with at least one gate, and every gate of it
+# within its bounds.
+groups=(bank input report generator spine score track pass result divider)
+pattern='^clock_gates_tb: [a-z]+ [0-9]+ of [0-9]+(, [a-z]+ [0-9]+ of [0-9]+)* gates in bounds \([a-z, ]*not judged in reset\)$'
+group_summary=$(grep -E "$pattern" "$work/sim.log" 2>/dev/null | tail -1)
+if [ -z "$group_summary" ]; then
+  echo "FAIL clock_gates: $figure, and the simulation ended without the group summary (log $work/sim.log)"
+  exit 1
+fi
+group_figure=""
+groups_bad=0
+for group in "${groups[@]}"; do
+  counts=$(echo "$group_summary" | grep -oE "[:,] $group [0-9]+ of [0-9]+" | sed -E 's/[^0-9]+/ /g')
+  read -r good total <<< "$counts"
+  if [ -z "${total:-}" ]; then
+    group_figure+="${group_figure:+, }no $group gates"
+    groups_bad=1
+    continue
+  fi
+  group_figure+="${group_figure:+, }$group $good of $total"
+  if [ "$total" -eq 0 ] || [ "$good" -ne "$total" ]; then
+    groups_bad=1
+  fi
+done
+unjudged=$(echo "$group_summary" | sed -E 's/.*\((.*) not judged in reset\)$/\1/')
+
 if [ "$status" -ne 0 ] || [ "$gates" -eq 0 ] || [ "$disabled" -eq 0 ] || [ "$enabled" -eq 0 ] \
    || [ "$reset_open" -ne "$gates" ] || [ "$drain_long" -ne 0 ] || [ "$idle_open" -ne 0 ] \
    || [ "$disabled_open" -ne 0 ] || [ "$enabled_open" -ne "$enabled" ] \
-   || [ "$magnitude_open" -ne "$magnitudes" ] || [ "$faults" -ne 0 ]; then
-  echo "FAIL clock_gates: $figure, $drain_long gates open past the drain, $magnitude_open of $magnitudes magnitude gates open after the window, $faults faults (simulator exit $status)"
+   || [ "$magnitude_open" -ne "$magnitudes" ] || [ "$faults" -ne 0 ] || [ "$groups_bad" -ne 0 ]; then
+  echo "FAIL clock_gates: $figure, $drain_long gates open past the drain, $magnitude_open of $magnitudes magnitude gates open after the window, $faults faults (simulator exit $status); $group_figure gates in bounds"
   grep -m 3 -E '^clock_gates_tb: (in|fault),? ' "$work/sim.log"
   exit 1
 fi
-echo "PASS clock_gates: $figure"
+echo "PASS clock_gates: $figure; $group_figure gates in bounds ($unjudged not judged in reset)"

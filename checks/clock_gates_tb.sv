@@ -1,4 +1,4 @@
-// Harness that counts the edges of every hypothesis and magnitude clock gate through reset, idle and a window.
+// Harness that counts the edges of the core's clock gates through reset, idle, coefficient loads and a window.
 `timescale 1ns/1ps
 
 module clock_gates_tb;
@@ -23,6 +23,9 @@ module clock_gates_tb;
   // follows.
   localparam int  RESET_REACH   = 4;
   localparam int  RESET_DRAIN   = 6;
+
+  // Each load writes one word into every bank.
+  localparam int  WORDS_PER_BANK = 1;
 
   // CLOCKS AND PORTS
   logic       clk = 1'b0;
@@ -129,6 +132,115 @@ module clock_gates_tb;
     return $sformatf("u_tile_%0d magnitude", gate - HYPS);
   endfunction
 
+  // GROUP GATES
+  // Gate g < HYPS is the coefficient bank of hypothesis g, then come the
+  // coefficient input gate and the report gate of each tile, then the top's.
+  localparam int BANK      = 0;
+  localparam int INPUT     = 1;
+  localparam int REPORT    = 2;
+  localparam int GENERATOR = 3;
+  localparam int SPINE     = 4;
+  localparam int SCORE     = 5;
+  localparam int TRACK     = 6;
+  localparam int PASS      = 7;
+  localparam int RESULT    = 8;
+  localparam int DIVIDER   = 9;
+  localparam int GROUPS    = 10;
+
+  localparam int INPUT_GATE  = HYPS;
+  localparam int REPORT_GATE = HYPS + 8;
+  localparam int TOP_GATE    = HYPS + 16;
+  localparam int PASS_GATE   = TOP_GATE + 6;
+  localparam int RESULT_GATE = TOP_GATE + 7;
+  localparam int GROUP_GATES = TOP_GATE + 9;
+
+  logic [GROUP_GATES-1:0] group_clk;
+  logic [7:0]             last_taken;
+  logic [7:0]             report_valid;
+
+  for (genvar h = 0; h < H; h++) begin : gen_bank_clocks
+    assign group_clk[0 * H + h] = dut.u_tile_0.gen_hyp[h].u_hypothesis.bank_clk;
+    assign group_clk[1 * H + h] = dut.u_tile_1.gen_hyp[h].u_hypothesis.bank_clk;
+    assign group_clk[2 * H + h] = dut.u_tile_2.gen_hyp[h].u_hypothesis.bank_clk;
+    assign group_clk[3 * H + h] = dut.u_tile_3.gen_hyp[h].u_hypothesis.bank_clk;
+    assign group_clk[4 * H + h] = dut.u_tile_4.gen_hyp[h].u_hypothesis.bank_clk;
+    assign group_clk[5 * H + h] = dut.u_tile_5.gen_hyp[h].u_hypothesis.bank_clk;
+    assign group_clk[6 * H + h] = dut.u_tile_6.gen_hyp[h].u_hypothesis.bank_clk;
+    assign group_clk[7 * H + h] = dut.u_tile_7.gen_hyp[h].u_hypothesis.bank_clk;
+  end
+
+  assign group_clk[INPUT_GATE + 0] = dut.u_tile_0.u_front.coef_clk;
+  assign group_clk[INPUT_GATE + 1] = dut.u_tile_1.u_front.coef_clk;
+  assign group_clk[INPUT_GATE + 2] = dut.u_tile_2.u_front.coef_clk;
+  assign group_clk[INPUT_GATE + 3] = dut.u_tile_3.u_front.coef_clk;
+  assign group_clk[INPUT_GATE + 4] = dut.u_tile_4.u_front.coef_clk;
+  assign group_clk[INPUT_GATE + 5] = dut.u_tile_5.u_front.coef_clk;
+  assign group_clk[INPUT_GATE + 6] = dut.u_tile_6.u_front.coef_clk;
+  assign group_clk[INPUT_GATE + 7] = dut.u_tile_7.u_front.coef_clk;
+
+  assign group_clk[REPORT_GATE + 0] = dut.u_tile_0.u_report.gated_clk;
+  assign group_clk[REPORT_GATE + 1] = dut.u_tile_1.u_report.gated_clk;
+  assign group_clk[REPORT_GATE + 2] = dut.u_tile_2.u_report.gated_clk;
+  assign group_clk[REPORT_GATE + 3] = dut.u_tile_3.u_report.gated_clk;
+  assign group_clk[REPORT_GATE + 4] = dut.u_tile_4.u_report.gated_clk;
+  assign group_clk[REPORT_GATE + 5] = dut.u_tile_5.u_report.gated_clk;
+  assign group_clk[REPORT_GATE + 6] = dut.u_tile_6.u_report.gated_clk;
+  assign group_clk[REPORT_GATE + 7] = dut.u_tile_7.u_report.gated_clk;
+
+  assign group_clk[TOP_GATE + 0] = dut.u_coef_gen.gated_clk;
+  assign group_clk[TOP_GATE + 1] = dut.u_spine.centre_coef_clk;
+  assign group_clk[TOP_GATE + 2] = dut.u_spine.west_coef_clk;
+  assign group_clk[TOP_GATE + 3] = dut.u_spine.east_coef_clk;
+  assign group_clk[TOP_GATE + 4] = dut.u_search.score_clk;
+  assign group_clk[TOP_GATE + 5] = dut.u_search.track_clk;
+  assign group_clk[PASS_GATE]    = dut.u_search.pass_clk;
+  assign group_clk[RESULT_GATE]  = dut.u_search.result_clk;
+  assign group_clk[TOP_GATE + 8] = dut.u_search.u_divider.gated_clk;
+
+  assign last_taken = {dut.u_tile_7.u_report.last_taken, dut.u_tile_6.u_report.last_taken,
+                       dut.u_tile_5.u_report.last_taken, dut.u_tile_4.u_report.last_taken,
+                       dut.u_tile_3.u_report.last_taken, dut.u_tile_2.u_report.last_taken,
+                       dut.u_tile_1.u_report.last_taken, dut.u_tile_0.u_report.last_taken};
+  assign report_valid = {dut.u_tile_7.u_report.score_valid, dut.u_tile_6.u_report.score_valid,
+                         dut.u_tile_5.u_report.score_valid, dut.u_tile_4.u_report.score_valid,
+                         dut.u_tile_3.u_report.score_valid, dut.u_tile_2.u_report.score_valid,
+                         dut.u_tile_1.u_report.score_valid, dut.u_tile_0.u_report.score_valid};
+
+  function automatic int group_of(int gate);
+    if (gate < INPUT_GATE)
+      return BANK;
+    if (gate < REPORT_GATE)
+      return INPUT;
+    if (gate < TOP_GATE)
+      return REPORT;
+    case (gate - TOP_GATE)
+      0:       return GENERATOR;
+      1, 2, 3: return SPINE;
+      4:       return SCORE;
+      5:       return TRACK;
+      6:       return PASS;
+      7:       return RESULT;
+      default: return DIVIDER;
+    endcase
+  endfunction
+
+  function automatic string group_name(int group);
+    string names [GROUPS] = '{"bank", "input", "report", "generator", "spine", "score", "track", "pass", "result", "divider"};
+    return names[group];
+  endfunction
+
+  function automatic string group_gate_name(int gate);
+    string spines [3] = '{"centre", "west", "east"};
+    case (group_of(gate))
+      BANK:    return $sformatf("u_tile_%0d bank %0d", gate / H, gate % H);
+      INPUT:   return $sformatf("u_tile_%0d coefficient input", gate - INPUT_GATE);
+      REPORT:  return $sformatf("u_tile_%0d report", gate - REPORT_GATE);
+      SPINE:   return $sformatf("spine %0s coefficient", spines[gate - TOP_GATE - 1]);
+      DIVIDER: return "divider";
+      default: return $sformatf("search %0s", group_name(group_of(gate)));
+    endcase
+  endfunction
+
   // EDGE COUNTS
   // Only a rise from 0 to 1 counts as an edge. A gated clock that goes to X
   // is counted apart, because it may or may not clock its registers.
@@ -204,6 +316,188 @@ module clock_gates_tb;
     end
   endtask
 
+  // GROUP PHASES
+  // A phase changes only at a falling edge of clk, so every rising edge
+  // belongs to one phase. The drain after the core reset counts in none.
+  localparam int PHASE_OFF       = 0;
+  localparam int PHASE_RESET     = 1;
+  localparam int PHASE_IDLE      = 2;
+  localparam int PHASE_SEARCH    = 3;
+  localparam int PHASE_LOAD      = 4;
+  localparam int PHASE_WINDOW    = 5;
+  localparam int PHASE_FINE_LOAD = 6;
+  localparam int PHASE_SETTLED   = 7;
+  localparam int PHASES          = 8;
+
+  function automatic string phase_name(int phase);
+    string names [PHASES] = '{"", "reset", "idle", "the rest of the first search", "the load", "the window",
+                              "the fine load", "the wait after the fine load"};
+    return names[phase];
+  endfunction
+
+  // The search's state is read by its labels in the RTL. Code STATES
+  // stands for an unknown state.
+  localparam int STATES = 16;
+
+  int    phase = PHASE_OFF;
+  int    state_seen = 0;
+  string state_names [STATES + 1];
+
+  // The window phase ends when the search takes its fine base, and the fine
+  // load when smp_ready rises again.
+  always @(negedge clk) begin
+    if ($isunknown(dut.u_search.state)) begin
+      state_seen = STATES;
+      state_names[STATES] = "unknown";
+    end else begin
+      state_seen = int'(dut.u_search.state);
+      state_names[state_seen] = dut.u_search.state.name();
+    end
+    if (phase == PHASE_WINDOW && dut.u_search.state == dut.u_search.FINE_BASE)
+      phase = PHASE_FINE_LOAD;
+    else if (phase == PHASE_FINE_LOAD && smp_ready === 1'b1)
+      phase = PHASE_SETTLED;
+  end
+
+  // SLOT STEPS
+  // In the window each report gate is counted before the tile's last beat,
+  // in its slot and after it. The slot runs from the edge that takes the
+  // last beat's flag to the edge that clears the outputs after score H - 1.
+  int slot_step [8];
+  int slot_left [8];
+  int slot_edges [8][3];
+
+  // Score k of a tile leaves its register SCORE_DELAY + tile * H + k cycles
+  // after the last beat, and the RTL holds that constant.
+  function automatic int slot_length(int tile);
+    return dut.u_tile_0.u_report.SCORE_DELAY + tile * H + H;
+  endfunction
+
+  for (genvar tile = 0; tile < 8; tile++) begin : gen_slot
+    always @(negedge clk) begin
+      if (slot_step[tile] == 1) begin
+        slot_left[tile]--;
+        if (slot_left[tile] == 1 && report_valid[tile] !== 1'b1) begin
+          faults++;
+          $display("clock_gates_tb: fault, u_tile_%0d sends no score in the last cycle of its slot", tile);
+        end
+        if (slot_left[tile] == 0) begin
+          slot_step[tile] = 2;
+          if (report_valid[tile] !== 1'b0) begin
+            faults++;
+            $display("clock_gates_tb: fault, u_tile_%0d holds its score outputs past its slot", tile);
+          end
+        end
+      end else if (slot_step[tile] == 0 && phase == PHASE_WINDOW && last_taken[tile] === 1'b1) begin
+        slot_step[tile] = 1;
+        slot_left[tile] = slot_length(tile);
+      end
+    end
+  end
+
+  // GROUP EDGE COUNTS
+  // The pass and result gates are also counted by the search state that
+  // their edge ends, against the cycles spent in each state.
+  int group_edges [PHASES][GROUP_GATES];
+  int group_unknown [PHASES][GROUP_GATES];
+  int state_cycles [STATES + 1];
+  int pass_edges [STATES + 1];
+  int result_edges [STATES + 1];
+
+  for (genvar gate = 0; gate < GROUP_GATES; gate++) begin : gen_group_count
+    logic previous = 1'b0;
+
+    always @(group_clk[gate]) begin
+      if (phase != PHASE_OFF) begin
+        if ($isunknown(group_clk[gate])) begin
+          group_unknown[phase][gate]++;
+        end else if (group_clk[gate] && previous === 1'b0) begin
+          group_edges[phase][gate]++;
+          if (gate >= REPORT_GATE && gate < TOP_GATE && phase == PHASE_WINDOW)
+            slot_edges[gate - REPORT_GATE][slot_step[gate - REPORT_GATE]]++;
+          if (gate == PASS_GATE && phase != PHASE_RESET)
+            pass_edges[state_seen]++;
+          if (gate == RESULT_GATE && phase != PHASE_RESET)
+            result_edges[state_seen]++;
+        end
+      end
+      previous = group_clk[gate];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (phase != PHASE_OFF && phase != PHASE_RESET)
+      state_cycles[state_seen]++;
+  end
+
+  // GROUP BOUNDS
+  // In reset only the gates whose registers are reset or loaded there are
+  // judged. A load sends one word to each hypothesis, and every word passes
+  // the spine and the input register of every tile. The generator passes
+  // one edge as each word enters its first stage and three more until the
+  // last word's valid has fallen. Scores return one a cycle, so the score
+  // stages stay busy two edges past the last one. A division takes its
+  // start edge, one edge a quotient bit and the edge that clears done. The
+  // pass and result gates are judged by state.
+  function automatic bit reset_judged(int group);
+    return group inside {BANK, INPUT, REPORT, GENERATOR, RESULT, DIVIDER};
+  endfunction
+
+  function automatic bit bounded(input int phase, input int gate, output int low, output int high);
+    int group;
+    group = group_of(gate);
+    low = 0;
+    high = 0;
+    case (phase)
+      PHASE_RESET: begin
+        low = RESET_CYCLES - RESET_REACH;
+        high = low;
+        return reset_judged(group);
+      end
+      PHASE_IDLE, PHASE_SETTLED: begin
+        return 1'b1;
+      end
+      PHASE_SEARCH: begin
+        low = dut.u_search.u_divider.QUOTIENT_WIDTH + 2;
+        high = low;
+        return group == DIVIDER;
+      end
+      PHASE_LOAD, PHASE_FINE_LOAD: begin
+        case (group)
+          BANK:        begin low = 1;        high = WORDS_PER_BANK; end
+          INPUT, SPINE: begin low = HYPS;    high = HYPS;           end
+          GENERATOR:   begin low = HYPS + 3; high = HYPS + 3;       end
+          TRACK:       begin low = 1;        high = 1;              end
+          default:     ;
+        endcase
+        return group != PASS;
+      end
+      PHASE_WINDOW: begin
+        case (group)
+          SCORE:   begin low = HYPS + 2; high = HYPS + 2; end
+          TRACK:   begin low = HYPS;     high = HYPS;     end
+          default: ;
+        endcase
+        return !(group inside {REPORT, RESULT});
+      end
+      default: begin
+        return 1'b0;
+      end
+    endcase
+  endfunction
+
+  function automatic bit state_open(int gate, int state);
+    bit window;
+    bit scores;
+    bit fit_sum;
+    window  = (state == int'(dut.u_search.WINDOW));
+    scores  = (state == int'(dut.u_search.SCORES));
+    fit_sum = (state == int'(dut.u_search.FIT_SUM));
+    if (gate == PASS_GATE)
+      return !(window || scores || fit_sum);
+    return scores || fit_sum;
+  endfunction
+
   // RESULTS
   int reset_open = 0;
   int drain_long = 0;
@@ -215,11 +509,87 @@ module clock_gates_tb;
   int enabled_open = 0;
   int magnitude_open = 0;
   int reported = 0;
+  int group_good [GROUPS];
+  int group_total [GROUPS];
+  int group_reported = 0;
 
   task automatic report_gate(input string phase, input int gate);
     if (reported < 10)
       $display("clock_gates_tb: in %0s, %0s passed %0d edges, %0d unknown", phase, gate_name(gate), edges[gate], unknown[gate]);
     reported++;
+  endtask
+
+  task automatic report_group_gate(input string text);
+    if (group_reported < 10)
+      $display("clock_gates_tb: in %0s", text);
+    group_reported++;
+  endtask
+
+  task automatic judge_group_gate(input int gate);
+    int  low;
+    int  high;
+    int  tile;
+    bit  good;
+    good = 1'b1;
+
+    for (int phase = PHASE_RESET; phase < PHASES; phase++) begin
+      if (bounded(phase, gate, low, high)) begin
+        if (group_edges[phase][gate] < low || group_edges[phase][gate] > high) begin
+          good = 1'b0;
+          report_group_gate($sformatf("%0s, %0s passed %0d edges, bounds %0d to %0d", phase_name(phase),
+                                      group_gate_name(gate), group_edges[phase][gate], low, high));
+        end
+      end
+      if ((phase != PHASE_RESET || reset_judged(group_of(gate))) && group_unknown[phase][gate] != 0) begin
+        good = 1'b0;
+        report_group_gate($sformatf("%0s, %0s went unknown %0d times", phase_name(phase),
+                                    group_gate_name(gate), group_unknown[phase][gate]));
+      end
+    end
+
+    if (group_of(gate) == REPORT) begin
+      tile = gate - REPORT_GATE;
+      if (slot_edges[tile][0] != 0 || slot_edges[tile][1] != slot_length(tile) || slot_edges[tile][2] != 0
+          || slot_step[tile] != 2) begin
+        good = 1'b0;
+        report_group_gate($sformatf("the window, %0s passed %0d edges before the last beat, %0d of %0d in its slot and %0d after it",
+                                    group_gate_name(gate), slot_edges[tile][0], slot_edges[tile][1],
+                                    slot_length(tile), slot_edges[tile][2]));
+      end
+    end
+
+    if (gate == PASS_GATE || gate == RESULT_GATE) begin
+      for (int state = 0; state < STATES; state++) begin
+        int passed;
+        passed = (gate == PASS_GATE) ? pass_edges[state] : result_edges[state];
+        if (passed != (state_open(gate, state) ? state_cycles[state] : 0)) begin
+          good = 1'b0;
+          report_group_gate($sformatf("state %0s, %0s passed %0d edges in %0d cycles, expected %0s",
+                                      state_names[state], group_gate_name(gate), passed, state_cycles[state],
+                                      state_open(gate, state) ? "all" : "none"));
+        end
+      end
+    end
+
+    group_total[group_of(gate)]++;
+    if (good)
+      group_good[group_of(gate)]++;
+  endtask
+
+  task automatic report_groups();
+    string line;
+    string unjudged [$];
+    string list;
+    line = "clock_gates_tb:";
+    for (int group = 0; group < GROUPS; group++) begin
+      line = {line, (group == 0) ? " " : ", ", $sformatf("%0s %0d of %0d", group_name(group), group_good[group], group_total[group])};
+      if (!reset_judged(group))
+        unjudged.push_back(group_name(group));
+    end
+    list = "";
+    foreach (unjudged[index])
+      list = {list, (index == 0) ? "" : (index == unjudged.size() - 1) ? " and " : ", ", unjudged[index]};
+    $display("%0s gates in bounds (%0s not judged in reset)", line, list);
   endtask
 
   // RUN
@@ -253,9 +623,11 @@ module clock_gates_tb;
     repeat (RESET_REACH) @(posedge clk);
     @(negedge clk);
     start_count();
+    phase = PHASE_RESET;
     repeat (RESET_CYCLES - RESET_REACH) @(posedge clk);
     @(negedge clk);
     stop_count();
+    phase = PHASE_OFF;
     rst_n = 1'b1;
     for (int gate = 0; gate < GATES; gate++) begin
       if (edges[gate] == RESET_CYCLES - RESET_REACH && unknown[gate] == 0)
@@ -281,8 +653,10 @@ module clock_gates_tb;
     // IDLE
     // No beat and no ring access while the pass waits for its window.
     start_count();
+    phase = PHASE_IDLE;
     repeat (IDLE_CYCLES) @(negedge clk);
     stop_count();
+    phase = PHASE_SEARCH;
     for (int gate = 0; gate < GATES; gate++) begin
       if (edges[gate] != 0 || unknown[gate] != 0) begin
         idle_open++;
@@ -309,10 +683,12 @@ module clock_gates_tb;
     if (ready) begin
       driver.send_window(0, 1, 1'b1);
       wait_word(taken);
+      phase = PHASE_LOAD;
       wait_ready("for the search with hypotheses disabled", ready);
     end
 
     start_count();
+    phase = PHASE_WINDOW;
     if (ready && taken) begin
       driver.send_window(0, WINDOW_BEATS, 1'b1);
       repeat (WINDOW_TAIL) @(negedge clk);
@@ -340,10 +716,47 @@ module clock_gates_tb;
         report_gate("the window", gate);
     end
 
+    // FINE LOAD AND AFTER
+    // The window's scores start the fine pass. Its load is judged like the
+    // coarse one, and then every group gate stays shut while the engine
+    // waits for the fine window.
+    if (ready && taken) begin
+      for (int count = 0; phase != PHASE_SETTLED && count < WAIT_LIMIT; count++)
+        @(negedge clk);
+      if (phase == PHASE_SETTLED)
+        repeat (IDLE_CYCLES) @(negedge clk);
+      else begin
+        faults++;
+        $display("clock_gates_tb: fault, the fine pass was not loaded within %0d cycles", WAIT_LIMIT);
+      end
+    end
+    phase = PHASE_OFF;
+
+    // Every state of the search must be seen, or the pass and result gates
+    // go partly unjudged.
+    begin
+      int states_seen;
+      states_seen = 0;
+      for (int state = 0; state < STATES; state++)
+        states_seen += (state_cycles[state] != 0);
+      if (states_seen != dut.u_search.state.num()) begin
+        faults++;
+        $display("clock_gates_tb: fault, the search was in %0d of its %0d states", states_seen, dut.u_search.state.num());
+      end
+    end
+    if (state_cycles[STATES] != 0) begin
+      faults++;
+      $display("clock_gates_tb: fault, the search state was unknown for %0d cycles", state_cycles[STATES]);
+    end
+
+    for (int gate = 0; gate < GROUP_GATES; gate++)
+      judge_group_gate(gate);
+
     faults += failures;
     $display("clock_gates_tb: reset %0d of %0d gates open, drain %0d of %0d gates long (at most %0d edges), idle %0d of %0d gates open, window %0d of %0d disabled and %0d of %0d enabled hypothesis gates open, magnitude %0d of %0d gates open, %0d faults",
              reset_open, GATES, drain_long, GATES, drain_most, idle_open, GATES,
              disabled_open, disabled_count, enabled_open, enabled_count, magnitude_open, 8, faults);
+    report_groups();
     $finish;
   end
 

@@ -1,0 +1,57 @@
+import os
+import pathlib
+import shutil
+import subprocess
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+SIMULATOR_TIMEOUT = 600
+GROUPS = "bank 40 of 40, input 8 of 8, report 8 of 8, generator 1 of 1, spine 3 of 3"
+
+
+def run_check(rtl, work):
+    environment = dict(os.environ, CHECKS_WORK=str(work))
+    result = subprocess.run(["checks/clock_gates.sh", str(rtl)], cwd=ROOT, env=environment,
+                            capture_output=True, text=True, timeout=SIMULATOR_TIMEOUT)
+    verdicts = [line for line in result.stdout.splitlines() if line.startswith(("PASS ", "FAIL "))]
+    assert len(verdicts) == 1, result.stdout + result.stderr
+    return result.returncode, verdicts[0]
+
+
+def mutated_rtl(folder, name, old, new):
+    shutil.copytree(ROOT / "rtl", folder)
+    source = folder / name
+    text = source.read_text()
+    patched = text.replace(old, new, 1)
+    assert patched != text
+    source.write_text(patched)
+    return folder
+
+
+def test_group_gates_pass(tmp_path):
+    status, verdict = run_check(ROOT / "rtl", tmp_path)
+    assert status == 0 and verdict.startswith("PASS"), verdict
+    assert GROUPS in verdict and "score 1 of 1, track 1 of 1, pass 1 of 1" in verdict
+
+
+def test_bank_gate_held_open(tmp_path):
+    rtl = mutated_rtl(tmp_path / "bank_open", "ske_hypothesis.sv",
+                      "assign bank_enable = coef_write || !rst_n;", "assign bank_enable = 1'b1;")
+    status, verdict = run_check(rtl, tmp_path)
+    assert status == 1 and verdict.startswith("FAIL") and "bank 0 of 40" in verdict, verdict
+
+
+def test_bank_gate_shut_in_reset(tmp_path):
+    # The load after every reset rewrites the bank, so only the count in reset sees this.
+    rtl = mutated_rtl(tmp_path / "bank_reset", "ske_hypothesis.sv",
+                      "assign bank_enable = coef_write || !rst_n;", "assign bank_enable = coef_write;")
+    status, verdict = run_check(rtl, tmp_path)
+    assert status == 1 and verdict.startswith("FAIL") and "bank 0 of 40" in verdict, verdict
+    assert "0 faults" in verdict
+
+
+def test_result_gate_open_in_every_state(tmp_path):
+    rtl = mutated_rtl(tmp_path / "result_open", "ske_search.sv",
+                      "assign result_enable = (state == FIT_SUM) || (state == SCORES) || !rst_n;",
+                      "assign result_enable = 1'b1;")
+    status, verdict = run_check(rtl, tmp_path)
+    assert status == 1 and verdict.startswith("FAIL") and "result 0 of 1" in verdict, verdict
