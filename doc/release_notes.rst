@@ -1,0 +1,414 @@
+Release notes
+=============
+
+CORVUS-SKE has been released as eight ``ske_tile`` tiles under the top
+``corvus_ske`` since release 1.0. These notes hold its releases, newest
+first: what each one changed, the clean-checkout runs that signed it off,
+and its figures against the release before it, each with its run record.
+The rules of the RTL freeze, which every release has kept to, follow the
+releases.
+
+Release 1.4
+-----------
+
+Release 1.4 is a full re-spin of the 1.3 function from synthesis, with the
+power of the peak workload brought down. Its figures will follow in run
+record Release 1.4.
+
+Release 1.3
+-----------
+
+Release 1.3 carries two functional changes into the masks of release 1.2 by
+metal alone. The first is the sticky STATUS.STALLED bit (STATUS[4]), which
+is set at an edge of ``clk`` where ``skw_valid`` is high and ``skw_ready``
+low and is cleared only by the core reset. The second is ID version 2
+(0x534B2802 at N = 40). The interface and the specification describe both,
+and the model and the bench follow with a new run (``test=stall``) and a
+check of STALLED at every STATUS read. Nothing else in ``rtl/`` changed.
+
+The tile ships as released in 1.2, layout and views. The top is ``make
+top-release``, the ECO stage on the 1.2 top (commit 2141a80). It maps the
+change onto 12 spares (one scan flop, three AO22, three NOR2, three
+inverters, a NAND2 and an AOI21) and moves one pin of an old AO32. It adds,
+removes, resizes and moves no cell, keeps the fill, and reroutes 58 nets.
+The STALLED register is the spare flop ``spare_m4_flop_0`` on the clock leaf
+of its nearest register, stitched by metal into scan chain 2 ahead of
+``u_spine.centre_coef_index[4]``. The chain grows from 3,737 to 3,738 flops
+and the release loses no scan coverage, as the project's own scan-shift
+check shifts through all 30,087 flops. CI builds the top again and checks
+its DEF against ``flow/eco/release_1_3.md5``. ``make handoff`` gives the
+patched top's netlist, DEF, GDS, SPEF and Liberty. Its LEF abstract is the
+one of release 1.2, byte for byte, so the chip sees the same pins.
+
+The 1.3 masks are the 1.2 base layers with new metal and via layers. A
+comparison of the two top GDS files, cell by cell (``checks/gds_layers.py``),
+finds changed shapes on V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7,
+all in the top cell, and every cell in place. Every layer below M1 and the
+layers V7 to M9 are unchanged. So is M1 once merged, because the new V1
+vias land on existing pin shapes, and the tile cells are identical. A full
+build of the 1.3 RTL from synthesis (``make top-final``) is a different
+layout and is not the release.
+
+The stage needed four changes to reach this (run record Release 1.3):
+
+* Changed endpoints were missed. On 4,096 random vectors the ID read (an
+  8-bit address equal to 0) showed in none, and only STALLED was patched.
+  The bits of a bus now share a density of ones in each block of vectors,
+  and the top's patch runs on 16,384 vectors.
+* The ID bits were first copied as two cones of 18 gates. A decode of up
+  to four old nets, chosen on the simulation and proved by sign-off's
+  equivalence checks, made them two and three gates. Because the top's
+  spares are 40 um apart, the two decodes took spares of neighbouring
+  clusters.
+* Mapping now reads the release's slacks. A decode takes no net that
+  arrives within 130 ps of the endpoint's required time, critical
+  connections weigh up to five times as much, and a swap pass exchanges
+  spares of one kind where that shortens the weighted wires. The tries went
+  from -39.9 ps to -15.8 ps to +13.4 ps of setup.
+* A new register is stitched into the chain of its clock leaf, and the
+  sign-off configuration keeps the clock tree but for the new flop's clock
+  pin.
+
+A clean checkout of commit ab1bf7d, built by ``make signoff
+SIGNOFF_FLAGS=--record``, ends both levels in SIGNOFF PASS (tile 27
+passed, top 30 passed, ``[frozen]`` included), and the project's own checks
+all passed. In the same checkout moved on to 5899d4f, which adds that
+record, ``make signoff SIGNOFF_FLAGS=--release`` passed both levels again
+(tile 28 passed, top 31 passed, the record check included), and the own
+checks passed once more. After the bench gained its checks for mutant
+survivors, ``make signoff`` from a clean clone of 6f2b93e ended both levels
+in SIGNOFF PASS with the same layout figures and all own checks passing
+(run record Release 1.3, Repeat from clean checkouts). The 1.3 top was
+clean in its record and release DRC draws and in two more seeds. CI from a
+clean checkout with an empty HOME at commit 2c99329 rebuilt release 1.2
+from its commit and the released 1.3 top DEF byte for byte, and found only
+metal and via layers changed in the 1.3 top's GDS.
+
+Against release 1.2 (figures of those runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - target of release 1.3
+     - release 1.2
+     - release 1.3
+     - met
+   * - both levels SIGNOFF PASS in whole runs, ``[frozen]`` at the top
+     - pass, no ``[frozen]``
+     - pass; frozen keeps clock tree, base layers, placement, ports, pins,
+       pin order and outline
+     - yes
+   * - cells added, removed, moved, resized; fill
+     -
+     - 0, 0, 0, 0; fill unchanged
+     - yes
+   * - top setup at SS, at least +10 ps
+     - +16.8 ps
+     - +13.4 ps
+     - yes
+   * - hold at every corner, not negative
+     - tile +8.6 ps, top +9.4 ps
+     - tile +8.6 ps, top +9.4 ps
+     - yes
+   * - flat timing with joint switching, func
+     - setup +11.8 ps, hold +7.3 ps
+     - setup +11.8 ps, hold +7.3 ps
+     - yes
+   * - drop per rail, within 1% of 1.2
+     - tile 0.469% / 0.487%, top 0.787% / 0.992%
+     - the same
+     - yes
+   * - SLVT share, within 1% of 1.2
+     - 18.7%
+     - 18.7%
+     - yes
+   * - power at TT, within 1% of 1.2
+     - tile 19.860 mW, top 164.624 mW
+     - tile 19.860 mW, top 164.628 mW (+0.002%)
+     - yes
+   * - new register on a scan chain
+     - (no new register)
+     - chain 2, 3,738 flops
+     - yes
+   * - spares used and free, distance to a cluster
+     - top 370 free, 19.8 um
+     - top 12 used, 358 free, 19.8 um; tile 416 free, 9.6 um
+     - yes
+
+Spares of the top after the ECO (``make spares`` on the released DEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - used
+     - free
+   * - SDFHx1
+     - 1
+     - 36
+   * - AO22x1
+     - 3
+     - 34
+   * - NOR2x1
+     - 3
+     - 34
+   * - INVx2
+     - 3
+     - 71
+   * - NAND2x1
+     - 1
+     - 36
+   * - AOI21x1
+     - 1
+     - 36
+   * - AND2x2, OAI21x1, XNOR2x1
+     - 0
+     - 37 each
+
+A trial in the tile, not released, took a changed compare of the score
+slot (``tests/eco_trial_tile.patch``) through ``make tile-metal-eco``. It
+became one pin of an AND4 moved onto an existing net, with no spare. ``make
+tile-metal-eco-abstract`` and ``make tile-metal-eco-top-merge`` then wrote
+the ECO'd tile's views, with the released pins, and merged the released top
+with the ECO'd tile's GDS. The tile passed sign-off's frozen, equivalence,
+routing and slack checks, and the merged top its drc, lvs and slack checks,
+on the second try (run record Tile ECO trial).
+
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to both levels and a metal-only ECO stage, so
+that a functional fix after tape-out needs new metal and via masks only.
+The tile holds 416 spares in 16 clusters of 26 cells on a four by four
+grid, and the top 370 in 37 clusters of 10 on the centre lines of its
+margins, channels and spine. They are inverters, NAND2, NOR2, AND2, AOI21,
+OAI21, XNOR2 (and in the tile OR2, XOR2 and a buffer), AO22, the design's
+scan flop and, in the tile, the hypotheses' clock gate. All are LVT at the
+smallest allowed drive, with inputs tied low and outputs open, off the clock
+tree and the scan chains (specification, Spare cells). Every logic cell lies
+within 9.6 um of a cluster in the tile (limit 15 um) and 19.8 um at the top
+(limit 25 um), as ``make spares`` measures on the final DEF.
+
+``make top-metal-eco`` (or ``make tile-metal-eco``) takes changed RTL into
+the released layout. It rebuilds the release from commit 2141a80 and checks
+its DEFs against the release runs' checksums, synthesizes the new RTL, maps
+the new logic onto the nearest free spares (``flow/eco/patch.py``), and lets
+the router rewire and reroute only the touched nets, refusing any change to
+cells or fill. ``make top-metal-eco-signoff`` judges it with sign-off's
+frozen, equivalence, routing, antenna and slack checks (integration notes,
+Spare cells and metal-only changes). The stage was proved once in a scratch
+copy on a trial change at the top, one more sticky status bit and its read
+path (``tests/eco_trial_top.patch`` until 1.3). It took four spares and one
+pin of an old gate, moved no cell, rerouted 11 nets, and passed sign-off's
+frozen, equivalence, routing and slack checks (setup +13.4 ps, hold +9.4 ps,
+run record Release 1.2). That trial patch is retired in release 1.3, whose
+STALLED bit takes STATUS[4], and it stays in the history at commit c367646.
+
+The function is unchanged. The locked bench passes, the equivalence check
+proves both final netlists equal to their RTL, and ``make tile-equiv-1.0``
+passes. Two layout settings moved with the spares. The tile's repair works
+to 5 ps of setup margin, which the clusters' obstacles had eaten. The top's
+ECO stage reads the SDC again once the route is extracted, so that its port
+budgets take sign-off's reference register. Before that fix a ring input
+missed hold at TT by 2.8 ps (run record Release 1.2).
+
+A clean checkout of commit 2141a80, built by ``make signoff
+SIGNOFF_FLAGS=--record``, ends both levels in SIGNOFF PASS (tile 27
+passed, top 29 passed), and the project's own checks all passed. In the same
+checkout moved on to c367646, which adds the ECO stage, documents and that
+record, ``make signoff SIGNOFF_FLAGS=--release`` built no stage and passed
+both levels again (tile 28 passed, top 30 passed). The 1.2 layouts had
+their record and release DRC draws and a second seed each, all clean.
+
+Against release 1.1 (figures of those runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - target of release 1.2
+     - release 1.1
+     - release 1.2
+     - met
+   * - spares, at least 400 in the tile and 240 at the top
+     - none
+     - 416 and 370
+     - yes
+   * - distance to a cluster, at most 15 um (tile) and 25 um (top)
+     - no clusters
+     - 9.6 um and 19.8 um
+     - yes
+   * - sign-off setup at SS, at least +15 ps
+     - tile +20.2 ps, top +37.7 ps
+     - tile +22.8 ps, top +16.8 ps
+     - yes
+   * - sign-off hold at every corner, not negative
+     - tile +7.7 ps, top +8.6 ps
+     - tile +8.6 ps, top +9.4 ps
+     - yes
+   * - flat timing with joint switching, func
+     - setup +13.7 ps, hold +7.3 ps
+     - setup +11.8 ps, hold +7.3 ps
+     - yes
+   * - drop per rail within each level's limit (0.6%, 1.8%)
+     - tile 0.416% / 0.383%, top 0.760% / 1.001%
+     - tile 0.469% / 0.487%, top 0.787% / 0.992%
+     - yes
+   * - summed drop at 1.25 times the power, at most 3%
+     - 1.771%
+     - 1.850%
+     - yes
+   * - SLVT share, at most 28%
+     - 14.6%
+     - 18.7%
+     - yes
+   * - outline goals, die areas as in 1.1
+     - tile 4,777.6 um2, top 56,609 um2
+     - the same
+     - yes
+   * - power at TT, at most 2% above 1.1
+     - tile 19.65 mW, top 162.88 mW
+     - tile 19.86 mW, top 164.62 mW (+1.1% each)
+     - yes
+   * - bench as locked, equivalence, cells within the ceiling
+     - pass
+     - pass (22,956 and 12,347 synthesized cells)
+     - yes
+
+Not among the targets, the cell area grew 1.7% in the tile (3,473.3 to
+3,533.8 um2, 57 um2 of it spares) and 6.8% at the top (2,685.1 to
+2,868.0 um2, 49 um2 of spares and about 850 more hold buffers), and the
+wire length 3.4% and 8.7%. The top's setup margin fell by 21 ps, because
+the hold buffers that the corrected budgets call for sit on the sample
+port's inputs too.
+
+Drop maps
+~~~~~~~~~
+
+The maps show the static drop per rail at the workload's power, drawn by
+``make ir-maps`` from each level's release 1.2 sign-off run and committed
+with the record of those runs (commit c367646). Release 1.3 has the same
+per-rail figures. Red is the level's share of the limit, 4.2 mV (0.6%) in
+the tile and 12.6 mV (1.8%) at the top, where the tiles are grey.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - VDD
+     - VSS
+   * - tile, worst 3.28 and 3.41 mV
+     - .. image:: images/ir_ske_tile_VDD.png
+     - .. image:: images/ir_ske_tile_VSS.png
+   * - top, worst 5.51 and 6.95 mV
+     - .. image:: images/ir_corvus_ske_VDD.png
+     - .. image:: images/ir_corvus_ske_VSS.png
+
+Release 1.1
+-----------
+
+Release 1.1 closes the tiles' 40-bit accumulator loops under a timer that
+times the inputs of a gate that carry one signal as switching together.
+Release 1.0 read them up to 39.7 ps short that way, depending on the tile
+copy's instance name. Each sum is now split at its term's width, and the
+high bits are chosen among plus one, minus one and as they stand, so the
+sign bit reaches no high bit twice. The loops then read +18.3 ps with that
+model and +18.9 ps without, alike under every copy name, and the flat
+checks run with the timer's default again (run record Release 1.1). The
+function is unchanged, because the final tile netlist is proved equal both
+to the 1.1 RTL and to the RTL of release 1.0.
+
+Two layout fixes came with it, both at the top. The pins are placed clear
+of the M5 supply straps, after three ring pins fell under one. A pair of M5
+straps now stands just inside each end of the rows of every channel, where
+rows had ended before the nearest strap (worst VSS drop 1.45% in 1.0,
+1.00% in 1.1).
+
+A clean checkout of commit b83329f, built by ``make signoff
+SIGNOFF_FLAGS=--record``, ends both levels in SIGNOFF PASS (tile 27 passed,
+top 29 passed, the lock and the outline goals included, the record check
+writing ``runs/signoff.csv``), and the project's own checks all passed. In the
+same checkout at 52f3ea2, which adds that record, ``make signoff
+SIGNOFF_FLAGS=--release`` built no stage and passed both levels again
+(tile 28 passed, top 30 passed, the record check included). On the 1.1
+layouts four DRC draws of the tile and three of the top were clean (run
+record Release 1.1).
+
+Against release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target of release 1.1
+     - release 1.0
+     - release 1.1
+     - met
+   * - flat setup, SS, func, timer's joint switching on
+     - -39.7 ps (accumulator loop, 3 of 8 copies)
+     - +13.7 ps (a ``q_lag_diff`` product); loops +18.3 ps
+     - yes
+   * - tile's own session, same model
+     - +22.6 ps on the loops
+     - +18.3 ps on the loops, +13.7 ps over all paths
+     - yes
+   * - sign-off setup at SS, at least +15 ps
+     - tile +20.6 ps, top +22.8 ps
+     - tile +20.2 ps, top +37.7 ps
+     - yes
+   * - sign-off hold, as in 1.0
+     - tile +7.9 ps, top +8.3 ps
+     - tile +7.7 ps, top +8.6 ps
+     - yes, tile 0.2 ps lower
+   * - power at TT, within 2%
+     - tile 20.09 mW, top 166.45 mW
+     - tile 19.65 mW (-2.2%), top 162.88 mW (-2.1%)
+     - lower by more than 2%
+   * - cell area, within 2%
+     - tile 3,444.6 um2, top 2,686.2 um2
+     - tile 3,473.3 um2 (+0.8%), top 2,685.1 um2 (-0.04%)
+     - yes
+   * - SLVT share, within 2%
+     - 17.3%
+     - 14.6%
+     - lower by more than 2%
+   * - drop per rail, within 2%
+     - tile 0.445% / 0.475%, top 1.224% / 1.446%
+     - tile 0.416% / 0.383%, top 0.760% / 1.001%
+     - lower by more than 2%
+   * - outline goals
+     - tile 4,777.6 um2 (4,860), top 56,609 um2 (57,410)
+     - the same
+     - yes
+   * - bench as locked, equivalence with the RTL
+     - pass
+     - pass; the tile also equals the 1.0 RTL
+     - yes
+
+Power, the SLVT share and the drop moved by more than 2%, all downwards,
+so they lie outside a band of 2% read both ways. The tile's combinational
+power fell from 9.52 to 9.06 mW, now that the sign's twenty bits no longer
+enter an adder every beat. The tile has 3,657 SLVT cells against 4,300, and
+the new straps feed the channels' row ends. Which nets and paths gave up
+the toggles and the SLVT cells was not traced. No figure is worse than in
+1.0, save the tile's hold by 0.24 ps and the top's wire length (see run
+record Release 1.1).
+
+Release 1.0
+-----------
+
+Release 1.0 was signed off at both levels from a clean checkout of commit
+8976dba (``make signoff SIGNOFF_FLAGS=--release``, tile 28 passed, top 30
+passed, run record Release 1.0). On the 1.0 layouts four DRC draws of the
+tile and six of the top were clean (run record Release 1.0). Its weak point,
+the accumulator loops under joint input switching, is removed in release
+1.1.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ca18053. Later changes need a reason from a
+report, a review or a failing test. Release 1.1 changed the accumulators of
+``rtl/ske_hypothesis.sv`` (commit 5486635), for the reason given in run
+record Release 1.1, with the function proved unchanged. Release 1.3 made the
+two functional changes of its section, the sticky STATUS.STALLED bit and ID
+version 2, in ``rtl/ske_regs.sv`` and the one port connection in
+``rtl/corvus_ske.sv``. Nothing else in ``rtl/`` changed.
