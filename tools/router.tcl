@@ -12,3 +12,10 @@ proc wiring_faults {} {
 proc close_reachable_ends {} {
     set_opt_config -close_reachable 1
 }
+
+# Placement and repair price the power of the registers' clock pins by
+# their clocks, so that the registers behind one clock gate are placed
+# together and the gated branches of the tree stay short.
+proc price_clock_power {} {
+    set_opt_config -area_per_power 1
+}
