@@ -1,5 +1,6 @@
 source flow/common/load.tcl
 source $::env(ROUTER_HOOK)
+price_clock_power
 
 set block [ord::get_db_block]
 set reports $::env(STAGE_DIR)/reports

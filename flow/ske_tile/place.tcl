@@ -1,5 +1,7 @@
 source flow/common/load.tcl
 source flow/common/scan.tcl
+source $::env(ROUTER_HOOK)
+price_clock_power
 
 set block [ord::get_db_block]
 set reports $::env(STAGE_DIR)/reports

@@ -1,6 +1,7 @@
 set ::clock_tree_built 1
 source flow/common/load.tcl
 source $::env(ROUTER_HOOK)
+price_clock_power
 set_propagated_clock [all_clocks]
 
 set reports $::env(STAGE_DIR)/reports

@@ -60,7 +60,7 @@ tile-floorplan: $(TILE_FLOORPLAN)
 TILE_PLACED = $(TILE_DIR)/place/ske_tile.odb
 
 $(TILE_DIR)/place/inputs.sha: $(TILE_FLOORPLAN) FORCE
-	$(call content_stamp,$@,$(TILE_FLOORPLAN) $(TILE_SDC) $(TILE_COMMON_SCRIPTS) flow/ske_tile/place.tcl,$(TILE_LAYOUT_SETTINGS))
+	$(call content_stamp,$@,$(TILE_FLOORPLAN) $(TILE_SDC) $(TILE_COMMON_SCRIPTS) $(ROUTER_HOOK) flow/ske_tile/place.tcl,$(TILE_LAYOUT_SETTINGS))
 
 $(TILE_PLACED): $(TILE_DIR)/place/inputs.sha
 	@echo "placement of ske_tile"
