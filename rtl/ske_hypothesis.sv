@@ -233,11 +233,63 @@ module ske_hypothesis (
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n || acc_restart) begin
-      acc_a <= '0;
-      acc_b <= '0;
+      acc_a[A_LOW-1:0] <= '0;
+      acc_b[B_LOW-1:0] <= '0;
     end else begin
-      acc_a <= acc_a_next;
-      acc_b <= acc_b_next;
+      acc_a[A_LOW-1:0] <= acc_a_next[A_LOW-1:0];
+      acc_b[B_LOW-1:0] <= acc_b_next[B_LOW-1:0];
+    end
+  end
+
+  // HIGH BITS
+  // The high bits move only when the low bits wrap, so each sum's high bits
+  // have a gate of their own. A term below 2^(LOW-3) in size can wrap the
+  // low bits only from their top eighth upwards or from their bottom eighth
+  // downwards, so the gate opens for larger terms and for low bits in those
+  // eighths. The enable then comes from registers alone, clear of the carry
+  // chain, and the high bits load exactly as before whenever they can move.
+  logic high_a_clk;
+  logic high_b_clk;
+  logic high_a_enable;
+  logic high_b_enable;
+  logic wrap_a;
+  logic wrap_b;
+
+  assign wrap_a = (tone_a[A_LOW-1:A_LOW-3] != '0 && tone_a[A_LOW-1:A_LOW-3] != '1)
+                  || (tone_a[A_LOW-1] ? acc_a[A_LOW-1:A_LOW-3] == '0 : acc_a[A_LOW-1:A_LOW-3] == '1);
+  assign wrap_b = (tone_b[B_LOW-1:B_LOW-3] != '0 && tone_b[B_LOW-1:B_LOW-3] != '1)
+                  || (tone_b[B_LOW-1] ? acc_b[B_LOW-1:B_LOW-3] == '0 : acc_b[B_LOW-1:B_LOW-3] == '1);
+
+  assign high_a_enable = gate_enable && (wrap_a || acc_restart || !rst_n);
+  assign high_b_enable = gate_enable && (wrap_b || acc_restart || !rst_n);
+
+  ske_clock_gate u_high_a_gate (
+    .clk         (clk),
+    .enable      (high_a_enable),
+    .test_enable (scan_en),
+    .gated_clk   (high_a_clk)
+  );
+
+  ske_clock_gate u_high_b_gate (
+    .clk         (clk),
+    .enable      (high_b_enable),
+    .test_enable (scan_en),
+    .gated_clk   (high_b_clk)
+  );
+
+  always_ff @(posedge high_a_clk) begin
+    if (!rst_n || acc_restart) begin
+      acc_a[39:A_LOW] <= '0;
+    end else begin
+      acc_a[39:A_LOW] <= acc_a_next[39:A_LOW];
+    end
+  end
+
+  always_ff @(posedge high_b_clk) begin
+    if (!rst_n || acc_restart) begin
+      acc_b[39:B_LOW] <= '0;
+    end else begin
+      acc_b[39:B_LOW] <= acc_b_next[39:B_LOW];
     end
   end
 
