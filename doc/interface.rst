@@ -331,7 +331,8 @@ Tile ports
    * - ``tile_id``
      - in
      - 3
-     - tied at the top, not registered
+     - tied at the top, taken into the first index register while ``rst_n``
+       is asserted
    * - ``stream_valid``, ``stream_first``, ``stream_last``
      - in
      - 1 each

@@ -98,6 +98,21 @@ scheme = "qualified"
 from = ["u_ring_bridge.request_write", "u_ring_bridge.request_address", "u_ring_bridge.request_data"]
 reason = "the request word is held until the acknowledge returns, and the core half acts on it only once the synchronized request is seen"
 
+# RELEASE 1.4
+# Five percent below release 1.3's power at TT on the workload with the
+# eight tiles (164.628 mW), and setup at SS with 15 ps in hand.
+[[goal]]
+figure = "power_mw"
+max = 156.4
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.015
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
 [power]
 workload = "test=workload"
 from_ns = "power_from_ns"

@@ -39,6 +39,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched into the placed netlist, and the RTL ties scan_out low"
 
+# RELEASE 1.4
+# Five percent below release 1.3's power at TT on the workload (19.860 mW),
+# and setup at SS with 15 ps in hand.
+[[goal]]
+figure = "power_mw"
+max = 18.87
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.015
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
 [power]
 workload = "test=workload"
 from_ns = "power_from_ns"
