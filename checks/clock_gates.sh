@@ -55,7 +55,7 @@ figure+=" and $enabled_open of $enabled enabled hypothesis gates open in a windo
 # GROUP GATES
 # Every group must be named with at least one gate, and every gate of it
 # within its bounds.
-groups=(bank input report generator spine score track pass result divider)
+groups=(bank input report generator spine score track pass result divider high)
 pattern='^clock_gates_tb: [a-z]+ [0-9]+ of [0-9]+(, [a-z]+ [0-9]+ of [0-9]+)* gates in bounds \([a-z, ]*not judged in reset\)$'
 group_summary=$(grep -E "$pattern" "$work/sim.log" 2>/dev/null | tail -1)
 if [ -z "$group_summary" ]; then
@@ -79,12 +79,30 @@ for group in "${groups[@]}"; do
 done
 unjudged=$(echo "$group_summary" | sed -E 's/.*\((.*) not judged in reset\)$/\1/')
 
+# HIGH BIT SAVING
+# The high gates of each sum must pass fewer window edges than their
+# hypothesis gates.
+pattern='^clock_gates_tb: high a [0-9]+ and high b [0-9]+ of [0-9]+ hypothesis edges in the window, '
+pattern+='ratio [0-9.]+ \([0-9.]+% saved\)$'
+saving=$(grep -E "$pattern" "$work/sim.log" 2>/dev/null | tail -1)
+if [ -z "$saving" ]; then
+  echo "FAIL clock_gates: $figure, $group_figure gates in bounds, and the simulation ended without the high gates' saving (log $work/sim.log)"
+  exit 1
+fi
+read -r high_a high_b hypothesis_edges <<< "$(echo "$saving" | sed -E 's/, ratio.*//; s/[^0-9]+/ /g')"
+ratio=$(echo "$saving" | sed -E 's/.*ratio ([0-9.]+) \(([0-9.]+%) saved\)$/\1 (\2 saved)/')
+saving_figure="high a $high_a and high b $high_b of $hypothesis_edges hypothesis edges in the window, ratio $ratio"
+saving_bad=0
+if [ "$hypothesis_edges" -eq 0 ] || [ "$high_a" -ge "$hypothesis_edges" ] || [ "$high_b" -ge "$hypothesis_edges" ]; then
+  saving_bad=1
+fi
+
 if [ "$status" -ne 0 ] || [ "$gates" -eq 0 ] || [ "$disabled" -eq 0 ] || [ "$enabled" -eq 0 ] \
    || [ "$reset_open" -ne "$gates" ] || [ "$drain_long" -ne 0 ] || [ "$idle_open" -ne 0 ] \
    || [ "$disabled_open" -ne 0 ] || [ "$enabled_open" -ne "$enabled" ] \
-   || [ "$magnitude_open" -ne "$magnitudes" ] || [ "$faults" -ne 0 ] || [ "$groups_bad" -ne 0 ]; then
-  echo "FAIL clock_gates: $figure, $drain_long gates open past the drain, $magnitude_open of $magnitudes magnitude gates open after the window, $faults faults (simulator exit $status); $group_figure gates in bounds"
+   || [ "$magnitude_open" -ne "$magnitudes" ] || [ "$faults" -ne 0 ] || [ "$groups_bad" -ne 0 ] || [ "$saving_bad" -ne 0 ]; then
+  echo "FAIL clock_gates: $figure, $drain_long gates open past the drain, $magnitude_open of $magnitudes magnitude gates open after the window, $faults faults (simulator exit $status); $group_figure gates in bounds; $saving_figure"
   grep -m 3 -E '^clock_gates_tb: (in|fault),? ' "$work/sim.log"
   exit 1
 fi
-echo "PASS clock_gates: $figure; $group_figure gates in bounds ($unjudged not judged in reset)"
+echo "PASS clock_gates: $figure; $group_figure gates in bounds ($unjudged not judged in reset); $saving_figure"

@@ -145,7 +145,8 @@ module clock_gates_tb;
   localparam int PASS      = 7;
   localparam int RESULT    = 8;
   localparam int DIVIDER   = 9;
-  localparam int GROUPS    = 10;
+  localparam int HIGH      = 10;
+  localparam int GROUPS    = 11;
 
   localparam int INPUT_GATE  = HYPS;
   localparam int REPORT_GATE = HYPS + 8;
@@ -225,7 +226,8 @@ module clock_gates_tb;
   endfunction
 
   function automatic string group_name(int group);
-    string names [GROUPS] = '{"bank", "input", "report", "generator", "spine", "score", "track", "pass", "result", "divider"};
+    string names [GROUPS] = '{"bank", "input", "report", "generator", "spine", "score", "track", "pass", "result", "divider",
+                                 "high"};
     return names[group];
   endfunction
 
@@ -430,6 +432,65 @@ module clock_gates_tb;
       state_cycles[state_seen]++;
   end
 
+  // HIGH BIT GATES
+  // Gate 2h clocks the high bits of acc_a in hypothesis h and gate 2h + 1
+  // those of acc_b. Their enables are the hypothesis gate's enable cut down,
+  // so the hypothesis gates are counted by phase as well.
+  localparam int HIGH_GATES = 2 * HYPS;
+
+  logic [HIGH_GATES-1:0] high_clk;
+
+  for (genvar h = 0; h < H; h++) begin : gen_high_clocks
+    assign high_clk[2 * (0 * H + h)]     = dut.u_tile_0.gen_hyp[h].u_hypothesis.high_a_clk;
+    assign high_clk[2 * (0 * H + h) + 1] = dut.u_tile_0.gen_hyp[h].u_hypothesis.high_b_clk;
+    assign high_clk[2 * (1 * H + h)]     = dut.u_tile_1.gen_hyp[h].u_hypothesis.high_a_clk;
+    assign high_clk[2 * (1 * H + h) + 1] = dut.u_tile_1.gen_hyp[h].u_hypothesis.high_b_clk;
+    assign high_clk[2 * (2 * H + h)]     = dut.u_tile_2.gen_hyp[h].u_hypothesis.high_a_clk;
+    assign high_clk[2 * (2 * H + h) + 1] = dut.u_tile_2.gen_hyp[h].u_hypothesis.high_b_clk;
+    assign high_clk[2 * (3 * H + h)]     = dut.u_tile_3.gen_hyp[h].u_hypothesis.high_a_clk;
+    assign high_clk[2 * (3 * H + h) + 1] = dut.u_tile_3.gen_hyp[h].u_hypothesis.high_b_clk;
+    assign high_clk[2 * (4 * H + h)]     = dut.u_tile_4.gen_hyp[h].u_hypothesis.high_a_clk;
+    assign high_clk[2 * (4 * H + h) + 1] = dut.u_tile_4.gen_hyp[h].u_hypothesis.high_b_clk;
+    assign high_clk[2 * (5 * H + h)]     = dut.u_tile_5.gen_hyp[h].u_hypothesis.high_a_clk;
+    assign high_clk[2 * (5 * H + h) + 1] = dut.u_tile_5.gen_hyp[h].u_hypothesis.high_b_clk;
+    assign high_clk[2 * (6 * H + h)]     = dut.u_tile_6.gen_hyp[h].u_hypothesis.high_a_clk;
+    assign high_clk[2 * (6 * H + h) + 1] = dut.u_tile_6.gen_hyp[h].u_hypothesis.high_b_clk;
+    assign high_clk[2 * (7 * H + h)]     = dut.u_tile_7.gen_hyp[h].u_hypothesis.high_a_clk;
+    assign high_clk[2 * (7 * H + h) + 1] = dut.u_tile_7.gen_hyp[h].u_hypothesis.high_b_clk;
+  end
+
+  function automatic string high_gate_name(int gate);
+    return $sformatf("u_tile_%0d high %0s %0d", gate / (2 * H), (gate % 2) ? "b" : "a", (gate / 2) % H);
+  endfunction
+
+  int high_edges [PHASES][HIGH_GATES];
+  int high_unknown [PHASES][HIGH_GATES];
+  int hypothesis_edges [PHASES][HYPS];
+
+  for (genvar gate = 0; gate < HIGH_GATES; gate++) begin : gen_high_count
+    logic previous = 1'b0;
+
+    always @(high_clk[gate]) begin
+      if (phase != PHASE_OFF) begin
+        if ($isunknown(high_clk[gate]))
+          high_unknown[phase][gate]++;
+        else if (high_clk[gate] && previous === 1'b0)
+          high_edges[phase][gate]++;
+      end
+      previous = high_clk[gate];
+    end
+  end
+
+  for (genvar gate = 0; gate < HYPS; gate++) begin : gen_hypothesis_phase_count
+    logic previous = 1'b0;
+
+    always @(gated_clk[gate]) begin
+      if (phase != PHASE_OFF && gated_clk[gate] === 1'b1 && previous === 1'b0)
+        hypothesis_edges[phase][gate]++;
+      previous = gated_clk[gate];
+    end
+  end
+
   // GROUP BOUNDS
   // In reset only the gates whose registers are reset or loaded there are
   // judged. A load sends one word to each hypothesis, and every word passes
@@ -440,7 +501,7 @@ module clock_gates_tb;
   // start edge, one edge a quotient bit and the edge that clears done. The
   // pass and result gates are judged by state.
   function automatic bit reset_judged(int group);
-    return group inside {BANK, INPUT, REPORT, GENERATOR, RESULT, DIVIDER};
+    return group inside {BANK, INPUT, REPORT, GENERATOR, RESULT, DIVIDER, HIGH};
   endfunction
 
   function automatic bit bounded(input int phase, input int gate, output int low, output int high);
@@ -574,6 +635,62 @@ module clock_gates_tb;
     group_total[group_of(gate)]++;
     if (good)
       group_good[group_of(gate)]++;
+  endtask
+
+  // A high gate passes every reset edge, none while idle and none in the
+  // window for a disabled hypothesis. Otherwise it never passes more than
+  // its hypothesis gate.
+  int high_window [2];
+  int hypothesis_window = 0;
+
+  task automatic judge_high_gate(input int gate, input bit shut);
+    int  hypothesis;
+    int  passed;
+    int  limit;
+    bit  good;
+    hypothesis = gate / 2;
+    good = 1'b1;
+
+    for (int phase = PHASE_RESET; phase < PHASES; phase++) begin
+      passed = high_edges[phase][gate];
+      case (phase)
+        PHASE_RESET:                limit = RESET_CYCLES - RESET_REACH;
+        PHASE_IDLE, PHASE_SETTLED:  limit = 0;
+        PHASE_WINDOW:               limit = shut ? 0 : hypothesis_edges[phase][hypothesis];
+        default:                    limit = hypothesis_edges[phase][hypothesis];
+      endcase
+      if (passed > limit || (phase == PHASE_RESET && passed != limit)) begin
+        good = 1'b0;
+        report_group_gate($sformatf("%0s, %0s passed %0d edges, %0s %0d", phase_name(phase), high_gate_name(gate),
+                                    passed, (phase == PHASE_RESET) ? "expected" : "at most", limit));
+      end
+      if (high_unknown[phase][gate] != 0) begin
+        good = 1'b0;
+        report_group_gate($sformatf("%0s, %0s went unknown %0d times", phase_name(phase), high_gate_name(gate),
+                                    high_unknown[phase][gate]));
+      end
+    end
+
+    high_window[gate % 2] += high_edges[PHASE_WINDOW][gate];
+    if (gate % 2 == 0)
+      hypothesis_window += hypothesis_edges[PHASE_WINDOW][hypothesis];
+    group_total[HIGH]++;
+    if (good)
+      group_good[HIGH]++;
+  endtask
+
+  // The high gates of each sum must together pass fewer window edges than
+  // their hypothesis gates, or they save nothing.
+  task automatic report_high_saving();
+    real ratio;
+    ratio = (hypothesis_window > 0) ? real'(high_window[0] + high_window[1]) / real'(2 * hypothesis_window) : 1.0;
+    for (int side = 0; side < 2; side++) begin
+      if (high_window[side] >= hypothesis_window)
+        $display("clock_gates_tb: in the window, the high %0s gates passed %0d of their hypothesis gates' %0d edges",
+                 side ? "b" : "a", high_window[side], hypothesis_window);
+    end
+    $display("clock_gates_tb: high a %0d and high b %0d of %0d hypothesis edges in the window, ratio %.3f (%.1f%% saved)",
+             high_window[0], high_window[1], hypothesis_window, ratio, 100.0 * (1.0 - ratio));
   endtask
 
   task automatic report_groups();
@@ -751,12 +868,15 @@ module clock_gates_tb;
 
     for (int gate = 0; gate < GROUP_GATES; gate++)
       judge_group_gate(gate);
+    for (int gate = 0; gate < HIGH_GATES; gate++)
+      judge_high_gate(gate, disabled[gate / 2]);
 
     faults += failures;
     $display("clock_gates_tb: reset %0d of %0d gates open, drain %0d of %0d gates long (at most %0d edges), idle %0d of %0d gates open, window %0d of %0d disabled and %0d of %0d enabled hypothesis gates open, magnitude %0d of %0d gates open, %0d faults",
              reset_open, GATES, drain_long, GATES, drain_most, idle_open, GATES,
              disabled_open, disabled_count, enabled_open, enabled_count, magnitude_open, 8, faults);
     report_groups();
+    report_high_saving();
     $finish;
   end
 

@@ -31,6 +31,7 @@ def test_group_gates_pass(tmp_path):
     status, verdict = run_check(ROOT / "rtl", tmp_path)
     assert status == 0 and verdict.startswith("PASS"), verdict
     assert GROUPS in verdict and "score 1 of 1, track 1 of 1, pass 1 of 1" in verdict
+    assert "divider 1 of 1, high 80 of 80 gates in bounds" in verdict and "% saved)" in verdict
 
 
 def test_bank_gate_held_open(tmp_path):
@@ -55,3 +56,23 @@ def test_result_gate_open_in_every_state(tmp_path):
                       "assign result_enable = 1'b1;")
     status, verdict = run_check(rtl, tmp_path)
     assert status == 1 and verdict.startswith("FAIL") and "result 0 of 1" in verdict, verdict
+
+
+def test_high_gate_open_with_hypothesis_gate(tmp_path):
+    rtl = mutated_rtl(tmp_path / "high_a_open", "ske_hypothesis.sv",
+                      "assign high_a_enable = gate_enable && (wrap_a || acc_restart || !rst_n);",
+                      "assign high_a_enable = gate_enable;")
+    status, verdict = run_check(rtl, tmp_path)
+    assert status == 1 and verdict.startswith("FAIL") and "high 80 of 80" in verdict, verdict
+    edges = verdict.split("high a ")[-1].split(" and high b ")[0]
+    assert f"of {edges} hypothesis edges in the window" in verdict, verdict
+
+
+def test_high_gate_shut_in_reset(tmp_path):
+    # The restart of every window clears the high bits, so only the count in reset sees this.
+    rtl = mutated_rtl(tmp_path / "high_b_reset", "ske_hypothesis.sv",
+                      "assign high_b_enable = gate_enable && (wrap_b || acc_restart || !rst_n);",
+                      "assign high_b_enable = gate_enable && (wrap_b || acc_restart);")
+    status, verdict = run_check(rtl, tmp_path)
+    assert status == 1 and verdict.startswith("FAIL") and "high 40 of 80" in verdict, verdict
+    assert "0 faults" in verdict
