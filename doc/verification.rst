@@ -390,11 +390,11 @@ hypothesis gate's enable. The gate then stays shut through the core reset
 and open at all other times. No run of the bench sees a port change, since
 the accumulators are cleared again at the start of each window and the
 pipeline registers are refilled by its beats. The bench is locked for release 1.0, so the own check
-``clock_gates`` covers it instead. It counts the edges of all 48 hypothesis
-and magnitude gates through a core reset, 300 idle cycles and a window with
-one hypothesis a tile disabled, and fails on this mutant (8 of 48 gates
-open in reset, 40 open while idle). The two other gates of the design, the
-register word gate and the search's gain gate, are not checked.
+``clock_gates`` (under Own checks) covers it instead. It fails on this
+mutant put into every hypothesis of a scratch copy of ``rtl/``
+(``checks/clock_gates.sh RTL_DIR`` at commit 57956bb), with 8 of 48 gates
+open in reset, 40 open while idle and none of the 80 high-bit gates in
+bounds.
 
 Own checks
 ----------
@@ -403,6 +403,80 @@ Own checks
 gates, SLVT share, sample latency, scan shift through every chain, summed IR
 drop, flat timing and clock insertion and skew. Each is seen to fail on a bad input in
 ``tests/``.
+
+``clock_gates`` simulates the top's RTL with the testbench's stream driver
+and ring master and counts the rising edges of 193 clock gates. The run
+passes through a core reset, the drain and load after it, 300 idle cycles,
+the rest of the first search, a coefficient load, a window of 16 beats with
+one hypothesis a tile disabled, the fine load and the wait after it. A gate
+that goes to X in a judged phase fails. The 40 word gates of the register
+block and the search's gain gate are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - count
+     - bounds
+   * - hypothesis
+     - 40
+     - every reset edge, at most 7 edges in the drain, none while idle,
+       none in the window when disabled and at least 16 when enabled
+   * - magnitude
+     - 8
+     - every reset edge, at most 6 in the drain, none while idle, at least
+       one in the window
+   * - coefficient bank
+     - 40
+     - every reset edge, one in each load, none while idle or in the window
+   * - coefficient input, generator and spine
+     - 8, 1 and 3
+     - one edge a word in each load (40, and 43 for the generator), none
+       while idle or in the window, every reset edge (the spine's gates are
+       not judged in reset)
+   * - report
+     - 8
+     - every reset edge, none while idle or in a load, and in the window
+       exactly over its tile's slot
+   * - score and track
+     - 1 and 1
+     - none while idle, 42 and 40 edges in the window, the track gate one
+       edge in each load
+   * - pass and result
+     - 1 and 1
+     - the pass gate open in every search state but WINDOW, SCORES and
+       FIT_SUM, the result gate only in SCORES and FIT_SUM and in reset
+   * - divider
+     - 1
+     - every reset edge, exactly one division in the first search, none
+       while idle, in a load or in the window
+   * - accumulator high bits
+     - 80
+     - every reset edge, none while idle, none in the window when the
+       hypothesis is disabled, and never more than its hypothesis gate in
+       any phase
+
+The high-bit gates must also save edges. In the window the 40 gates of
+``acc_a`` and the 40 of ``acc_b`` must each pass fewer edges than the
+hypothesis gates, and the ratio of their edges to twice the hypothesis
+gates' edges is printed. At commit 57956bb, ``checks/clock_gates.sh``
+gives this line (wrapped here)::
+
+  PASS clock_gates: 48 of 48 gates open in reset and 0 while idle, 0 of 8
+  disabled and 32 of 32 enabled hypothesis gates open in a window, at most 7
+  edges after the release; bank 40 of 40, input 8 of 8, report 8 of 8,
+  generator 1 of 1, spine 3 of 3, score 1 of 1, track 1 of 1, pass 1 of 1,
+  result 1 of 1, divider 1 of 1, high 80 of 80 gates in bounds (spine,
+  score, track and pass not judged in reset); high a 411 and high b 313 of
+  672 hypothesis edges in the window, ratio 0.539 (46.1% saved)
+
+The high-bit gates saved 46.1% of the high bits' edges in this window,
+with the ``acc_a`` gates open for 61% of the hypothesis edges and the
+``acc_b`` gates for 47%. Note that the enable takes a zero term as
+positive. A high-bit gate therefore also opens in an empty pipeline stage
+or a coefficient load whenever its low bits are in their top eighth, as
+they are for a slightly negative sum, although a zero term cannot move the
+high bits.
 
 Equivalence
 -----------
