@@ -81,6 +81,7 @@ signoff: handoff
 	checks/scan_shift.sh $(TOP_RELEASE)/corvus_ske.v build/ske_tile/final/ske_tile.v
 	checks/reset_x.sh
 	checks/clock_gates.sh
+	checks/accumulators.sh
 	python3 checks/ir_sum.py
 	$(MAKE) ir-maps
 

@@ -49,6 +49,7 @@ step coefficient_rom python3 model/coef_table.py --check
 step model_sweep python3 model/sweep.py --quick
 step reset_from_x checks/reset_x.sh
 step clock_gates checks/clock_gates.sh
+step accumulators checks/accumulators.sh
 
 # RTL, BENCH, COVERAGE AND MUTANTS
 step signoff_top_function signoff_run build/ci/signoff_top_function signoff/corvus_ske.toml --only lock,design,bench,coverage,mutants
