@@ -83,12 +83,17 @@ proc spare_cluster {label x y mix row_count} {
     set index 0
     foreach row $rows {
         set obstacles [spare_row_obstacles $row]
-        set cursor [expr {$centre_x - $row_width / 2}]
+        # A centre near a row's end shifts the cluster back inside the row,
+        # and a row taken up at the centre is searched from its start.
+        set row_box [$row getBBox]
+        set cursor [expr {min($centre_x - $row_width / 2, [$row_box xMax] - $row_width)}]
+        set cursor [expr {max($cursor, [$row_box xMin])}]
         set filled 0
         while {$index < [llength $cells] && $filled < $row_width} {
             lassign [lindex $cells $index] name master
             set width [$master getWidth]
             set place [spare_fit $row $cursor $width $obstacles]
+            if {$place eq ""} { set place [spare_fit $row [[$row getBBox] xMin] $width $obstacles] }
             if {$place eq ""} { error "spares: no room for $name in row [$row getName]" }
             set inst [odb::dbInst_create $block $master $name]
             $inst setOrient [$row getOrient]

@@ -109,9 +109,9 @@ place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) {*}$e
 # SPARE CELLS
 # Clusters on the centre lines of the margins, the spine and the channels:
 # on each horizontal line at every channel and over the middle of every
-# tile column, and on each vertical line half way between the horizontal
-# ones. Every point where a row stands then lies within 21 um of a
-# cluster's centre.
+# tile column, and on each vertical line at a third and two thirds of the
+# way between the horizontal ones. With one cluster half way, cells in the
+# channels stood up to 20.3 um from a cluster.
 source flow/common/spares.tcl
 set spare_mix {
     {inv   INVx2_ASAP7_75t_L   2}
@@ -138,18 +138,27 @@ foreach x [lrange $vertical_xs 0 end-1] next [lrange $vertical_xs 1 end] {
 lappend horizontal_xs $east_x
 set south_line [expr {$margin_y / 2}]
 set north_line [expr {$die_height - $margin_y / 2}]
+# The spine holds the most logic, the sample port's hold buffers among it,
+# so its line has a cluster half way between each pair of the others too.
+set spine_xs {}
+foreach x [lrange $horizontal_xs 0 end-1] next [lrange $horizontal_xs 1 end] {
+  lappend spine_xs $x [expr {($x + $next) / 2}]
+}
+lappend spine_xs [lindex $horizontal_xs end]
 set spare_centres {}
-foreach {name y} [list s $south_line m $spine_y n $north_line] {
+foreach {name y xs} [list s $south_line $horizontal_xs m $spine_y $spine_xs n $north_line $horizontal_xs] {
   set index 0
-  foreach x $horizontal_xs {
+  foreach x $xs {
     lappend spare_centres [list $name$index $x $y]
     incr index
   }
 }
 set index 0
 foreach x $vertical_xs {
-  lappend spare_centres [list v${index}s $x [expr {($south_line + $spine_y) / 2}]]
-  lappend spare_centres [list v${index}n $x [expr {($spine_y + $north_line) / 2}]]
+  foreach third {1 2} {
+    lappend spare_centres [list v${index}s$third $x [expr {$south_line + ($spine_y - $south_line) * $third / 3.0}]]
+    lappend spare_centres [list v${index}n$third $x [expr {$spine_y + ($north_line - $spine_y) * $third / 3.0}]]
+  }
   incr index
 }
 puts "spares: [spare_clusters $spare_centres $spare_mix 2] spare cells in [llength $spare_centres] clusters"

@@ -41,8 +41,11 @@ tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env
 source flow/ske_tile/pdn.tcl
 
 # SPARE CELLS
-# Four by four clusters at the centres of a regular grid, so that every
-# point of the core lies within 12.2 um of a cluster's centre.
+# Clusters at the centres of a regular grid of four columns and five rows.
+# A cluster is about 6 um wide and two rows tall, so the rows are the closer
+# spacing: with four by four, the cells in the core's corners stood 10.0 um
+# from the nearest cluster, and five rows bring every point within about
+# 8.5 um of one.
 source flow/common/spares.tcl
 set spare_mix {
     {inv   INVx2_ASAP7_75t_L   4}
@@ -59,12 +62,13 @@ set spare_mix {
     {flop  SDFHx1_ASAP7_75t_L  3}
     {icg   ICGx1_ASAP7_75t_L   1}
 }
-set spare_grid 4
+set spare_columns 4
+set spare_rows 5
 set spare_centres {}
-for {set column 0} {$column < $spare_grid} {incr column} {
-    for {set row 0} {$row < $spare_grid} {incr row} {
+for {set column 0} {$column < $spare_columns} {incr column} {
+    for {set row 0} {$row < $spare_rows} {incr row} {
         lappend spare_centres [list c$column$row \
-            [expr {($column + 0.5) * $side / $spare_grid}] [expr {($row + 0.5) * $side / $spare_grid}]]
+            [expr {($column + 0.5) * $side / $spare_columns}] [expr {($row + 0.5) * $side / $spare_rows}]]
     }
 }
 puts "tile: [spare_clusters $spare_centres $spare_mix 2] spare cells in [llength $spare_centres] clusters"
