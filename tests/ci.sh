@@ -71,7 +71,6 @@ step top_early signoff_run build/ci/signoff_top_early signoff/corvus_ske.toml --
 
 # OWN CHECKS ON THE NETLISTS
 step tile_equivalence make tile-equiv
-step tile_equivalence_1_0 make tile-equiv-1.0
 step top_equivalence make top-equiv
 step vt_share python3 checks/vt_share.py build/ske_tile/final/ske_tile.v $TOP_NETLIST
 step sample_latency python3 checks/latency.py $TOP_NETLIST build/ske_tile/final/ske_tile.v

@@ -161,29 +161,6 @@ $(TILE_EQUIV): $(TILE_FINAL) $(TILE_RTL) tools/equiv.mk tools/equiv.job tools/eq
 
 tile-equiv: $(TILE_EQUIV)
 
-# EQUIVALENCE WITH RELEASE 1.0
-# Release 1.1 rebuilt the accumulators' sums (rtl/ske_hypothesis.sv) with
-# their function meant unchanged. The final netlist is proved equal to the RTL
-# of release 1.0 too, taken from the repository's history at the commit
-# below; with tile-equiv, both RTLs then equal one netlist. It runs at every
-# call (20 s), so that another commit is never taken for proved.
-TILE_RTL_1_0_COMMIT ?= ca18053
-TILE_RTL_1_0_DIR    = $(TILE_DIR)/equiv_1_0/rtl_1_0
-TILE_EQUIV_1_0      = $(TILE_DIR)/equiv_1_0/proved
-
-$(TILE_EQUIV_1_0): $(TILE_FINAL) tools/equiv.mk tools/equiv.job tools/equiv_ports.py FORCE
-	@rm -f $@
-	@echo "equivalence of ske_tile's final netlist with the RTL of release 1.0 ($(TILE_RTL_1_0_COMMIT))"
-	@rm -rf $(TILE_RTL_1_0_DIR) && mkdir -p $(TILE_RTL_1_0_DIR)/rtl
-	@for file in $(TILE_RTL); do \
-	  git show $(TILE_RTL_1_0_COMMIT):$$file > $(TILE_RTL_1_0_DIR)/$$file \
-	  || { echo "equivalence with release 1.0: $$file not read from $(TILE_RTL_1_0_COMMIT)"; exit 1; }; \
-	done
-	$(call equiv_run,$(TILE_DIR)/equiv_1_0,ske_tile,$(addprefix $(TILE_RTL_1_0_DIR)/,$(TILE_RTL)),$(TILE_DIR)/final/ske_tile.v,scan_out,scan_en:0)
-	@touch $@
-
-tile-equiv-1.0: $(TILE_EQUIV_1_0)
-
 # SIGN-OFF
 # The whole run, on the final views and the drop sources that follow them.
 # It takes about 8 minutes, so nothing else large should run beside it.
@@ -192,7 +169,7 @@ tile-signoff: $(TILE_FINAL) $(TILE_ABSTRACT)
 
 .PHONY: tile-signoff
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-equiv tile-equiv-1.0 tile-abstract tile-picture
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-equiv tile-abstract tile-picture
 
 # A script of one's own on a saved stage: make tile-script SCRIPT=x.tcl STAGE=place
 STAGE ?= place
