@@ -72,11 +72,15 @@ spares: tile-final top-final
 # SIGNOFF_FLAGS go to both runs. SIGNOFF_FLAGS=--release gives the release
 # runs, which compare their figures with runs/signoff.csv, so the record is
 # written in runs of its own (SIGNOFF_FLAGS=--record).
+# Release 1.4 holds the SLVT share to release 1.3's 18.7%, below the
+# specification's 28%.
+SLVT_SHARE_LIMIT = 18.7
+
 signoff: handoff
 	$(MAKE) tile-signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
 	$(MAKE) top-signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
 	$(MAKE) flat-timing clock-tree
-	python3 checks/vt_share.py build/ske_tile/final/ske_tile.v $(TOP_RELEASE)/corvus_ske.v
+	python3 checks/vt_share.py build/ske_tile/final/ske_tile.v $(TOP_RELEASE)/corvus_ske.v $(SLVT_SHARE_LIMIT)
 	python3 checks/latency.py $(TOP_RELEASE)/corvus_ske.v build/ske_tile/final/ske_tile.v
 	checks/scan_shift.sh $(TOP_RELEASE)/corvus_ske.v build/ske_tile/final/ske_tile.v
 	checks/reset_x.sh

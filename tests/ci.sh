@@ -72,7 +72,7 @@ step top_early signoff_run build/ci/signoff_top_early signoff/corvus_ske.toml --
 # OWN CHECKS ON THE NETLISTS
 step tile_equivalence make tile-equiv
 step top_equivalence make top-equiv
-step vt_share python3 checks/vt_share.py build/ske_tile/final/ske_tile.v $TOP_NETLIST
+step vt_share python3 checks/vt_share.py build/ske_tile/final/ske_tile.v $TOP_NETLIST 18.7
 step sample_latency python3 checks/latency.py $TOP_NETLIST build/ske_tile/final/ske_tile.v
 step tile_scan_shift checks/scan_shift.sh build/ske_tile/final/ske_tile.v
 step top_scan_shift checks/scan_shift.sh $TOP_NETLIST build/ske_tile/final/ske_tile.v
