@@ -49,10 +49,13 @@ back any setting whose write may have met the reset.
 Spare cells and metal-only changes
 ----------------------------------
 
-Both levels carry spare cells in clusters on a fixed pattern: 16 clusters of
-26 cells in every tile, on a four by four grid, and 37 clusters of 10 cells
-at the top, on the centre lines of the margins, the channels and the spine
-(specification, Spare cells). Each spare's inputs are tied low by its
+Both levels carry spare cells in clusters. Every tile has 20 clusters of 26
+cells on a grid of four columns and five rows (520 spares). The top has 55
+clusters of 10 cells on the centre lines of the margins, the channels and
+the spine, and 5 more at the centres of the registers where changes land:
+the register block, the search controller, the ring bridge and the spine's
+west and east quarter registers (600 spares, specification, Spare cells).
+Each spare's inputs are tied low by its
 cluster's tie cell and its outputs are open. ``make handoff`` writes each
 level's list of spares (name, master and place in um) as
 ``ske_tile.spares.csv`` and ``corvus_ske.spares.csv``.
@@ -99,14 +102,14 @@ released layout by the metal-only ECO stage of the level that holds it:
    exception. A whole sign-off run of the changed level follows before the
    masks are made.
 
-Release 1.3 was made this way: ``make top-release`` runs the stage on the
-1.3 RTL, writes the patched top's parasitics, views and picture, and
-checks its DEF against ``flow/eco/release_1_3.md5``. ``make signoff`` and
-``make handoff`` take the top from ``build/corvus_ske/metal_eco`` since then
-(run record Release 1.3). ``checks/gds_layers.py`` lists the layers in
-which two GDS files differ, for the mask order. The stage was also tried on
-a new sticky status bit at the top (run record Release 1.2) and on a
-changed compare in the tile (run record Tile ECO trial).
+Release 1.3 was made this way on release 1.2 (run record Release 1.3).
+Release 1.4 is a full build from synthesis, and the stage's base is release
+1.4 (``ECO_BASE_COMMIT``). On the unchanged RTL the patch is empty and the
+stage gives the released top's DEF byte for byte, which CI checks at every
+landing (``make top-metal-eco-unchanged``). ``checks/gds_layers.py`` lists
+the layers in which two GDS files differ, for the mask order. The stage was
+also tried on a new sticky status bit at the top (run record Release 1.2)
+and on a changed compare in the tile (run record Tile ECO trial).
 
 A change to the tile changes all eight copies, and reaches the top in three
 steps after ``make tile-metal-eco`` and its sign-off:
@@ -134,8 +137,8 @@ the released top GDS shape for shape.
 Views
 -----
 
-``make handoff`` writes into ``build/handoff``, for both levels (the top
-as released in 1.3, the metal-only ECO of 1.2), the final database, DEF, GDS, LEF, Liberty (slow, typical and fast), netlist, SPEF of
+``make handoff`` writes into ``build/handoff``, for both levels of release
+1.4, the final database, DEF, GDS, LEF, Liberty (slow, typical and fast), netlist, SPEF of
 the three corners, SDC of both modes and the list of spare cells, with the
 power grid's scripts and the drop maps listed below. The final database (``ske_tile.odb``,
 ``corvus_ske.odb``) is in the router's own database format, which
