@@ -131,3 +131,46 @@ joint-switching:
 	  fi; \
 	done; \
 	exit $$status
+
+# POWER BREAKDOWN
+# Sign-off's power check of each level, the tile first, into POWER_WORK,
+# then the tables in POWER_RUNS: by class and by unit, and the registers
+# that are clocked at every edge while their data seldom changes. A second
+# pass of the router's timer gives each register's clock pin power.
+POWER_WORK   ?= build/power
+POWER_RUNS   ?= runs/power
+POWER_COMMIT  = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- checks || echo ' with uncommitted checks')
+POWER_LEVELS  = ske_tile corvus_ske
+POWER_LIBS_ske_tile   = $(TC_NLDM_LIB_FILES)
+POWER_LIBS_corvus_ske = $(TC_NLDM_LIB_FILES) build/ske_tile/abstract/ske_tile_typical.lib
+POWER_LEFS_ske_tile   = $(TECH_LEF) $(LEF_FILES)
+POWER_LEFS_corvus_ske = $(TECH_LEF) $(LEF_FILES) build/ske_tile/abstract/ske_tile.lef
+POWER_MACRO_ske_tile   =
+POWER_MACRO_corvus_ske = --macro build/ske_tile/final/ske_tile.v --tile-report $(POWER_WORK)/ske_tile/report.json
+
+.PHONY: power-signoff power-breakdown power-static-registers
+power-signoff:
+	@mkdir -p $(POWER_WORK)
+	@for level in $(POWER_LEVELS); do \
+	  signoff run signoff/$$level.toml --only power --out $(POWER_WORK)/$$level > $(POWER_WORK)/$$level.log 2>&1; \
+	  grep -h '^\(PASS\|FAIL\|figures\)' $(POWER_WORK)/$$level.log; \
+	  grep -q '^figures: power_mw=' $(POWER_WORK)/$$level.log || { echo "FAIL power $$level: no figure, see $(POWER_WORK)/$$level.log"; exit 1; }; \
+	done
+
+power-breakdown: power-signoff
+	@mkdir -p $(POWER_RUNS)
+	@$(foreach level,$(POWER_LEVELS), \
+	  POWER_LIBS='$(POWER_LIBS_$(level))' POWER_LEFS='$(POWER_LEFS_$(level))' \
+	  POWER_DEF=build/$(level)/final/$(level).def POWER_SPEF=$(POWER_WORK)/$(level)/parasitics/TT.spef \
+	  POWER_ACTIVITY=$(POWER_WORK)/$(level)/activity/activity.tcl POWER_TABLE=$(POWER_WORK)/$(level).pass.tsv \
+	  $(PNR) checks/power_pass.tcl > $(POWER_WORK)/$(level).pass.log 2>&1 \
+	  || { grep -h '^FAIL\|^Error\|^\[ERROR' $(POWER_WORK)/$(level).pass.log; echo "FAIL power pass $(level): see $(POWER_WORK)/$(level).pass.log"; exit 1; }; \
+	  python3 checks/power_breakdown.py $(level) build/$(level)/final/$(level).v $(POWER_WORK)/$(level) \
+	    $(POWER_WORK)/$(level).pass.tsv $(POWER_RUNS)/$(level).txt --commit '$(POWER_COMMIT)' $(POWER_MACRO_$(level)) || exit 1;)
+	@$(MAKE) --no-print-directory power-static-registers
+
+power-static-registers:
+	@mkdir -p $(POWER_RUNS)
+	@$(foreach level,$(POWER_LEVELS), \
+	  python3 checks/static_registers.py $(level) $(POWER_WORK)/$(level) $(POWER_RUNS)/$(level).static.txt \
+	    --commit '$(POWER_COMMIT)' || exit 1;)
