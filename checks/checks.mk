@@ -174,3 +174,48 @@ power-static-registers:
 	@$(foreach level,$(POWER_LEVELS), \
 	  python3 checks/static_registers.py $(level) $(POWER_WORK)/$(level) $(POWER_RUNS)/$(level).static.txt \
 	    --commit '$(POWER_COMMIT)' || exit 1;)
+
+# SLVT CELLS OF THE TILE
+# The current tile against a build of release 1.1 (commit b83329f, make
+# tile-final in a worktree of its own, its build folder linked or named by
+# SLVT_BASE_DIR). Both are timed at the slow corner with the tile's SDC,
+# which has not changed since.
+SLVT_DIR      ?= build/ske_tile/final
+SLVT_BASE_DIR ?= build/release_1_1/ske_tile/final
+SLVT_WORK     ?= $(CHECKS_WORK)/slvt
+SLVT_ENV = SLVT_LIBS='$(SLOW_LIB_FILES)' SLVT_LEFS='$(TECH_LEF) $(LEF_FILES)' SLVT_SDC=$(TILE_SDC)
+
+.PHONY: slvt-report
+slvt-report:
+	@mkdir -p $(SLVT_WORK) $(POWER_RUNS)
+	@$(foreach release,current:$(SLVT_DIR) base:$(SLVT_BASE_DIR), \
+	  $(SLVT_ENV) SLVT_DEF=$(lastword $(subst :, ,$(release)))/ske_tile.def \
+	  SLVT_SPEF=$(lastword $(subst :, ,$(release)))/ske_tile.slow.spef SLVT_TABLE=$(SLVT_WORK)/$(firstword $(subst :, ,$(release))).tsv \
+	  $(PNR) checks/slvt_slack.tcl > $(SLVT_WORK)/$(firstword $(subst :, ,$(release))).log 2>&1 \
+	  && grep -h '^slvt slack' $(SLVT_WORK)/$(firstword $(subst :, ,$(release))).log \
+	  || { grep -h '^FAIL\|^Error\|^\[ERROR' $(SLVT_WORK)/$(firstword $(subst :, ,$(release))).log; \
+	       echo "FAIL slvt slack $(firstword $(subst :, ,$(release))): see $(SLVT_WORK)/$(firstword $(subst :, ,$(release))).log"; exit 1; };)
+	@python3 checks/slvt_report.py $(SLVT_DIR)/ske_tile.v $(SLVT_WORK)/current.tsv \
+	  $(SLVT_BASE_DIR)/ske_tile.v $(SLVT_WORK)/base.tsv $(POWER_RUNS)/ske_tile.slvt.txt --commit '$(POWER_COMMIT)'
+
+# HOLD BUFFERS OF THE TOP
+# The hold buffers of the top's full build, grouped by the start and end of
+# their cones, and the worst hold paths from the sample inputs at the fast
+# corner, with the buffers and with them removed in the timer's session.
+HOLD_DIR  ?= build/corvus_ske/final
+HOLD_WORK ?= $(CHECKS_WORK)/hold
+HOLD_ENV = HOLD_LIBS='$(FAST_LIB_FILES) build/ske_tile/abstract/ske_tile_fast.lib' \
+	HOLD_LEFS='$(TECH_LEF) $(LEF_FILES) build/ske_tile/abstract/ske_tile.lef' \
+	HOLD_DEF=$(HOLD_DIR)/corvus_ske.def HOLD_SPEF=$(HOLD_DIR)/corvus_ske.fast.spef \
+	HOLD_SDC=constraints/corvus_ske.func.sdc HOLD_BUFFERS=$(HOLD_WORK)/buffers.tsv HOLD_REPORT=$(HOLD_WORK)/paths.rpt
+
+.PHONY: hold-buffers
+hold-buffers:
+	@mkdir -p $(HOLD_WORK) $(POWER_RUNS)
+	@python3 checks/hold_buffers.py $(HOLD_DIR)/corvus_ske.v build/ske_tile/final/ske_tile.v $(HOLD_WORK)/groups.txt \
+	  --commit '$(POWER_COMMIT)' --list $(HOLD_WORK)/buffers.tsv > /dev/null
+	@$(HOLD_ENV) $(PNR) checks/hold_paths.tcl > $(HOLD_WORK)/paths.log 2>&1 \
+	  && grep -h '^hold paths' $(HOLD_WORK)/paths.log | tee $(HOLD_WORK)/slacks.txt \
+	  || { grep -h '^FAIL\|^Error\|^\[ERROR' $(HOLD_WORK)/paths.log; echo "FAIL hold paths: see $(HOLD_WORK)/paths.log"; exit 1; }
+	@python3 checks/hold_buffers.py $(HOLD_DIR)/corvus_ske.v build/ske_tile/final/ske_tile.v $(POWER_RUNS)/corvus_ske.hold.txt \
+	  --commit '$(POWER_COMMIT)' --paths $(HOLD_WORK)/slacks.txt --paths $(HOLD_WORK)/paths.rpt

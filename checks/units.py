@@ -167,8 +167,25 @@ def read_level(level, path, macro_paths=()):
     for source, target in aliases.items():
         loads[source].extend(loads.get(target, []))
 
+    units.kinds = kinds
+    units.loads = loads
+    units.outputs = outputs
+    units.drivers = {net: (name, pin) for name, pins in inputs_of(module, directions, macro_pins, "output")
+                     for pin, net in pins}
+    for port in module.port_bits("input"):
+        units.drivers[port] = ("port", port)
+    units.inputs = {name: pins for name, pins in inputs_of(module, directions, macro_pins, "input")}
     assign(units, kinds, loads, outputs)
     return units
+
+
+def inputs_of(module, directions, macro_pins, wanted):
+    """(instance, [(pin, net)]) for the pins of one direction of every instance."""
+    for instance in module.instances:
+        pins = macro_pins.get(instance.cell) if not netlist.kit_cell(instance.cell) \
+            else directions.get(netlist.cell_function(instance.cell))
+        yield instance.name, [(pin, net) for pin, nets in instance.pins.items()
+                              if pins.get(pin) == wanted for net in nets]
 
 
 def endpoint(units, kinds, load):
