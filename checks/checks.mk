@@ -137,6 +137,7 @@ joint-switching:
 # then the tables in POWER_RUNS: by class and by unit, and the registers
 # that are clocked at every edge while their data seldom changes. A second
 # pass of the router's timer gives each register's clock pin power.
+# power-tables and power-static-registers read the runs that are there.
 POWER_WORK   ?= build/power
 POWER_RUNS   ?= runs/power
 POWER_COMMIT  = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- checks || echo ' with uncommitted checks')
@@ -148,7 +149,7 @@ POWER_LEFS_corvus_ske = $(TECH_LEF) $(LEF_FILES) build/ske_tile/abstract/ske_til
 POWER_MACRO_ske_tile   =
 POWER_MACRO_corvus_ske = --macro build/ske_tile/final/ske_tile.v --tile-report $(POWER_WORK)/ske_tile/report.json
 
-.PHONY: power-signoff power-breakdown power-static-registers
+.PHONY: power-signoff power-breakdown power-tables power-static-registers
 power-signoff:
 	@mkdir -p $(POWER_WORK)
 	@for level in $(POWER_LEVELS); do \
@@ -158,6 +159,9 @@ power-signoff:
 	done
 
 power-breakdown: power-signoff
+	@$(MAKE) --no-print-directory power-tables power-static-registers
+
+power-tables:
 	@mkdir -p $(POWER_RUNS)
 	@$(foreach level,$(POWER_LEVELS), \
 	  POWER_LIBS='$(POWER_LIBS_$(level))' POWER_LEFS='$(POWER_LEFS_$(level))' \
@@ -167,7 +171,6 @@ power-breakdown: power-signoff
 	  || { grep -h '^FAIL\|^Error\|^\[ERROR' $(POWER_WORK)/$(level).pass.log; echo "FAIL power pass $(level): see $(POWER_WORK)/$(level).pass.log"; exit 1; }; \
 	  python3 checks/power_breakdown.py $(level) build/$(level)/final/$(level).v $(POWER_WORK)/$(level) \
 	    $(POWER_WORK)/$(level).pass.tsv $(POWER_RUNS)/$(level).txt --commit '$(POWER_COMMIT)' $(POWER_MACRO_$(level)) || exit 1;)
-	@$(MAKE) --no-print-directory power-static-registers
 
 power-static-registers:
 	@mkdir -p $(POWER_RUNS)
