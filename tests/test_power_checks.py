@@ -1,6 +1,9 @@
 import json
+import os
 import pathlib
 import subprocess
+
+import pytest
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
@@ -248,3 +251,25 @@ def test_hold_buffers_bad_input(tmp_path):
     command = hold_files(tmp_path) + ["--paths", tmp_path / "paths.rpt"]
     (tmp_path / "paths.rpt").write_text("no timing here\n")
     assert_fails(command, "no path with a slack")
+
+
+# TIMER SCRIPTS
+def router():
+    result = subprocess.run(["make", "-s", "--no-print-directory", "--eval", "print-pnr: ; @echo $(PNR)", "print-pnr"],
+                            cwd=ROOT, capture_output=True, text=True, timeout=60)
+    command = result.stdout.split()
+    if result.returncode or not command or not pathlib.Path(command[0]).exists():
+        pytest.skip("the router is not installed")
+    return command
+
+
+@pytest.mark.parametrize("script, prefix", [("power_pass", "POWER"), ("slvt_slack", "SLVT"), ("hold_paths", "HOLD")])
+def test_timer_script_missing_input(tmp_path, script, prefix):
+    names = {"POWER": ["LIBS", "LEFS", "DEF", "SPEF", "ACTIVITY", "TABLE"],
+             "SLVT": ["LIBS", "LEFS", "DEF", "SPEF", "SDC", "TABLE"],
+             "HOLD": ["LIBS", "LEFS", "DEF", "SPEF", "SDC", "BUFFERS", "REPORT"]}[prefix]
+    environment = {f"{prefix}_{name}": str(tmp_path / f"{name.lower()}.missing") for name in names}
+    result = subprocess.run(router() + [f"checks/{script}.tcl"], cwd=ROOT, capture_output=True, text=True,
+                            timeout=120, env=dict(os.environ, **environment))
+    assert result.returncode != 0
+    assert "cannot read" in result.stdout and "libs.missing" in result.stdout, result.stdout
