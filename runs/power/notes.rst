@@ -1,0 +1,184 @@
+Power, SLVT cells and hold buffers
+==================================
+
+We split the workload power of both levels by class and by unit, listed the
+registers that are clocked at every edge while their data seldom changes,
+followed the SLVT cells that release 1.2 added to the tile, and grouped the
+hold buffers of the top's full build. The layouts are the current ones: the
+tile built with ``make tile-final tile-abstract`` (DEF md5
+958e0fd9d6d69fb3fb82c100aeb12936, release 1.2) and the top with ``make
+top-final`` (the full build in ``build/corvus_ske/final``, not the 1.3 ECO),
+both from f9574a4 at 8 threads. The tables in this folder were written by
+``make power-breakdown``, ``make slvt-report`` and ``make hold-buffers`` at
+commit c42708d, which each table names in its first line. The
+scripts are described in ``checks/README.rst``.
+
+Power by class and unit
+-----------------------
+
+Sign-off's power check gives 19.860 mW for the tile and 5.701 mW for the
+top's own cells, so 164.583 mW for the block with eight tiles. The timer
+pass that splits the register power agrees with ``instances.tsv`` within
+0.001% at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class (mW)
+     - ske_tile
+     - corvus_ske
+   * - clock tree and clock gates
+     - 2.331
+     - 1.745
+   * - register clock pins
+     - 4.653
+     - 2.770
+   * - register data
+     - 3.630
+     - 0.215
+   * - logic
+     - 8.954
+     - 0.242
+   * - hold buffers
+     - 0.182
+     - 0.054
+   * - repair buffers
+     - 0.059
+     - 0.635
+   * - leakage (LVT, RVT, SLVT)
+     - 0.016, 0.001, 0.035
+     - 0.014, 0.001, 0.024
+
+In the tile, each hypothesis takes 2.7 to 2.9 mW (FIR 1.28 to 1.47 mW,
+accumulators 1.41 to 1.43 mW), the front 2.67 mW, the coefficient registers
+0.44 mW and the magnitude and report units 0.10 mW each. At the top the
+spine takes 1.62 mW, the search 1.41 mW and the tree 1.75 mW. Clock pins
+and the tree make 79% of the top's own power. The 0.64 mW of repair buffers
+there are 2,769 rebuffer cells and the slew and length buffers of the long
+nets, and more than the top's logic and register data together.
+
+Static registers
+----------------
+
+629 of the tile's 3,316 functional flops (1.16 mW, 5.8% of the tile) and
+1,510 of the top's 3,565 (2.55 mW, 44.7% of the top's own power) see every
+clock edge while their QN toggles on fewer than 1% of the edges. The
+largest groups are the hypotheses' ``taps`` (160 flops, 0.30 mW per tile),
+the upper bits of ``acc_a`` and ``acc_b`` (186 flops, 0.34 mW) and, at the
+top, ``u_search.partial_product`` (140 flops, 0.26 mW), the search and
+divider operands and the three spine copies of ``coef_data`` (35 flops,
+0.065 mW each). The taps and the coefficient words are written once a pass
+and would keep their values behind a clock gate of their own.
+
+SLVT cells of the tile
+----------------------
+
+The release 1.1 tile was built again from b83329f with ``make tile-final``
+in a worktree of its own and has 3,657 SLVT cells, as recorded. The tile's
+SDC is the same in both releases. Between them, the setup margin of the
+repair went from 0 to 5 ps and the spare clusters were added (no spare is
+SLVT). A logic cell counts in equal shares among the units it feeds, so the
+unit counts have fractions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - 1.1
+     - 1.2
+     - added
+   * - hypothesis FIR, all five
+     - 1,854.1
+     - 2,559.3
+     - +705.2
+   * - hypothesis accumulators, all five
+     - 1,023.2
+     - 1,478.4
+     - +455.2
+   * - magnitude, front, clock gates
+     - 599.9
+     - 636.0
+     - +36.1
+   * - report, coefficient registers, other
+     - 179.7
+     - 135.3
+     - -44.4
+   * - total
+     - 3,657
+     - 4,809
+     - +1,152
+
+By the worst path through each cell, the added cells sit mostly on the
+filter products (``u_front.q_window`` to ``prod_even`` and ``prod_odd``,
++586, and ``taps`` to ``prod_odd``, +73), on ``qf_even_late`` to
+``q_lag_diff`` (+111), on the squares (+123) and on the ``acc_b`` loop
+(+96). By type they are mostly INVx1 (+222), FAx1 (+162), AO32x1 (+138) and
+AO21x1 (+128).
+
+At SS after routing, no SLVT cell of release 1.2 is on a path with less
+than 15 ps of setup slack (worst 18.4 ps). 369 cells are at 15 to 30 ps,
+2,572 at 30 to 60 ps and 1,868 above. In release 1.1, 4 cells were at 5 to
+15 ps and 977 at 15 to 30 ps (worst 13.7 ps). The 5 ps margin is met on
+the estimates at repair time, and routing then leaves every SLVT cell well
+above it, so a good part of the added cells may not be needed at sign-off.
+We did not try to swap them back.
+
+Hold buffers of the top
+-----------------------
+
+The full build of the top has 2,103 hold buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint group
+     - buffers
+   * - scan paths (SI pins)
+     - 1,987
+   * - sample inputs to ``u_ingress``
+     - 77
+   * - ring ports
+     - 10
+   * - spine to tiles, tiles' outputs to search
+     - 0
+   * - other (``u_search.gain_store`` D pins and four more)
+     - 29
+
+1,620 of the scan buffers end at the SI pins of ``u_regs.g_score[*].word``
+and 179 at ``u_search.gain_store``, both behind clock gates. The flow
+repairs hold with ``scan_en`` free, so these are shift paths into gated
+branches. We did not time them one by one.
+
+The sample inputs are timed against ``clk`` (``doc/interface.rst``), and
+their budget counts from the mean clock arrival at the port registers
+(``doc/integration.rst``). In ``constraints/corvus_ske.func.sdc`` the
+input delays are ``set_input_delay {*}$core -min 0``, where ``$core`` is
+``at_mean_arrival clk``: the clock and, as reference pin, the clock pin of
+the register nearest the mean latency, here
+``u_coef_gen.phase_index[1]``. The earliest sample change is therefore the
+clock's arrival at that pin, with nothing added outside the block.
+
+At the fast corner the worst path, ``smp_i[1]`` to ``u_ingress.beat_i[1]``,
+launches at 199.0 ps, the reference pin's latency with the early derate of
+0.95. It is captured at 221.9 ps, the ingress flop's latency with the late
+derate of 1.05, and needs 8 ps of uncertainty and 6.1 ps of hold time
+besides, 236.0 ps in all. Without derate the two latencies are 209.4 and
+211.3 ps, so almost all of the 22.9 ps gap is the derate on two clock paths
+that share their first 85 ps. The timer gives no common path credit,
+because the launch is a port. The pad, the input buffer and the wire take
+about 22 ps, so the path misses by some 14 ps. Two buffers per bit
+(BUFx2 and BUFx4, 31 ps) give 17.1 ps of slack. With the 77 buffers removed
+in the timer's session and parasitics estimated from the placement, the
+worst slack goes from 28.5 ps to -4.6 ps, and with extracted parasitics
+it would be the 17.1 ps less the buffers' 31 ps. The reports of both
+paths are in ``corvus_ske.hold.txt``.
+
+Not done and unchecked
+----------------------
+
+* The hold buffers of the scan paths are grouped but not explained.
+* The SLVT slack is the worst path through a cell with ``scan_en`` free,
+  as the flow's repair sees it. Sign-off holds ``scan_en`` low.
+* The clock pin split uses the platform's SEQ libraries. Sign-off's power
+  run reads the same files, so its patched copies (the clock gates'
+  ``when`` conditions) were not needed.
