@@ -131,3 +131,94 @@ joint-switching:
 	  fi; \
 	done; \
 	exit $$status
+
+# POWER BREAKDOWN
+# Sign-off's power check of each level, the tile first, into POWER_WORK,
+# then the tables in POWER_RUNS: by class and by unit, and the registers
+# that are clocked at every edge while their data seldom changes. A second
+# pass of the router's timer gives each register's clock pin power.
+# power-tables and power-static-registers read the runs that are there.
+POWER_WORK   ?= build/power
+POWER_RUNS   ?= runs/power
+POWER_COMMIT  = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- checks || echo ' with uncommitted checks')
+POWER_LEVELS  = ske_tile corvus_ske
+POWER_LIBS_ske_tile   = $(TC_NLDM_LIB_FILES)
+POWER_LIBS_corvus_ske = $(TC_NLDM_LIB_FILES) build/ske_tile/abstract/ske_tile_typical.lib
+POWER_LEFS_ske_tile   = $(TECH_LEF) $(LEF_FILES)
+POWER_LEFS_corvus_ske = $(TECH_LEF) $(LEF_FILES) build/ske_tile/abstract/ske_tile.lef
+POWER_MACRO_ske_tile   =
+POWER_MACRO_corvus_ske = --macro build/ske_tile/final/ske_tile.v --tile-report $(POWER_WORK)/ske_tile/report.json
+
+.PHONY: power-signoff power-breakdown power-tables power-static-registers
+power-signoff:
+	@mkdir -p $(POWER_WORK)
+	@for level in $(POWER_LEVELS); do \
+	  signoff run signoff/$$level.toml --only power --out $(POWER_WORK)/$$level > $(POWER_WORK)/$$level.log 2>&1; \
+	  grep -h '^\(PASS\|FAIL\|figures\)' $(POWER_WORK)/$$level.log; \
+	  grep -q '^figures: power_mw=' $(POWER_WORK)/$$level.log || { echo "FAIL power $$level: no figure, see $(POWER_WORK)/$$level.log"; exit 1; }; \
+	done
+
+power-breakdown: power-signoff
+	@$(MAKE) --no-print-directory power-tables power-static-registers
+
+power-tables:
+	@mkdir -p $(POWER_RUNS)
+	@$(foreach level,$(POWER_LEVELS), \
+	  POWER_LIBS='$(POWER_LIBS_$(level))' POWER_LEFS='$(POWER_LEFS_$(level))' \
+	  POWER_DEF=build/$(level)/final/$(level).def POWER_SPEF=$(POWER_WORK)/$(level)/parasitics/TT.spef \
+	  POWER_ACTIVITY=$(POWER_WORK)/$(level)/activity/activity.tcl POWER_TABLE=$(POWER_WORK)/$(level).pass.tsv \
+	  $(PNR) checks/power_pass.tcl > $(POWER_WORK)/$(level).pass.log 2>&1 \
+	  || { grep -h '^FAIL\|^Error\|^\[ERROR' $(POWER_WORK)/$(level).pass.log; echo "FAIL power pass $(level): see $(POWER_WORK)/$(level).pass.log"; exit 1; }; \
+	  python3 checks/power_breakdown.py $(level) build/$(level)/final/$(level).v $(POWER_WORK)/$(level) \
+	    $(POWER_WORK)/$(level).pass.tsv $(POWER_RUNS)/$(level).txt --commit '$(POWER_COMMIT)' $(POWER_MACRO_$(level)) || exit 1;)
+
+power-static-registers:
+	@mkdir -p $(POWER_RUNS)
+	@$(foreach level,$(POWER_LEVELS), \
+	  python3 checks/static_registers.py $(level) $(POWER_WORK)/$(level) $(POWER_RUNS)/$(level).static.txt \
+	    --commit '$(POWER_COMMIT)' || exit 1;)
+
+# SLVT CELLS OF THE TILE
+# The current tile against a build of release 1.1 (commit b83329f, make
+# tile-final in a worktree of its own, its build folder linked or named by
+# SLVT_BASE_DIR). Both are timed at the slow corner with the tile's SDC,
+# which has not changed since.
+SLVT_DIR      ?= build/ske_tile/final
+SLVT_BASE_DIR ?= build/release_1_1/ske_tile/final
+SLVT_WORK     ?= $(CHECKS_WORK)/slvt
+SLVT_ENV = SLVT_LIBS='$(SLOW_LIB_FILES)' SLVT_LEFS='$(TECH_LEF) $(LEF_FILES)' SLVT_SDC=$(TILE_SDC)
+
+.PHONY: slvt-report
+slvt-report:
+	@mkdir -p $(SLVT_WORK) $(POWER_RUNS)
+	@$(foreach release,current:$(SLVT_DIR) base:$(SLVT_BASE_DIR), \
+	  $(SLVT_ENV) SLVT_DEF=$(lastword $(subst :, ,$(release)))/ske_tile.def \
+	  SLVT_SPEF=$(lastword $(subst :, ,$(release)))/ske_tile.slow.spef SLVT_TABLE=$(SLVT_WORK)/$(firstword $(subst :, ,$(release))).tsv \
+	  $(PNR) checks/slvt_slack.tcl > $(SLVT_WORK)/$(firstword $(subst :, ,$(release))).log 2>&1 \
+	  && grep -h '^slvt slack' $(SLVT_WORK)/$(firstword $(subst :, ,$(release))).log \
+	  || { grep -h '^FAIL\|^Error\|^\[ERROR' $(SLVT_WORK)/$(firstword $(subst :, ,$(release))).log; \
+	       echo "FAIL slvt slack $(firstword $(subst :, ,$(release))): see $(SLVT_WORK)/$(firstword $(subst :, ,$(release))).log"; exit 1; };)
+	@python3 checks/slvt_report.py $(SLVT_DIR)/ske_tile.v $(SLVT_WORK)/current.tsv \
+	  $(SLVT_BASE_DIR)/ske_tile.v $(SLVT_WORK)/base.tsv $(POWER_RUNS)/ske_tile.slvt.txt --commit '$(POWER_COMMIT)'
+
+# HOLD BUFFERS OF THE TOP
+# The hold buffers of the top's full build, grouped by the start and end of
+# their cones, and the worst hold paths from the sample inputs at the fast
+# corner, with the buffers and with them removed in the timer's session.
+HOLD_DIR  ?= build/corvus_ske/final
+HOLD_WORK ?= $(CHECKS_WORK)/hold
+HOLD_ENV = HOLD_LIBS='$(FAST_LIB_FILES) build/ske_tile/abstract/ske_tile_fast.lib' \
+	HOLD_LEFS='$(TECH_LEF) $(LEF_FILES) build/ske_tile/abstract/ske_tile.lef' \
+	HOLD_DEF=$(HOLD_DIR)/corvus_ske.def HOLD_SPEF=$(HOLD_DIR)/corvus_ske.fast.spef \
+	HOLD_SDC=constraints/corvus_ske.func.sdc HOLD_BUFFERS=$(HOLD_WORK)/buffers.tsv HOLD_REPORT=$(HOLD_WORK)/paths.rpt
+
+.PHONY: hold-buffers
+hold-buffers:
+	@mkdir -p $(HOLD_WORK) $(POWER_RUNS)
+	@python3 checks/hold_buffers.py $(HOLD_DIR)/corvus_ske.v build/ske_tile/final/ske_tile.v $(HOLD_WORK)/groups.txt \
+	  --commit '$(POWER_COMMIT)' --list $(HOLD_WORK)/buffers.tsv > /dev/null
+	@$(HOLD_ENV) $(PNR) checks/hold_paths.tcl > $(HOLD_WORK)/paths.log 2>&1 \
+	  && grep -h '^hold paths' $(HOLD_WORK)/paths.log | tee $(HOLD_WORK)/slacks.txt \
+	  || { grep -h '^FAIL\|^Error\|^\[ERROR' $(HOLD_WORK)/paths.log; echo "FAIL hold paths: see $(HOLD_WORK)/paths.log"; exit 1; }
+	@python3 checks/hold_buffers.py $(HOLD_DIR)/corvus_ske.v build/ske_tile/final/ske_tile.v $(POWER_RUNS)/corvus_ske.hold.txt \
+	  --commit '$(POWER_COMMIT)' --paths $(HOLD_WORK)/slacks.txt --paths $(HOLD_WORK)/paths.rpt
