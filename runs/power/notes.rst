@@ -8,7 +8,7 @@ hold buffers of the top's full build. The layouts are the current ones: the
 tile built with ``make tile-final tile-abstract`` (DEF md5
 958e0fd9d6d69fb3fb82c100aeb12936, release 1.2) and the top with ``make
 top-final`` (the full build in ``build/corvus_ske/final``, not the 1.3 ECO),
-both from f9574a4, the tile at 8 threads and the top at its own 6. The tables in this folder were written by
+both from f9574a4, the tile at 8 threads and the top at its own 6. The tables in ``release_1_3`` were written by
 ``make power-breakdown``, ``make slvt-report`` and ``make hold-buffers`` at
 commit c42708d, which each table names in its first line. The
 scripts are described in ``checks/README.rst``.
