@@ -4,7 +4,7 @@ Power, SLVT cells and hold buffers
 We split the workload power of both levels by class and by unit, listed the
 registers that are clocked at every edge while their data seldom changes,
 followed the SLVT cells that release 1.2 added to the tile, and grouped the
-hold buffers of the top's full build. The layouts are the current ones: the
+hold buffers of the top's full build, all on the RTL of release 1.3. The layouts are: the
 tile built with ``make tile-final tile-abstract`` (DEF md5
 958e0fd9d6d69fb3fb82c100aeb12936, release 1.2) and the top with ``make
 top-final`` (the full build in ``build/corvus_ske/final``, not the 1.3 ECO),
