@@ -58,13 +58,16 @@ handoff: tile-final tile-abstract top-final top-abstract spares
 # Count of each level's spares and the distance from every logic cell to the
 # nearest cluster, read from the final DEF, and the list of spares (name,
 # master, place) for the hand-off.
+# Release 1.4 holds both to release 1.3's figures (9.6 um and 416 spares in
+# the tile, 19.8 um and 370 at the top), inside the specification's 15 um
+# and 25 um.
 TILE_SPARE_LIST = build/ske_tile/final/ske_tile.spares.csv
 TOP_SPARE_LIST  = $(TOP_RELEASE)/corvus_ske.spares.csv
 
 spares: tile-final top-final
-	python3 checks/spares.py ske_tile build/ske_tile/final/ske_tile.def 15 400 \
+	python3 checks/spares.py ske_tile build/ske_tile/final/ske_tile.def 9.6 416 \
 	  --lef $(LEF_FILES) --list $(TILE_SPARE_LIST)
-	python3 checks/spares.py corvus_ske $(TOP_RELEASE)/corvus_ske.def 25 240 \
+	python3 checks/spares.py corvus_ske $(TOP_RELEASE)/corvus_ske.def 19.8 370 \
 	  --lef $(LEF_FILES) build/ske_tile/abstract/ske_tile.lef --list $(TOP_SPARE_LIST)
 
 # SIGN-OFF OF BOTH LEVELS

@@ -289,3 +289,44 @@ and 1.1.
        proof of a patch.
      - Release 1.3 runs: equiv and rtl pass, setup +13.4 ps (run record
        Release 1.3).
+   * - REL-8
+     - Release 1.2 added 1,152 SLVT cells to the tile (3,657 to 4,809) when
+       the repair's setup margin went from 0 to 5 ps. They went to the
+       hypotheses' FIRs (+705) and accumulators (+455), mostly on the
+       paths from the Q window to the products (+586), into the lag
+       product (+111) and the squares (+123). At the end of that flow no
+       SLVT cell sat on less than 18.4 ps of setup slack, so the margin
+       bought cells that the routed paths did not need.
+     - low
+     - No own change to the margin, which the spares' obstacles still need.
+       Release 1.4's placement and repair price the registers' clock power,
+       and the SLVT share is held to 18.7% in ``make signoff`` and CI.
+     - ``make slvt-report`` (runs/power, release 1.3 tables) and the own
+       SLVT check of the release 1.4 runs (run record Release 1.4).
+   * - REL-9
+     - The top's sample inputs carry hold buffers (77 of the full build's
+       2,103). Their minimum input delay of 0 counts from the mean clock
+       arrival, and the 5% derate on the two clock paths gets no common
+       path credit from a port, so the direct path misses hold at FF by
+       about 14 ps and two buffers a bit close it. Most of the top's hold
+       buffers (1,620) sit on scan inputs of the gated register words.
+     - low
+     - None in the constraints, whose port budgets are the interface's.
+       The buffers are timed and costed like any other cell (0.05 mW at
+       the top).
+     - ``make hold-buffers`` (runs/power, release 1.3 tables) and sign-off's
+       hold at every corner in the release 1.4 runs.
+   * - REL-10
+     - The top's spare clusters stood on a fixed pattern 40 um apart along
+       the spine, and the 1.3 change drew on two neighbouring clusters
+       around the register read path, which cost 3.4 ps of setup. Cells
+       in the channels stood up to 20.3 um from a cluster once the 1.4
+       logic was placed, and in the tile's corners 10.0 um.
+     - medium
+     - Five clusters at the centres of the registers where changes land
+       (register block, search controller, ring bridge, spine ends), a
+       denser spine line and two clusters in each half of every channel at
+       the top, and five rows of clusters in the tile (specification,
+       Spare cells).
+     - ``make spares`` in CI and in ``make signoff``, held to 9.6 um and
+       19.8 um (run record Release 1.4).
