@@ -21,6 +21,14 @@ TILE_CTS_ROOT_BUFFER    ?= BUFx12_ASAP7_75t_L
 TILE_CTS_BUFFERS        ?= BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
 TILE_CTS_MAX_SKEW       ?= 60
 TILE_CTS_OPTIONS        ?=
+
+# REPAIR MARGINS
+# Setup 5 ps, which the spare clusters' obstacles take from the routed
+# paths. The SLVT cells that this margin adds end on 18 ps of slack or more,
+# but leakage at TT is 0.05 mW of the tile's workload power, so the Vt mix
+# (flow/common/platform.mk) and this margin cost no power worth the release's
+# setup target. Hold 5 ps, since flat timing reads hold inside a tile 4 to
+# 6 ps worse than alone. Its buffers draw about 1% of the tile's power.
 TILE_SETUP_SLACK_MARGIN ?= 5
 TILE_HOLD_SLACK_MARGIN  ?= 5
 
