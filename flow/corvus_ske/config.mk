@@ -38,7 +38,12 @@ export CTS_LAYERS        = M4-M6
 export CTS_ROOT_BUFFER   = BUFx12_ASAP7_75t_L
 export CTS_BUFFERS       = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CTS_MAX_SKEW      = 60
-export SETUP_SLACK_MARGIN = 0
+
+# REPAIR MARGINS
+# Release 1.4 wants 15 ps of setup at SS, and with the tile back at its
+# 69.12 um outline the top's flow left the skew word's path from the fit on
+# 0.8 ps at a margin of 0, so the tree's and the ECO's repairs aim at 15 ps.
+export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN  = 5
 
 # ROUTING

@@ -1,5 +1,8 @@
 # FLOORPLAN
-TILE_CORE_UTILIZATION ?= 68
+# The locked outline goal (4,860 um2) allows a side of 32 steps, 69.12 um.
+# Release 1.4's clock gates took the synthesized area from 3,341.6 to
+# 3,367.5 um2, which at 68% rounded up to 33 steps, so the start is 70%.
+TILE_CORE_UTILIZATION ?= 70
 TILE_CORE_SIZE_STEP   ?= 2.16
 
 # PLACEMENT
