@@ -61,6 +61,7 @@ step top_flow make top-$TOP_STAGE
 if [ "$TOP_STAGE" = final ]; then
   step flow_results python3 flow/check_results.py
   step handoff_views make handoff
+  step metal_eco_unchanged make top-metal-eco-unchanged
 else
   step flow_results python3 flow/check_results.py --top-not-routed
 fi
