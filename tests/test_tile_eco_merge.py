@@ -119,6 +119,6 @@ def test_merge_config_without_tile_view_fails(tmp_path):
 
 
 def test_merge_config_without_def_fails(tmp_path):
-    config = (ROOT / "signoff" / "corvus_ske.toml").read_text().replace('def = "build/corvus_ske/metal_eco/corvus_ske.def"\n', "")
+    config = (ROOT / "signoff" / "corvus_ske.toml").read_text().replace('def = "build/corvus_ske/final/corvus_ske.def"\n', "")
     result = merge(tmp_path, config)
     assert result.returncode == 1 and "[files] def found 0 times" in result.stderr
