@@ -247,6 +247,66 @@ of branches, 29 of 30 mutants over all modules and 20 of 20 in control
 logic. Its one survivor is still the hypothesis gate's inverted ``!rst_n``
 of release 1.1.
 
+Release 1.4
+^^^^^^^^^^^
+
+The bench is locked since release 1.4 and passes unchanged on the 1.4 RTL.
+Sign-off's function checks in CI at commit 1c188f7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - bench
+     - coverage, lines and branches
+     - mutants, all and control
+   * - top
+     - 16 of 16 items
+     - 95.0% (1,538 of 1,619), 94.1% (559 of 594)
+     - 28 of 30, 16 of 20
+   * - tile
+     - 15 of 15 items
+     - 98.0% (294 of 300), 96.3% (104 of 108)
+     - 29 of 30, 18 of 20
+
+Most survivors lie in the new clock gates' enables, where a change costs
+power and no port shows it. We ran each on a scratch copy of the RTL
+through the own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - effect
+     - caught by
+   * - ``!rst_n`` inverted in the hypothesis gate's enable
+     - gate open whenever out of reset
+     - clock_gates (idle)
+   * - ``rst_n`` inverted in the bank gate's enable
+     - bank clocked whenever out of reset
+     - clock_gates (idle)
+   * - ``wrap_b || acc_restart`` stuck at 1, or ``!rst_n`` stuck at 1, in
+       the high-bit gate's enable
+     - high bits clocked with the hypothesis gate
+     - clock_gates (saving of the b gates)
+   * - ``tone_b[B_LOW-1:B_LOW-3] != '1`` stuck at 0 in ``wrap_b``
+     - a large term that wraps from the middle of the low bits is lost
+     - accumulators (8,173 mismatches in 15,096 edges)
+   * - ``tone_b[B_LOW-1:B_LOW-3] != '0`` stuck at 1 in ``wrap_b``
+     - high bits clocked more often than needed
+     - none
+   * - ``wait_count[5]``, ``acc_restart`` of tile 6's hypothesis 0,
+       ``u_spine.centre_coef_valid``
+     - as in release 1.3 below
+     - none
+
+The last power-only survivor in ``wrap_b`` would need a bound on the high
+gates' edges for the data of a run, which the clock-gate check does not
+set. It is listed as open. The whole sign-off run at 48d2896, with the same
+draw, listed four survivors at the top, without the two ``wrap_b`` mutants,
+and CI listed six. Why the two runs judged them differently was not
+traced.
+
 Release 1.3
 ^^^^^^^^^^^
 

@@ -345,3 +345,39 @@ counts tap cells too, and at the top has the tiles' area taken off.
      - 0
      - 0
      - 2,868.0
+   * - :doc:`015_release_1_4`
+     - tile
+     - whole sign-off at f40380d, tile at 71.28 um, goals fail on the die area
+     - +18.5
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 3,596.8
+   * - :doc:`015_release_1_4`
+     - top
+     - whole sign-off at ffd9822, four ring inputs miss hold at FF
+     - n/a
+     - 0
+     - -4.3
+     - 0
+     - 0
+     - n/a
+   * - :doc:`015_release_1_4`
+     - tile
+     - release 1.4 record sign-off at 48d2896
+     - +24.2
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 3,597.4
+   * - :doc:`015_release_1_4`
+     - top
+     - release 1.4 record sign-off at 48d2896
+     - +32.2
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 2,851.8
