@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 # TARGETS
-TILE_UTILIZATION = 68
+TILE_UTILIZATION = 70
 CHANNEL = 12.0
 MARGIN_X = 12.0
 MARGIN_Y = 9.0
