@@ -140,6 +140,9 @@ $(FINAL_OUT): $(FINAL_DIR)/inputs.sha
 	  > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
 	@mv $(FINAL_DIR)/partial.gds $@
 	@cat $(FINAL_DIR)/gds.log
+	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def PICTURE_PNG=$(FINAL_PICTURE) \
+	  $(PICTURE) $(TOP_SCRIPTS)/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 
 
 # METAL-ONLY ECO
