@@ -175,6 +175,10 @@ def main(arguments):
         clock_pass = read_table(options.pass_table, columns + ["clock_internal_w"])
         power_mw = read_power_mw(f"{options.signoff_dir}/report.json")
         tile_mw = read_power_mw(options.tile_report) if options.tile_report else None
+        # A whole sign-off run counts the tiles in the top's figure, a run of
+        # the power check alone does not. The table splits the top's own cells.
+        if tile_mw is not None and power_mw > TILE_COUNT * tile_mw:
+            power_mw -= TILE_COUNT * tile_mw
         classes, by_unit, total, pass_total = breakdown(level, signoff, clock_pass, power_mw)
     except (InputError, netlist.NetlistError) as error:
         netlist.fail("power breakdown", str(error))
