@@ -12,8 +12,84 @@ Release 1.4
 -----------
 
 Release 1.4 is a full re-spin of the 1.3 function from synthesis, with the
-power of the peak workload brought down. Its figures will follow in run
-record Release 1.4.
+power of the peak workload brought down. The function, the ports, the
+outline and the locked bench are those of 1.3. A power breakdown at TT on
+the workload window (``make power-breakdown``, ``runs/power``) showed
+register clock pins and the clock tree as a third of the tile's power and
+four fifths of the top's own, and about 2,100 flops that saw every edge
+while their data did not change. Each such group now has a clock gate of
+its own (specification, Scan and clock gating), the tile's placement,
+tree and repair price the registers' clock power, and the accumulators'
+high bits are clocked only when the low bits can wrap. The top's repairs
+aim at the release's 15 ps of setup, and the top's ECO repair keeps a
+guard band on the ring inputs' hold. Spare clusters were added at both
+levels and at the top's change sites (specification, Spare cells), and the
+ECO stage's base is this release.
+
+A clean checkout of commit 48d2896, built by ``make signoff
+SIGNOFF_FLAGS=--record``, ends both levels in SIGNOFF PASS (tile 26
+passed, top 28 passed, the release's goals included) with every own check
+passing, in 33 minutes. In the same checkout moved on to 1c188f7, which adds that record and
+moves the ECO stage's base to 48d2896, ``make signoff
+SIGNOFF_FLAGS=--release`` built no stage and passed both levels again
+(tile 27 passed, top 29 passed, the record check included), with every own
+check passing, in 34 minutes.
+
+Against release 1.3 (figures of those runs, run record Release 1.4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - target of release 1.4
+     - release 1.3
+     - release 1.4
+     - met
+   * - power at TT on the workload, 5% below 1.3
+     - tile 19.860 mW, top 164.628 mW
+     - tile 18.502 mW (-6.8%), top 151.06 mW (-8.2%)
+     - yes
+   * - SLVT share not above 1.3's
+     - 18.7%
+     - 14.2%
+     - yes
+   * - setup at SS at least +15 ps
+     - tile +22.8 ps, top +13.4 ps
+     - tile +24.2 ps, top +32.2 ps
+     - yes
+   * - hold at every corner at least 0
+     - tile +8.6 ps, top +9.4 ps
+     - tile +3.7 ps, top +6.3 ps
+     - yes
+   * - flat setup and hold with joint switching
+     - +11.8 ps, +7.3 ps
+     - +17.4 ps, +9.4 ps
+     - yes
+   * - summed drop not above 1.3's
+     - 1.850%
+     - 1.700%
+     - yes
+   * - insertion and skew
+     - 255 to 304 ps, 16.8 and 48.7 ps
+     - 263 to 295 ps, 11.5 and 31.9 ps
+     - yes
+   * - spares and distance, at least 1.3's
+     - tile 416, 9.6 um; top 370, 19.8 um
+     - tile 520, 8.31 um; top 600, 19.09 um
+     - yes
+   * - outline goals
+     - tile 4,777.6 um2, top 56,609 um2
+     - the same
+     - yes
+   * - cells within the ceilings
+     - 22,956 and 12,223 synthesized
+     - 23,164 and 12,142 synthesized
+     - yes
+
+Not among the targets: the tile's cell area grew from 3,533.8 to
+3,597.4 um2 (the gates and 104 more spares) and the top's fell from
+2,868.0 to 2,851.8 um2. The top has 2,833 hold buffers against 2,877 in
+1.2's layout. The tile's hold fell to +3.7 ps, which flat timing reads as
++9.4 ps with the top around it.
 
 Release 1.3
 -----------
@@ -173,6 +249,65 @@ the ECO'd tile's views, with the released pins, and merged the released top
 with the ECO'd tile's GDS. The tile passed sign-off's frozen, equivalence,
 routing and slack checks, and the merged top its drc, lvs and slack checks,
 on the second try (run record Tile ECO trial).
+
+Targets and results of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures come from the release 1.3 runs of both levels, ``make signoff``
+from a clean checkout of commit ab1bf7d, with extracted parasitics at SS,
+TT and FF: the tile as released in 1.2 and the top as its metal-only ECO.
+Own checks ran on the same layouts in the same ``make signoff`` (run record
+Release 1.3).
+
++----------------------------+------------------+--------------------------------+--------------------------------+
+| target                     | limit            | tile                           | top                            |
++============================+==================+================================+================================+
+| setup slack, func and      | >= 0             | +22.8 ps                       | +13.4 ps; flat across both     |
+| shift, SS                  |                  |                                | levels +11.8 ps with the       |
+|                            |                  |                                | timer's joint switching on     |
+|                            |                  |                                | (own check)                    |
++----------------------------+------------------+--------------------------------+--------------------------------+
+| hold slack, every corner   | >= 0             | +8.6 ps                        | +9.4 ps; flat +7.3 ps (own     |
+|                            |                  |                                | check)                         |
++----------------------------+------------------+--------------------------------+--------------------------------+
+| static IR drop per rail at | tile 0.6%, top   | 0.47% VDD, 0.49% VSS           | 0.79% VDD, 0.99% VSS           |
+| the workload's power       | 1.8%             |                                |                                |
++----------------------------+------------------+--------------------------------+--------------------------------+
+| IR drop at 1.25 times peak | 3%               | 1.85% on the worst rail (own   |                                |
+| power, both levels added   |                  | check)                         |                                |
++----------------------------+------------------+--------------------------------+--------------------------------+
+| clock insertion from the   | 650 ps           | 151 ps on average inside the   | 255 to 304 ps (TT), flat (own  |
+| pin to any flop            |                  | tile (SS, sign-off)            | check)                         |
++----------------------------+------------------+--------------------------------+--------------------------------+
+| clock skew                 | 60 ps in a tile, | 16.8 ps in a tile (TT, own     | 48.7 ps across the hierarchy   |
+|                            | 120 ps across    | check)                         | (TT, own check)                |
+|                            | the hierarchy    |                                |                                |
++----------------------------+------------------+--------------------------------+--------------------------------+
+| SLVT share                 | 28% of cells     | 19.5% (4,809 of 24,682 cells)  | 18.7% overall (own check)      |
++----------------------------+------------------+--------------------------------+--------------------------------+
+| sample port to every       | 5 cycles         | 4 cycles (own check on the     |                                |
+| tile's first register      |                  | netlists)                      |                                |
++----------------------------+------------------+--------------------------------+--------------------------------+
+| search time, coarse window | 4,608 cycles     | 4,472 cycles (bench workload   |                                |
+| start to skew word         |                  | run)                           |                                |
++----------------------------+------------------+--------------------------------+--------------------------------+
+| skew accuracy, -0.9 to     | 1/32 sample      | worst 0.027 sample at N = 40   |                                |
+| +0.9 sample, 15 dB SNR     |                  | (run record Reference model    |                                |
+|                            |                  | skew sweep)                    |                                |
++----------------------------+------------------+--------------------------------+--------------------------------+
+| DRC, LVS, router           | clean            | clean                          | clean                          |
++----------------------------+------------------+--------------------------------+--------------------------------+
+| power at TT on the         |                  | 19.86 mW                       | 164.63 mW with the eight tiles |
+| workload window            |                  |                                |                                |
++----------------------------+------------------+--------------------------------+--------------------------------+
+| cells                      | 80,000 tile,     | 22,956 synthesized, and 416    | 12,223 of its own in the 1.3   |
+|                            | 40,000 top       | spares                         | synthesis; the layout keeps    |
+|                            | (twice the plan) |                                | 1.2's cells and 370 spares, 12 |
+|                            |                  |                                | of them used                   |
++----------------------------+------------------+--------------------------------+--------------------------------+
+| die                        | square tile, 2:1 | 69.12 x 69.12 um               | 336.48 x 168.24 um             |
+|                            | top              |                                |                                |
++----------------------------+------------------+--------------------------------+--------------------------------+
 
 Release 1.2
 -----------
