@@ -546,4 +546,9 @@ report, a review or a failing test. Release 1.1 changed the accumulators of
 record Release 1.1, with the function proved unchanged. Release 1.3 made the
 two functional changes of its section, the sticky STATUS.STALLED bit and ID
 version 2, in ``rtl/ske_regs.sv`` and the one port connection in
-``rtl/corvus_ske.sv``. Nothing else in ``rtl/`` changed.
+``rtl/corvus_ske.sv``. Release 1.4 added clock gates for the register
+groups that the power breakdown found clocked at every edge with no change
+of data (commits 0e8940a and 438c6a1, run record Release 1.4). They change
+no function: the locked bench passes unchanged, each final netlist is proved
+equal to the 1.4 RTL, and the own accumulator check compares the gated
+accumulators with plain sums.
