@@ -3,7 +3,7 @@
 
 module accumulators_tb;
 
-  localparam real CLK_PERIOD    = 0.678;
+  localparam real CLK_PERIOD    = 0.625;
   localparam int  RESET_CYCLES  = 4;
   localparam int  RUN_CYCLES    = 4000;         // a seed
   localparam int  FIRST_SEED    = 1;

@@ -7,7 +7,7 @@ module clock_gates_tb;
 
   localparam int  H             = ske_pkg::HYPS_PER_TILE;
   localparam int  GATES         = HYPS + 8;     // gate g < HYPS is hypothesis g, then one magnitude unit a tile
-  localparam real CLK_PERIOD    = 0.678;
+  localparam real CLK_PERIOD    = 0.625;
   localparam int  RESET_CYCLES  = 8;
   localparam int  IDLE_CYCLES   = 300;
   localparam int  WINDOW_BEATS  = 16;

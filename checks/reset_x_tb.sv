@@ -1,9 +1,9 @@
 // Harness that powers the engine up from X, resets it for the minimum lengths and watches its control outputs.
-`timescale 1ps/1ps
+`timescale 1ps/100fs
 
 module reset_x_tb;
 
-  localparam int CLK_PERIOD        = 678;
+  localparam real CLK_PERIOD       = 625.0;
   localparam int RING_PERIOD       = 5000;
   localparam int RESET_CYCLES      = 8;
   localparam int RING_RESET_CYCLES = 4;
@@ -35,7 +35,7 @@ module reset_x_tb;
   logic [7:0]  ring_out_data;
   logic [8:0]  scan_out;
 
-  always #(CLK_PERIOD / 2) clk = ~clk;
+  always #(CLK_PERIOD / 2.0) clk = ~clk;
   always #(RING_PERIOD / 2) ring_clk = ~ring_clk;
 
   corvus_ske dut (

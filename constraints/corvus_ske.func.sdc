@@ -1,5 +1,11 @@
 # CLOCKS
-set clk_period 678
+# Release 1.5 is the 1.6 GHz grade (625 ps). The core clock's port delays
+# below keep release 1.4's values in ps (45% and 40% of its 678 ps), because
+# the capture buffer's channel and the corrector's wiring outside the block
+# do not get faster with the period (Interface, Timing at the ports).
+set clk_period 625
+set samples_delay 305.1
+set port_delay 271.2
 set ring_period 5000
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
@@ -31,16 +37,16 @@ set ring [at_mean_arrival ring_clk]
 
 # SAMPLE STREAM, WEST EDGE
 set samples [get_ports {smp_valid smp_first smp_last smp_i[*] smp_q[*]}]
-set_input_delay {*}$core -max [expr {0.45 * $clk_period}] $samples
+set_input_delay {*}$core -max $samples_delay $samples
 set_input_delay {*}$core -min 0 $samples
-set_output_delay {*}$core -max [expr {0.40 * $clk_period}] [get_ports smp_ready]
+set_output_delay {*}$core -max $port_delay [get_ports smp_ready]
 set_output_delay {*}$core -min 0 [get_ports smp_ready]
 
 # SKEW WORD, EAST EDGE
 set skew_word [get_ports {skw_valid skw_data[*]}]
-set_output_delay {*}$core -max [expr {0.40 * $clk_period}] $skew_word
+set_output_delay {*}$core -max $port_delay $skew_word
 set_output_delay {*}$core -min 0 $skew_word
-set_input_delay {*}$core -max [expr {0.40 * $clk_period}] [get_ports skw_ready]
+set_input_delay {*}$core -max $port_delay [get_ports skw_ready]
 set_input_delay {*}$core -min 0 [get_ports skw_ready]
 
 # REGISTER RING, SOUTH EDGE
@@ -50,14 +56,14 @@ set_output_delay {*}$ring -max 2500 [get_ports {ring_out_valid ring_out_data[*]}
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # SCAN PORTS
-# The chains do not shift in this mode, so the scan ports get the budget of
+# The chains do not shift in this mode, so the scan ports get the delay of
 # the other core ports. Their paths into the tiles start at the mean arrival
 # at the top's registers and end at a tile clock pin some 250 ps earlier.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core -max [expr {0.40 * $clk_period}] $core_scan_in
+set_input_delay {*}$core -max $port_delay $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max [expr {0.40 * $clk_period}] $core_scan_out
+set_output_delay {*}$core -max $port_delay $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$ring -max [expr {0.50 * $ring_period}] [get_ports {scan_in[8]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[8]}]
@@ -86,8 +92,8 @@ set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to $ackn
 set_false_path -hold -from [get_clocks clk] -to $acknowledge_sync
 # The request word is launched with the request and held until the
 # acknowledge returns. The core takes it on its third edge after the
-# request rises, so at least two core periods (1,356 ps) after launch. The
-# bound of 1,000 ps keeps over 300 ps of that for the difference between the
+# request rises, so at least two core periods (1,250 ps) after launch. The
+# bound of 1,000 ps keeps 250 ps of that for the difference between the
 # two clock trees, which -ignore_clock_latency leaves out.
 set request_word [get_cells {u_ring_bridge.request_write* u_ring_bridge.request_address* u_ring_bridge.request_data*}]
 set_max_delay -ignore_clock_latency 1000 -from $request_word -to [get_clocks clk]

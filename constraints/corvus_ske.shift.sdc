@@ -57,7 +57,7 @@ set_output_delay {*}$ring -max [expr {0.50 * $ring_period}] [get_ports {scan_out
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[8]}]
 
 # RESETS
-set crossing_bound 678
+set crossing_bound 625
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 # Both resets are asserted asynchronously and released through a reset

@@ -1,4 +1,6 @@
-set clk_period 678
+# Release 1.5: the 1.6 GHz grade. The spine budgets below stay half the
+# period, since both ends are the top's own registers.
+set clk_period 625
 set outside_share 0.5
 
 # CLOCKS

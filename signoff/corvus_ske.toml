@@ -98,12 +98,20 @@ scheme = "qualified"
 from = ["u_ring_bridge.request_write", "u_ring_bridge.request_address", "u_ring_bridge.request_data"]
 reason = "the request word is held until the acknowledge returns, and the core half acts on it only once the synchronized request is seen"
 
-# RELEASE 1.4
-# Five percent below release 1.3's power at TT on the workload with the
-# eight tiles (164.628 mW), and setup at SS with 15 ps in hand.
+# RELEASE 1.5, the 1.6 GHz grade
+# The period holds the grade: the locked 0.678 ns is only the longest
+# allowed. Energy per search at most 5% above release 1.4's 458,020 pJ
+# (151.061 mW x 0.678 ns x 4,472 cycles), so that a higher power and a
+# longer search both count. Setup at SS with 15 ps in hand, as in release
+# 1.4, since flat timing reads up to 14.8 ps below the top alone.
 [[goal]]
-figure = "power_mw"
-max = 156.4
+figure = "period_ns"
+max = 0.625
+
+[[goal]]
+figure = "energy_per_search_pj"
+value = "power_mw * period_ns * bench_search_cycles"
+max = 480920
 
 [[goal]]
 figure = "setup_slack_ns"

@@ -39,12 +39,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched into the placed netlist, and the RTL ties scan_out low"
 
-# RELEASE 1.4
-# Five percent below release 1.3's power at TT on the workload (19.860 mW),
-# and setup at SS with 15 ps in hand.
+# RELEASE 1.5, the 1.6 GHz grade
+# The period holds the grade: the locked 0.678 ns is only the longest
+# allowed. Power at TT on the workload at 625 ps at most release 1.4's
+# 18.502 mW scaled by 678/625, plus 5%. Setup at SS with 15 ps in hand, as
+# in release 1.4, since flat timing reads 6.8 ps below the tile alone.
+[[goal]]
+figure = "period_ns"
+max = 0.625
+
 [[goal]]
 figure = "power_mw"
-max = 18.87
+max = 21.07
 
 [[goal]]
 figure = "setup_slack_ns"
