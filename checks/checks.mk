@@ -222,3 +222,43 @@ hold-buffers:
 	  || { grep -h '^FAIL\|^Error\|^\[ERROR' $(HOLD_WORK)/paths.log; echo "FAIL hold paths: see $(HOLD_WORK)/paths.log"; exit 1; }
 	@python3 checks/hold_buffers.py $(HOLD_DIR)/corvus_ske.v build/ske_tile/final/ske_tile.v $(POWER_RUNS)/corvus_ske.hold.txt \
 	  --commit '$(POWER_COMMIT)' --paths $(HOLD_WORK)/slacks.txt --paths $(HOLD_WORK)/paths.rpt
+
+# FAILING ENDPOINTS AT THE PERIOD
+# Each level's placed database (placement parasitics, ideal clock) and its
+# final layout (extracted at the slow corner, propagated clock), timed in
+# mode func with the current constraints, and the failing endpoints counted
+# by unit and path class (checks/period_table.py). PERIOD_BUILD names the
+# build folder of the layouts, for example that of release 1.4 rebuilt at
+# its commit, so that the constraints of the new period time the old
+# layout.
+PERIOD_BUILD ?= build
+PERIOD_WORK  ?= $(CHECKS_WORK)/period
+PERIOD_OUT   ?= runs/timing
+PERIOD_LABEL ?= current
+PERIOD_NOTE  ?= layouts of $(PERIOD_BUILD), constraints of the checkout
+PERIOD_TILE_ENV = PERIOD_LIBS='$(SLOW_LIB_FILES)' PERIOD_LEFS='$(TECH_LEF) $(LEF_FILES)' PERIOD_SDC=$(TILE_SDC)
+PERIOD_TOP_ENV = PERIOD_LIBS='$(SLOW_LIB_FILES) $(PERIOD_BUILD)/ske_tile/abstract/ske_tile_slow.lib' \
+	PERIOD_LEFS='$(TECH_LEF) $(LEF_FILES) $(PERIOD_BUILD)/ske_tile/abstract/ske_tile.lef' \
+	PERIOD_SDC=constraints/corvus_ske.func.sdc
+
+# $(call period_session,NAME,SETTINGS): one timer session into
+# $(PERIOD_WORK)/NAME.rpt; a session without its result line fails.
+define period_session
+$(2) PERIOD_REPORT=$(PERIOD_WORK)/$(1).rpt SIGNOFF_MODE=func $(PNR) checks/period_paths.tcl > $(PERIOD_WORK)/$(1).log 2>&1 \
+  && grep -h '^period paths' $(PERIOD_WORK)/$(1).log | sed 's/^/$(1): /' \
+  || { grep -h '^FAIL\|^Error\|^\[ERROR' $(PERIOD_WORK)/$(1).log; echo "FAIL period paths $(1): see $(PERIOD_WORK)/$(1).log"; exit 1; }
+endef
+
+.PHONY: period-table
+period-table:
+	@mkdir -p $(PERIOD_WORK) $(PERIOD_OUT)
+	@$(call period_session,tile_placed,$(PERIOD_TILE_ENV) PERIOD_DB=$(PERIOD_BUILD)/ske_tile/place/ske_tile.odb)
+	@$(call period_session,tile_routed,$(PERIOD_TILE_ENV) PERIOD_DEF=$(PERIOD_BUILD)/ske_tile/final/ske_tile.def \
+	  PERIOD_SPEF=$(PERIOD_BUILD)/ske_tile/final/ske_tile.slow.spef)
+	@$(call period_session,top_placed,$(PERIOD_TOP_ENV) PERIOD_DB=$(PERIOD_BUILD)/corvus_ske/place/3_place.odb)
+	@$(call period_session,top_routed,$(PERIOD_TOP_ENV) PERIOD_DEF=$(PERIOD_BUILD)/corvus_ske/final/corvus_ske.def \
+	  PERIOD_SPEF=$(PERIOD_BUILD)/corvus_ske/final/corvus_ske.slow.spef)
+	@python3 checks/period_table.py tile $(PERIOD_WORK)/tile_placed.rpt:placed $(PERIOD_WORK)/tile_routed.rpt:routed \
+	  --out $(PERIOD_OUT)/ske_tile.$(PERIOD_LABEL).rst --note '$(PERIOD_NOTE)'
+	@python3 checks/period_table.py top $(PERIOD_WORK)/top_placed.rpt:placed $(PERIOD_WORK)/top_routed.rpt:routed \
+	  --out $(PERIOD_OUT)/corvus_ske.$(PERIOD_LABEL).rst --note '$(PERIOD_NOTE)'

@@ -1,0 +1,49 @@
+# Worst path to every failing setup endpoint of one layout at the slow
+# corner, in the functional mode, for checks/period_table.py.
+# PERIOD_LIBS, PERIOD_LEFS: Liberty (slow) and LEF files
+# PERIOD_DB or PERIOD_DEF: the layout; PERIOD_SPEF: its parasitics, or empty
+#   for the placement estimate with ideal clocks (a placed database)
+# PERIOD_SDC: the functional constraints; PERIOD_REPORT: the report to write
+foreach name {PERIOD_LIBS PERIOD_LEFS PERIOD_SDC PERIOD_REPORT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "FAIL period paths: $name is not set"
+    exit 1
+  }
+}
+set inputs [list {*}$::env(PERIOD_LIBS) {*}$::env(PERIOD_LEFS) $::env(PERIOD_SDC)]
+foreach name {PERIOD_DB PERIOD_DEF PERIOD_SPEF} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { lappend inputs $::env($name) }
+}
+foreach path $inputs {
+  if {![file readable $path]} {
+    puts "FAIL period paths: cannot read $path"
+    exit 1
+  }
+}
+
+suppress_message STA 1212
+foreach lib $::env(PERIOD_LIBS) { read_liberty $lib }
+if {[info exists ::env(PERIOD_DB)] && $::env(PERIOD_DB) ne ""} {
+  read_db $::env(PERIOD_DB)
+} else {
+  foreach lef $::env(PERIOD_LEFS) { read_lef $lef }
+  read_def $::env(PERIOD_DEF)
+}
+
+set routed [expr {[info exists ::env(PERIOD_SPEF)] && $::env(PERIOD_SPEF) ne ""}]
+if {$routed} {
+  set ::clock_tree_built 1
+  read_sdc $::env(PERIOD_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(PERIOD_SPEF)
+} else {
+  read_sdc $::env(PERIOD_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
+# One path to each failing endpoint, with every pin on it.
+report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+  -slack_max 0 -format full -fields {input_pin fanout} -digits 2 > $::env(PERIOD_REPORT)
+puts "period paths: [expr {$routed ? {routed} : {placed}}] worst setup slack [format %.2f [worst_slack -max]] ps, total [format %.1f [total_negative_slack -max]] ps"
