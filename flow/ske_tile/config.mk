@@ -1,8 +1,10 @@
 # FLOORPLAN
 # The locked outline goal (4,860 um2) allows a side of 32 steps, 69.12 um.
-# Release 1.4's clock gates took the synthesized area from 3,341.6 to
-# 3,367.5 um2, which at 68% rounded up to 33 steps, so the start is 70%.
-TILE_CORE_UTILIZATION ?= 70
+# Release 1.5's synthesis at 625 ps grew the cell area with scan flops from
+# 3,367.5 um2 (release 1.4 at 678 ps) to 3,497.5 um2, which at 70% rounds up
+# to 33 steps (71.28 um, over the outline goal). At 71% it rounds to 32
+# steps, so the tile starts at 73.2% of its 69.12 um side.
+TILE_CORE_UTILIZATION ?= 71
 TILE_CORE_SIZE_STEP   ?= 2.16
 
 # PLACEMENT
