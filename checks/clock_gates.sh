@@ -97,12 +97,34 @@ if [ "$hypothesis_edges" -eq 0 ] || [ "$high_a" -ge "$hypothesis_edges" ] || [ "
   saving_bad=1
 fi
 
+# HIGH GATE REFERENCE
+# Every high gate must pass exactly the edges of the testbench's reference
+# in every phase, the high bits must never move while the reference holds
+# the gate shut, and the reference must see no unknown term or sum.
+pattern='^clock_gates_tb: high [0-9]+ of [0-9]+ gates at their reference in every phase, reference a [0-9]+ and b [0-9]+ edges '
+pattern+='in the window, high bits moved on a [0-9]+ and b [0-9]+, [0-9]+ moves with the gate shut, [0-9]+ unknown$'
+reference=$(grep -E "$pattern" "$work/sim.log" 2>/dev/null | tail -1)
+if [ -z "$reference" ]; then
+  echo "FAIL clock_gates: $figure, $group_figure gates in bounds, $saving_figure, and the simulation ended without the high gates' reference (log $work/sim.log)"
+  exit 1
+fi
+read -r high_exact high_gates reference_a reference_b moved_a moved_b moves_shut reference_unknown \
+  < <(echo "$reference" | sed -E 's/^clock_gates_tb//; s/[^0-9]+/ /g')
+reference_figure="high $high_exact of $high_gates gates at their reference (a $reference_a and b $reference_b window edges,"
+reference_figure+=" high bits moved on a $moved_a and b $moved_b), $moves_shut moves with the gate shut, $reference_unknown unknown"
+reference_bad=0
+if [ "$high_gates" -eq 0 ] || [ "$high_exact" -ne "$high_gates" ] || [ "$moves_shut" -ne 0 ] || [ "$reference_unknown" -ne 0 ] \
+   || [ "$reference_a" -eq 0 ] || [ "$reference_b" -eq 0 ]; then
+  reference_bad=1
+fi
+
 if [ "$status" -ne 0 ] || [ "$gates" -eq 0 ] || [ "$disabled" -eq 0 ] || [ "$enabled" -eq 0 ] \
    || [ "$reset_open" -ne "$gates" ] || [ "$drain_long" -ne 0 ] || [ "$idle_open" -ne 0 ] \
    || [ "$disabled_open" -ne 0 ] || [ "$enabled_open" -ne "$enabled" ] \
-   || [ "$magnitude_open" -ne "$magnitudes" ] || [ "$faults" -ne 0 ] || [ "$groups_bad" -ne 0 ] || [ "$saving_bad" -ne 0 ]; then
-  echo "FAIL clock_gates: $figure, $drain_long gates open past the drain, $magnitude_open of $magnitudes magnitude gates open after the window, $faults faults (simulator exit $status); $group_figure gates in bounds; $saving_figure"
+   || [ "$magnitude_open" -ne "$magnitudes" ] || [ "$faults" -ne 0 ] || [ "$groups_bad" -ne 0 ] || [ "$saving_bad" -ne 0 ] \
+   || [ "$reference_bad" -ne 0 ]; then
+  echo "FAIL clock_gates: $figure, $drain_long gates open past the drain, $magnitude_open of $magnitudes magnitude gates open after the window, $faults faults (simulator exit $status); $group_figure gates in bounds; $saving_figure; $reference_figure"
   grep -m 3 -E '^clock_gates_tb: (in|fault),? ' "$work/sim.log"
   exit 1
 fi
-echo "PASS clock_gates: $figure; $group_figure gates in bounds ($unjudged not judged in reset); $saving_figure"
+echo "PASS clock_gates: $figure; $group_figure gates in bounds ($unjudged not judged in reset); $saving_figure; $reference_figure"

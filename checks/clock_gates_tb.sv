@@ -481,12 +481,97 @@ module clock_gates_tb;
     end
   end
 
+  // HIGH GATE REFERENCE
+  // At each edge of its hypothesis gate a high gate must open in reset, at a
+  // restart, and when the term can wrap the low bits. A term from
+  // -2^(LOW-3) to 2^(LOW-3) - 1 wraps them only from their top eighth when it
+  // is zero or more and from their bottom eighth when it is negative. Any
+  // larger term can wrap them from anywhere.
+  localparam int A_LOW = 20;
+  localparam int B_LOW = 21;
+
+  typedef struct packed {
+    logic               reset_n;
+    logic               restart;
+    logic signed [19:0] tone_a;
+    logic signed [39:0] acc_a;
+    logic signed [20:0] tone_b;
+    logic signed [39:0] acc_b;
+  } accumulator_view_t;
+
+  accumulator_view_t accumulator [HYPS];
+
+  `define ACCUMULATOR_VIEW(hypothesis) \
+    {hypothesis.rst_n, hypothesis.acc_restart, hypothesis.tone_a, hypothesis.acc_a, hypothesis.tone_b, hypothesis.acc_b}
+
+  for (genvar h = 0; h < H; h++) begin : gen_accumulator_views
+    assign accumulator[0 * H + h] = `ACCUMULATOR_VIEW(dut.u_tile_0.gen_hyp[h].u_hypothesis);
+    assign accumulator[1 * H + h] = `ACCUMULATOR_VIEW(dut.u_tile_1.gen_hyp[h].u_hypothesis);
+    assign accumulator[2 * H + h] = `ACCUMULATOR_VIEW(dut.u_tile_2.gen_hyp[h].u_hypothesis);
+    assign accumulator[3 * H + h] = `ACCUMULATOR_VIEW(dut.u_tile_3.gen_hyp[h].u_hypothesis);
+    assign accumulator[4 * H + h] = `ACCUMULATOR_VIEW(dut.u_tile_4.gen_hyp[h].u_hypothesis);
+    assign accumulator[5 * H + h] = `ACCUMULATOR_VIEW(dut.u_tile_5.gen_hyp[h].u_hypothesis);
+    assign accumulator[6 * H + h] = `ACCUMULATOR_VIEW(dut.u_tile_6.gen_hyp[h].u_hypothesis);
+    assign accumulator[7 * H + h] = `ACCUMULATOR_VIEW(dut.u_tile_7.gen_hyp[h].u_hypothesis);
+  end
+
+  `undef ACCUMULATOR_VIEW
+
+  function automatic bit can_wrap(input longint term, input longint sum, input int low);
+    longint eighth;
+    longint low_bits;
+    eighth = longint'(1) << (low - 3);
+    low_bits = sum & ((longint'(1) << low) - 1);
+    if (term < -eighth || term >= eighth)
+      return 1'b1;
+    return (term >= 0) ? low_bits >= 7 * eighth : low_bits < eighth;
+  endfunction
+
+  function automatic bit high_moves(input longint term, input longint sum, input int low);
+    return ((sum + term) >>> low) != (sum >>> low);
+  endfunction
+
+  int reference_edges [PHASES][HIGH_GATES];
+  int reference_unknown = 0;
+  int window_moves [2];
+  int moves_shut = 0;
+
+  // The view is read as the hypothesis gate rises, before any register of
+  // the hypothesis takes its new value. The sums also give the edges at
+  // which the high bits must move, and the gate must be open at each.
+  task automatic count_reference(input int hypothesis, input accumulator_view_t view);
+    bit open [2];
+    bit moves [2];
+    if (view.reset_n === 1'b0 || view.restart === 1'b1) begin
+      open = '{1'b1, 1'b1};
+      moves = '{1'b0, 1'b0};
+    end else if ($isunknown(view)) begin
+      reference_unknown++;
+      return;
+    end else begin
+      open[0] = can_wrap(view.tone_a, view.acc_a, A_LOW);
+      open[1] = can_wrap(view.tone_b, view.acc_b, B_LOW);
+      moves[0] = high_moves(view.tone_a, view.acc_a, A_LOW);
+      moves[1] = high_moves(view.tone_b, view.acc_b, B_LOW);
+    end
+
+    for (int side = 0; side < 2; side++) begin
+      reference_edges[phase][2 * hypothesis + side] += open[side];
+      if (phase == PHASE_WINDOW)
+        window_moves[side] += moves[side];
+      if (moves[side] && !open[side])
+        moves_shut++;
+    end
+  endtask
+
   for (genvar gate = 0; gate < HYPS; gate++) begin : gen_hypothesis_phase_count
     logic previous = 1'b0;
 
     always @(gated_clk[gate]) begin
-      if (phase != PHASE_OFF && gated_clk[gate] === 1'b1 && previous === 1'b0)
+      if (phase != PHASE_OFF && gated_clk[gate] === 1'b1 && previous === 1'b0) begin
         hypothesis_edges[phase][gate]++;
+        count_reference(gate, accumulator[gate]);
+      end
       previous = gated_clk[gate];
     end
   end
@@ -677,6 +762,31 @@ module clock_gates_tb;
     group_total[HIGH]++;
     if (good)
       group_good[HIGH]++;
+  endtask
+
+  // Every high gate must pass exactly its reference's edges in every phase.
+  int high_exact = 0;
+  int reference_window [2];
+
+  task automatic judge_high_reference(input int gate);
+    bit good;
+    good = 1'b1;
+    for (int phase = PHASE_RESET; phase < PHASES; phase++) begin
+      if (high_edges[phase][gate] != reference_edges[phase][gate]) begin
+        good = 1'b0;
+        report_group_gate($sformatf("%0s, %0s passed %0d edges, reference %0d", phase_name(phase),
+                                    high_gate_name(gate), high_edges[phase][gate], reference_edges[phase][gate]));
+      end
+    end
+    reference_window[gate % 2] += reference_edges[PHASE_WINDOW][gate];
+    if (good)
+      high_exact++;
+  endtask
+
+  task automatic report_high_reference();
+    $display("clock_gates_tb: high %0d of %0d gates at their reference in every phase, reference a %0d and b %0d edges in the window, high bits moved on a %0d and b %0d, %0d moves with the gate shut, %0d unknown",
+             high_exact, HIGH_GATES, reference_window[0], reference_window[1], window_moves[0], window_moves[1],
+             moves_shut, reference_unknown);
   endtask
 
   // The high gates of each sum must together pass fewer window edges than
@@ -870,6 +980,8 @@ module clock_gates_tb;
       judge_group_gate(gate);
     for (int gate = 0; gate < HIGH_GATES; gate++)
       judge_high_gate(gate, disabled[gate / 2]);
+    for (int gate = 0; gate < HIGH_GATES; gate++)
+      judge_high_reference(gate);
 
     faults += failures;
     $display("clock_gates_tb: reset %0d of %0d gates open, drain %0d of %0d gates long (at most %0d edges), idle %0d of %0d gates open, window %0d of %0d disabled and %0d of %0d enabled hypothesis gates open, magnitude %0d of %0d gates open, %0d faults",
@@ -877,6 +989,7 @@ module clock_gates_tb;
              disabled_open, disabled_count, enabled_open, enabled_count, magnitude_open, 8, faults);
     report_groups();
     report_high_saving();
+    report_high_reference();
     $finish;
   end
 

@@ -32,6 +32,8 @@ def test_group_gates_pass(tmp_path):
     assert status == 0 and verdict.startswith("PASS"), verdict
     assert GROUPS in verdict and "score 1 of 1, track 1 of 1, pass 1 of 1" in verdict
     assert "divider 1 of 1, high 80 of 80 gates in bounds" in verdict and "% saved)" in verdict
+    assert "high 80 of 80 gates at their reference" in verdict, verdict
+    assert "0 moves with the gate shut, 0 unknown" in verdict, verdict
 
 
 def test_bank_gate_held_open(tmp_path):
@@ -76,3 +78,13 @@ def test_high_gate_shut_in_reset(tmp_path):
     status, verdict = run_check(rtl, tmp_path)
     assert status == 1 and verdict.startswith("FAIL") and "high 40 of 80" in verdict, verdict
     assert "0 faults" in verdict
+
+
+def test_high_gate_open_on_every_small_term(tmp_path):
+    # The b gates open for every term of zero or more, which stays within
+    # the hypothesis gate's edges and changes no sum.
+    rtl = mutated_rtl(tmp_path / "high_b_often", "ske_hypothesis.sv",
+                      "assign wrap_b = (tone_b[B_LOW-1:B_LOW-3] != '0", "assign wrap_b = (1'b1")
+    status, verdict = run_check(rtl, tmp_path)
+    assert status == 1 and verdict.startswith("FAIL") and "high 40 of 80 gates at their reference" in verdict, verdict
+    assert "high 80 of 80 gates in bounds" in verdict and "0 faults" in verdict, verdict
