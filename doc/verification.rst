@@ -294,15 +294,24 @@ through the own checks:
      - accumulators (8,173 mismatches in 15,096 edges)
    * - ``tone_b[B_LOW-1:B_LOW-3] != '0`` stuck at 1 in ``wrap_b``
      - high bits clocked more often than needed
-     - none
+     - clock_gates (reference of the high gates: 40 of 80 gates off it, the
+       b gates 565 edges in the window against 313)
    * - ``wait_count[5]``, ``acc_restart`` of tile 6's hypothesis 0,
        ``u_spine.centre_coef_valid``
      - as in release 1.3 below
      - none
 
-The last power-only survivor in ``wrap_b`` would need a bound on the high
-gates' edges for the data of a run, which the clock-gate check does not
-set. It is listed as open. The whole sign-off run at 48d2896, with the same
+The clock-gate check compares each high gate's edges with a reference
+that the testbench computes from the terms and low bits of its own run
+(Own checks). With the ``wrap_b`` survivor put into every hypothesis of a
+scratch copy of the RTL it fails with 40 of 80 gates off the reference,
+and with the same fault in ``wrap_a`` it fails with the a gates at 525
+window edges against 411. Faults that open a high gate too rarely change
+the sums, and the accumulators check fails on each that we tried. The
+clock-gate check also fails when the eighth compares of ``wrap_b`` are
+stuck at 0 or its restart term is dropped, but not with ``!= '1`` stuck
+at 0, because its window holds no term large enough for the term test.
+The whole sign-off run at 48d2896, with the same
 draw, listed four survivors at the top, without the two ``wrap_b`` mutants,
 and CI listed six. Why the two runs judged them differently was not
 traced.
@@ -513,8 +522,8 @@ block and the search's gain gate are not counted.
    * - accumulator high bits
      - 80
      - every reset edge, none while idle, none in the window when the
-       hypothesis is disabled, and never more than its hypothesis gate in
-       any phase
+       hypothesis is disabled, never more than its hypothesis gate in any
+       phase, and exactly the edges of the reference below
 
 The high-bit gates must also save edges. In the window the 40 gates of
 ``acc_a`` and the 40 of ``acc_b`` must each pass fewer edges than the
@@ -537,6 +546,25 @@ positive. A high-bit gate therefore also opens in an empty pipeline stage
 or a coefficient load whenever its low bits are in their top eighth, as
 they are for a slightly negative sum, although a zero term cannot move the
 high bits.
+
+The saving depends on the data, so the check also sets an exact count. At
+every edge of a hypothesis gate in a judged phase, the testbench reads the
+hypothesis's reset, restart flag, terms and sums before the registers
+change, and its reference opens each high gate in reset, at a restart, or
+when the term can wrap the low bits by the rule of the specification. A
+term from -2^(LOW-3) to 2^(LOW-3) - 1 (LOW is 20 for ``acc_a`` and 21 for
+``acc_b``) wraps them only from their top eighth when it is zero or more
+and from their bottom eighth when it is negative. Every high gate must pass
+exactly the reference's edges in every phase. The reference also adds the
+term to the whole sum, and the high bits must never move at an edge where
+it holds the gate shut. At commit 9cd44c2 the line ends with::
+
+  high 80 of 80 gates at their reference (a 411 and b 313 window edges,
+  high bits moved on a 103 and b 81), 0 moves with the gate shut, 0 unknown
+
+The window has no term outside -2^17 to 2^17 - 1 for ``acc_a`` or -2^18
+to 2^18 - 1 for ``acc_b``, so the term test of the rule is left to the
+accumulators check.
 
 Equivalence
 -----------
