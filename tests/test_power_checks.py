@@ -92,6 +92,17 @@ def test_power_breakdown(tmp_path):
     assert table["report"][2] == "3.0"
 
 
+def test_power_breakdown_whole_run_counts_tiles(tmp_path):
+    own_mw = sum(sum(cell[2:5]) for cell in CELLS) * 1e-3
+    folder = tile_run(tmp_path, power_mw=own_mw + 8 * 2.0)
+    (folder / "tile.json").write_text(json.dumps({"figures": {"power_mw": 2.0}}))
+    status, verdict = run(breakdown_command(folder) + ["--tile-report", folder / "tile.json"])
+    assert status == 0 and verdict.startswith("PASS"), verdict
+    head = (folder / "out.txt").read_text().splitlines()[0]
+    assert f"power_mw {own_mw + 16.0:.3f}" in head and "counts 8 tiles of 2.000 mW" in head
+    assert f"the rest, {own_mw:.3f} mW of the top's own cells" in head
+
+
 def test_power_breakdown_missing_file(tmp_path):
     folder = tile_run(tmp_path)
     (folder / "power" / "instances.tsv").unlink()
