@@ -236,6 +236,8 @@ PERIOD_WORK  ?= $(CHECKS_WORK)/period
 PERIOD_OUT   ?= runs/timing
 PERIOD_LABEL ?= current
 PERIOD_NOTE  ?= layouts of $(PERIOD_BUILD), constraints of the checkout
+# Endpoints below this slack in ps are listed (0: the failing ones).
+PERIOD_BELOW ?= 0
 PERIOD_TILE_ENV = PERIOD_LIBS='$(SLOW_LIB_FILES)' PERIOD_LEFS='$(TECH_LEF) $(LEF_FILES)' PERIOD_SDC=$(TILE_SDC)
 PERIOD_TOP_ENV = PERIOD_LIBS='$(SLOW_LIB_FILES) $(PERIOD_BUILD)/ske_tile/abstract/ske_tile_slow.lib' \
 	PERIOD_LEFS='$(TECH_LEF) $(LEF_FILES) $(PERIOD_BUILD)/ske_tile/abstract/ske_tile.lef' \
@@ -244,7 +246,7 @@ PERIOD_TOP_ENV = PERIOD_LIBS='$(SLOW_LIB_FILES) $(PERIOD_BUILD)/ske_tile/abstrac
 # $(call period_session,NAME,SETTINGS): one timer session into
 # $(PERIOD_WORK)/NAME.rpt; a session without its result line fails.
 define period_session
-$(2) PERIOD_REPORT=$(PERIOD_WORK)/$(1).rpt SIGNOFF_MODE=func $(PNR) checks/period_paths.tcl > $(PERIOD_WORK)/$(1).log 2>&1 \
+$(2) PERIOD_REPORT=$(PERIOD_WORK)/$(1).rpt PERIOD_SLACK_MAX=$(PERIOD_BELOW) SIGNOFF_MODE=func $(PNR) checks/period_paths.tcl > $(PERIOD_WORK)/$(1).log 2>&1 \
   && grep -h '^period paths' $(PERIOD_WORK)/$(1).log | sed 's/^/$(1): /' \
   || { grep -h '^FAIL\|^Error\|^\[ERROR' $(PERIOD_WORK)/$(1).log; echo "FAIL period paths $(1): see $(PERIOD_WORK)/$(1).log"; exit 1; }
 endef
@@ -259,6 +261,6 @@ period-table:
 	@$(call period_session,top_routed,$(PERIOD_TOP_ENV) PERIOD_DEF=$(PERIOD_BUILD)/corvus_ske/final/corvus_ske.def \
 	  PERIOD_SPEF=$(PERIOD_BUILD)/corvus_ske/final/corvus_ske.slow.spef)
 	@python3 checks/period_table.py tile $(PERIOD_WORK)/tile_placed.rpt:placed $(PERIOD_WORK)/tile_routed.rpt:routed \
-	  --out $(PERIOD_OUT)/ske_tile.$(PERIOD_LABEL).rst --note '$(PERIOD_NOTE)'
+	  --out $(PERIOD_OUT)/ske_tile.$(PERIOD_LABEL).rst --note '$(PERIOD_NOTE)' --below $(PERIOD_BELOW)
 	@python3 checks/period_table.py top $(PERIOD_WORK)/top_placed.rpt:placed $(PERIOD_WORK)/top_routed.rpt:routed \
-	  --out $(PERIOD_OUT)/corvus_ske.$(PERIOD_LABEL).rst --note '$(PERIOD_NOTE)'
+	  --out $(PERIOD_OUT)/corvus_ske.$(PERIOD_LABEL).rst --note '$(PERIOD_NOTE)' --below $(PERIOD_BELOW)

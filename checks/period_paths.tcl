@@ -1,5 +1,6 @@
 # Worst path to every failing setup endpoint of one layout at the slow
 # corner, in the functional mode, for checks/period_table.py.
+# PERIOD_SLACK_MAX: report endpoints below this slack in ps instead of 0
 # PERIOD_LIBS, PERIOD_LEFS: Liberty (slow) and LEF files
 # PERIOD_DB or PERIOD_DEF: the layout; PERIOD_SPEF: its parasitics, or empty
 #   for the placement estimate with ideal clocks (a placed database)
@@ -43,7 +44,9 @@ if {$routed} {
   estimate_parasitics -placement
 }
 
-# One path to each failing endpoint, with every pin on it.
+# One path to each endpoint below the bound (0 or PERIOD_SLACK_MAX ps), with
+# every pin on it.
+set bound [expr {[info exists ::env(PERIOD_SLACK_MAX)] && $::env(PERIOD_SLACK_MAX) ne "" ? $::env(PERIOD_SLACK_MAX) : 0}]
 report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-  -slack_max 0 -format full -fields {input_pin fanout} -digits 2 > $::env(PERIOD_REPORT)
+  -slack_max $bound -format full -fields {input_pin fanout} -digits 2 > $::env(PERIOD_REPORT)
 puts "period paths: [expr {$routed ? {routed} : {placed}}] worst setup slack [format %.2f [worst_slack -max]] ps, total [format %.1f [total_negative_slack -max]] ps"

@@ -89,7 +89,8 @@ def test_tile_path_is_classed_and_split(tmp_path):
     fields = row[0].split()
     # class (2 words), unit, count, worst, depth, cell, wire, clock, port, setup, uncertainty, fanout
     assert fields[2:13] == ["hyp2", "1", "-15.6", "2", "594", "1", "8", "0", "18", "20", "12"]
-    assert "FIR products     -" in out.read_text().replace("  ", " ") or "no failing endpoint" in out.read_text()
+    empty = [line.split() for line in out.read_text().splitlines() if line.startswith("FIR products")]
+    assert empty == [["FIR", "products", "-", "0", "-"] + ["-"] * 8 + ["none"]]
 
 
 def test_top_port_path(tmp_path):
