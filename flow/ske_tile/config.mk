@@ -26,6 +26,9 @@ TILE_CTS_ROOT_BUFFER    ?= BUFx12_ASAP7_75t_L
 TILE_CTS_BUFFERS        ?= BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
 TILE_CTS_MAX_SKEW       ?= 60
 TILE_CTS_OPTIONS        ?=
+# Sites kept free beside each clock buffer, so that no two of them draw
+# their current from one stretch of rail.
+TILE_CLOCK_BUFFER_PADDING ?= 10
 
 # REPAIR MARGINS
 # Setup 5 ps, which the spare clusters' obstacles take from the routed

@@ -34,6 +34,13 @@ close_reachable_ends
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# CLOCK BUFFER SPACING
+# Two leaf buffers legalized side by side share one stretch of rail, and at
+# 625 ps such a pair drew the tile's worst drop (4.22 mV, over its 0.6%).
+# Each clock buffer keeps CLOCK_BUFFER_PADDING sites free on either side.
+set_placement_padding -instances [get_cells clkbuf_*] \
+    -left $::env(CLOCK_BUFFER_PADDING) -right $::env(CLOCK_BUFFER_PADDING)
 detailed_placement
 check_placement
 global_connect
