@@ -263,4 +263,30 @@ period-table:
 	@python3 checks/period_table.py tile $(PERIOD_WORK)/tile_placed.rpt:placed $(PERIOD_WORK)/tile_routed.rpt:routed \
 	  --out $(PERIOD_OUT)/ske_tile.$(PERIOD_LABEL).rst --note '$(PERIOD_NOTE)' --below $(PERIOD_BELOW)
 	@python3 checks/period_table.py top $(PERIOD_WORK)/top_placed.rpt:placed $(PERIOD_WORK)/top_routed.rpt:routed \
-	  --out $(PERIOD_OUT)/corvus_ske.$(PERIOD_LABEL).rst --note '$(PERIOD_NOTE)' --below $(PERIOD_BELOW)
+		  --out $(PERIOD_OUT)/corvus_ske.$(PERIOD_LABEL).rst --note '$(PERIOD_NOTE)' --below $(PERIOD_BELOW)
+
+# CLOCK ARRIVAL AT THE TOP'S REGISTERS
+# Arrival of ARRIVAL_CLOCK at each of its registers in the top's final
+# layout, one corner a session with that corner's parasitics, as the port
+# budget helper measures it, and the register from which the clock's port
+# budgets count (checks/clock_arrival.tcl). The flow and sign-off extract
+# apart, so where the registers spread, each may take another reference.
+# Figures only, no verdict.
+ARRIVAL_DIR     ?= build/corvus_ske/final
+ARRIVAL_WORK    ?= $(CHECKS_WORK)/arrival
+ARRIVAL_CLOCK   ?= ring_clk
+ARRIVAL_CORNERS ?= slow fast
+ARRIVAL_LIBS_slow = $(SLOW_LIB_FILES) build/ske_tile/abstract/ske_tile_slow.lib
+ARRIVAL_LIBS_fast = $(FAST_LIB_FILES) build/ske_tile/abstract/ske_tile_fast.lib
+ARRIVAL_ENV = ARRIVAL_LEFS='$(TECH_LEF) $(LEF_FILES) build/ske_tile/abstract/ske_tile.lef' \
+	ARRIVAL_DEF=$(ARRIVAL_DIR)/corvus_ske.def ARRIVAL_SDC=constraints/corvus_ske.func.sdc ARRIVAL_CLOCK=$(ARRIVAL_CLOCK)
+
+.PHONY: clock-arrival
+clock-arrival:
+	@mkdir -p $(ARRIVAL_WORK)
+	@$(foreach corner,$(ARRIVAL_CORNERS),log=$(ARRIVAL_WORK)/$(ARRIVAL_CLOCK).$(corner).log; \
+	  $(ARRIVAL_ENV) ARRIVAL_CORNER=$(corner) ARRIVAL_SPEF=$(ARRIVAL_DIR)/corvus_ske.$(corner).spef \
+	  ARRIVAL_LIBS='$(ARRIVAL_LIBS_$(corner))' \
+	  ARRIVAL_REPORT=$(ARRIVAL_WORK)/$(ARRIVAL_CLOCK).$(corner).rpt SIGNOFF_MODE=func $(PNR) checks/clock_arrival.tcl > $$log 2>&1 \
+	  && grep -h '^clock arrival' $$log \
+	  || { grep -h '^FAIL\|^Error\|^\[ERROR' $$log; echo "FAIL clock arrival $(corner): see $$log"; exit 1; };)
