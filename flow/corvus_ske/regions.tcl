@@ -63,7 +63,14 @@ place_group spine_east {u_spine.east_*} \
   [list [list [expr {$quarter_east - $reach}] $spine_low [expr {$quarter_east + $reach}] $spine_high]]
 
 # RING
-# Ring node and bridge in the south half of the central channel, above the
-# ring pins.
+# Ring node and bridge in the central channel, within ring_height of the
+# ring pins on the south edge. Held in the whole south half of the channel,
+# the ring's request and response words went up to 70 um north, towards the
+# core, and the ring_clk registers stood in two groups 17 ps apart in clock
+# arrival (25 ps of spread at SS), so the register nearest the mean, from
+# which the ring ports' budgets count, could be one of either group in the
+# flow's extraction and in sign-off's. Within 30 um the tree clocks them
+# within 4 ps, under the ECO's hold margin.
+set ring_height 30.0
 place_group ring {u_ring_node.* u_ring_bridge.* u_ring_reset_sync.* u_bridge_reset_sync.*} \
-  [list [list [expr {$centre - $channel / 2}] 0 [expr {$centre + $channel / 2}] $spine_low]]
+  [list [list [expr {$centre - $channel / 2}] 0 [expr {$centre + $channel / 2}] $ring_height]]
