@@ -42,17 +42,12 @@ set_propagated_clock [all_clocks]
 report_stage before_eco
 set cells_before [llength [[ord::get_db_block] getInsts]]
 
-# RING GUARD
-# The ring's registers spread over about 20 ps of clock arrival at FF, so
-# the register nearest the mean, which the ring inputs' hold counts from,
-# can be another in sign-off's extraction. In release 1.4's first top run
-# sign-off took one 20 ps earlier than the flow's, and four ring inputs
-# missed hold by up to 4.3 ps. For this repair only, ring_clk's hold checks
-# carry 20 ps more uncertainty than the SDC's 8 ps.
-set_clock_uncertainty -hold 28 [get_clocks ring_clk]
-
 # REPAIR
 # Fillers make room for the new cells and come back after the route.
+# Hold is repaired at the SDC's uncertainty on both clocks. The ring's
+# registers stand within 4 ps of clock arrival (regions.tcl), so a
+# reference register that sign-off's extraction takes in place of the
+# flow's moves the ring inputs' budgets by less than ECO_HOLD_MARGIN.
 remove_fillers
 source $::env(ECO_REPAIR_HOOK)
 read_sdc $::env(SDC_FILE)
