@@ -381,3 +381,21 @@ counts tap cells too, and at the top has the tiles' area taken off.
      - 0
      - 0
      - 2,851.8
+   * - :doc:`016_ring_clock_spread`
+     - top
+     - sign-off slack and clocks at 56a83b6 (625 ps), ring_clk registers in two groups 17 ps apart, ECO ring guard band
+     - +23.5
+     - 0
+     - +8.2
+     - n/a
+     - not run
+     - n/a
+   * - :doc:`016_ring_clock_spread`
+     - top
+     - sign-off slack, clocks, electrical and placement at 9e7d9fc, ring within 30 um of its pins, no guard band
+     - +21.2
+     - 0
+     - +8.6
+     - n/a
+     - not run
+     - 2,871.4
