@@ -343,7 +343,8 @@ def main():
         print(f"FAIL period table: {error}")
         return 1
     write(args.level, reports, rows, totals, args.out, args.note, args.below)
-    print(f"period table {args.level}: " + ", ".join(f"{label} {totals[label]} failing endpoints"
+    kind = f"endpoints below {args.below:g} ps" if args.below else "failing endpoints"
+    print(f"period table {args.level}: " + ", ".join(f"{label} {totals[label]} {kind}"
                                                      for label, _ in reports) + f", {len(rows)} classes, {args.out}")
     return 0
 

@@ -4,29 +4,31 @@
 # are not built twice.
 TOP_FLOW = env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$(FLOW_HOME)" PYTHON_EXE="$(PYTHON_EXE)" $(MAKE) --no-print-directory -f flow/corvus_ske/flow.mk
 
+# Every stage reads the tile's abstract, so a changed tile is abstracted
+# first. Built apart, a 625 ps top once read the 678 ps tile's timing view.
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-abstract top-equiv top-signoff top-bumps top-picture top-check
-top-synth:
+top-synth: tile-abstract
 	$(TOP_FLOW) synth
 
-top-floorplan:
+top-floorplan: tile-abstract
 	$(TOP_FLOW) floorplan
 
-top-place:
+top-place: tile-abstract
 	$(TOP_FLOW) place
 
-top-cts:
+top-cts: tile-abstract
 	$(TOP_FLOW) cts
 
-top-route:
+top-route: tile-abstract
 	$(TOP_FLOW) route
 
-top-eco:
+top-eco: tile-abstract
 	$(TOP_FLOW) eco
 
-top-final:
+top-final: tile-abstract
 	$(TOP_FLOW) final
 
-top-abstract:
+top-abstract: tile-abstract
 	$(TOP_FLOW) abstract
 
 top-signoff: top-final top-abstract
