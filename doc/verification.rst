@@ -311,10 +311,55 @@ the sums, and the accumulators check fails on each that we tried. The
 clock-gate check also fails when the eighth compares of ``wrap_b`` are
 stuck at 0 or its restart term is dropped, but not with ``!= '1`` stuck
 at 0, because its window holds no term large enough for the term test.
-The whole sign-off run at 48d2896, with the same
-draw, listed four survivors at the top, without the two ``wrap_b`` mutants,
-and CI listed six. Why the two runs judged them differently was not
-traced.
+
+The top's mutant check gives the same verdicts in every run of this draw
+(seed 0). Each run below drew the same 51 mutants and left the same six
+survivors (numbers 0, 20, 90, 92, 98 and 101 of ``mutants.csv``), both
+``wrap_b`` mutants among them. An earlier version of this note said that
+the whole run at 48d2896 listed four survivors, but its report lists these
+six.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - all, control
+   * - whole sign-off, record run
+     - 48d2896
+     - 28 of 30, 16 of 20
+   * - whole sign-off, release run
+     - 1c188f7
+     - 28 of 30, 16 of 20
+   * - CI, ``signoff_top_function``
+     - 1e8d618
+     - 28 of 30, 16 of 20
+   * - ``--only mutants -j 4``
+     - 56a83b6
+     - 28 of 30, 16 of 20
+   * - ``--only mutants -j 4`` on two cores
+     - 56a83b6
+     - 28 of 30, 16 of 20
+
+The RTL, the bench and ``design.json`` are the same at the first three
+commits. At 56a83b6 the bench runs at the 0.625 ns period.
+
+Only the run named in the ``run`` column changes, for nine caught mutants
+(3, 5, 8, 9, 12, 21, 23, 27 and 103). Sign-off tries a mutant on the bench
+runs in order of their processor time without a mutant, shortest first,
+and credits the first run that fails. That time moves with the load of the
+machine (``skews`` took 2.2 s to 4.0 s in the runs above), and ``stream``
+and ``stream`` with seed 5 are within 0.2 s of each other, so either can
+come first. Whether a mutant is caught does not depend on this order.
+Each mutant run is also stopped at 10 s of processor time plus five times
+the run's own time, which moves in the same way, but no verdict sits near
+that limit. The four hung mutants (7, 10, 13 and 100) are stopped on the
+workload run, which takes 0.2 s, and every survivor's last run (``ring``)
+ended after 5.4 s to 7.8 s against a limit of 32 s or more. The proofs
+that clear a mutant as unchanged are held to processor time too (27 s
+each), so one that ends close to its limit could clear a mutant in one
+run and not in another. None of the survivors was cleared in any of the
+five runs.
 
 Release 1.3
 ^^^^^^^^^^^
