@@ -182,3 +182,91 @@ Not done and unchecked
 * The clock pin split uses the platform's SEQ libraries. Sign-off's power
   run reads the same files, so its patched copies (the clock gates'
   ``when`` conditions) were not needed.
+
+Release 1.5 beside release 1.4
+------------------------------
+
+The tables in ``release_1_5`` were written by ``make power-tables
+power-static-registers hold-buffers POWER_WORK=build/signoff`` at commit
+fdfa550, on the sign-off folders of release 1.5's record run (a clean clone
+of fdfa550). They match its figures, 20.538 mW for the tile and 167.636 mW
+for the block, of which 3.328 mW is the top's own cells. The tables in
+``release_1_4`` were written the same way at 721675c on the folders of
+release 1.4's release run (48d2896, moved to 1c188f7), and match 18.502 and
+151.061 mW. The clock is 8.5% faster (678/625), so activity alone gives
+1.085 times the power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class (mW)
+     - tile 1.4
+     - tile 1.5
+     - ratio
+     - top 1.4
+     - top 1.5
+     - ratio
+   * - clock tree and clock gates
+     - 1.982
+     - 2.040
+     - 1.03
+     - 1.005
+     - 1.118
+     - 1.11
+   * - register clock pins
+     - 3.841
+     - 4.161
+     - 1.08
+     - 0.850
+     - 0.921
+     - 1.08
+   * - register data
+     - 3.632
+     - 3.902
+     - 1.07
+     - 0.205
+     - 0.227
+     - 1.11
+   * - logic
+     - 8.510
+     - 9.870
+     - 1.16
+     - 0.280
+     - 0.333
+     - 1.19
+   * - hold buffers
+     - 0.216
+     - 0.201
+     - 0.93
+     - 0.058
+     - 0.066
+     - 1.14
+   * - repair buffers
+     - 0.276
+     - 0.311
+     - 1.13
+     - 0.604
+     - 0.603
+     - 1.00
+   * - leakage (LVT, RVT, SLVT)
+     - 0.045
+     - 0.052
+     - 1.16
+     - 0.048
+     - 0.061
+     - 1.27
+   * - total
+     - 18.502
+     - 20.538
+     - 1.11
+     - 3.049
+     - 3.328
+     - 1.09
+
+Registers and their clocks scale with the clock, as expected. The tile's
+logic grew 16%, twice the clock's share, because synthesis at 625 ps maps
+the FIR products, squares and sums with larger and faster cells (3.9% more
+cell area, 1,347 more cells). The FIR units went up 13 to 17% and the
+accumulators 10 to 14%. The block's energy per search, power times period
+times the workload's 4,472 cycles, rose from 458,020 pJ to 468,540 pJ
+(+2.3%), inside the release's 5%.
