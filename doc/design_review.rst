@@ -330,3 +330,123 @@ and 1.1.
        Spare cells).
      - ``make spares`` in CI and in ``make signoff``, held to 9.6 um and
        19.8 um (run record Release 1.4).
+
+Release 1.5 plan
+----------------
+
+The plan of the 1.6 GHz grade was reviewed against its budgets and limits
+before the work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-15
+     - The tile had about 80 um2 of cell room at its 69.12 um outline and a
+       70% start. A carry-save split of the low accumulators alone would add
+       about 117 um2, and the next side (71.28 um) fails the locked die
+       area at both levels.
+     - high
+     - The outline stays as locked, each RTL change is priced first, and
+       the starting utilization is recorded. Synthesis at 625 ps added
+       130 um2 with no RTL change, so the tile starts at 71% (73.2% of its
+       area) on its 69.12 um side.
+     - Whole sign-off runs of release 1.5 with the outline goals: die
+       4,777.6 um2 and 56,609 um2 (run record Release 1.5).
+   * - DR-16
+     - A part at 0.650 ns drawing 172 mW over 4,608 cycles would pass every
+       row while spending 9% more energy per search than release 1.4.
+     - high
+     - The grade is released only at 625 ps or less, with a goal on
+       ``period_ns``, and the top bounds the energy per search by
+       ``power_mw * period_ns * bench_search_cycles``. A miss stays
+       pending and release 1.4 stays the signed-off release.
+     - Goals of both sign-off configurations in the whole runs.
+   * - DR-17
+     - The high-bit clock gates take their enable from registered low
+       accumulator bits. A carry-save loop leaves those bits only after a
+       carry-propagate add, so the enable would take the chain that was
+       taken out of the loop, or the gates would go (about 0.4 mW a tile).
+     - medium-high
+     - A restructured loop must say where the enable gets its bits and keep
+       the saving. The loops as written close at 625 ps (worst accumulator
+       endpoint +20.9 ps placed, none under 25 ps routed), so they were not
+       restructured and the enable is unchanged.
+     - ``make period-table`` on the release 1.5 layouts, the clock-gate
+       and accumulator checks, and sign-off's gating checks in the whole
+       runs.
+   * - DR-18
+     - A setup target of +10 ps at both levels leaves flat timing between
+       +3.2 and -4.8 ps, since flat lost 6.8 ps against the tile and
+       14.8 ps against the top in release 1.4.
+     - medium
+     - Setup at least +15 ps at both levels in both modes.
+     - Goals of the whole runs and the own flat timing check.
+   * - DR-19
+     - The plan listed a 626 ps bench clock as a pending item, but sign-off
+       hands the bench its period and accepts it within 1%, so the row
+       would list nothing failing.
+     - low
+     - Row dropped. The bench runs at the period that sign-off hands it.
+     - Sign-off's bench check at 625 ps in the whole runs.
+
+Release 1.4 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - REL-11
+     - The record and release runs of release 1.4 ran from a clone that did
+       not stand beside the lock, so sign-off's lock check read "not
+       applicable" and did not compare the locked bench.
+     - medium
+     - The whole runs of release 1.5 run from a clone beside the lock.
+     - Lock check PASS at both levels in the release 1.5 runs.
+   * - REL-12
+     - Both power tables of release 1.4 said that they were made "with
+       uncommitted checks", and the top's table named a report figure of
+       3.049 mW where the whole run gives 151.061 mW.
+     - low
+     - The tables are remade from committed scripts on the whole run's
+       sign-off folders. The top's header gives the whole run's figure,
+       the tiles' share and the top's own cells that the table matches.
+     - ``runs/power/release_1_4`` (remade at 721675c) and
+       ``runs/power/release_1_5``, with a unit test of the header.
+   * - REL-13
+     - The verification notes said that the whole run and CI listed
+       different mutant survivors for the same draw.
+     - low
+     - The note was wrong. Every stored run of the draw lists the same six
+       survivors, and only the bench run credited with a catch moves, with
+       the processor time by which sign-off orders the runs.
+     - Five mutant runs compared (Verification, Mutants).
+   * - REL-14
+     - The ring inputs' hold at FF rested on a 20 ps guard band in the
+       top's ECO repair. The ring_clk registers stood in two groups 17 ps
+       apart, so the register nearest the mean could be one of either.
+     - medium
+     - The ring node and bridge are held within 30 um of their pins, which
+       brings the registers within 4 ps of each other, and the guard band
+       is gone.
+     - ``make clock-arrival`` and sign-off's hold at FF (run record Ring
+       clock spread, and the release 1.5 runs).
+   * - REL-15
+     - A power-only mutant of the high-bit gate's enable (``!= '0`` stuck
+       at 1 in ``wrap_b``) survived the bench and every own check.
+     - low
+     - The clock-gate check counts each high gate's edges against an exact
+       reference from the run's own terms and low bits.
+     - Clock-gate check, which fails on the mutant (40 of 80 gates off the
+       reference), in CI and in ``make signoff``.

@@ -6,6 +6,35 @@ eight copies of the hardened tile ``ske_tile``. The chip places the top as a
 macro of 336.48 x 168.24 um with its pins on the edges given in the
 specification, and feeds it from the bump array over its whole outline.
 
+Speed grades
+------------
+
+Two releases of the same function, ports and outline can be built:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - core clock
+     - power at TT on the workload
+     - energy per search
+     - build
+   * - 1.5
+     - 1.6 GHz (625 ps)
+     - 167.6 mW
+     - 468,540 pJ
+     - this checkout
+   * - 1.4
+     - 1.475 GHz (678 ps)
+     - 151.1 mW
+     - 458,020 pJ
+     - ``git checkout 1c188f7``
+
+A 1.5 block also meets 678 ps, but there it would draw about 154.5 mW,
+since its faster cells are larger. A chip that clocks the engine at
+1.475 GHz should take release 1.4, and one at 1.6 GHz release 1.5. The
+delays that the chip may spend outside the block are the same in both.
+
 Connections
 -----------
 
@@ -23,9 +52,9 @@ Connections
    * - ports
      - budget outside the block
    * - ``smp_valid``, ``smp_first``, ``smp_last``, ``smp_i``, ``smp_q``
-     - 305 ps (45% of the period)
+     - 305.1 ps
    * - ``smp_ready``, ``skw_valid``, ``skw_data``, ``skw_ready``
-     - 270 ps (40%)
+     - 271.2 ps
    * - ``ring_*`` against ``ring_clk``
      - 2.5 ns
 

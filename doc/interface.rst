@@ -22,7 +22,7 @@ Top ports
      - in
      - 1
      -
-     - core clock, 678 ps
+     - core clock, 625 ps
    * - ``rst_n``
      - in
      - 1
@@ -118,6 +118,39 @@ Top ports
      - 9
      -
      - chain outputs
+
+Timing at the ports
+-------------------
+
+Port delays count from the mean clock arrival at the port registers. The
+delays outside the block are given in ps, not as shares of the period,
+because the capture buffer's channel and the corrector's wiring do not get
+faster when the core clock does. Release 1.5 keeps release 1.4's values at
+678 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - maximum delay outside the block
+     - minimum
+   * - ``smp_valid``, ``smp_first``, ``smp_last``, ``smp_i``, ``smp_q`` (in)
+     - ``clk``
+     - 305.1 ps
+     - 0
+   * - ``smp_ready`` (out), ``skw_valid``, ``skw_data`` (out), ``skw_ready`` (in)
+     - ``clk``
+     - 271.2 ps
+     - 0
+   * - ``scan_in[7:0]`` (in), ``scan_out[7:0]`` (out), functional mode
+     - ``clk``
+     - 271.2 ps
+     - 0
+   * - ``ring_*``, ``scan_in[8]``, ``scan_out[8]``
+     - ``ring_clk``
+     - 2.5 ns
+     - 0
 
 Sample stream
 -------------

@@ -8,6 +8,90 @@ and its figures against the release before it, each with its run record.
 The rules of the RTL freeze, which every release has kept to, follow the
 releases.
 
+Release 1.5
+-----------
+
+Release 1.5 is the 1.6 GHz speed grade of release 1.4: the same RTL,
+ports, outline and locked bench, built from synthesis and signed off with a
+core clock of 625 ps. The ports of the core clock keep release 1.4's delays
+outside the block in ps (305.1 ps on the samples, 271.2 ps on the rest).
+Timed at 625 ps, release 1.4's layouts failed 567 endpoints in the tile and
+30 at the top, every tile class on logic depth with under 7 ps of wire
+(``make period-table``, ``runs/timing``). Synthesis at 625 ps and the
+repairs closed them all with no RTL change, for 3.9% more cell area in the
+tile, which now starts at 71% to keep its 69.12 um side. The tile's clock
+buffers keep 10 sites free on either side, since two of them side by side
+gave the tile's worst drop. The top holds its ring within 30 um of the
+ring pins, and the ECO repairs the ring inputs' hold without release 1.4's
+guard band. The ECO stage's base is this release.
+
+A clean checkout of commit fdfa550 beside the lock, built by ``make
+signoff SIGNOFF_FLAGS=--record``, ends both levels in SIGNOFF PASS (tile 27
+passed, top 29 passed, lock and goals included) with every own check
+passing, in 36 minutes. RELEASE_RUN_SENTENCE
+
+Against release 1.4 (figures of those runs, run record Release 1.5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - target of release 1.5
+     - release 1.4
+     - release 1.5
+     - met
+   * - core clock period at most 625 ps
+     - 678 ps
+     - 625 ps
+     - yes
+   * - tile power at TT on the workload at most 21.07 mW
+     - 18.502 mW
+     - 20.538 mW
+     - yes
+   * - energy per search at most 480,920 pJ
+     - 458,020 pJ (151.06 mW)
+     - 468,540 pJ (167.64 mW)
+     - yes
+   * - setup at SS at least +15 ps
+     - tile +24.2 ps, top +32.2 ps
+     - tile +18.5 ps, top +22.9 ps
+     - yes
+   * - hold at every corner at least 0
+     - tile +3.7 ps, top +6.3 ps
+     - tile +9.5 ps, top +10.9 ps
+     - yes
+   * - flat setup and hold with joint switching
+     - +17.4 ps, +9.4 ps
+     - +10.8 ps, +10.1 ps
+     - yes
+   * - SLVT share at most 28%, and the project's 18.7%
+     - 14.2%
+     - 15.5%
+     - yes
+   * - drop per level and summed
+     - 0.44%, 0.92%, 1.70%
+     - 0.58%, 1.02%, 2.00%
+     - yes
+   * - insertion and skew
+     - 263 to 295 ps, 11.5 and 31.9 ps
+     - 254 to 292 ps, 14.9 and 38.2 ps
+     - yes
+   * - spares and distance
+     - tile 520, 8.31 um; top 600, 19.09 um
+     - tile 520, 8.31 um; top 600, 19.06 um
+     - yes
+   * - outline goals
+     - tile 4,777.6 um2, top 56,609 um2
+     - the same
+     - yes
+   * - cells within the ceilings
+     - 23,164 and 12,142 synthesized
+     - 24,511 and 12,564 synthesized
+     - yes
+
+Not among the targets: the tile's cell area grew from 3,597.4 to
+3,728.0 um2 and the top's own fell from 2,851.8 to 2,849.4 um2. The top
+has 2,681 hold buffers against 2,833 in release 1.4.
+
 Release 1.4
 -----------
 

@@ -247,6 +247,37 @@ of branches, 29 of 30 mutants over all modules and 20 of 20 in control
 logic. Its one survivor is still the hypothesis gate's inverted ``!rst_n``
 of release 1.1.
 
+Release 1.5
+^^^^^^^^^^^
+
+The RTL and the locked bench are those of release 1.4. Sign-off hands the
+bench the 625 ps period, and the bench's clock, whose half period is
+rounded to its 1 ps precision, runs at 626 ps, which sign-off accepts
+within its 1%. Sign-off's function checks in the record run of release 1.5
+(clean clone of fdfa550):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - bench
+     - coverage, lines and branches
+     - mutants, all and control
+   * - tile (``u_tile_0`` in the top's bench)
+     - 12 of 12 runs
+     - 98.0%, 96.3%
+     - 29 of 30, 18 of 20
+   * - top
+     - 12 of 12 runs
+     - 95.7%, 94.8%
+     - 28 of 30, 16 of 20
+
+The survivors are those of release 1.4 with the same draw: three in the
+tile (the hypothesis and bank gates' reset terms, and ``wrap_b ||
+acc_restart`` stuck at 1) and six at the top. The own checks catch the
+gate survivors (Release 1.4 below), the clock-gate check now including
+``wrap_b``'s ``!= '0`` stuck at 1.
+
 Release 1.4
 ^^^^^^^^^^^
 

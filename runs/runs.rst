@@ -399,3 +399,57 @@ counts tap cells too, and at the top has the tiles' area taken off.
      - n/a
      - not run
      - 2,871.4
+   * - :doc:`017_release_1_5`
+     - tile
+     - release 1.4's final layout timed at 625 ps (``make period-table``)
+     - -35.6
+     - -8,190
+     - not timed
+     - n/a
+     - n/a
+     - 3,597.4
+   * - :doc:`017_release_1_5`
+     - top
+     - release 1.4's final layout timed at 625 ps (``make period-table``)
+     - -32.8
+     - -354
+     - not timed
+     - n/a
+     - n/a
+     - 2,851.8
+   * - :doc:`017_release_1_5`
+     - tile
+     - synthesis at 625 ps, placement at 70% start, side 71.28 um (over the outline goal)
+     - +16.0 (flow)
+     - 0
+     - +1.7 (flow)
+     - n/a
+     - n/a
+     - 3,661 (taps)
+   * - :doc:`017_release_1_5`
+     - tile
+     - whole sign-off at 56a83b6, drop 0.603% on VDD (limit 0.6%) at two abutting leaf clock buffers
+     - +18.7
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 3,727.3
+   * - :doc:`017_release_1_5`
+     - tile
+     - release 1.5 record sign-off at fdfa550
+     - +18.5
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 3,728.0
+   * - :doc:`017_release_1_5`
+     - top
+     - release 1.5 record sign-off at fdfa550
+     - +22.9
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 2,849.4
