@@ -58,9 +58,9 @@ handoff: tile-final tile-abstract top-final top-abstract spares
 # Count of each level's spares and the distance from every logic cell to the
 # nearest cluster, read from the final DEF, and the list of spares (name,
 # master, place) for the hand-off.
-# Release 1.4 holds both to release 1.3's figures (9.6 um and 416 spares in
-# the tile, 19.8 um and 370 at the top), inside the specification's 15 um
-# and 25 um.
+# Releases 1.4 and 1.5 hold both to release 1.3's figures (9.6 um and 416
+# spares in the tile, 19.8 um and 370 at the top), inside the
+# specification's 15 um and 25 um.
 TILE_SPARE_LIST = build/ske_tile/final/ske_tile.spares.csv
 TOP_SPARE_LIST  = $(TOP_RELEASE)/corvus_ske.spares.csv
 
@@ -75,8 +75,8 @@ spares: tile-final top-final
 # SIGNOFF_FLAGS go to both runs. SIGNOFF_FLAGS=--release gives the release
 # runs, which compare their figures with runs/signoff.csv, so the record is
 # written in runs of its own (SIGNOFF_FLAGS=--record).
-# Release 1.4 holds the SLVT share to release 1.3's 18.7%, below the
-# specification's 28%.
+# Releases 1.4 and 1.5 hold the SLVT share to release 1.3's 18.7%, below
+# the specification's 28%.
 SLVT_SHARE_LIMIT = 18.7
 
 signoff: handoff
