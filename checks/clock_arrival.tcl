@@ -1,13 +1,4 @@
-# Arrival of one clock at each of its registers in a final layout at one
-# corner, as the port budget helper that the SDC sources measures it (the
-# propagated arrival midway between early and late, clock gates and macros
-# left out), with the mean, the spread and the register that
-# at_mean_arrival takes as the ports' reference. One corner a session, as
-# sign-off times it. A figure, not a verdict.
-# ARRIVAL_LIBS, ARRIVAL_LEFS: Liberty of the corner and LEF files
-# ARRIVAL_DEF, ARRIVAL_SPEF: the layout and its parasitics at the corner
-# ARRIVAL_SDC: the functional constraints; ARRIVAL_CLOCK: the clock
-# ARRIVAL_CORNER: the corner's name; ARRIVAL_REPORT: the report to write
+# INPUTS
 foreach name {ARRIVAL_LIBS ARRIVAL_LEFS ARRIVAL_DEF ARRIVAL_SPEF ARRIVAL_SDC ARRIVAL_CLOCK ARRIVAL_CORNER ARRIVAL_REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL clock arrival: $name is not set"

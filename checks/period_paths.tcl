@@ -1,10 +1,4 @@
-# Worst path to every failing setup endpoint of one layout at the slow
-# corner, in the functional mode, for checks/period_table.py.
-# PERIOD_SLACK_MAX: report endpoints below this slack in ps instead of 0
-# PERIOD_LIBS, PERIOD_LEFS: Liberty (slow) and LEF files
-# PERIOD_DB or PERIOD_DEF: the layout; PERIOD_SPEF: its parasitics, or empty
-#   for the placement estimate with ideal clocks (a placed database)
-# PERIOD_SDC: the functional constraints; PERIOD_REPORT: the report to write
+# INPUTS
 foreach name {PERIOD_LIBS PERIOD_LEFS PERIOD_SDC PERIOD_REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL period paths: $name is not set"

@@ -1,17 +1,4 @@
-"""Failing setup endpoints of a layout, by unit and path class.
-
-Reads the report of checks/period_paths.tcl (one worst path to each failing
-endpoint, full format with input pins and fanout) and writes one row a
-class: its count, worst slack, and for the worst path the logic depth and
-how much of it is cell delay, wire delay, clock (launch latency less
-capture latency and pessimism credit), external port delay, uncertainty and
-setup time, with the largest fanout on it. A line of the report that is not
-understood stops the script, so that no path is left out unseen.
-
-usage: period_table.py LEVEL REPORT:LABEL [REPORT:LABEL ...] --out TABLE.rst [--note TEXT]
-       LEVEL is tile or top; each LABEL names its report's columns, and
-       the note says which layouts and constraints were timed.
-"""
+"""usage: period_table.py LEVEL REPORT:LABEL [REPORT:LABEL ...] --out TABLE [--note TEXT] [--below PS]"""
 import argparse
 import re
 import sys
