@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 # TARGETS
-TILE_UTILIZATION = 70
+TILE_UTILIZATION = 71  # release 1.5: 69.12 um at the 625 ps area
 CHANNEL = 12.0
 MARGIN_X = 12.0
 MARGIN_Y = 9.0

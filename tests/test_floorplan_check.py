@@ -106,3 +106,16 @@ def test_missing_def_fails(tmp_path):
     result = run_check(tmp_path)
     assert result.returncode == 1
     assert "cannot check" in result.stdout
+
+
+def test_tile_start_other_than_target_fails(tmp_path):
+    config = tmp_path / "config.mk"
+    config.write_text("TILE_CORE_UTILIZATION ?= 70\n")
+    tile = tmp_path / "tile.def"
+    tile.write_text("UNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( 69120 69120 ) ;\n"
+                    "COMPONENTS 0 ;\nEND COMPONENTS\nPINS 0 ;\nEND PINS\nNETS 0 ;\nEND NETS\n")
+    command = [sys.executable, "flow/check_floorplan.py", "--level", "tile", "--tile-def", str(tile),
+               "--tile-settings", str(config)]
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=60)
+    assert result.returncode != 0
+    assert "tile starting utilization is 70, not 71" in result.stdout + result.stderr
