@@ -28,7 +28,11 @@ guard band. The ECO stage's base is this release.
 A clean checkout of commit fdfa550 beside the lock, built by ``make
 signoff SIGNOFF_FLAGS=--record``, ends both levels in SIGNOFF PASS (tile 27
 passed, top 29 passed, lock and goals included) with every own check
-passing, in 36 minutes. RELEASE_RUN_SENTENCE
+passing, in 36 minutes. In the same checkout moved on to b0b0cd0, which
+adds that record, the power tables and the documents and moves the ECO
+stage's base to fdfa550, ``make signoff SIGNOFF_FLAGS=--release`` built no
+stage and passed both levels again (tile 28 passed, top 30 passed, the
+record check included), with every own check passing, in 35 minutes.
 
 Against release 1.4 (figures of those runs, run record Release 1.5):
 

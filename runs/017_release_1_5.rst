@@ -281,6 +281,25 @@ moved. The tile's hold improved because the faster cells of synthesis at
 625 ps left the repair more room, and the top's because the ring no longer
 needs the guard band's buffers.
 
+Release run
+-----------
+
+The same clone, moved on to b0b0cd0 (the record, the power tables, the
+documents and the ECO stage's base at fdfa550), ran ``make signoff
+SIGNOFF_FLAGS=--release`` in 35 minutes. No stage was rebuilt, and both
+levels passed again with the record check (figures within 2% of
+``runs/signoff.csv``):
+
+.. code-block:: text
+
+   SIGNOFF PASS ske_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS corvus_ske: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS ir_sum: worst rail 2.004% of the supply at 1.25 times the workload power over 2 levels, limit 3%
+
+The ECO stage on the unchanged RTL gives the record run's top DEF back
+(``make top-metal-eco-unchanged``: ``PASS metal eco: the RTL of fdfa550
+gives the released top's DEF``).
+
 Timing after
 ------------
 

@@ -453,3 +453,21 @@ counts tap cells too, and at the top has the tiles' area taken off.
      - 0
      - 0
      - 2,849.4
+   * - :doc:`017_release_1_5`
+     - tile
+     - release 1.5 release sign-off at b0b0cd0, no stage rebuilt
+     - +18.5
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 3,728.0
+   * - :doc:`017_release_1_5`
+     - top
+     - release 1.5 release sign-off at b0b0cd0, no stage rebuilt
+     - +22.9
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 2,849.4
