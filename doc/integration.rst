@@ -132,8 +132,10 @@ released layout by the metal-only ECO stage of the level that holds it:
    masks are made.
 
 Release 1.3 was made this way on release 1.2 (run record Release 1.3).
-Release 1.4 is a full build from synthesis, and the stage's base is release
-1.4 (``ECO_BASE_COMMIT``). On the unchanged RTL the patch is empty and the
+Releases 1.4 and 1.5 are full builds from synthesis, and the stage's base
+is release 1.5, commit fdfa550 (``ECO_BASE_COMMIT``). A metal-only change
+of the 1.475 GHz part starts from release 1.4's checkout, whose stage has
+1.4 as its base. On the unchanged RTL the patch is empty and the
 stage gives the released top's DEF byte for byte, which CI checks at every
 landing (``make top-metal-eco-unchanged``). ``checks/gds_layers.py`` lists
 the layers in which two GDS files differ, for the mask order. The stage was
