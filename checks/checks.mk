@@ -290,3 +290,20 @@ clock-arrival:
 	  ARRIVAL_REPORT=$(ARRIVAL_WORK)/$(ARRIVAL_CLOCK).$(corner).rpt SIGNOFF_MODE=func $(PNR) checks/clock_arrival.tcl > $$log 2>&1 \
 	  && grep -h '^clock arrival' $$log \
 	  || { grep -h '^FAIL\|^Error\|^\[ERROR' $$log; echo "FAIL clock arrival $(corner): see $$log"; exit 1; };)
+
+# TILE AREA TABLE
+# Cell area of the tile by unit and cell class, at synthesis and after
+# placement repair, with the registers of each group counted. Figures only,
+# no verdict.
+AREA_BUILD ?= build
+AREA_OUT   ?= runs/area
+AREA_LABEL ?= current
+AREA_CORE  ?= 4777.5744
+
+.PHONY: area-table
+area-table: tile-place
+	@mkdir -p $(AREA_OUT)
+	@python3 checks/area_table.py $(AREA_OUT)/ske_tile.$(AREA_LABEL).rst \
+	  --stage synthesis $(AREA_BUILD)/ske_tile/synth/ske_tile.v \
+	  --stage "after placement repair" $(AREA_BUILD)/ske_tile/place/ske_tile.v \
+	  --lef $(LEF_FILES) --core $(AREA_CORE) --commit "$$(git rev-parse --short HEAD)"

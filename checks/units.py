@@ -145,6 +145,8 @@ def read_level(level, path, macro_paths=()):
                 raise netlist.NetlistError(f"{path}: {instance.name} is a {instance.cell}, whose netlist was not given")
         else:
             pins = directions.get(netlist.cell_function(instance.cell))
+            if pins is None and netlist.PHYSICAL_ONLY.match(netlist.cell_function(instance.cell)):
+                pins = {}
             if pins is None:
                 raise netlist.NetlistError(f"{path}:{instance.line}: unknown cell {instance.cell}")
         driven = []
@@ -183,7 +185,7 @@ def inputs_of(module, directions, macro_pins, wanted):
     """(instance, [(pin, net)]) for the pins of one direction of every instance."""
     for instance in module.instances:
         pins = macro_pins.get(instance.cell) if not netlist.kit_cell(instance.cell) \
-            else directions.get(netlist.cell_function(instance.cell))
+            else directions.get(netlist.cell_function(instance.cell), {})
         yield instance.name, [(pin, net) for pin, nets in instance.pins.items()
                               if pins.get(pin) == wanted for net in nets]
 
