@@ -2,12 +2,20 @@
 """Holds each level's placed DEF and flow settings to the floorplan and scan targets."""
 
 import argparse
+import os
 import re
 import sys
 from pathlib import Path
 
 # TARGETS
-TILE_UTILIZATION = 71  # release 1.5: 69.12 um at the 625 ps area
+# The start counts every cell of the floorplan, scan flops and spares
+# included, taps and endcaps left out, over the core.
+TILE_START_LIMIT = 68.0
+TILE_SIDE = 69.12
+TOP_SIZE = (336.48, 168.24)
+START_PENDING_KEY = "tile_start_utilization"
+EXCLUDED_FROM_START = re.compile(r"^TAPCELL")
+KIT_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
 CHANNEL = 12.0
 MARGIN_X = 12.0
 MARGIN_Y = 9.0
@@ -168,17 +176,56 @@ def check_chains(design, chain_count, through, errors):
 
 # TILE
 def check_tile(design, settings, errors):
-    if settings.get("TILE_CORE_UTILIZATION") != str(TILE_UTILIZATION):
-        errors.append(f"tile starting utilization is {settings.get('TILE_CORE_UTILIZATION')}, not {TILE_UTILIZATION}")
+    if settings.get("TILE_CORE_SIDE") != f"{TILE_SIDE:.2f}":
+        errors.append(f"tile side setting is {settings.get('TILE_CORE_SIDE')}, not {TILE_SIDE:.2f}")
     x0, y0, x1, y1 = design.die
-    if abs((x1 - x0) - (y1 - y0)) > 1e-6:
-        errors.append(f"tile outline {x1 - x0:.3f} x {y1 - y0:.3f} um is not square")
+    if abs((x1 - x0) - TILE_SIDE) > 1e-6 or abs((y1 - y0) - TILE_SIDE) > 1e-6:
+        errors.append(f"tile outline {x1 - x0:.3f} x {y1 - y0:.3f} um is not {TILE_SIDE} x {TILE_SIDE} um")
     for name, pin in design.pins.items():
         number = layer_number(pin["layer"])
         if number is not None and number > TILE_TOP_LAYER:
             errors.append(f"tile pin {name} is on {pin['layer']}, above M{TILE_TOP_LAYER}")
     check_layers(design, TILE_TOP_LAYER, set(), errors)
     check_chains(design, TILE_CHAINS, {}, errors)
+
+
+def start_utilization(design, sizes):
+    """Percent of the die that the floorplan's cells take, taps and endcaps left out."""
+    area = 0.0
+    for name, (master, _, _) in design.components.items():
+        if EXCLUDED_FROM_START.match(master):
+            continue
+        if master not in sizes:
+            raise ValueError(f"no LEF size for {master} ({name})")
+        width, height = sizes[master]
+        area += width * height
+    if not design.components:
+        raise ValueError("the floorplan holds no cells")
+    x0, y0, x1, y1 = design.die
+    return area, 100.0 * area / ((x1 - x0) * (y1 - y0))
+
+
+def pending_rows(path):
+    rows = {}
+    if path and Path(path).exists():
+        for line in Path(path).read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                key, _, reason = line.strip().partition(" ")
+                rows[key] = reason.strip()
+    return rows
+
+
+def check_start(design, sizes, pending, errors, opens):
+    area, percent = start_utilization(design, sizes)
+    figure = f"tile starts at {percent:.1f}% ({area:.1f} um2 of cells with scan flops and spares)"
+    listed = START_PENDING_KEY in pending
+    if percent > TILE_START_LIMIT + 1e-9:
+        message = f"{figure}, above {TILE_START_LIMIT}%"
+        (opens if listed else errors).append(message)
+    else:
+        print(f"tile start: {figure}, within {TILE_START_LIMIT}%")
+        if listed:
+            errors.append(f"{figure}, within {TILE_START_LIMIT}%, but {START_PENDING_KEY} is still on the pending list")
 
 
 # TOP
@@ -189,6 +236,8 @@ def check_top(design, settings, tile_size, errors):
     width, height = x1 - x0, y1 - y0
     if abs(width - 2 * height) > 1e-6:
         errors.append(f"top outline {width:.3f} x {height:.3f} um is not 2:1")
+    if abs(width - TOP_SIZE[0]) > 1e-6 or abs(height - TOP_SIZE[1]) > 1e-6:
+        errors.append(f"top outline {width:.3f} x {height:.3f} um is not {TOP_SIZE[0]} x {TOP_SIZE[1]} um")
     edge = tile_size[0]
     if abs(tile_size[0] - tile_size[1]) > 1e-6:
         errors.append(f"tile {tile_size[0]} x {tile_size[1]} um is not square")
@@ -264,7 +313,11 @@ def check_layers(design, top_layer, power_only, errors):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--tile-def", default="build/ske_tile/place/ske_tile.def")
+    parser.add_argument("--tile-floorplan-def", default="build/ske_tile/floorplan/ske_tile.def")
     parser.add_argument("--tile-settings", nargs="+", default=["flow/ske_tile/config.mk", "flow/ske_tile/rules.mk"])
+    parser.add_argument("--cell-lef", nargs="+", default=[os.path.join(KIT_LEF, f"asap7sc7p5t_28_{vt}_1x_220121a.lef")
+                                                          for vt in ("L", "R", "SL")])
+    parser.add_argument("--pending", default="tb/pending")
     parser.add_argument("--top-def", default="build/corvus_ske/place/3_place.def")
     parser.add_argument("--top-settings", default="flow/corvus_ske/config.mk")
     parser.add_argument("--tile-lef", default="build/ske_tile/abstract/ske_tile.lef")
@@ -272,11 +325,16 @@ def main():
     args = parser.parse_args()
 
     errors = []
+    opens = []
     try:
         if args.level in ("tile", "both"):
             tile_errors = []
+            tile_opens = []
             check_tile(Def(args.tile_def), tile_settings(args.tile_settings), tile_errors)
+            check_start(Def(args.tile_floorplan_def), lef_sizes(args.cell_lef), pending_rows(args.pending),
+                        tile_errors, tile_opens)
             errors += [f"tile: {error}" for error in tile_errors]
+            opens += [f"tile: {item}" for item in tile_opens]
         if args.level in ("top", "both"):
             size = lef_sizes([args.tile_lef]).get("ske_tile")
             if size is None:
@@ -290,9 +348,14 @@ def main():
 
     for error in errors:
         print(f"FAIL: {error}")
+    for item in opens:
+        print(f"OPEN: {item} ({START_PENDING_KEY} on the pending list)")
     if errors:
         return 1
-    print(f"PASS: floorplan and scan targets of {args.level}")
+    if opens:
+        print(f"OPEN: floorplan and scan targets of {args.level} met but for the pending items above")
+    else:
+        print(f"PASS: floorplan and scan targets of {args.level}")
     return 0
 
 

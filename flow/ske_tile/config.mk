@@ -1,11 +1,12 @@
 # FLOORPLAN
-# The locked outline goal (4,860 um2) allows a side of 32 steps, 69.12 um.
-# Release 1.5's synthesis at 625 ps grew the cell area with scan flops from
-# 3,367.5 um2 (release 1.4 at 678 ps) to 3,497.5 um2, which at 70% rounds up
-# to 33 steps (71.28 um, over the outline goal). At 71% it rounds to 32
-# steps, so the tile starts at 73.2% of its 69.12 um side.
-TILE_CORE_UTILIZATION ?= 71
-TILE_CORE_SIZE_STEP   ?= 2.16
+# The tile is square at 69.12 um, 32 steps of 2.16 um (each a whole number of
+# rows, sites and M1 to M5 tracks), within the locked outline goal of
+# 4,860 um2. The side is set here, not derived from the cell area, because
+# a smaller netlist would otherwise shrink the tile and the top and still
+# pass the outline goals. At the specification's start of 68% the tile holds
+# at most 3,248.8 um2 of cells, scan flops and spares included.
+TILE_CORE_SIDE      ?= 69.12
+TILE_CORE_SIZE_STEP ?= 2.16
 
 # PLACEMENT
 TILE_PLACE_DENSITY ?= 0.76

@@ -11,21 +11,11 @@ proc port_bits {pattern} {
 }
 
 # CORE SIZE
-# The cell area counts every flop as its scan twin. The side is a whole
-# number of steps, each a whole number of rows, sites and M1 to M5 tracks.
-set cell_area 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
-        set master [[ord::get_db] findMaster "SDFHx${drive}_ASAP7_75t_$vt"]
-    }
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
-}
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set side $::env(CORE_SIDE)
 set step $::env(CORE_SIZE_STEP)
-set side [expr {round(sqrt($cell_area / $utilization) / $step) * $step}]
-puts [format "tile: cell area %.1f um2 with scan flops, side %.2f um, utilization %.1f%%" \
-    $cell_area $side [expr {100.0 * $cell_area / ($side * $side)}]]
+if {abs($side / $step - round($side / $step)) > 1e-6} {
+    error "tile side $side um is not a whole number of $step um steps"
+}
 
 initialize_floorplan -die_area "0 0 $side $side" -core_area "0 0 $side $side" -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)
@@ -72,6 +62,20 @@ for {set column 0} {$column < $spare_columns} {incr column} {
     }
 }
 puts "tile: [spare_clusters $spare_centres $spare_mix 2] spare cells in [llength $spare_centres] clusters"
+
+# STARTING UTILIZATION
+# Every cell that enters placement, scan flops and spares included, taps and
+# endcaps left out.
+set cell_area 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match TAPCELL* [$master getName]]} {
+        continue
+    }
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+puts [format "tile: cell area %.1f um2 with scan flops and spares, side %.2f um, starting utilization %.1f%%" \
+    $cell_area $side [expr {100.0 * $cell_area / ($side * $side)}]]
 
 # PINS
 # Every pin is on the spine edge (north). Inputs lie west of the clock and
@@ -121,3 +125,4 @@ place_pins -hor_layers M4 -ver_layers $pin_layer -corner_avoidance 1.0
 file mkdir $::env(STAGE_DIR)/reports
 report_design_area > $::env(STAGE_DIR)/reports/area.rpt
 write_db $::env(STAGE_DIR)/ske_tile.odb
+write_def $::env(STAGE_DIR)/ske_tile.def

@@ -36,7 +36,7 @@ include flow/ske_tile/config.mk
 # Every stage reads the settings below from the environment, as ORFS
 # variables, and writes its database to its own folder.
 TILE_LAYOUT_ENV = DESIGN_NAME=ske_tile SDC_FILE=$(TILE_SDC) TILE_SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) \
-	CORE_UTILIZATION=$(TILE_CORE_UTILIZATION) CORE_SIZE_STEP=$(TILE_CORE_SIZE_STEP) \
+	CORE_SIDE=$(TILE_CORE_SIDE) CORE_SIZE_STEP=$(TILE_CORE_SIZE_STEP) \
 	PLACE_DENSITY=$(TILE_PLACE_DENSITY)
 TILE_LAYOUT_SETTINGS  = $(TILE_LAYOUT_ENV) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(LEF_FILES) $(DONT_USE_CELLS)
 TILE_COMMON_SCRIPTS   = flow/common/load.tcl flow/common/scan.tcl flow/common/grid.tcl flow/common/spares.tcl
