@@ -43,8 +43,7 @@ the RTL now takes that size (:doc:`003_tile_placement_h5`). The
 sign-off estimate in ``signoff/ske_tile.limits.toml`` (80,000 cells) is far
 above either.
 
-The synthesis WNS is the estimate of the layout that synthesis reports
-(FLOW-040). Its worst paths run from the score registers of
+The synthesis WNS is the estimate of the layout that synthesis reports. Its worst paths run from the score registers of
 ``ske_tile_report`` to the ``score_*`` outputs, which have half the period
 outside. Placement meets them (see :doc:`002_tile_placement`).
 

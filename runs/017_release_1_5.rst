@@ -134,10 +134,12 @@ before any RTL change. Its estimate missed 625 ps by 8 ps, as it missed
 678 ps by 8 ps in release 1.4, and the placed tile met the period with
 +14.1 ps, so no class needed a new stage:
 
+Synthesis gave 24,511 cells, 3,316 of them registers, in 3,255.8 um2,
+and its layout estimate missed 625 ps by 8 ps (the synthesis log's lines
+are in the tools' notes, Log excerpts). Placement and routing then read:
+
 .. code-block:: text
 
-   Note: [FLOW-040] 24511 cells, 3316 of them registers, area 3255.8; the clock
-   of 625 ps is missed by 8 ps, by an estimate of the layout
    tile: worst slack max 14.11            (placement, 69.12 um)
    tile: detailed_route: worst slack max 15.43
 
