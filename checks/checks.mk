@@ -307,3 +307,31 @@ area-table: tile-place
 	  --stage synthesis $(AREA_BUILD)/ske_tile/synth/ske_tile.v \
 	  --stage "after placement repair" $(AREA_BUILD)/ske_tile/place/ske_tile.v \
 	  --lef $(LEF_FILES) --core $(AREA_CORE) --commit "$$(git rev-parse --short HEAD)"
+
+# FLOW AND SIGN-OFF TIMING OF THE TILE
+# The worst setup endpoints of the tile's final layout at the slow corner,
+# timed by the router's timer with the flow's parasitics and again with
+# those of a sign-off run, beside sign-off's own slack of each endpoint
+# (checks/timing_compare.py). COMPARE_SIGNOFF is that run's folder.
+COMPARE_SIGNOFF ?= build/signoff/ske_tile
+COMPARE_WORK    ?= $(CHECKS_WORK)/compare
+COMPARE_COUNT   ?= 20
+# Paths timed in each session, enough to hold the worst endpoints of both.
+COMPARE_PATHS   ?= 400
+COMPARE_LABEL   ?= current
+COMPARE_ENV = COMPARE_LIBS='$(SLOW_LIB_FILES)' COMPARE_DB=build/ske_tile/final/ske_tile.odb COMPARE_SDC=$(TILE_SDC) \
+	COMPARE_PATHS=$(COMPARE_PATHS)
+
+.PHONY: timing-compare
+timing-compare:
+	@mkdir -p $(COMPARE_WORK)
+	@for source in flow signoff; do \
+	  if [ $$source = flow ]; then spef=build/ske_tile/final/ske_tile.slow.spef; else spef=$(COMPARE_SIGNOFF)/parasitics/SS.spef; fi; \
+	  $(COMPARE_ENV) COMPARE_SPEF=$$spef COMPARE_REPORT=$(COMPARE_WORK)/$$source.rpt \
+	  $(PNR) checks/timing_compare.tcl > $(COMPARE_WORK)/$$source.log 2>&1 \
+	  && grep -h '^timing compare' $(COMPARE_WORK)/$$source.log \
+	  || { grep -h '^FAIL\|^Error\|^\[ERROR' $(COMPARE_WORK)/$$source.log; echo "FAIL timing compare: see $(COMPARE_WORK)/$$source.log"; exit 1; }; \
+	done
+	@python3 checks/timing_compare.py $(COMPARE_WORK)/flow.rpt $(COMPARE_WORK)/signoff.rpt \
+	  $(COMPARE_SIGNOFF)/timing/func/SS/sta.tsv --out runs/timing/ske_tile.compare.$(COMPARE_LABEL).rst \
+	  --count $(COMPARE_COUNT) --commit "$$(git rev-parse --short HEAD)"
