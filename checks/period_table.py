@@ -5,7 +5,8 @@ import sys
 
 TILE_HYPOTHESIS = re.compile(r"^gen_hyp\[(\d+)\]\.u_hypothesis\.(\w+)")
 TILE_FIELDS = [
-    ("FIR products", {"prod_even", "prod_odd"}),
+    ("FIR products", {"tree_sum_even", "tree_carry_even", "low_carry_even",
+                      "tree_sum_odd", "tree_carry_odd", "low_carry_odd"}),
     ("FIR recombination", {"qf_even", "qf_odd"}),
     ("square-law terms", {"square_even", "square_odd", "q_square_diff"}),
     ("lag-one terms", {"q_lag_diff", "qf_step", "qf_last", "qf_even_late"}),

@@ -80,16 +80,96 @@ module ske_hypothesis (
     end
   end
 
-  // FILTER PRODUCTS
+  // FILTER TREE
+  // The partial products of a sample's four products are reduced to a
+  // carry-save pair by rows of full adders, so that synthesis keeps the pair in
+  // front of the register. Each tap is recoded in radix-4 Booth digits. A
+  // digit's row holds its selected sample, inverted when the digit is negative,
+  // with an inverted sign bit, and its negation carry goes into the next row's
+  // free low bits. The last digits' carries are counted apart from the samples
+  // and join the second level. The sign corrections of the sixteen rows and the
+  // rounding half add up to one constant (2^18 - 2^16 - 2^14 - 2^12 - 2^10 +
+  // 2^5), which joins the third level. Both take a level's free place, so the
+  // tree stays six levels deep.
+  localparam int          TREE_LEVELS   = 6;
+  localparam int          TREE_ROWS [7] = '{16, 12, 9, 6, 4, 3, 2};
+  localparam logic [17:0] TREE_CONSTANT = 18'h2ac20;
+
+  function automatic logic [1:0][17:0] filter_tree(input logic [3:0][7:0] coefs,
+                                                   input logic [3:0][7:0] samples);
+    logic [17:0] rows [16];
+    logic [17:0] next [16];
+    logic [8:0]  coef;
+    logic [8:0]  flipped;
+    logic        one;
+    logic        two;
+    logic [3:0]  negative;
+    logic [2:0]  last_carries;
+
+    // Digit rows, by digit and then by product
+    last_carries = '0;
+    for (int k = 0; k < 4; k++) begin
+      coef = {coefs[k], 1'b0};
+      for (int m = 0; m < 4; m++) begin
+        one         = coef[2*m+1] ^ coef[2*m];
+        two         = (coef[2*m+2] & !coef[2*m+1] & !coef[2*m]) | (!coef[2*m+2] & coef[2*m+1] & coef[2*m]);
+        negative[m] = coef[2*m+2] & !(coef[2*m+1] & coef[2*m]);
+        flipped     = {samples[k][7], samples[k]} ^ {9{negative[m]}};
+        rows[4*m+k] = 18'({!((one & flipped[8]) | (two & flipped[7])),
+                           ({8{one}} & flipped[7:0]) | ({8{two}} & {flipped[6:0], negative[m]})}) << (2*m);
+        if (m > 0) begin
+          rows[4*m+k][2*m-2] = negative[m-1];
+        end
+      end
+      last_carries = last_carries + 3'(negative[3]);
+    end
+
+    // Rows of 3:2 compressors
+    for (int level = 0; level < TREE_LEVELS; level++) begin
+      if (level == 1) begin
+        rows[11] = 18'(last_carries) << 6;
+      end
+      if (level == 2) begin
+        rows[8] = TREE_CONSTANT;
+      end
+      next = '{default: '0};
+      for (int group = 0; group < TREE_ROWS[level] / 3; group++) begin
+        next[2*group]   = rows[3*group] ^ rows[3*group+1] ^ rows[3*group+2];
+        next[2*group+1] = ((rows[3*group] & rows[3*group+1]) | (rows[3*group+2] & (rows[3*group] | rows[3*group+1]))) << 1;
+      end
+      for (int rest = 0; rest < TREE_ROWS[level] % 3; rest++) begin
+        next[2*(TREE_ROWS[level]/3)+rest] = rows[3*(TREE_ROWS[level]/3)+rest];
+      end
+      rows = next;
+    end
+    return {rows[1], rows[0]};
+  endfunction
+
+  // Bits below the rounding point are added here, and only their carry goes on.
+  logic [1:0][17:0] tree_even;
+  logic [1:0][17:0] tree_odd;
+  logic [6:0]       low_even;
+  logic [6:0]       low_odd;
+  logic [11:0]      tree_sum_even;
+  logic [11:0]      tree_carry_even;
+  logic             low_carry_even;
+  logic [11:0]      tree_sum_odd;
+  logic [11:0]      tree_carry_odd;
+  logic             low_carry_odd;
+
   // Sample 2b takes Q[2b-k] and sample 2b+1 takes Q[2b+1-k] on tap k.
-  logic signed [15:0] prod_even [4];
-  logic signed [15:0] prod_odd  [4];
+  assign tree_even = filter_tree(taps, {q_window[0], q_window[1], q_window[2], q_window[3]});
+  assign tree_odd  = filter_tree(taps, {q_window[1], q_window[2], q_window[3], q_window[4]});
+  assign low_even  = 7'(tree_even[0][5:0]) + 7'(tree_even[1][5:0]);
+  assign low_odd   = 7'(tree_odd[0][5:0]) + 7'(tree_odd[1][5:0]);
 
   always_ff @(posedge gated_clk) begin
-    for (int k = 0; k < 4; k++) begin
-      prod_even[k] <= signed'(taps[k]) * signed'(q_window[3-k]);
-      prod_odd[k]  <= signed'(taps[k]) * signed'(q_window[4-k]);
-    end
+    tree_sum_even   <= tree_even[0][17:6];
+    tree_carry_even <= tree_even[1][17:6];
+    low_carry_even  <= low_even[6];
+    tree_sum_odd    <= tree_odd[0][17:6];
+    tree_carry_odd  <= tree_odd[1][17:6];
+    low_carry_odd   <= low_odd[6];
   end
 
   // FILTER SUM, ROUNDING AND SATURATION
@@ -98,8 +178,8 @@ module ske_hypothesis (
   logic signed [9:0]  qf_even;
   logic signed [9:0]  qf_odd;
 
-  assign round_even = 12'((18'(prod_even[0]) + 18'(prod_even[1]) + 18'(prod_even[2]) + 18'(prod_even[3]) + 18'sd32) >>> 6);
-  assign round_odd  = 12'((18'(prod_odd[0]) + 18'(prod_odd[1]) + 18'(prod_odd[2]) + 18'(prod_odd[3]) + 18'sd32) >>> 6);
+  assign round_even = tree_sum_even + tree_carry_even + 12'(low_carry_even);
+  assign round_odd  = tree_sum_odd + tree_carry_odd + 12'(low_carry_odd);
 
   always_ff @(posedge gated_clk) begin
     qf_even <= saturate(round_even);
