@@ -8,7 +8,7 @@ TILE_FIELDS = [
     ("FIR products", {"tree_sum_even", "tree_carry_even", "low_carry_even",
                       "tree_sum_odd", "tree_carry_odd", "low_carry_odd"}),
     ("FIR recombination", {"qf_even", "qf_odd"}),
-    ("square-law terms", {"square_even", "square_odd", "q_square_diff"}),
+    ("square-law terms", {"qf_odd_late", "q_square_diff"}),
     ("lag-one terms", {"q_lag_diff", "qf_step", "qf_last", "qf_even_late"}),
     ("tone sums", {"tone_a", "tone_b"}),
     ("accumulator loops", {"acc_a", "acc_b"}),

@@ -17,7 +17,7 @@ TILE_COEFFICIENTS = re.compile(
 HYPOTHESIS = re.compile(r"^gen_hyp\[(\d+)\]\.u_hypothesis\.(\w+)$")
 FILTER = {"tree_sum_even", "tree_carry_even", "low_carry_even", "tree_sum_odd", "tree_carry_odd", "low_carry_odd",
           "qf_even", "qf_odd"}
-ACCUMULATOR = re.compile(r"^(square_\w+|qf_last|qf_even_late|qf_step|q_square_diff|q_lag_diff|tone_\w+|acc_\w+)$")
+ACCUMULATOR = re.compile(r"^(square_\w+|qf_last|qf_even_late|qf_odd_late|qf_step|q_square_diff|q_lag_diff|tone_\w+|acc_\w+)$")
 
 TILE_UNITS = (["front"] + [f"hyp{h} {part}" for h in range(5) for part in ("FIR", "accumulators")]
               + ["magnitude", "report", "coefficient registers", "clock gates", "clock tree", "other"])

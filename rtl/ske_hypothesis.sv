@@ -188,12 +188,12 @@ module ske_hypothesis (
 
   // SQUARES AND LAG DIFFERENCE
   // The lag terms of a beat combine as Qf[2b]*Qf[2b-1] - Qf[2b+1]*Qf[2b],
-  // which is one product Qf[2b] * (Qf[2b-1] - Qf[2b+1]).
+  // which is one product Qf[2b] * (Qf[2b-1] - Qf[2b+1]). Both samples are held
+  // for one stage, and the difference of their squares is formed from there.
   logic signed [9:0]  qf_last;        // Qf of the last sample of the previous beat
   logic signed [9:0]  qf_before;
-  logic        [18:0] square_even;
-  logic        [18:0] square_odd;
   logic signed [9:0]  qf_even_late;
+  logic signed [9:0]  qf_odd_late;
   logic signed [10:0] qf_step;
 
   assign qf_before = qf_first ? 10'sd0 : qf_last;
@@ -205,9 +205,8 @@ module ske_hypothesis (
   end
 
   always_ff @(posedge gated_clk) begin
-    square_even  <= 19'(qf_even * qf_even);
-    square_odd   <= 19'(qf_odd * qf_odd);
     qf_even_late <= qf_even;
+    qf_odd_late  <= qf_odd;
     qf_step      <= 11'(qf_before) - 11'(qf_odd);
   end
 
@@ -216,7 +215,7 @@ module ske_hypothesis (
   logic signed [20:0] q_lag_diff;
 
   always_ff @(posedge gated_clk) begin
-    q_square_diff <= signed'({1'b0, square_even}) - signed'({1'b0, square_odd});
+    q_square_diff <= 20'(qf_even_late * qf_even_late) - 20'(qf_odd_late * qf_odd_late);
     q_lag_diff    <= qf_even_late * qf_step;
   end
 

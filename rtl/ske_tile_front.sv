@@ -153,18 +153,16 @@ module ske_tile_front #(
     end
   end
 
-  // I SQUARES AND STEPS
+  // I STEPS
   logic signed [7:0]  i_now_even;
   logic signed [7:0]  i_now_odd;
   logic signed [7:0]  i_prev_even;
   logic signed [7:0]  i_prev_odd;
-  logic        [14:0] square_now_even;
-  logic        [14:0] square_now_odd;
-  logic        [14:0] square_prev_odd;
   logic signed [8:0]  step_odd;     // I[2b-1] - I[2b+1]
   logic signed [8:0]  step_even;    // I[2b-2] - I[2b]
   logic signed [7:0]  i_even_late;
   logic signed [7:0]  i_odd_late;
+  logic signed [7:0]  i_next_late;  // I[2b+1]
 
   assign i_now_odd   = i_window[3];
   assign i_now_even  = i_window[2];
@@ -172,13 +170,11 @@ module ske_tile_front #(
   assign i_prev_even = i_window[0];
 
   always_ff @(posedge clk) begin
-    square_now_even <= 15'(i_now_even * i_now_even);
-    square_now_odd  <= 15'(i_now_odd * i_now_odd);
-    square_prev_odd <= 15'(i_prev_odd * i_prev_odd);
-    step_odd        <= 9'(i_prev_odd) - 9'(i_now_odd);
-    step_even       <= 9'(i_prev_even) - 9'(i_now_even);
-    i_even_late     <= i_now_even;
-    i_odd_late      <= i_prev_odd;
+    step_odd    <= 9'(i_prev_odd) - 9'(i_now_odd);
+    step_even   <= 9'(i_prev_even) - 9'(i_now_even);
+    i_even_late <= i_now_even;
+    i_odd_late  <= i_prev_odd;
+    i_next_late <= i_now_odd;
   end
 
   // I TERMS FOR DELAYS 0 AND 1
@@ -189,8 +185,8 @@ module ske_tile_front #(
   logic signed [15:0] lag_diff_0;
   logic signed [15:0] lag_diff_1;
   always_ff @(posedge clk) begin
-    square_diff_0 <= signed'({1'b0, square_now_even}) - signed'({1'b0, square_now_odd});
-    square_diff_1 <= signed'({1'b0, square_prev_odd}) - signed'({1'b0, square_now_even});
+    square_diff_0 <= 16'(i_even_late * i_even_late) - 16'(i_next_late * i_next_late);
+    square_diff_1 <= 16'(i_odd_late * i_odd_late) - 16'(i_even_late * i_even_late);
     lag_diff_0    <= 16'(i_even_late * step_odd);
     lag_diff_1    <= 16'(i_odd_late * step_even);
   end
