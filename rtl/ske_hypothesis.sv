@@ -211,12 +211,13 @@ module ske_hypothesis (
   end
 
   // Q TONE TERMS
+  // The lag product lies within +-512 * 1023, so 20 bits hold it.
   logic signed [19:0] q_square_diff;
-  logic signed [20:0] q_lag_diff;
+  logic signed [19:0] q_lag_diff;
 
   always_ff @(posedge gated_clk) begin
     q_square_diff <= 20'(qf_even_late * qf_even_late) - 20'(qf_odd_late * qf_odd_late);
-    q_lag_diff    <= qf_even_late * qf_step;
+    q_lag_diff    <= 20'(qf_even_late * qf_step);
   end
 
   // STAGE 6 FLAGS
@@ -258,7 +259,7 @@ module ske_hypothesis (
       tone_b <= '0;
     end else begin
       tone_a <= q_square_diff + 20'(i_square_scaled);
-      tone_b <= q_lag_diff + 21'(i_lag_scaled);
+      tone_b <= 21'(q_lag_diff) + 21'(i_lag_scaled);
     end
   end
 
