@@ -163,7 +163,7 @@ def test_static_registers_bad_activity(tmp_path):
 # SLVT REPORT
 def slvt_tile(extra_slvt):
     chain = ["q1"] + [f"m{k}" for k in range(extra_slvt)]
-    cells = [r"  SDFHx1_ASAP7_75t_L \gen_hyp[0].u_hypothesis.prod_even[0]$_DFF_P_  (.CLK(clk), .D(n1), .SE(a), .SI(a), .QN(q1));",
+    cells = [r"  SDFHx1_ASAP7_75t_L \gen_hyp[0].u_hypothesis.tree_sum_even[0]$_DFF_P_  (.CLK(clk), .D(n1), .SE(a), .SI(a), .QN(q1));",
              r"  SDFHx1_ASAP7_75t_L \u_magnitude.root[0]$_DFF_P_  (.CLK(clk), .D(n2), .SE(a), .SI(a), .QN(q2));",
              f"  INVx1_ASAP7_75t_SL _1_ (.A({chain[-1]}), .Y(n1));",
              "  INVx1_ASAP7_75t_R _2_ (.A(q2), .Y(n2));"]
@@ -174,8 +174,8 @@ def slvt_tile(extra_slvt):
 def slvt_slack(names, slack):
     rows = ["instance\tcell\tslack_ps\tstartpoint\tendpoint"]
     for name, cell in names:
-        rows.append(f"{name}\t{cell}\t{slack}\tgen_hyp[0].u_hypothesis.prod_even[0]$_DFF_P_/QN\t"
-                    "gen_hyp[0].u_hypothesis.prod_even[0]$_DFF_P_/D")
+        rows.append(f"{name}\t{cell}\t{slack}\tgen_hyp[0].u_hypothesis.tree_sum_even[0]$_DFF_P_/QN\t"
+                    "gen_hyp[0].u_hypothesis.tree_sum_even[0]$_DFF_P_/D")
     return "\n".join(rows) + "\n"
 
 
