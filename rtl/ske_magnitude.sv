@@ -17,9 +17,11 @@ module ske_magnitude #(
 
   // The square unit forms x = a^2 + b^2 three multiplier bits a cycle, and
   // the root unit takes two root bits of x a cycle while the square unit goes
-  // on with the next hypothesis. A root takes 16 cycles, so the last score is
-  // written 16 * HYPS_PER_TILE + 14 cycles after start.
-  localparam int LAST = HYPS_PER_TILE - 1;
+  // on with the next hypothesis. The last score is held
+  // ske_pkg::magnitude_cycles(HYPS_PER_TILE) cycles after start.
+  localparam int LAST         = HYPS_PER_TILE - 1;
+  localparam int SQUARE_STEPS = ske_pkg::SQUARE_STEPS;
+  localparam int ROOT_STEPS   = ske_pkg::ROOT_STEPS;
 
   // CLOCK GATE
   logic gated_clk;
@@ -119,8 +121,8 @@ module ske_magnitude #(
       square_step  <= '0;
     end else if (square_run) begin
       square_step  <= square_step + 4'd1;
-      square_run   <= square_step != 4'd11;
-      square_ready <= square_step == 4'd11;
+      square_run   <= square_step != 4'(SQUARE_STEPS - 1);
+      square_ready <= square_step == 4'(SQUARE_STEPS - 1);
     end else if (root_take) begin
       square_ready <= 1'b0;
     end
@@ -226,7 +228,7 @@ module ske_magnitude #(
       root_hyp  <= square_hyp;
     end else if (root_busy) begin
       root_step <= root_step + 4'd1;
-      root_busy <= root_step != 4'd14;
+      root_busy <= root_step != 4'(ROOT_STEPS - 1);
     end
   end
 
@@ -247,7 +249,7 @@ module ske_magnitude #(
   // SCORES
   always_ff @(posedge gated_clk) begin
     for (int h = 0; h < HYPS_PER_TILE; h++) begin
-      if (root_busy && root_step == 4'd14 && root_hyp == 3'(h)) begin
+      if (root_busy && root_step == 4'(ROOT_STEPS - 1) && root_hyp == 3'(h)) begin
         scores[h] <= next_root;
       end
     end

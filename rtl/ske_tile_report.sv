@@ -16,10 +16,11 @@ module ske_tile_report #(
 );
 
   // Cycles from the last beat in the input register to the first score of
-  // tile 0 on the output pins. The last score is written 16 * H + 21 cycles
-  // after that beat (drain 7, magnitude 16 * H + 14), which is 101 at the
-  // largest size of 5, so 104 serves every size.
-  localparam int SCORE_DELAY = 104;
+  // tile 0 on the output pins. The front's beat pipeline starts the
+  // magnitude unit DRAIN_CYCLES after that beat, and the slot opens once the
+  // unit's last score is held, so a slower unit moves the slot with it.
+  localparam int DRAIN_CYCLES = 7;
+  localparam int SCORE_DELAY  = DRAIN_CYCLES + ske_pkg::magnitude_cycles(HYPS_PER_TILE) + 1;
 
   // SLOT TIMING
   // The wait count is loaded with the distance to the slot and the slot
