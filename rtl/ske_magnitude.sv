@@ -37,22 +37,16 @@ module ske_magnitude #(
   );
 
   // OPERANDS
-  // The longest window keeps |A| and |B| at most 2^33, so a and b fit 32 bits.
-  // The operands of the next hypothesis are formed a cycle ahead, so the
-  // square unit starts one cycle after start.
-  logic        start_late;
+  // The longest window keeps |A| and |B| at most 2^33, so a and b fit 32
+  // bits. They are formed from the accumulators as the square unit loads,
+  // and the accumulators hold until every score is sent.
   logic [2:0]  square_hyp;
   logic [2:0]  next_hyp;
-  logic [31:0] staged_a;
-  logic [31:0] staged_b;
   logic [39:0] select_a;
   logic [39:0] select_b;
-  logic [31:0] magnitude_a;
-  logic [31:0] magnitude_b;
+  logic        select_enabled;
   logic [31:0] operand_a;
   logic [31:0] operand_b;
-  logic        load_square;
-  logic        select_enabled;
 
   always_comb begin
     select_a       = '0;
@@ -67,15 +61,8 @@ module ske_magnitude #(
     end
   end
 
-  assign magnitude_a = 32'((select_a[39] ? -select_a : select_a) >> 2);
-  assign magnitude_b = 32'((select_b[39] ? -select_b : select_b) >> 2);
-  assign operand_a   = select_enabled ? magnitude_a : 32'd0;
-  assign operand_b   = select_enabled ? magnitude_b : 32'd0;
-
-  always_ff @(posedge gated_clk) begin
-    staged_a <= operand_a;
-    staged_b <= operand_b;
-  end
+  assign operand_a = select_enabled ? 32'((select_a[39] ? -select_a : select_a) >> 2) : 32'd0;
+  assign operand_b = select_enabled ? 32'((select_b[39] ? -select_b : select_b) >> 2) : 32'd0;
 
   // SQUARE UNIT
   logic        square_run;     // digit products in progress
@@ -91,22 +78,15 @@ module ske_magnitude #(
   logic [32:0] square_low;
   logic [36:0] square_sum;
   logic [5:0]  next_digit_base;
+  logic        load_square;
   logic        root_take;
   logic        root_busy;
 
   assign root_take       = square_ready && !root_busy;
-  assign load_square     = start_late || (root_take && (square_hyp != 3'(LAST)));
-  assign next_hyp        = (square_run || square_ready) ? square_hyp + 3'd1 : 3'd0;
+  assign load_square     = start || (root_take && (square_hyp != 3'(LAST)));
+  assign next_hyp        = start ? 3'd0 : square_hyp + 3'd1;
   assign next_digit_base = 6'(square_step + 4'd1) * 6'd3;
   assign square_sum      = 37'(square_high) + 37'(partial_a) + 37'(partial_b);
-
-  always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
-      start_late <= 1'b0;
-    end else begin
-      start_late <= start;
-    end
-  end
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -117,7 +97,7 @@ module ske_magnitude #(
     end else if (load_square) begin
       square_run   <= 1'b1;
       square_ready <= 1'b0;
-      square_hyp   <= start_late ? 3'd0 : square_hyp + 3'd1;
+      square_hyp   <= next_hyp;
       square_step  <= '0;
     end else if (square_run) begin
       square_step  <= square_step + 4'd1;
@@ -134,10 +114,10 @@ module ske_magnitude #(
   // beside the multiplication in one cycle.
   always_ff @(posedge gated_clk) begin
     if (load_square) begin
-      mult_a      <= staged_a;
-      mult_b      <= staged_b;
-      digit_a     <= staged_a[2:0];
-      digit_b     <= staged_b[2:0];
+      mult_a      <= operand_a;
+      mult_b      <= operand_b;
+      digit_a     <= operand_a[2:0];
+      digit_b     <= operand_b[2:0];
       square_high <= '0;
     end else if (square_run) begin
       digit_a <= next_digit_base < 6'd32 ? 3'(mult_a >> next_digit_base) : 3'd0;
@@ -218,7 +198,7 @@ module ske_magnitude #(
   assign next_root = {root[29:0], digit};
 
   always_ff @(posedge gated_clk) begin
-    if (!rst_n || start_late) begin
+    if (!rst_n || start) begin
       root_busy <= 1'b0;
       root_step <= '0;
       root_hyp  <= '0;
@@ -255,6 +235,6 @@ module ske_magnitude #(
     end
   end
 
-  assign busy = start_late || square_run || square_ready || root_busy;
+  assign busy = square_run || square_ready || root_busy;
 
 endmodule

@@ -13,7 +13,7 @@ package ske_pkg;
   // Cycles from the magnitude unit's start to the cycle in which its last
   // score is first held. The tile's score slot is derived from it.
   function automatic int magnitude_cycles(int hyps);
-    return SQUARE_STEPS + 2 + (ROOT_STEPS + 1) * hyps;
+    return SQUARE_STEPS + 1 + (ROOT_STEPS + 1) * hyps;
   endfunction
 
 endpackage
