@@ -15,10 +15,10 @@ module ske_magnitude #(
   output logic [HYPS_PER_TILE-1:0][31:0] scores
 );
 
-  // The square unit forms x = a^2 + b^2 three multiplier bits a cycle, and
-  // the root unit takes two root bits of x a cycle while the square unit goes
-  // on with the next hypothesis. The last score is held
-  // ske_pkg::magnitude_cycles(HYPS_PER_TILE) cycles after start.
+  // The square unit forms x = a^2 + b^2 with one multiplier, five bits of a
+  // and then the same five bits of b. The root unit takes two root bits of x
+  // a cycle while the square unit goes on with the next hypothesis. The last
+  // score is held ske_pkg::magnitude_cycles(HYPS_PER_TILE) cycles after start.
   localparam int LAST         = HYPS_PER_TILE - 1;
   localparam int SQUARE_STEPS = ske_pkg::SQUARE_STEPS;
   localparam int ROOT_STEPS   = ske_pkg::ROOT_STEPS;
@@ -65,28 +65,32 @@ module ske_magnitude #(
   assign operand_b = select_enabled ? 32'((select_b[39] ? -select_b : select_b) >> 2) : 32'd0;
 
   // SQUARE UNIT
+  // Even step 2i adds a * a_i and odd step 2i + 1 adds b * b_i, where a_i is
+  // bits 5i + 4 to 5i of a. After each odd step the five low bits of the sum
+  // are final and move to square_low.
   logic        square_run;     // digit products in progress
   logic        square_ready;   // x waits for the root unit
   logic [3:0]  square_step;
   logic [31:0] mult_a;
   logic [31:0] mult_b;
-  logic [2:0]  digit_a;
-  logic [2:0]  digit_b;
-  logic [34:0] partial_a;
-  logic [34:0] partial_b;
-  logic [33:0] square_high;
-  logic [32:0] square_low;
-  logic [36:0] square_sum;
-  logic [5:0]  next_digit_base;
+  logic [31:0] multiplicand;
+  logic [4:0]  digit;
+  logic [4:0]  next_digit;
+  logic [3:0]  next_step;
+  logic [36:0] square_high;
+  logic [34:0] square_low;
+  logic [37:0] square_sum;
   logic        load_square;
   logic        root_take;
   logic        root_busy;
 
-  assign root_take       = square_ready && !root_busy;
-  assign load_square     = start || (root_take && (square_hyp != 3'(LAST)));
-  assign next_hyp        = start ? 3'd0 : square_hyp + 3'd1;
-  assign next_digit_base = 6'(square_step + 4'd1) * 6'd3;
-  assign square_sum      = 37'(square_high) + 37'(partial_a) + 37'(partial_b);
+  assign root_take    = square_ready && !root_busy;
+  assign load_square  = start || (root_take && (square_hyp != 3'(LAST)));
+  assign next_hyp     = start ? 3'd0 : square_hyp + 3'd1;
+  assign next_step    = square_step + 4'd1;
+  assign next_digit   = 5'({3'd0, next_step[0] ? mult_b : mult_a} >> (6'(next_step[3:1]) * 6'd5));
+  assign multiplicand = square_step[0] ? mult_b : mult_a;
+  assign square_sum   = 38'(square_high) + 38'(multiplicand) * 38'(digit);
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -100,7 +104,7 @@ module ske_magnitude #(
       square_hyp   <= next_hyp;
       square_step  <= '0;
     end else if (square_run) begin
-      square_step  <= square_step + 4'd1;
+      square_step  <= next_step;
       square_run   <= square_step != 4'(SQUARE_STEPS - 1);
       square_ready <= square_step == 4'(SQUARE_STEPS - 1);
     end else if (root_take) begin
@@ -108,33 +112,27 @@ module ske_magnitude #(
     end
   end
 
-  // Step s forms the products of digit s (s = 0 to 10) and adds those of
-  // digit s - 1 (s = 1 to 11), whose three low bits are final. The two
-  // products are added in the next step, because their sum does not fit
-  // beside the multiplication in one cycle.
   always_ff @(posedge gated_clk) begin
     if (load_square) begin
       mult_a      <= operand_a;
       mult_b      <= operand_b;
-      digit_a     <= operand_a[2:0];
-      digit_b     <= operand_b[2:0];
+      digit       <= operand_a[4:0];
       square_high <= '0;
     end else if (square_run) begin
-      digit_a <= next_digit_base < 6'd32 ? 3'(mult_a >> next_digit_base) : 3'd0;
-      digit_b <= next_digit_base < 6'd32 ? 3'(mult_b >> next_digit_base) : 3'd0;
-      partial_a <= 35'(mult_a) * 35'(digit_a);
-      partial_b <= 35'(mult_b) * 35'(digit_b);
-      if (square_step != 4'd0) begin
-        square_high <= square_sum[36:3];
-        square_low  <= {square_sum[2:0], square_low[32:3]};
+      digit <= next_digit;
+      if (square_step[0]) begin
+        square_high <= 37'(square_sum[37:5]);
+        square_low  <= {square_sum[4:0], square_low[34:5]};
+      end else begin
+        square_high <= square_sum[36:0];
       end
     end
   end
 
   // ROOT UNIT
-  // Radix-4 digit recurrence. The root q, the remainder and u = 3q + 1 are
+  // Radix-4 root_digit recurrence. The root q, the remainder and u = 3q + 1 are
   // kept so that the three trial subtractions 8q + 1, 16q + 4 and 24q + 9 run
-  // side by side. The first digit comes from the top four bits at load.
+  // side by side. The first root_digit comes from the top four bits at load.
   logic [2:0]  root_hyp;
   logic [3:0]  root_step;
   logic [59:0] radicand;
@@ -151,12 +149,12 @@ module ske_magnitude #(
   logic [38:0] trial_2;
   logic [38:0] trial_3;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [1:0]  digit;
+  logic [1:0]  root_digit;
   logic [33:0] next_remainder;
   logic [33:0] next_root_3p1;
   logic [31:0] next_root;
 
-  assign top_bits = square_high[30:27];
+  assign top_bits = square_high[28:25];
 
   always_comb begin
     if (top_bits >= 4'd9) begin
@@ -177,25 +175,25 @@ module ske_magnitude #(
 
   always_comb begin
     if (!trial_3[38]) begin
-      digit          = 2'd3;
+      root_digit          = 2'd3;
       next_remainder = 34'(trial_3);
       next_root_3p1  = {root_3p1[31:0] + 32'd1, 2'b10};
     end else if (!trial_2[38]) begin
-      digit          = 2'd2;
+      root_digit          = 2'd2;
       next_remainder = 34'(trial_2);
       next_root_3p1  = {root_3p1[31:0], 2'b11};
     end else if (!trial_1[38]) begin
-      digit          = 2'd1;
+      root_digit          = 2'd1;
       next_remainder = 34'(trial_1);
       next_root_3p1  = {root_3p1[31:0], 2'b00};
     end else begin
-      digit          = 2'd0;
+      root_digit          = 2'd0;
       next_remainder = 34'(shifted);
       next_root_3p1  = {root_3p1[31:0] - 32'd1, 2'b01};
     end
   end
 
-  assign next_root = {root[29:0], digit};
+  assign next_root = {root[29:0], root_digit};
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n || start) begin
@@ -214,7 +212,7 @@ module ske_magnitude #(
 
   always_ff @(posedge gated_clk) begin
     if (root_take) begin
-      radicand  <= {square_high[26:0], square_low};
+      radicand  <= {square_high[24:0], square_low};
       remainder <= 34'(top_bits - 4'(first_digit) * 4'(first_digit));
       root      <= 32'(first_digit);
       root_3p1  <= 34'(first_digit) * 34'd3 + 34'd1;

@@ -7,7 +7,7 @@ package ske_pkg;
   // MAGNITUDE TIMING
   // The square of the next hypothesis runs while the root of the current
   // one does, so SQUARE_STEPS must not exceed ROOT_STEPS.
-  localparam int SQUARE_STEPS = 12;   // three bits of a and of b a step
+  localparam int SQUARE_STEPS = 14;   // five bits of a, then of b, a step
   localparam int ROOT_STEPS   = 15;   // two root bits a step after the first two
 
   // Cycles from the magnitude unit's start to the cycle in which its last
