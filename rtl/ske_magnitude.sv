@@ -130,29 +130,22 @@ module ske_magnitude #(
   end
 
   // ROOT UNIT
-  // Radix-4 root_digit recurrence. The root q, the remainder and u = 3q + 1 are
-  // kept so that the three trial subtractions 8q + 1, 16q + 4 and 24q + 9 run
-  // side by side. The first root_digit comes from the top four bits at load.
+  // Non-restoring recurrence, two root bits a cycle. A negative remainder
+  // adds 4q + 3 in the next iteration instead of subtracting 4q + 1, so each
+  // iteration is a single addition. The first two bits come from the top
+  // four bits of x at load. The remainder lies within -(2q + 1) to 2q and
+  // fits 35 bits, so the sums are kept to 35 bits.
   logic [2:0]  root_hyp;
   logic [3:0]  root_step;
   logic [59:0] radicand;
-  logic [33:0] remainder;
+  logic [34:0] remainder;
   logic [31:0] root;
-  logic [33:0] root_3p1;
   logic [3:0]  top_bits;
   logic [1:0]  first_digit;
-  logic [37:0] shifted;
-  // Only the sign and the low 34 bits of a trial are read, because a
-  // remainder never exceeds 2q.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [38:0] trial_1;
-  logic [38:0] trial_2;
-  logic [38:0] trial_3;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [1:0]  root_digit;
-  logic [33:0] next_remainder;
-  logic [33:0] next_root_3p1;
-  logic [31:0] next_root;
+  logic [34:0] remainder_1;
+  logic [34:0] remainder_2;
+  logic [31:0] root_1;
+  logic [31:0] root_2;
 
   assign top_bits = square_high[28:25];
 
@@ -168,32 +161,12 @@ module ske_magnitude #(
     end
   end
 
-  assign shifted = {remainder, radicand[59:56]};
-  assign trial_1 = {1'b0, shifted} - {4'd0, root, 3'b001};
-  assign trial_2 = {1'b0, shifted} - {3'd0, root, 4'b0100};
-  assign trial_3 = {1'b0, shifted} - {2'd0, root_3p1, 3'b001};
-
-  always_comb begin
-    if (!trial_3[38]) begin
-      root_digit          = 2'd3;
-      next_remainder = 34'(trial_3);
-      next_root_3p1  = {root_3p1[31:0] + 32'd1, 2'b10};
-    end else if (!trial_2[38]) begin
-      root_digit          = 2'd2;
-      next_remainder = 34'(trial_2);
-      next_root_3p1  = {root_3p1[31:0], 2'b11};
-    end else if (!trial_1[38]) begin
-      root_digit          = 2'd1;
-      next_remainder = 34'(trial_1);
-      next_root_3p1  = {root_3p1[31:0], 2'b00};
-    end else begin
-      root_digit          = 2'd0;
-      next_remainder = 34'(shifted);
-      next_root_3p1  = {root_3p1[31:0] - 32'd1, 2'b01};
-    end
-  end
-
-  assign next_root = {root[29:0], root_digit};
+  assign remainder_1 = {remainder[32:0], radicand[59:58]}
+                     + {!remainder[34], root ^ {32{!remainder[34]}}, 2'b11};
+  assign root_1      = {root[30:0], !remainder_1[34]};
+  assign remainder_2 = {remainder_1[32:0], radicand[57:56]}
+                     + {!remainder_1[34], root_1 ^ {32{!remainder_1[34]}}, 2'b11};
+  assign root_2      = {root_1[30:0], !remainder_2[34]};
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n || start) begin
@@ -213,14 +186,12 @@ module ske_magnitude #(
   always_ff @(posedge gated_clk) begin
     if (root_take) begin
       radicand  <= {square_high[24:0], square_low};
-      remainder <= 34'(top_bits - 4'(first_digit) * 4'(first_digit));
+      remainder <= 35'(top_bits - 4'(first_digit) * 4'(first_digit));
       root      <= 32'(first_digit);
-      root_3p1  <= 34'(first_digit) * 34'd3 + 34'd1;
     end else if (root_busy) begin
       radicand  <= {radicand[55:0], 4'd0};
-      remainder <= next_remainder;
-      root      <= next_root;
-      root_3p1  <= next_root_3p1;
+      remainder <= remainder_2;
+      root      <= root_2;
     end
   end
 
@@ -228,7 +199,7 @@ module ske_magnitude #(
   always_ff @(posedge gated_clk) begin
     for (int h = 0; h < HYPS_PER_TILE; h++) begin
       if (root_busy && root_step == 4'(ROOT_STEPS - 1) && root_hyp == 3'(h)) begin
-        scores[h] <= next_root;
+        scores[h] <= root_2;
       end
     end
   end
