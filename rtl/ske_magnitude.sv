@@ -196,14 +196,19 @@ module ske_magnitude #(
   end
 
   // SCORES
+  // The last hypothesis keeps its score in the root register, which holds
+  // until the next pass loads it.
+  logic [LAST-1:0][31:0] early_scores;
+
   always_ff @(posedge gated_clk) begin
-    for (int h = 0; h < HYPS_PER_TILE; h++) begin
+    for (int h = 0; h < LAST; h++) begin
       if (root_busy && root_step == 4'(ROOT_STEPS - 1) && root_hyp == 3'(h)) begin
-        scores[h] <= root_2;
+        early_scores[h] <= root_2;
       end
     end
   end
 
-  assign busy = square_run || square_ready || root_busy;
+  assign scores = {root, early_scores};
+  assign busy   = square_run || square_ready || root_busy;
 
 endmodule
