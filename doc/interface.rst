@@ -410,5 +410,8 @@ Tile ports
 A tile stores a coefficient word when ``coef_index`` lies in
 ``tile_id * H`` to ``tile_id * H + H - 1``. After the beat with
 ``stream_last`` enters a tile, the tile sends its H scores on H consecutive
-cycles starting ``SCORE_DELAY + tile_id * H`` cycles later, where SCORE_DELAY
-is a constant of the RTL. The top ORs the eight return buses together.
+cycles starting ``SCORE_DELAY + tile_id * H`` cycles later. SCORE_DELAY is
+a constant of the RTL, derived from the magnitude unit's timing in
+``ske_pkg``: the drain of 7 cycles, the 16 * H + 15 cycles from the
+magnitude unit's start to its last score, and one more, which gives 103 at
+H = 5. The top ORs the eight return buses together.
