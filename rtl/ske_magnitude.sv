@@ -135,6 +135,9 @@ module ske_magnitude #(
   // iteration is a single addition. The first two bits come from the top
   // four bits of x at load. The remainder lies within -(2q + 1) to 2q and
   // fits 35 bits, so the sums are kept to 35 bits.
+  // The second iteration is summed for both signs of the first, as three
+  // operands from registers, and the sign of the first picks one. Chaining
+  // the two additions left the tile's worst path at the slow corner.
   logic [2:0]  root_hyp;
   logic [3:0]  root_step;
   logic [59:0] radicand;
@@ -142,9 +145,16 @@ module ske_magnitude #(
   logic [31:0] root;
   logic [3:0]  top_bits;
   logic [1:0]  first_digit;
+  logic [34:0] shifted;
+  logic [34:0] operand_1;
+  // Only the sign of the first sum is read.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [34:0] remainder_1;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        negative_1;
+  logic [34:0] remainder_if_positive;
+  logic [34:0] remainder_if_negative;
   logic [34:0] remainder_2;
-  logic [31:0] root_1;
   logic [31:0] root_2;
 
   assign top_bits = square_high[28:25];
@@ -161,12 +171,18 @@ module ske_magnitude #(
     end
   end
 
-  assign remainder_1 = {remainder[32:0], radicand[59:58]}
-                     + {!remainder[34], root ^ {32{!remainder[34]}}, 2'b11};
-  assign root_1      = {root[30:0], !remainder_1[34]};
-  assign remainder_2 = {remainder_1[32:0], radicand[57:56]}
-                     + {!remainder_1[34], root_1 ^ {32{!remainder_1[34]}}, 2'b11};
-  assign root_2      = {root_1[30:0], !remainder_2[34]};
+  assign shifted     = {remainder[32:0], radicand[59:58]};
+  assign operand_1   = {!remainder[34], root ^ {32{!remainder[34]}}, 2'b11};
+  assign remainder_1 = shifted + operand_1;
+  assign negative_1  = remainder_1[34];
+
+  assign remainder_if_positive = {shifted[32:0], radicand[57:56]} + {operand_1[32:0], 2'b00}
+                               + {1'b1, ~root[30:0], 3'b011};
+  assign remainder_if_negative = {shifted[32:0], radicand[57:56]} + {operand_1[32:0], 2'b00}
+                               + {1'b0, root[30:0], 3'b011};
+
+  assign remainder_2 = negative_1 ? remainder_if_negative : remainder_if_positive;
+  assign root_2      = {root[29:0], !negative_1, !remainder_2[34]};
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n || start) begin
