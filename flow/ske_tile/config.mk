@@ -32,13 +32,16 @@ TILE_CTS_OPTIONS        ?=
 TILE_CLOCK_BUFFER_PADDING ?= 10
 
 # REPAIR MARGINS
-# Setup 5 ps, which the spare clusters' obstacles take from the routed
-# paths. The SLVT cells that this margin adds end on 18 ps of slack or more,
-# but leakage at TT is 0.05 mW of the tile's workload power, so the Vt mix
-# (flow/common/platform.mk) and this margin cost no power worth the release's
-# setup target. Hold 5 ps, since flat timing reads hold inside a tile 4 to
-# 6 ps worse than alone. Its buffers draw about 1% of the tile's power.
-TILE_SETUP_SLACK_MARGIN ?= 5
+# Setup 12 ps, the release's sign-off goal of 15 ps less the smallest
+# difference between the router's timing and sign-off's on the tile's 20
+# worst endpoints (+2.7 ps in release 1.5, +4.6 ps at the worst endpoint of
+# release 1.6). The router's extraction reads about 12% more net
+# capacitance than sign-off's on the same DEF (make timing-compare), so a
+# path that the router repairs to 12 ps ends at 15 ps or more in sign-off.
+# Hold 5 ps, since flat timing reads hold inside a tile 4 to 6 ps worse than
+# alone, and the router's hold read within 1 ps of sign-off's in release
+# 1.5.
+TILE_SETUP_SLACK_MARGIN ?= 12
 TILE_HOLD_SLACK_MARGIN  ?= 5
 
 # ROUTING
