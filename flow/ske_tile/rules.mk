@@ -108,6 +108,23 @@ $(TILE_ROUTED): $(TILE_DIR)/route/inputs.sha
 
 tile-route: $(TILE_ROUTED)
 
+# VT RECOVERY
+# SLVT cells with slack to spare become LVT on the routed database, timed
+# with the routing stage's extracted parasitics.
+TILE_VT = $(TILE_DIR)/vt/ske_tile.odb
+
+$(TILE_DIR)/vt/inputs.sha: $(TILE_ROUTED) FORCE
+	$(call content_stamp,$@,$(TILE_ROUTED) $(TILE_DIR)/route/ske_tile.spef $(TILE_SDC) flow/common/load.tcl flow/ske_tile/vt.tcl,$(TILE_BACKEND_SETTINGS))
+
+$(TILE_VT): $(TILE_DIR)/vt/inputs.sha
+	@echo "vt recovery of ske_tile"
+	@$(TILE_LAYOUT_ENV) $(TILE_BACKEND_ENV) INPUT_DB=$(TILE_ROUTED) INPUT_SPEF=$(TILE_DIR)/route/ske_tile.spef STAGE_DIR=$(TILE_DIR)/vt \
+	$(PNR) -log $(TILE_DIR)/vt/vt.log flow/ske_tile/vt.tcl > /dev/null 2>&1 \
+	|| { tail -20 $(TILE_DIR)/vt/vt.log; exit 1; }
+	@grep "^tile:" $(TILE_DIR)/vt/vt.log
+
+tile-vt: $(TILE_VT)
+
 # FINAL
 # Netlist, DEF, parasitics of each corner and the GDS, merged from the DEF
 # and the kit's cell layouts.
@@ -116,12 +133,12 @@ TILE_FINAL_ENV  = PHYSICAL_CELLS='TAPCELL* DECAP* FILLER*' SPEF_CORNERS='slow fa
 TILE_GDS_PYTHON ?= $(PYTHON_EXE)
 TILE_GDS_ENV    = GDS_LEF_FILES='$(TECH_LEF) $(LEF_FILES)' GDS_CELL_FILES='$(GDS_FILES)'
 
-$(TILE_DIR)/final/inputs.sha: $(TILE_ROUTED) FORCE
-	$(call content_stamp,$@,$(TILE_ROUTED) $(TILE_SDC) flow/common/load.tcl flow/ske_tile/final.tcl flow/ske_tile/gds.py,$(TILE_BACKEND_SETTINGS) $(TILE_FINAL_ENV) $(TILE_GDS_ENV))
+$(TILE_DIR)/final/inputs.sha: $(TILE_VT) FORCE
+	$(call content_stamp,$@,$(TILE_VT) $(TILE_SDC) flow/common/load.tcl flow/ske_tile/final.tcl flow/ske_tile/gds.py,$(TILE_BACKEND_SETTINGS) $(TILE_FINAL_ENV) $(TILE_GDS_ENV))
 
 $(TILE_FINAL): $(TILE_DIR)/final/inputs.sha
 	@echo "final views of ske_tile"
-	@$(TILE_LAYOUT_ENV) $(TILE_BACKEND_ENV) $(TILE_FINAL_ENV) INPUT_DB=$(TILE_ROUTED) STAGE_DIR=$(TILE_DIR)/final \
+	@$(TILE_LAYOUT_ENV) $(TILE_BACKEND_ENV) $(TILE_FINAL_ENV) INPUT_DB=$(TILE_VT) STAGE_DIR=$(TILE_DIR)/final \
 	$(PNR) -log $(TILE_DIR)/final/final.log flow/ske_tile/final.tcl > /dev/null 2>&1 \
 	|| { tail -20 $(TILE_DIR)/final/final.log; exit 1; }
 	@grep "^tile:" $(TILE_DIR)/final/final.log
@@ -169,7 +186,7 @@ tile-signoff: $(TILE_FINAL) $(TILE_ABSTRACT)
 
 .PHONY: tile-signoff
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-equiv tile-abstract tile-picture
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-vt tile-final tile-equiv tile-abstract tile-picture
 
 # A script of one's own on a saved stage: make tile-script SCRIPT=x.tcl STAGE=place
 STAGE ?= place
