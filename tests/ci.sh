@@ -50,6 +50,7 @@ step model_sweep python3 model/sweep.py --quick
 step reset_from_x checks/reset_x.sh
 step clock_gates checks/clock_gates.sh
 step accumulators checks/accumulators.sh
+step filter_taps checks/filter_taps.sh
 
 # RTL, BENCH, COVERAGE AND MUTANTS
 step signoff_top_function signoff_run build/ci/signoff_top_function signoff/corvus_ske.toml --only lock,design,bench,coverage,mutants
