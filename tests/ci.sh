@@ -51,6 +51,7 @@ step reset_from_x checks/reset_x.sh
 step clock_gates checks/clock_gates.sh
 step accumulators checks/accumulators.sh
 step filter_taps checks/filter_taps.sh
+step score_slot checks/score_slot.sh
 
 # RTL, BENCH, COVERAGE AND MUTANTS
 step signoff_top_function signoff_run build/ci/signoff_top_function signoff/corvus_ske.toml --only lock,design,bench,coverage,mutants
