@@ -450,3 +450,100 @@ Release 1.4 review
        reference from the run's own terms and low bits.
      - Clock-gate check, which fails on the mutant (40 of 80 gates off the
        reference), in CI and in ``make signoff``.
+
+Release 1.6 datapath review
+---------------------------
+
+The review was made on the RTL of commit 8a66e97, the Booth tree of the
+filter, the squares moved into the stage of their difference and the
+smaller magnitude unit, by working cases through it and running them in
+own checks, the tile's synthesis and placement and the bench's workload
+run. The filter, the tone sums, the score and the slot were found exact at
+every case below, so the rows are risks, gaps in the checks and records
+that no longer match the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DP-01
+     - The change undoes the split of DR-08. The sixteen Booth rows of a
+       sample are reduced to a pair in one stage, and the squares of Q and
+       I are formed in the stage of their difference. The placed tile at
+       SS meets 625 ps by +14.96 ps (release 1.5: +14.11 ps), but its ten
+       worst setup paths all end in these stages (``square_diff_1``
+       +14.96 ps, ``tree_carry_even`` +15.21 ps, ``q_square_diff``
+       +15.65 ps, ``tree_sum_even`` +16.07 ps), and the layout estimate of
+       synthesis misses the clock by 29 ps where release 1.5 missed it by
+       8 ps. DR-08's fix column no longer describes the RTL.
+     - medium
+     - Carry the tile through routing and sign-off before the change is
+       released, and hold setup at +15 ps or more at SS. If it misses, the
+       six-bit add of the low bits moves into the next stage (the pair's
+       bits 5:0 registered) and the squares of I return to their own
+       stage. DR-08 is amended to name the stages that the RTL has.
+     - Tile synthesis and placement at 8a66e97 (22,263 cells and
+       2,909.2 um2 against 24,511 and 3,255.8 um2, worst setup +14.96 ps).
+       Routing, ``make period-table`` and sign-off were not run in this
+       review.
+   * - DP-02
+     - The locked bench compares only the skew word, loads only table
+       taps (tap sums of at most 181/128, so Qf never saturates), runs
+       only H = 5 and never reaches sums of 2^33. The Booth digit -2 (tap
+       bits 100) decoded as 0 in one hypothesis survived it, as did the
+       saturation limit mutants of seeds 5 and 6 (Verification).
+     - medium
+     - Two own checks in CI. ``filter_taps`` compares every hypothesis's
+       Qf and sums with the specification's formulas over all 256 values
+       of every tap and both saturation limits. ``score_slot`` compares
+       every slot score at H = 2 to 5 with floor(sqrt(a^2 + b^2)) of the
+       current pass, with ``|A|`` and ``|B|`` of 2^33, 0 and disabled hypotheses.
+     - ``checks/filter_taps.sh`` passes, and fails with 3,342 mismatches
+       on the Booth mutant (hypothesis 2 only), 1,117 with the low limit
+       returned as -511 and 288 with the high limit compared with 507. ``checks/score_slot.sh`` passes, and fails with
+       SCORE_DELAY H cycles short and with a first root digit of 3 from top
+       bits of 8. The bench's workload run passes in 4,470 cycles.
+   * - DP-03
+     - ``ske_pkg::magnitude_cycles`` paces the unit by ROOT_STEPS + 1 and
+       holds only by a comment that SQUARE_STEPS does not exceed
+       ROOT_STEPS. With SQUARE_STEPS = 17 (and a wider step counter) the
+       pace is 18 cycles, the last score is held 18 H + 16 cycles after
+       start, and tile 0 reads it after 17 H + 17. At H = 5 the last
+       hypothesis sends a root 4 cycles before its last iteration.
+     - low
+     - Pace the formula by the larger of the two step counts plus one, or
+       stop elaboration in ``ske_magnitude`` when SQUARE_STEPS exceeds
+       ROOT_STEPS.
+     - ``checks/score_slot.sh``, which fails on any slot that opens before
+       the last score of its pass is held. The case does not arise at the
+       current step counts.
+   * - DP-04
+     - DRAIN_CYCLES = 7 in the report is a literal, while the front's beat
+       flags (``stage_valid[7:2]`` and ``window_end``) set the cycle in
+       which the magnitude unit starts. Tile 0 reads its last score H - 1
+       cycles after it is first held, so at H = 2 a second stage added to
+       the hypothesis datapath, with the flags lengthened to match, makes
+       hypothesis 1 send an unfinished root.
+     - low
+     - One drain constant in ``ske_pkg``, used by the front's flags and by
+       the report, or the slot counted from ``window_end`` instead of the
+       last beat.
+     - ``checks/score_slot.sh`` at H = 2. The case does not arise at the
+       current pipeline.
+   * - DP-05
+     - ``tb/pending`` holds a second row, ``tile_start_utilization`` at
+       74.7% of release 1.5's netlist, while the README says that its one
+       row is the lock's. At 8a66e97 the placed tile starts at 66.3%
+       (3,166.4 um2 with scan flops and spares), and the floorplan check
+       fails because the row is still listed.
+     - medium
+     - Retire the row in the lock's next revision, after the tile is
+       routed at this start, and bring the README's sentence on the
+       pending list in line with it.
+     - ``python3 flow/check_floorplan.py --level tile`` (CI step
+       ``floorplan_check``), which fails today.
