@@ -89,6 +89,9 @@ signoff: handoff
 	checks/reset_x.sh
 	checks/clock_gates.sh
 	checks/accumulators.sh
+	checks/filter_taps.sh
+	checks/score_slot.sh
+	python3 flow/check_floorplan.py --level both
 	python3 checks/ir_sum.py
 	$(MAKE) ir-maps
 

@@ -60,6 +60,16 @@ min = 0.015
 figure = "hold_slack_ns"
 min = 0.0
 
+# RELEASE 1.6, area recovery
+# The final utilization (every cell but fill) must fall by at least as many
+# points as the start, less one. Release 1.5 started at 74.7% and ended at
+# 78.5%; release 1.6 starts at 66.3%, so the final may be at most
+# 78.5 - (74.7 - 66.3) + 1 = 71.1%, held here at 71.0%. The start itself is
+# held at 68% by the floorplan check, since sign-off has no such figure.
+[[goal]]
+figure = "utilisation_pct"
+max = 71.0
+
 [power]
 workload = "test=workload"
 from_ns = "power_from_ns"
