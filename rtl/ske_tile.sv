@@ -52,6 +52,7 @@ module ske_tile #(
   logic                     late_first;
   logic                     window_end;
   logic                     last_taken;
+  logic [5:0]               first_index;
 
   ske_tile_front #(
     .HYPS_PER_TILE (HYPS_PER_TILE)
@@ -79,7 +80,8 @@ module ske_tile #(
     .late_valid    (late_valid),
     .late_first    (late_first),
     .window_end    (window_end),
-    .last_taken    (last_taken)
+    .last_taken    (last_taken),
+    .first_index   (first_index)
   );
 
   // HYPOTHESES
@@ -131,7 +133,7 @@ module ske_tile #(
   ) u_report (
     .clk         (clk),
     .rst_n       (reset_n),
-    .tile_id     (tile_id),
+    .first_index (first_index),
     .scan_en     (scan_en),
     .last_taken  (last_taken),
     .scores      (scores),

@@ -29,7 +29,8 @@ module ske_tile_front #(
   output logic                               late_valid,     // stage 5
   output logic                               late_first,
   output logic                               window_end,     // the last beat is in the accumulators
-  output logic                               last_taken      // the last beat is in the input register
+  output logic                               last_taken,     // the last beat is in the input register
+  output logic [5:0]                         first_index     // hypothesis index of the tile's first
 );
 
   // INPUT REGISTERS
@@ -222,8 +223,7 @@ module ske_tile_front #(
   // bank's clock gate opens on the next edge. The tile's first index is
   // registered, because tile_id arrives with a spine input's budget and the
   // clock gates' enables have no time for it. The pin is static, so the
-  // register takes it in reset and holds it.
-  logic [5:0] first_index;
+  // register takes it in reset and holds it. The score slot reads it too.
   logic [5:0] local_index;
 
   always_ff @(posedge coef_clk) begin

@@ -4,7 +4,7 @@ module ske_tile_report #(
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
-  input  logic [2:0]                     tile_id,
+  input  logic [5:0]                     first_index,  // from the front's register
   input  logic                           scan_en,
 
   input  logic                           last_taken,   // the last beat is in the input register
@@ -26,7 +26,6 @@ module ske_tile_report #(
   // The wait count is loaded with the distance to the slot and the slot
   // opens when it reaches one. Score k leaves its register in cycle
   // SCORE_DELAY + tile_id * H + k after the last beat.
-  logic [5:0]  first_index;
   logic [7:0]  wait_count;
   logic        waiting;
   logic        sending;
@@ -35,7 +34,6 @@ module ske_tile_report #(
   logic [2:0]  slot_hyp;
   logic [31:0] slot_score;
 
-  assign first_index = 6'(tile_id) * 6'(HYPS_PER_TILE);
   assign in_slot     = sending || (waiting && wait_count == 8'd1);
   assign slot_hyp    = sending ? sent_hyp : 3'd0;
 
