@@ -44,6 +44,13 @@ TILE_CLOCK_BUFFER_PADDING ?= 10
 TILE_SETUP_SLACK_MARGIN ?= 12
 TILE_HOLD_SLACK_MARGIN  ?= 5
 
+# VT RECOVERY
+# SLVT cells become LVT only where every path through them keeps 15 ps in
+# the router's timing, the sign-off goal itself. The recovery brings many
+# paths to that margin at once, and on those the router read as little as
+# 2.2 ps below sign-off (12.0 against 14.2 ps in a trial at a 12 ps margin).
+TILE_VT_SLACK_MARGIN ?= 15
+
 # ROUTING
 # Decaps fill the larger gaps and fillers the rest, before detailed routing.
 # Each Vt has its own, since a gap takes the implant of its neighbours.

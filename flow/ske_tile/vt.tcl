@@ -28,11 +28,13 @@ proc output_slack {inst} {
 
 # VT RECOVERY
 # Synthesis and repair leave SLVT cells on paths that no longer need them.
-# Each becomes LVT, from the most slack down, and goes back if the worst
-# setup slack falls under the repair margin, or under where it stood if it
-# was already below. The three flavours share footprint and pins, so the
-# wiring stays as routed.
-set floor [expr {min($::env(SETUP_SLACK_MARGIN), [worst_slack -max])}]
+# Each becomes LVT, from the most slack down, and goes back if a path
+# through it falls under the recovery margin, or if the worst setup slack
+# falls under the margin or under where it stood if it was already below.
+# The three flavours share footprint and pins, so the wiring stays as
+# routed.
+set margin $::env(VT_SLACK_MARGIN)
+set floor [expr {min($margin, [worst_slack -max])}]
 lassign [slvt_share] slvt_before cells
 set hold_before [worst_slack -min]
 set candidates {}
@@ -40,17 +42,17 @@ foreach inst [get_cells *] {
     set master [get_property $inst ref_name]
     if {![regexp {^(\w+)_ASAP7_75t_SL$} $master -> base] || [regexp {^(DECAP|FILLER|TAPCELL)} $base]} continue
     set slack [output_slack $inst]
-    if {$slack > $floor} {
+    if {$slack > $margin} {
         lappend candidates [list $inst $slack $base]
     }
 }
 set swapped 0
 foreach candidate [lsort -real -decreasing -index 1 $candidates] {
     lassign $candidate inst slack base
-    if {[output_slack $inst] <= $floor} continue
+    if {[output_slack $inst] <= $margin} continue
     if {[llength [get_lib_cells -quiet */${base}_ASAP7_75t_L]] == 0} continue
     replace_cell $inst ${base}_ASAP7_75t_L
-    if {[worst_slack -max] < $floor} {
+    if {[output_slack $inst] < $margin || [worst_slack -max] < $floor} {
         replace_cell $inst ${base}_ASAP7_75t_SL
     } else {
         incr swapped
@@ -59,8 +61,8 @@ foreach candidate [lsort -real -decreasing -index 1 $candidates] {
 lassign [slvt_share] slvt_after cells
 puts [format "tile: vt recovery: %d SLVT cells to LVT, SLVT %.1f%% to %.1f%% of %d cells" \
     $swapped [expr {100.0 * $slvt_before / $cells}] [expr {100.0 * $slvt_after / $cells}] $cells]
-puts [format "tile: vt recovery: worst setup slack %.2f (floor %.2f), worst hold slack %.2f to %.2f" \
-    [worst_slack -max] $floor $hold_before [worst_slack -min]]
+puts [format "tile: vt recovery: worst setup slack %.2f (margin %.2f), worst hold slack %.2f to %.2f" \
+    [worst_slack -max] $margin $hold_before [worst_slack -min]]
 if {[worst_slack -min] < min(0, $hold_before)} {
     error "vt recovery: hold fell to [worst_slack -min]"
 }
