@@ -37,10 +37,20 @@ set margin $::env(VT_SLACK_MARGIN)
 set floor [expr {min($margin, [worst_slack -max])}]
 lassign [slvt_share] slvt_before cells
 set hold_before [worst_slack -min]
+
+# The accumulator loops keep their cells as repair left them. Flat timing
+# with joint input switching read a loop 14.5 ps slower in one tile copy
+# than in the tile alone once its cells had been swapped.
+set kept [dict create]
+foreach inst [get_fanin -to [get_pins -regexp {gen_hyp.*u_hypothesis\.acc_[ab].*/D}] -only_cells -flat] {
+    dict set kept [get_full_name $inst] 1
+}
+
 set candidates {}
 foreach inst [get_cells *] {
     set master [get_property $inst ref_name]
     if {![regexp {^(\w+)_ASAP7_75t_SL$} $master -> base] || [regexp {^(DECAP|FILLER|TAPCELL)} $base]} continue
+    if {[dict exists $kept [get_full_name $inst]]} continue
     set slack [output_slack $inst]
     if {$slack > $margin} {
         lappend candidates [list $inst $slack $base]
@@ -59,8 +69,8 @@ foreach candidate [lsort -real -decreasing -index 1 $candidates] {
     }
 }
 lassign [slvt_share] slvt_after cells
-puts [format "tile: vt recovery: %d SLVT cells to LVT, SLVT %.1f%% to %.1f%% of %d cells" \
-    $swapped [expr {100.0 * $slvt_before / $cells}] [expr {100.0 * $slvt_after / $cells}] $cells]
+puts [format "tile: vt recovery: %d SLVT cells to LVT, SLVT %.1f%% to %.1f%% of %d cells, %d accumulator cells kept" \
+    $swapped [expr {100.0 * $slvt_before / $cells}] [expr {100.0 * $slvt_after / $cells}] $cells [dict size $kept]]
 puts [format "tile: vt recovery: worst setup slack %.2f (margin %.2f), worst hold slack %.2f to %.2f" \
     [worst_slack -max] $margin $hold_before [worst_slack -min]]
 if {[worst_slack -min] < min(0, $hold_before)} {
