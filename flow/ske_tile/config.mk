@@ -32,27 +32,29 @@ TILE_CTS_OPTIONS        ?=
 TILE_CLOCK_BUFFER_PADDING ?= 10
 
 # REPAIR MARGINS
-# Setup 12 ps, the release's sign-off goal of 15 ps less the smallest
-# difference between the router's timing and sign-off's on the tile's 20
-# worst endpoints (+2.7 ps in release 1.5, +4.6 ps at the worst endpoint of
-# release 1.6). The router's extraction reads about 12% more net
-# capacitance than sign-off's on the same DEF (make timing-compare), so a
-# path that the router repairs to 12 ps ends at 15 ps or more in sign-off.
-# Hold 5 ps, since flat timing reads hold inside a tile 4 to 6 ps worse than
-# alone, and the router's hold read within 1 ps of sign-off's in release
-# 1.5.
+# Setup 12 ps. The router read the 20 worst endpoints of release 1.5 between
+# 2.7 and 8.9 ps below sign-off, because its extraction gives about 12% more
+# net capacitance than sign-off's on the same DEF (make timing-compare), so
+# repair aims at the 15 ps goal less the smallest of those differences. The
+# Vt recovery below then keeps 15 ps in the router's own timing on every
+# path that it slows, which is what holds the goal at sign-off. Hold 5 ps,
+# since flat timing reads hold inside a tile 4 to 6 ps worse than alone, and
+# the router's hold read within 1 ps of sign-off's in release 1.5.
 TILE_SETUP_SLACK_MARGIN ?= 12
 TILE_HOLD_SLACK_MARGIN  ?= 5
 
 # VT RECOVERY
 # SLVT cells become LVT only where every path through them keeps 15 ps in
-# the router's timing, the sign-off goal itself. The recovery brings many
-# paths to that margin at once, and on those the router read as little as
-# 2.2 ps below sign-off (12.0 against 14.2 ps in a trial at a 12 ps margin).
+# the router's timing, the sign-off goal itself, and hold keeps its margin.
+# The recovery brings many paths to that margin at once, and on those the
+# router read as little as 2.2 ps below sign-off (12.0 against 14.2 ps in a
+# trial at a 12 ps margin).
 TILE_VT_SLACK_MARGIN ?= 15
 
 # ROUTING
 # Decaps fill the larger gaps and fillers the rest, before detailed routing.
-# Each Vt has its own, since a gap takes the implant of its neighbours.
+# Each Vt has its own, since a gap takes the implant of its neighbours. The
+# Vt recovery comes after the fill, so a filler can stand beside a cell of
+# another Vt. The kit's deck only checks that the Vt layers do not overlap.
 TILE_ROUTING_LAYER_ADJUSTMENT ?= 0.25
 TILE_FILL_CELLS ?= $(foreach vt,L R SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
