@@ -79,6 +79,11 @@ First round
        for four products takes about 750 ps at SS.
      - high
      - 515 ps per stage, two compression stages for the FIR and the squares.
+       Release 1.6 reduces the four products of a sample in one stage after
+       all, as one radix-4 Booth tree of sixteen rows and six levels, and
+       keeps the add, rounding and saturation in the next stage. The
+       squares of Qf and I are formed in the stage of their difference
+       (DP-01).
      - Placed timing at SS: tile -3.8 ps (Tile placement with a lower
        leakage price), top +5.9 ps (Top placement). Sign-off setup slack at
        SS: tile +20.6 ps, top +22.8 ps; flat timing of both levels +15.2 ps
@@ -451,6 +456,122 @@ Release 1.4 review
      - Clock-gate check, which fails on the mutant (40 of 80 gates off the
        reference), in CI and in ``make signoff``.
 
+Release 1.6 plan
+----------------
+
+The plan of the area recovery was reviewed against its budgets before the
+work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-20
+     - The floorplan derived the tile side from its utilization setting,
+       and the locked die-area goals are maxima. At 3,248.8 um2 with the
+       setting left at 71 the side becomes 66.96 um, the tile starts at
+       72.5%, the top shrinks to 327.84 x 163.92 um and every row passes.
+       With the setting at 68, any area from 3,148 to 3,351 um2 gives
+       69.12 um, so 70.1% passes a check of the setting.
+     - high
+     - The floorplan sets the side to 69.12 um. The floorplan check computes
+       the start from the floorplan's DEF against 68%, and holds the tile to
+       69.12 um and the top to 336.48 x 168.24 um.
+     - Floorplan check in CI and in ``make signoff``, and its unit tests,
+       which fail at 68.1%, on a 66.96 um tile and on a 327.84 um top.
+   * - DR-21
+     - The start is measured on the synthesized netlist, so a synthesis
+       setting (no derate, a lower leakage price) can move area from
+       synthesis into placement repair, as the period alone moved 130 um2
+       in release 1.5.
+     - high
+     - Synthesis keeps the SDC's period, uncertainty and derate and the
+       settings of release 1.5. Area is judged after placement repair too,
+       and the final utilization must fall by as many points as the start,
+       less one.
+     - ``make area-table`` at synthesis and after placement repair
+       (``runs/area``), and the sign-off goal on the final utilization of
+       the tile (at most 71.0%) in the whole runs.
+   * - DR-22
+     - The plan did not say which cells count. Spares (71.4 um2) and taps
+       and endcaps (22 to 30 um2) were left out of the synthesized figure,
+       so a netlist at 3,248.8 um2 starts placement at about 70.0%.
+     - medium
+     - The start is the cell area of the netlist that enters placement,
+       scan flops and spares included, taps and endcaps left out, over the
+       core. The check and the README read that one figure.
+     - Floorplan check and its log line, README targets row.
+   * - DR-23
+     - The 136 cycles in hand fail the energy goal: at 104.8 pJ a cycle the
+       limit is 4,590 cycles, 59 a pass. The report's slot delay was a
+       constant (104), so a magnitude unit more than about 5 cycles slower
+       would send the previous pass's scores.
+     - medium
+     - The magnitude's budget is the smaller of (4,608 - cycles) / 2 and
+       (480,920 / (P x 0.625) - cycles) / 2 a pass. The slot delay is
+       derived from the unit's last-score cycle in ``ske_pkg``. The smaller
+       unit holds its last score 16 H + 15 cycles after start (one cycle
+       later than before) and the slot opens one cycle earlier (103), so the
+       search takes 4,470 cycles.
+     - Locked bench and ``bench_search_cycles``, the energy goal in the
+       whole runs, and ``checks/score_slot.sh``, which fails with the slot H
+       cycles early.
+   * - DR-24
+     - Recoding the taps at load grows the bank from 32 to 48 bits a
+       hypothesis (+29 um2 of scan flops) to save about 35 um2 of
+       recoders. Shared Q multiples need copies for each hypothesis
+       (+91 um2), or one register drives about 80 loads through one more
+       buffer level (about 49 ps).
+     - medium
+     - Not built. The taps stay 8 bits and the bank 32 bits a hypothesis.
+       The Booth digits are decoded in the datapath.
+     - None needed.
+
+Release 1.5 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RV-13
+     - The tile's start against the specification's 68% had no row in the
+       README, and nothing listed it as a miss.
+     - medium
+     - A targets row gives the start of every buildable release by the one
+       count: 1.4 at 72.0% (70.5% without spares), 1.5 at 74.7% (73.2%),
+       both listed as misses, and 1.6.
+     - README targets row and the specification's floorplan table.
+   * - RV-14
+     - Run record Release 1.5 quoted a synthesis message by its code.
+     - low
+     - The tool's lines stand in the tools' notes (Log excerpts), and the
+       run records give the figures in their own words.
+     - ``tools/README.rst``, run records Tile synthesis and Release 1.5.
+   * - RV-15
+     - The router's timer read the tile 4 ps below sign-off at SS (+14.3
+       against +18.5 ps), untraced, while closure was judged on the flow's
+       figures.
+     - medium
+     - The 20 worst endpoints were compared. The router's own extraction
+       reads 11.9% more net capacitance than sign-off's on the same DEF, and
+       with sign-off's parasitics the router's timer reads within 0.7 ps of
+       sign-off on average. The tile's setup repair margin is 12 ps (the
+       15 ps goal less the smallest difference) and the Vt recovery keeps
+       15 ps in the router's timing.
+     - ``make timing-compare`` (``runs/timing/ske_tile.compare.*``) and the
+       tools' note on extraction.
+
 Release 1.6 datapath review
 ---------------------------
 
@@ -542,8 +663,7 @@ that no longer match the design.
        (3,166.4 um2 with scan flops and spares), and the floorplan check
        fails because the row is still listed.
      - medium
-     - Retire the row in the lock's next revision, after the tile is
-       routed at this start, and bring the README's sentence on the
-       pending list in line with it.
+     - Retire the row once the routed tile starts below 68%. It was
+       removed in 8a6d6de, with the tile at 66.3%.
      - ``python3 flow/check_floorplan.py --level tile`` (CI step
-       ``floorplan_check``), which fails today.
+       ``floorplan_check``), which failed at 8a66e97 and passes since.

@@ -90,6 +90,40 @@ magnitude, so a window of 8,192 beats keeps A and B within 2^33.
 I squared and the I lag-one product depend only on m. They are formed once
 per tile and delayed by 0 to 3 samples for each hypothesis.
 
+Pipeline
+^^^^^^^^
+
+Every hypothesis holds the registers below, one stage each, after the
+per-hypothesis copy of the Q history in the tile's front. Beat b carries
+samples 2b and 2b+1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - content
+   * - ``q_window``
+     - Q[2b-3] to Q[2b+1]
+   * - ``tree_sum_*``, ``tree_carry_*``, ``low_carry_*``
+     - y of each sample as a carry-save pair of bits 17:6 and the carry out
+       of bits 5:0, with the rounding half included
+   * - ``qf_even``, ``qf_odd``
+     - Qf[2b] and Qf[2b+1]
+   * - ``qf_even_late``, ``qf_odd_late``, ``qf_step``
+     - Qf[2b] and Qf[2b+1] held, and Qf[2b-1] - Qf[2b+1]
+   * - ``q_square_diff``, ``q_lag_diff``
+     - Qf[2b]^2 - Qf[2b+1]^2 and Qf[2b] * (Qf[2b-1] - Qf[2b+1])
+   * - ``tone_a``, ``tone_b``
+     - the same with the I terms of delay m added
+   * - ``acc_a``, ``acc_b``
+     - A and B
+
+The front forms the I terms for delays 0 and 1 in the stage of
+``q_square_diff``, from I held one stage, and keeps the previous beat's
+terms for delays 2 and 3. The filter's four products of a sample are never
+formed apart: radix-4 Booth rows of all four are reduced to the pair in one
+tree (release 1.6, in place of eight registered 16-bit products).
+
 Score
 ^^^^^
 
@@ -307,18 +341,39 @@ enable.
 Floorplan
 ---------
 
-The tile is square. Its first synthesis at five hypotheses gave 3,328 um2 of
-cell area with the scan flops counted (22,600 cells, 3,310 flops). At 68%
-starting utilization that needs a side of 70.0 um. The side is a whole
-multiple of 2.16 um, which is a whole number of rows (0.27 um), sites
-(0.054 um) and M1 to M5 tracks, so the tile is 69.12 um on a side and starts
-at 69.7%. Release 1.4's clock gates took the area to 3,367.5 um2, which at
-68% rounds up to 71.28 um and breaks the outline, so the floorplan starts at
-70% and keeps 69.12 um (70.5% at the start). Synthesis at 625 ps
-maps the same RTL with faster, larger cells (3,497.5 um2), so release 1.5
-starts at 71%, which still rounds to 69.12 um, and the tile starts at 73.2%
-of its area. Every tile pin lies on the tile's north edge, the edge that faces
-the spine, with ``clk`` at its centre, inputs west of it and outputs east.
+The tile is square at 69.12 um, 32 steps of 2.16 um, each a whole number of
+rows (0.27 um), sites (0.054 um) and M1 to M5 tracks. The side is set in
+the floorplan, not derived from the cell area. Its starting utilization
+counts every cell of the netlist that enters placement, scan flops and
+spare cells included, taps and endcaps left out, over the core (4,777.6
+um2), and must be 68% or less, so the cells may take at most 3,248.8 um2.
+Every tile pin lies on the tile's north edge, the edge that faces the
+spine, with ``clk`` at its centre, inputs west of it and outputs east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - cells at the start
+     - start
+     - final (every cell but fill)
+   * - 1.4 (678 ps)
+     - 3,438.9 um2
+     - 72.0%
+     - 75.8%
+   * - 1.5 (625 ps)
+     - 3,569.0 um2
+     - 74.7%
+     - 78.5%
+   * - 1.6 (625 ps)
+     - 3,171.9 um2
+     - 66.4%
+     - see the README
+
+Releases 1.4 and 1.5 started above 68%, because the clock gates of 1.4
+and synthesis at 625 ps in 1.5 grew the cells in the same outline.
+Release 1.6 recovers the area with a smaller filter, tone and magnitude
+datapath of the same function (run record Release 1.6).
 
 The top holds the tiles in two rows of four with 12 um channels between the
 columns, a 12 um spine channel between the rows, 12 um margins on the west and
