@@ -581,7 +581,10 @@ smaller magnitude unit, by working cases through it and running them in
 own checks, the tile's synthesis and placement and the bench's workload
 run. The filter, the tone sums, the score and the slot were found exact at
 every case below, so the rows are risks, gaps in the checks and records
-that no longer match the design.
+that no longer match the design. Rows from DP-06 on were made on commit
+cc36b12 for the changes after 8a66e97 (the score slot reading the front's
+first index register, the Vt recovery stage and the 12 ps setup repair
+margin), without running the flow or sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -667,3 +670,93 @@ that no longer match the design.
        removed in 8a6d6de, with the tile at 66.3%.
      - ``python3 flow/check_floorplan.py --level tile`` (CI step
        ``floorplan_check``), which failed at 8a66e97 and passes since.
+   * - DP-06
+     - The Vt recovery stage reverts a swap only on setup. LVT inputs load
+       their drivers 2.6 to 5.8% less than SLVT at FF (INVx1 A 0.713
+       against 0.741 fF, FAx1 A 2.186 against 2.321 fF, 698 pins compared
+       in the kit's Liberty files), so every swap speeds its driver and
+       shortens hold on the driver's other loads. Hold is read once, after
+       the last swap, in mode func only, and the stage stops only below
+       zero. A run that takes the tile's worst hold from the 5 ps repair
+       margin to +0.5 ps passes the stage, and flat timing, which reads
+       hold inside a tile 4 to 6 ps worse, then fails. Nothing fails
+       today: 4c86892 reports +8.0 ps hold in sign-off.
+     - medium
+     - Read the worst hold after each swap and revert the swap when it
+       falls under the hold repair margin or under where it stood, and stop
+       the stage on the same floor. Time mode shift as well, since the
+       scan paths from QN to SI are the tile's shortest hold paths and
+       their flops drive the swapped cells.
+     - The stage's log line of worst hold and a trial with the hold floor
+       set above the current hold, which must stop the stage. Sign-off's
+       hold in both modes and the flat hold check. Not run in this
+       review.
+   * - DP-07
+     - The cells kept as repair left them are the fan-in of the ``acc_a``
+       and ``acc_b`` D pins, which stops at the clock gates' latches. The
+       enables of ``u_high_a_gate`` and ``u_high_b_gate`` start on the same
+       loop registers (``wrap_a`` from ``acc_a[19:17]`` and
+       ``tone_a[19:17]``, ``wrap_b`` from ``acc_b[20:18]`` and
+       ``tone_b[20:18]``, and ``gate_enable``) and end on ENA of a gate
+       whose clock arrives ahead of the leaf flops, so their cells can go
+       to LVT down to 15 ps in the tile alone. No joint switching probe
+       reads these endpoints, and that timing read a loop 14.5 ps slower in
+       ``u_tile_7`` than alone once its cells were swapped. Nothing fails
+       today (flat setup +14.4 ps at cc36b12).
+     - medium
+     - Add the ENA pins of every hypothesis's high gates to the pins whose
+       fan-in is kept, and report their cells apart from the D-pin cone.
+       Add a high gate's ENA to the endpoints of the joint switching
+       probes.
+     - ``make joint-switching`` with the new endpoint, the stage's kept
+       count and the flat timing check. Not run in this review.
+   * - DP-08
+     - The setup repair margin of 12 ps does not reach the 15 ps goal by
+       its own derivation. The goal less the smallest difference is
+       12.3 ps, rounded down, and the difference was measured in release
+       1.5 on endpoints at 14.6 to 17.8 ps in the router, none at the
+       margin. A path repaired to 12.0 ps with the smallest difference
+       ends at 14.7 ps in sign-off, and the recovery trial at a 12 ps
+       margin read 12.0 against 14.2 ps. The comment in
+       ``flow/ske_tile/config.mk`` says such a path ends at 15 ps or more.
+       The +4.6 ps of release 1.6 has no comparison in ``runs/timing``.
+       Sign-off read +17.5 ps at 4c86892, so nothing fails, and a miss would
+       stop sign-off, not escape it.
+     - low
+     - Set the margin to 13 ps (15 ps less the 2.2 ps read at the margin,
+       rounded up), or keep 12 ps and say that sign-off proves the goal.
+       Commit ``make timing-compare`` of the 1.6 tile as
+       ``runs/timing/ske_tile.compare.release_1_6.rst``.
+     - Sign-off's setup goal at SS in modes func and shift, and the
+       comparison table of release 1.6. Not run in this review.
+   * - DP-09
+     - ``checks/score_slot.sh`` compares the order and index of each
+       slot's scores, but not the cycle at which a slot opens, and runs
+       only ``tile_id`` 0 and 7. With the report's wait count loaded
+       without ``first_index`` (every tile in tile 0's slot, so the top's
+       OR of the buses collides), it passes with 0 mismatches in 224
+       scores. It passes also with bits 0 and 1 of ``tile_id`` swapped in
+       the first index, which ids 0 and 7 cannot show. The top's bench
+       can see the first only at H = 5.
+     - low
+     - Run ``tile_id`` 0 to 7 at each H and compare each tile's first
+       score with SCORE_DELAY + tile_id * H cycles after the last beat.
+     - A variant of the check with all 32 pairs of H = 2 to 5 and
+       ``tile_id`` 0 to 7 passes at cc36b12 (896 scores, the first index
+       right after a 2-cycle reset), and fails on the two mutants with 224
+       and 128 late or early slots.
+   * - DP-10
+     - The stage swaps logic cells only, and the fill placed before
+       detailed routing keeps the Vt of the cells it was placed beside, so
+       SLVT fill now stands between LVT cells. The kit's DRC deck checks
+       only that Vt layers do not overlap (VT.AUX.2), so this is clean
+       there, but the fill comment in ``flow/ske_tile/config.mk`` no longer
+       holds. The README's list of tile targets lacks ``tile-vt``, and the
+       stage's results (15.3% SLVT, 12.0 ps, 3,202 cells kept) are only in
+       commit messages.
+     - low
+     - Give the fill and decaps beside a swapped cell its flavour, which
+       share footprint as well. Add ``tile-vt`` to the README, and write a run
+       record of the stage with its before and after figures.
+     - A count of fill by Vt beside LVT cells in the final DEF, and the
+       run record. Not run in this review.
