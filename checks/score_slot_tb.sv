@@ -1,14 +1,13 @@
-// Harness that checks every score that tiles of 2 to 5 hypotheses send in their slots against the pass's own sums.
+// Harness that checks the slot, index and value of every score that tiles of every tile_id at 2 to 5 hypotheses send.
 `timescale 1ns/1ps
 
 module score_slot_tb;
 
   localparam real CLK_PERIOD   = 0.625;
-  localparam int  TILES        = 8;
+  localparam int  TILES        = 32;       // tile_id 0 to 7 at each H of 2 to 5
+  localparam int  MIN_H        = 2;
   localparam int  MAX_H        = 5;
-  localparam int  SIZES [8]    = '{2, 3, 4, 5, 2, 3, 4, 5};
-  localparam int  IDS   [8]    = '{0, 0, 0, 0, 7, 7, 7, 7};
-  localparam int  SCORES       = 28;       // a pass, over the eight tiles
+  localparam int  SCORES       = 112;      // a pass, over all tiles
   localparam int  PASSES       = 8;
   localparam int  BEATS        = 12;
   localparam int  PASS_LIMIT   = 400;      // cycles from the last beat to the last score
@@ -45,29 +44,47 @@ module score_slot_tb;
   int scores_at_limit;
   int scores_disabled;
   int mismatches;
+  int slots_checked;
+  int start_errors;
+  int index_errors;
   int cycle;
   int last_cycle;
+  int received    [TILES];
   int first_delay [TILES];
 
   always @(posedge clk)
     cycle++;
 
+  // TILE LIST
+  function automatic int size_of(input int t);
+    return MIN_H + t / 8;
+  endfunction
+
+  function automatic int id_of(input int t);
+    return t % 8;
+  endfunction
+
+  function automatic int slot_start(input int t);
+    int score_delay;
+    score_delay = 7 + ske_pkg::magnitude_cycles(size_of(t)) + 1;
+    return score_delay + id_of(t) * size_of(t);
+  endfunction
+
   for (genvar t = 0; t < TILES; t++) begin : gen_tile
-    localparam int H = SIZES[t];
+    localparam int H  = size_of(t);
+    localparam int ID = id_of(t);
 
     logic        score_valid;
     logic [5:0]  score_index;
     logic [31:0] score_data;
     logic [7:0]  scan_out;
-    int          received;
-    int          slot_cycle;
 
     ske_tile #(
       .HYPS_PER_TILE (H)
     ) u_tile (
       .clk          (clk),
       .rst_n        (rst_n),
-      .tile_id      (3'(IDS[t])),
+      .tile_id      (3'(ID)),
       .stream_valid (stream_valid),
       .stream_first (stream_first),
       .stream_last  (stream_last),
@@ -91,27 +108,38 @@ module score_slot_tb;
       end
     end
 
-    // Scores come in index order on consecutive cycles.
+    // Scores come in index order on consecutive cycles, the first one
+    // SCORE_DELAY + tile_id * H cycles after the last beat.
     always @(negedge clk) begin
-      if (rst_n && u_tile.last_taken) begin
-        received = 0;
-      end
       if (rst_n && score_valid) begin
         int h;
-        h = received;
-        if (received == 0) begin
-          slot_cycle = cycle;
-          first_delay[t] = cycle - last_cycle;
+        int delay;
+        h     = received[t];
+        delay = cycle - last_cycle;
+        if (h == 0) begin
+          first_delay[t] = delay;
+          slots_checked++;
+          if (delay != slot_start(t)) begin
+            start_errors++;
+            if (start_errors <= REPORT_LIMIT)
+              $display("score_slot_tb: start error, pass %0d H %0d tile %0d, first score %0d cycles after the last beat (expected %0d)",
+                       pass_count, H, ID, delay, slot_start(t));
+          end
         end
-        if (received >= H || score_index !== 6'(IDS[t] * H + h) || score_data !== expected[t][h]
-            || cycle != slot_cycle + h) begin
+        if (score_index !== 6'(ID * H + h)) begin
+          index_errors++;
+          if (index_errors <= REPORT_LIMIT)
+            $display("score_slot_tb: index error, pass %0d H %0d tile %0d score %0d, index %0d (expected %0d)",
+                     pass_count, H, ID, h, score_index, ID * H + h);
+        end
+        if (h >= H || score_data !== expected[t][h] || delay != first_delay[t] + h) begin
           mismatches++;
           if (mismatches <= REPORT_LIMIT)
-            $display("score_slot_tb: mismatch, pass %0d H %0d tile %0d score %0d, index %0d data %0d (expected %0d, previous pass %0d), cycle %0d of the slot",
-                     pass_count, H, IDS[t], h, score_index, score_data, h < H ? expected[t][h] : 0,
-                     h < H ? previous[t][h] : 0, cycle - slot_cycle);
+            $display("score_slot_tb: mismatch, pass %0d H %0d tile %0d score %0d, data %0d (expected %0d, previous pass %0d), cycle %0d of the slot",
+                     pass_count, H, ID, h, score_data, h < H ? expected[t][h] : 0,
+                     h < H ? previous[t][h] : 0, delay - first_delay[t]);
         end
-        received++;
+        received[t]++;
         scores_received++;
       end
     end
@@ -196,7 +224,7 @@ module score_slot_tb;
   // STIMULUS
   task automatic choose_sums(input int pass);
     for (int t = 0; t < TILES; t++) begin
-      for (int h = 0; h < SIZES[t]; h++) begin
+      for (int h = 0; h < size_of(t); h++) begin
         previous[t][h] = expected[t][h];
         do begin
           if (pass < 2) begin
@@ -224,9 +252,9 @@ module score_slot_tb;
     for (int h = 0; h < MAX_H; h++) begin
       @(negedge clk);
       for (int t = 0; t < TILES; t++) begin
-        coef_valid[t] = h < SIZES[t];
-        coef_index[t] = 6'(IDS[t] * SIZES[t] + h);
-        coef_data[t]  = {enable[t][h % SIZES[t]], 2'(random_below(4)), random_word()};
+        coef_valid[t] = h < size_of(t);
+        coef_index[t] = 6'(id_of(t) * size_of(t) + h);
+        coef_data[t]  = {enable[t][h % size_of(t)], 2'(random_below(4)), random_word()};
       end
     end
     @(negedge clk);
@@ -258,6 +286,8 @@ module score_slot_tb;
     choose_sums(pass);
     load_coefficients();
     start_received = scores_received;
+    for (int t = 0; t < TILES; t++)
+      received[t] = 0;
     send_window();
     waited = 0;
     while (scores_received - start_received < SCORES && waited < PASS_LIMIT) begin
@@ -269,6 +299,14 @@ module score_slot_tb;
       $display("score_slot_tb: pass %0d returned %0d of %0d scores", pass, scores_received - start_received, SCORES);
     end
     repeat (2) @(negedge clk);
+
+    // A tile that sent nothing never opened its slot.
+    for (int t = 0; t < TILES; t++) begin
+      if (received[t] == 0) begin
+        start_errors++;
+        $display("score_slot_tb: start error, pass %0d H %0d tile %0d sent no score", pass, size_of(t), id_of(t));
+      end
+    end
   endtask
 
   initial begin
@@ -287,9 +325,9 @@ module score_slot_tb;
     repeat (4) @(negedge clk);
     for (int pass = 0; pass < PASSES; pass++)
       run_pass(pass);
-    $display("score_slot_tb: %0d tiles of 2 to 5 hypotheses, %0d passes, %0d scores, %0d changed from the previous pass, %0d at the limit, %0d disabled, first score of tile 0 after %0d %0d %0d %0d cycles, %0d mismatches",
-             TILES, PASSES, scores_received, scores_changed, scores_at_limit, scores_disabled,
-             first_delay[0], first_delay[1], first_delay[2], first_delay[3], mismatches);
+    $display("score_slot_tb: %0d tiles of tile_id 0 to 7 and 2 to 5 hypotheses, %0d passes, %0d scores, %0d changed from the previous pass, %0d at the limit, %0d disabled, %0d slots, first score of tile 0 after %0d %0d %0d %0d cycles, %0d start errors, %0d index errors, %0d mismatches",
+             TILES, PASSES, scores_received, scores_changed, scores_at_limit, scores_disabled, slots_checked,
+             first_delay[0], first_delay[8], first_delay[16], first_delay[24], start_errors, index_errors, mismatches);
     $finish;
   end
 

@@ -1,5 +1,6 @@
 import os
 import pathlib
+import re
 import shutil
 import subprocess
 
@@ -26,9 +27,15 @@ def patched_rtl(tmp_path, name, old, new):
     return rtl
 
 
+def count(verdict, errors):
+    found = re.search(rf"(\d+) {errors}", verdict)
+    assert found, verdict
+    return int(found.group(1))
+
+
 def test_score_slot_pass(tmp_path):
     status, verdict = run_check(ROOT / "rtl", tmp_path)
-    assert status == 0 and verdict.startswith("PASS score_slot: 0 mismatches"), verdict
+    assert status == 0 and verdict.startswith("PASS score_slot: 0 mismatches, 0 start errors and 0 index errors"), verdict
 
 
 def test_slot_early_by_h(tmp_path):
@@ -46,3 +53,20 @@ def test_first_root_digit(tmp_path):
     rtl = patched_rtl(tmp_path, "ske_magnitude.sv", "if (top_bits >= 4'd9) begin", "if (top_bits >= 4'd8) begin")
     status, verdict = run_check(rtl, tmp_path)
     assert status == 1 and verdict.startswith("FAIL") and " 0 mismatches" not in verdict, verdict
+
+
+def test_slot_without_first_index(tmp_path):
+    # Every tile sends in the slot of tile 0.
+    rtl = patched_rtl(tmp_path, "ske_tile_report.sv", "wait_count <= 8'(SCORE_DELAY - 1) + 8'(first_index);",
+                      "wait_count <= 8'(SCORE_DELAY - 1);")
+    status, verdict = run_check(rtl, tmp_path)
+    assert status == 1 and verdict.startswith("FAIL") and count(verdict, "start errors") > 0, verdict
+
+
+def test_tile_id_bits_swapped(tmp_path):
+    # Tiles 1 and 2, 5 and 6 take each other's indices and slots.
+    rtl = patched_rtl(tmp_path, "ske_tile_front.sv", "first_index <= 6'(tile_id) * 6'(HYPS_PER_TILE);",
+                      "first_index <= 6'({tile_id[2], tile_id[0], tile_id[1]}) * 6'(HYPS_PER_TILE);")
+    status, verdict = run_check(rtl, tmp_path)
+    assert status == 1 and verdict.startswith("FAIL"), verdict
+    assert count(verdict, "start errors") > 0 and count(verdict, "index errors") > 0, verdict
