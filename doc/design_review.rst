@@ -690,7 +690,11 @@ margin), without running the flow or sign-off.
      - The stage's log line of worst hold and a trial with the hold floor
        set above the current hold, which must stop the stage. Sign-off's
        hold in both modes and the flat hold check. Not run in this
-       review.
+       review. Since 1ec922a a swap goes back when the worst hold falls
+       under the hold margin or under where it stood, and the stage stops on
+       the same floor. The flow's SDC leaves ``scan_en`` free, so the scan
+       paths are timed in the same session. A trial that forces the stop
+       was not built.
    * - DP-07
      - The cells kept as repair left them are the fan-in of the ``acc_a``
        and ``acc_b`` D pins, which stops at the clock gates' latches. The
@@ -709,7 +713,10 @@ margin), without running the flow or sign-off.
        Add a high gate's ENA to the endpoints of the joint switching
        probes.
      - ``make joint-switching`` with the new endpoint, the stage's kept
-       count and the flat timing check. Not run in this review.
+       count and the flat timing check. Not run in this review. Since
+       1ec922a the high gates' ENA pins are kept with the D pins (3,332 loop
+       cells against 3,202). The joint switching probe still reads the D
+       pins only.
    * - DP-08
      - The setup repair margin of 12 ps does not reach the 15 ps goal by
        its own derivation. The goal less the smallest difference is
@@ -744,7 +751,9 @@ margin), without running the flow or sign-off.
      - A variant of the check with all 32 pairs of H = 2 to 5 and
        ``tile_id`` 0 to 7 passes at cc36b12 (896 scores, the first index
        right after a 2-cycle reset), and fails on the two mutants with 224
-       and 128 late or early slots.
+       and 128 late or early slots. The committed check is that variant
+       through the tile's ports (99237da): 896 scores and 256 slots pass,
+       and the two mutants fail with 224 and 128 start errors.
    * - DP-10
      - The stage swaps logic cells only, and the fill placed before
        detailed routing keeps the Vt of the cells it was placed beside, so
@@ -759,4 +768,6 @@ margin), without running the flow or sign-off.
        share footprint as well. Add ``tile-vt`` to the README, and write a run
        record of the stage with its before and after figures.
      - A count of fill by Vt beside LVT cells in the final DEF, and the
-       run record. Not run in this review.
+       run record. Not run in this review. The fill keeps its flavour, and
+       the fill comment says so (1ec922a). ``tile-vt`` is in the README,
+       and run record Release 1.6 gives the stage's figures.
