@@ -365,7 +365,7 @@ Tile ports
      - in
      - 3
      - tied at the top, taken into the first index register while ``rst_n``
-       is asserted
+       is asserted, which the coefficient routing and the score slot read
    * - ``stream_valid``, ``stream_first``, ``stream_last``
      - in
      - 1 each
