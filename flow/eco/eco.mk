@@ -9,8 +9,8 @@
 # Rebuilt from the release commit's sources, which give it byte for byte, and
 # checked against the DEF checksums of the release runs. A rebuild that
 # differs (another tool version, say) stops the stage.
-# Release 1.5 is the full build of commit fdfa550.
-ECO_BASE_COMMIT ?= fdfa550
+# Release 1.6 is the full build of commit 0c0b4ff.
+ECO_BASE_COMMIT ?= 0c0b4ff
 ECO_BASE_SOURCE  = build/eco_base/$(ECO_BASE_COMMIT)
 ECO_BASE_BUILD   = $(ECO_BASE_SOURCE)/build
 ECO_BASE_DONE    = $(ECO_BASE_SOURCE)/built
