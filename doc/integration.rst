@@ -9,7 +9,7 @@ specification, and feeds it from the bump array over its whole outline.
 Speed grades
 ------------
 
-Two releases of the same function, ports and outline can be built:
+Three releases of the same function, ports and outline can be built:
 
 .. list-table::
    :header-rows: 1
@@ -18,22 +18,33 @@ Two releases of the same function, ports and outline can be built:
      - core clock
      - power at TT on the workload
      - energy per search
+     - tile start
      - build
+   * - 1.6
+     - 1.6 GHz (625 ps)
+     - 143.0 mW
+     - 399,405 pJ
+     - 66.4%
+     - this checkout
    * - 1.5
      - 1.6 GHz (625 ps)
      - 167.6 mW
      - 468,540 pJ
-     - this checkout
+     - 74.7%
+     - ``git checkout b0b0cd0``
    * - 1.4
      - 1.475 GHz (678 ps)
      - 151.1 mW
      - 458,020 pJ
+     - 72.0%
      - ``git checkout 1c188f7``
 
-A 1.5 block also meets 678 ps, but there it would draw about 154.5 mW,
-since its faster cells are larger. A chip that clocks the engine at
-1.475 GHz should take release 1.4, and one at 1.6 GHz release 1.5. The
-delays that the chip may spend outside the block are the same in both.
+A chip that clocks the engine at 1.6 GHz should take release 1.6, which
+draws 15% less than release 1.5 and starts within the specification's 68%.
+Release 1.4 stays the signed-off part at 1.475 GHz. Release 1.6 was signed
+off at 625 ps only, although its power at 625 ps already lies below 1.4's
+at 678 ps. The delays that the chip may spend outside the block are the
+same in every release.
 
 Connections
 -----------
@@ -132,10 +143,11 @@ released layout by the metal-only ECO stage of the level that holds it:
    masks are made.
 
 Release 1.3 was made this way on release 1.2 (run record Release 1.3).
-Releases 1.4 and 1.5 are full builds from synthesis, and the stage's base
-is release 1.5, commit fdfa550 (``ECO_BASE_COMMIT``). A metal-only change
+Releases 1.4 to 1.6 are full builds from synthesis, and the stage's base
+is release 1.6, commit 0c0b4ff (``ECO_BASE_COMMIT``). A metal-only change
 of the 1.475 GHz part starts from release 1.4's checkout, whose stage has
-1.4 as its base. On the unchanged RTL the patch is empty and the
+1.4 as its base, and one of the release 1.5 layout from the checkout of
+b0b0cd0, whose base is fdfa550. On the unchanged RTL the patch is empty and the
 stage gives the released top's DEF byte for byte, which CI checks at every
 landing (``make top-metal-eco-unchanged``). ``checks/gds_layers.py`` lists
 the layers in which two GDS files differ, for the mask order. The stage was

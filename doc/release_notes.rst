@@ -8,6 +8,93 @@ and its figures against the release before it, each with its run record.
 The rules of the RTL freeze, which every release has kept to, follow the
 releases.
 
+Release 1.6
+-----------
+
+Release 1.6 recovers the tile's area at the 1.6 GHz grade, with the
+function, ports, outline, locked bench, workload and constraints of release
+1.5. The filter's four products of a sample are one radix-4 Booth
+carry-save tree whose pair is registered, the squares of Qf and I are formed
+in the stage of their difference, and the magnitude unit is smaller and
+sends its scores one cycle earlier. No stage was added, and the results are
+the same at every cycle of a window. The tile starts at 66.4% of its core
+(74.7% in release 1.5) in the same 69.12 um side, which the floorplan now
+sets. A Vt recovery stage after routing takes the tile's SLVT cells from
+35.7% to 17.1%, and the tile's repair margin comes from the comparison of
+the router's timing with sign-off's. The ECO stage's base is this release.
+
+A clean checkout of commit 0c0b4ff beside the lock, built by ``make
+signoff SIGNOFF_FLAGS=--record``, ends both levels in SIGNOFF PASS (tile 27
+passed, top 29 passed, lock and goals included) with every own check
+passing, in 35 minutes.
+
+Against release 1.5 (figures of those runs, run record Release 1.6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - target of release 1.6
+     - release 1.5
+     - release 1.6
+     - met
+   * - tile starting utilization at most 68%
+     - 74.7%
+     - 66.4%
+     - yes
+   * - tile final utilization at most 71.0%
+     - 78.5%
+     - 70.8%
+     - yes
+   * - core clock period at most 625 ps
+     - 625 ps
+     - 625 ps
+     - yes
+   * - tile power at TT on the workload at most 21.07 mW
+     - 20.538 mW
+     - 17.441 mW
+     - yes
+   * - energy per search at most 480,920 pJ
+     - 468,540 pJ (167.64 mW)
+     - 399,405 pJ (142.96 mW)
+     - yes
+   * - setup at SS at least +15 ps
+     - tile +18.5 ps, top +22.9 ps
+     - tile +17.5 ps, top +31.9 ps
+     - yes
+   * - hold at least 0
+     - tile +9.5 ps, top +10.9 ps
+     - tile +8.0 ps, top +9.5 ps
+     - yes
+   * - flat setup and hold with joint switching
+     - +10.8 ps, +10.1 ps
+     - +14.4 ps, +8.3 ps
+     - yes
+   * - SLVT share at most 28%, and the project's 18.7%
+     - 15.5%
+     - 17.0%
+     - yes
+   * - drop per level and summed (tile 0.6%, top 1.8%, 3%)
+     - 0.58%, 1.02%, 2.00%
+     - 0.43%, 0.87%, 1.63%
+     - yes
+   * - spares and distance (416 at 9.6 um, 370 at 19.8 um)
+     - tile 520, 8.31 um; top 600, 19.06 um
+     - tile 520, 8.29 um; top 600, 19.12 um
+     - yes
+   * - search at most 4,608 cycles, sample latency at most 5
+     - 4,472, 4
+     - 4,470, 4
+     - yes
+   * - cells within the ceilings
+     - 24,511 and 12,564 synthesized
+     - 22,264 and 12,397 synthesized
+     - yes
+
+Not among the targets: the SLVT share rose from 15.5% to 17.0%, because the
+restructured stages are fuller and the accumulator loops keep their cells.
+The top's own cell area rose from 2,849.4 to 2,913.3 um2, with 2,994 hold
+buffers against 2,681, most on the scan paths into the tiles.
+
 Release 1.5
 -----------
 

@@ -368,7 +368,7 @@ spine, with ``clk`` at its centre, inputs west of it and outputs east.
    * - 1.6 (625 ps)
      - 3,171.9 um2
      - 66.4%
-     - see the README
+     - 70.8%
 
 Releases 1.4 and 1.5 started above 68%, because the clock gates of 1.4
 and synthesis at 625 ps in 1.5 grew the cells in the same outline.

@@ -247,6 +247,77 @@ of branches, 29 of 30 mutants over all modules and 20 of 20 in control
 logic. Its one survivor is still the hypothesis gate's inverted ``!rst_n``
 of release 1.1.
 
+Release 1.6
+^^^^^^^^^^^
+
+The locked bench passes unchanged on the restructured datapath. Sign-off's
+function checks in the record run of release 1.6 (clean clone of 0c0b4ff):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - bench
+     - coverage, lines and branches
+     - mutants, all and control
+   * - tile (``u_tile_0`` in the top's bench)
+     - 12 of 12 runs
+     - 99.4%, 98.1%
+     - 27 of 30, 18 of 20
+   * - top
+     - 12 of 12 runs
+     - 96.0%, 95.1%
+     - 30 of 30, 16 of 20
+
+The draw is new, since the RTL changed. We ran every survivor on a scratch
+copy of the RTL through the own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - effect
+     - caught by
+   * - tile 28 and 29, ``!coef[2*m+1]`` stuck at 0 in the Booth ``two``
+       digit, and ``coef[2*m+1] & coef[2*m]`` stuck at 1 in ``negative``
+     - wrong partial products for some taps (put into every hypothesis's
+       tree in the copy)
+     - filter_taps (16,898 and 18,935 mismatches)
+   * - tile 23 and 91, the hypothesis and bank gates' reset terms
+     - gate open whenever out of reset
+     - clock_gates (idle), as in release 1.4
+   * - tile 109, top 93, ``wrap_b || acc_restart`` or ``!rst_n`` stuck at 1
+       in the high-bit gate's enable
+     - high bits clocked with the hypothesis gate
+     - clock_gates (13 edges of a high b gate against a reference of 2)
+   * - top 99, ``!= '0`` stuck at 1 in ``wrap_b``
+     - high bits clocked more often than needed
+     - clock_gates (reference of the high gates)
+   * - top 102, ``!= '1`` stuck at 0 in ``wrap_b``
+     - a large term that wraps from the middle of the low bits is lost
+     - accumulators (8,173 mismatches in 15,096 edges)
+   * - top 90, ``u_spine.centre_coef_valid`` reset stuck
+     - as in release 1.3 below
+     - none
+
+The bench compares only the skew word, loads only table taps and runs only
+H = 5, so two own checks carry the datapath (Design review, DP-02 and
+DP-09). ``filter_taps`` compares every hypothesis's Qf and sums with the
+specification's formulas over all 256 values of each tap, every Booth
+digit in every position and both saturation limits. ``score_slot`` runs
+tile_id 0 to 7 at every H of 2 to 5 and compares every slot's start cycle,
+index and score with floor(sqrt(a^2 + b^2)) of the current pass, with sums
+of 2^33 and disabled hypotheses. In the record run:
+
+.. code-block:: text
+
+   PASS filter_taps: 0 mismatches in 35880 Qf and 1472 sums of A and B (304 windows, 7714 samples), Booth digits 380 of 380, saturated 1301 high and 1005 low, 48 disabled sums held
+
+The slot check was widened after the record run (99237da) and passes with
+0 mismatches, 0 start errors and 0 index errors in 896 scores and 256
+slots. It fails with the wait count loaded without the first index (224
+start errors) and with tile_id bits 0 and 1 swapped in the first index.
+
 Release 1.5
 ^^^^^^^^^^^
 

@@ -245,14 +245,107 @@ the two parasitic sets. The repair margin is the 15 ps goal less the
 smallest difference, and the Vt recovery keeps 15 ps in the router's own
 timing.
 
-{{COMPARE_16}}
+On the release 1.6 tile of the record run
+(``runs/timing/ske_tile.compare.release_1_6.rst``) sign-off reads 4.1 ps
+above the router on average (2.6 to 6.2 ps), and 0.3 ps above the router's
+timer with sign-off's parasitics. The data paths carry the difference
+(3.6 to 6.2 ps), the clocks about 1 ps each way:
+
+.. code-block:: text
+
+   timing compare: worst setup slack 15.00 ps with ske_tile.slow.spef
+   timing compare: worst setup slack 17.32 ps with SS.spef
+   timing compare: sign-off +4.1 ps on average against the router (+2.6 to +6.2) over 20 endpoints
+
+Two rows of the table change their startpoint between the two parasitic
+sets, so their split into clock and data does not apply.
 
 Whole runs
 ----------
 
-{{WHOLE_RUNS}}
+``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of 0c0b4ff
+beside the lock passed both levels in 35 minutes, with the lock check and
+every own check passing:
+
+.. code-block:: text
+
+   SIGNOFF PASS ske_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS corvus_ske: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   tile start: tile starts at 66.4% (3171.9 um2 of cells with scan flops and spares), within 68.0%
+   PASS vt_share: 17.0% SLVT (36713 of 216370 cells, tile counted 8 times), limit 18.7%
+   PASS flat timing func slow setup: worst slack +14.4 ps
+   PASS ir_sum: worst rail 1.627% of the supply at 1.25 times the workload power over 2 levels, limit 3%
+
+An earlier record run at cc36b12 was stopped after its first checks, once
+the review of the Vt stage (DP-06, DP-07) called for the hold floor and the
+high gates' enables, which change the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - release 1.6
+   * - tile start / final utilization
+     - 74.7% / 78.5%
+     - 66.4% / 70.8%
+   * - tile cells at synthesis, cell area in sign-off
+     - 24,511, 3,728.0 um2
+     - 22,264, 3,360.4 um2
+   * - tile power at TT on the workload
+     - 20.538 mW
+     - 17.441 mW
+   * - top power, energy per search
+     - 167.64 mW, 468,540 pJ
+     - 142.96 mW, 399,405 pJ
+   * - setup at SS, tile and top
+     - +18.5 ps, +22.9 ps
+     - +17.5 ps, +31.9 ps
+   * - hold, tile and top
+     - +9.5 ps, +10.9 ps
+     - +8.0 ps, +9.5 ps
+   * - flat setup and hold
+     - +10.8 ps, +10.1 ps
+     - +14.4 ps, +8.3 ps
+   * - SLVT overall (tile, top)
+     - 15.5% (15.5%, 15.2%)
+     - 17.0% (17.1%, 15.4%)
+   * - IR drop, tile and top worst rail, summed at 1.25 times
+     - 0.58%, 1.02%, 2.00%
+     - 0.43%, 0.87%, 1.63%
+   * - clock insertion, skew in a tile and overall (TT)
+     - 254 to 292 ps, 14.9 ps, 38.2 ps
+     - 255 to 298 ps, 15.4 ps, 43.2 ps
+   * - spares and farthest cell, tile and top
+     - 520 at 8.31 um, 600 at 19.06 um
+     - 520 at 8.29 um, 600 at 19.12 um
+   * - top cell area, hold buffers
+     - 2,849.4 um2, 2,681
+     - 2,913.3 um2, 2,994
+   * - search on the workload
+     - 4,472 cycles
+     - 4,470 cycles
+
+The power fell with the registers: register clock pins 4.16 to 3.10 mW and
+register data 3.90 to 2.87 mW in the tile (``runs/power/release_1_6``).
+Leakage rose from 0.052 to 0.061 mW with the SLVT share, and repair buffers
+from 0.31 to 0.51 mW with the 12 ps margin. The top's own cells rose from
+3.33 to 3.44 mW, because its hold repair added 313 buffers, most on the scan
+paths, against the new tiles' faster clock-to-output views.
 
 What went unchecked
 -------------------
 
-{{UNCHECKED}}
+* The start and the final utilization are computed by the project's own
+  floorplan check and sign-off's utilisation figure. Sign-off has no start
+  figure.
+* The Vt stage keeps the accumulator loops' cells, but the joint switching
+  probe still reads only the D pins of the loops, not the high gates'
+  enables (DP-07). A trial that forces the stage to stop on hold was not
+  built (DP-06).
+* The magnitude unit's step counts and the drain of 7 cycles hold the slot
+  right only while SQUARE_STEPS does not exceed ROOT_STEPS and the front's
+  pipeline keeps its depth (DP-03, DP-04). The slot check covers both at
+  the current values.
+* Energy and power rest on one run of the workload, as before.
+* DRC runs on sampled windows, and ASAP7 has no LVS deck.

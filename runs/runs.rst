@@ -471,3 +471,66 @@ counts tap cells too, and at the top has the tiles' area taken off.
      - 0
      - 0
      - 2,849.4
+   * - :doc:`018_release_1_6`
+     - tile
+     - combined datapath at 8a66e97, 5 ps repair margin, sign-off timing
+     - +12.2
+     - 0
+     - +2.9
+     - 0
+     - n/a
+     - 3,371 (taps)
+   * - :doc:`018_release_1_6`
+     - tile
+     - 12 ps repair margin, sign-off timing, 35.4% SLVT
+     - +17.7
+     - 0
+     - +2.9
+     - 0
+     - n/a
+     - 3,380 (taps)
+   * - :doc:`018_release_1_6`
+     - tile
+     - Vt recovery to 12 ps, sign-off timing, worst path tile_id to score_index
+     - +9.9
+     - 0
+     - +2.9
+     - 0
+     - n/a
+     - 3,380 (taps)
+   * - :doc:`018_release_1_6`
+     - tile
+     - first index from the front, Vt recovery to 12 ps, sign-off timing
+     - +14.2
+     - 0
+     - +8.0
+     - 0
+     - n/a
+     - n/a
+   * - :doc:`018_release_1_6`
+     - tile
+     - Vt recovery to 15 ps, sign-off timing, 15.9% SLVT
+     - +17.5
+     - 0
+     - +8.0
+     - 0
+     - n/a
+     - n/a
+   * - :doc:`018_release_1_6`
+     - tile
+     - release 1.6 record sign-off at 0c0b4ff
+     - +17.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 3,360.4
+   * - :doc:`018_release_1_6`
+     - top
+     - release 1.6 record sign-off at 0c0b4ff
+     - +31.9
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 2,913.3
