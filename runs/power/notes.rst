@@ -270,3 +270,89 @@ cell area, 1,347 more cells). The FIR units went up 13 to 17% and the
 accumulators 10 to 14%. The block's energy per search, power times period
 times the workload's 4,472 cycles, rose from 458,020 pJ to 468,540 pJ
 (+2.3%), inside the release's 5%.
+
+Release 1.6 beside release 1.5
+------------------------------
+
+The tables in ``release_1_6`` were written by ``make power-tables
+power-static-registers hold-buffers POWER_WORK=build/signoff`` at commit
+0c0b4ff, on the sign-off folders of release 1.6's record run (a clean clone
+of 0c0b4ff). They match its figures, 17.441 mW for the tile and 142.964 mW
+for the block, of which 3.437 mW is the top's own cells. Clock, period and
+workload are those of release 1.5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class (mW)
+     - tile 1.5
+     - tile 1.6
+     - ratio
+     - top 1.5
+     - top 1.6
+     - ratio
+   * - clock tree and clock gates
+     - 2.040
+     - 1.635
+     - 0.80
+     - 1.118
+     - 1.244
+     - 1.11
+   * - register clock pins
+     - 4.161
+     - 3.100
+     - 0.75
+     - 0.921
+     - 0.916
+     - 0.99
+   * - register data
+     - 3.902
+     - 2.874
+     - 0.74
+     - 0.227
+     - 0.213
+     - 0.94
+   * - logic
+     - 9.870
+     - 9.126
+     - 0.92
+     - 0.333
+     - 0.304
+     - 0.91
+   * - hold buffers
+     - 0.201
+     - 0.140
+     - 0.70
+     - 0.066
+     - 0.086
+     - 1.30
+   * - repair buffers
+     - 0.311
+     - 0.505
+     - 1.62
+     - 0.603
+     - 0.607
+     - 1.01
+   * - leakage (LVT, RVT, SLVT)
+     - 0.052
+     - 0.061
+     - 1.17
+     - 0.061
+     - 0.065
+     - 1.07
+   * - total
+     - 20.538
+     - 17.441
+     - 0.85
+     - 3.328
+     - 3.437
+     - 1.03
+
+The tile's registers fell from 3,316 to 2,547, and their clock pins and
+data with them (-25% and -26%), as did the clock tree (-20%). The logic fell
+only 8%, because the Booth tree and the squares in one stage switch more
+nodes a sample than the products they replace. Repair buffers rose 62%
+with the 12 ps setup margin, and leakage 17% with the SLVT share. At the
+top, its hold repair added 313 buffers, most on the scan paths, against the
+tiles' new views. The energy per search fell from 468,540 to 399,405 pJ
+(-14.8%), with two cycles fewer in the search.
