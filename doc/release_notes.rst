@@ -26,7 +26,11 @@ the router's timing with sign-off's. The ECO stage's base is this release.
 A clean checkout of commit 0c0b4ff beside the lock, built by ``make
 signoff SIGNOFF_FLAGS=--record``, ends both levels in SIGNOFF PASS (tile 27
 passed, top 29 passed, lock and goals included) with every own check
-passing, in 35 minutes.
+passing, in 35 minutes. In the same checkout moved on to ff09df9, which
+adds that record, the power tables and the documents and moves the ECO
+stage's base to 0c0b4ff, ``make signoff SIGNOFF_FLAGS=--release`` built no
+stage and passed both levels again (tile 28 passed, top 30 passed, the
+record check included), with every own check passing, in 31 minutes.
 
 Against release 1.5 (figures of those runs, run record Release 1.6):
 

@@ -276,6 +276,16 @@ every own check passing:
    PASS flat timing func slow setup: worst slack +14.4 ps
    PASS ir_sum: worst rail 1.627% of the supply at 1.25 times the workload power over 2 levels, limit 3%
 
+The same clone moved on to ff09df9 (the record, power tables, documents
+and the ECO stage's base) ran ``make signoff SIGNOFF_FLAGS=--release`` in
+31 minutes. No stage was rebuilt, and both levels passed with the record
+check, every own check passing and the generated pictures unchanged:
+
+.. code-block:: text
+
+   SIGNOFF PASS ske_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS corvus_ske: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 An earlier record run at cc36b12 was stopped after its first checks, once
 the review of the Vt stage (DP-06, DP-07) called for the hold floor and the
 high gates' enables, which change the layout.

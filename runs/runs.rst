@@ -534,3 +534,21 @@ counts tap cells too, and at the top has the tiles' area taken off.
      - 0
      - 0
      - 2,913.3
+   * - :doc:`018_release_1_6`
+     - tile
+     - release 1.6 release sign-off at ff09df9, no stage rebuilt
+     - +17.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 3,360.4
+   * - :doc:`018_release_1_6`
+     - top
+     - release 1.6 release sign-off at ff09df9, no stage rebuilt
+     - +31.9
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 2,913.3
