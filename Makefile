@@ -3,6 +3,20 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
+# SPEED GRADES
+# The same layouts are signed off at two core clocks, 625 ps (the 1.6 GHz
+# grade) and 678 ps (the specification's 1.475 GHz grade). The grades differ
+# only in sign-off's constraints, design files and goals, so no stage of the
+# build reads GRADE. A grade is its period in ps, and the 625 ps grade keeps
+# the constraints without a suffix.
+GRADES ?= 625 678
+GRADE  ?= 625
+GRADE_SUFFIX  = $(if $(filter 625,$(GRADE)),,.$(GRADE))
+GRADE_TAG     = $(if $(filter 625,$(GRADE)),,-$(GRADE))
+GRADE_MAP_SUFFIX = $(if $(filter 625,$(GRADE)),,_$(GRADE))
+GRADE_DESIGNS = $(if $(filter 625,$(GRADE)),,build/grades/$(GRADE)/design.json build/grades/$(GRADE)/ske_tile.json)
+export GRADE
+
 include tools/tools.mk
 include flow/common/platform.mk
 include flow/ske_tile/rules.mk
@@ -28,7 +42,7 @@ TILE_HANDOFF = build/ske_tile/final/ske_tile.odb build/ske_tile/final/ske_tile.d
 	build/ske_tile/final/ske_tile.slow.spef build/ske_tile/final/ske_tile.typical.spef build/ske_tile/final/ske_tile.fast.spef \
 	build/ske_tile/abstract/ske_tile.lef build/ske_tile/abstract/ske_tile_slow.lib \
 	build/ske_tile/abstract/ske_tile_typical.lib build/ske_tile/abstract/ske_tile_fast.lib \
-	constraints/ske_tile.func.sdc constraints/ske_tile.shift.sdc
+	constraints/ske_tile.func.sdc constraints/ske_tile.shift.sdc constraints/ske_tile.func.678.sdc
 
 TOP_RELEASE = build/corvus_ske/final
 TOP_HANDOFF = $(TOP_RELEASE)/corvus_ske.odb $(TOP_RELEASE)/corvus_ske.def \
@@ -36,7 +50,8 @@ TOP_HANDOFF = $(TOP_RELEASE)/corvus_ske.odb $(TOP_RELEASE)/corvus_ske.def \
 	$(TOP_RELEASE)/corvus_ske.slow.spef $(TOP_RELEASE)/corvus_ske.typical.spef $(TOP_RELEASE)/corvus_ske.fast.spef \
 	build/corvus_ske/abstract/corvus_ske.lef build/corvus_ske/abstract/corvus_ske_slow.lib \
 	build/corvus_ske/abstract/corvus_ske_typical.lib build/corvus_ske/abstract/corvus_ske_fast.lib \
-	constraints/corvus_ske.func.sdc constraints/corvus_ske.shift.sdc
+	constraints/corvus_ske.func.sdc constraints/corvus_ske.shift.sdc \
+	constraints/corvus_ske.func.678.sdc constraints/corvus_ske.shift.678.sdc
 
 # Grid of both levels: the shared strap settings, each level's grid script,
 # and the generators of the points that feed each level's drop analysis (the
@@ -44,7 +59,7 @@ TOP_HANDOFF = $(TOP_RELEASE)/corvus_ske.odb $(TOP_RELEASE)/corvus_ske.def \
 # they wrote.
 TILE_GRID_HANDOFF = flow/common/grid.tcl flow/ske_tile/pdn.tcl flow/ske_tile/ir_sources.py signoff/ske_tile.power.toml
 TOP_GRID_HANDOFF  = flow/common/grid.tcl flow/corvus_ske/pdn.tcl flow/corvus_ske/bumps.py flow/corvus_ske/bumps.toml
-IR_MAPS_HANDOFF   = $(foreach level,ske_tile corvus_ske,$(foreach net,VDD VSS,$(IR_MAP_DIR)/ir_$(level)_$(net).png))
+IR_MAPS_HANDOFF   = $(foreach level,ske_tile corvus_ske ske_tile_678 corvus_ske_678,$(foreach net,VDD VSS,$(IR_MAP_DIR)/ir_$(level)_$(net).png))
 
 handoff: tile-final tile-abstract top-final top-abstract spares
 	@mkdir -p $(addprefix $(HANDOFF_DIR)/,ske_tile/grid corvus_ske/grid ir_maps)
@@ -80,20 +95,39 @@ spares: tile-final top-final
 SLVT_SHARE_LIMIT = 18.7
 
 signoff: handoff
-	$(MAKE) tile-signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
-	$(MAKE) top-signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
-	$(MAKE) flat-timing clock-tree
-	python3 checks/vt_share.py build/ske_tile/final/ske_tile.v $(TOP_RELEASE)/corvus_ske.v $(SLVT_SHARE_LIMIT)
-	python3 checks/latency.py $(TOP_RELEASE)/corvus_ske.v build/ske_tile/final/ske_tile.v
+	@set -e; for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory signoff-grade GRADE=$$grade SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'; \
+	done
 	checks/scan_shift.sh $(TOP_RELEASE)/corvus_ske.v build/ske_tile/final/ske_tile.v
 	checks/reset_x.sh
 	checks/clock_gates.sh
 	checks/accumulators.sh
 	checks/filter_taps.sh
 	checks/score_slot.sh
+
+# One grade of both levels, with the own checks that read its runs or its
+# constraints. The checks of the layouts alone are run again in each grade.
+signoff-grade: $(GRADE_DESIGNS)
+	$(MAKE) tile-signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
+	$(MAKE) top-signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
+	$(MAKE) flat-timing clock-tree
+	python3 checks/vt_share.py build/ske_tile/final/ske_tile.v $(TOP_RELEASE)/corvus_ske.v $(SLVT_SHARE_LIMIT)
+	python3 checks/latency.py $(TOP_RELEASE)/corvus_ske.v build/ske_tile/final/ske_tile.v
 	python3 flow/check_floorplan.py --level both
-	python3 checks/ir_sum.py
+	python3 checks/ir_sum.py build/signoff/ske_tile$(GRADE_TAG)/report.json build/signoff/corvus_ske$(GRADE_TAG)/report.json
 	$(MAKE) ir-maps
+
+# DESIGN FILES OF A GRADE
+# The design files with the core clock at the grade's period, so that the
+# benches and the workload run at its clock. The grade's name gives the
+# period (678 is 0.678 ns).
+build/grades/%/design.json: design.json constraints/corvus_ske.func.%.sdc flow/common/grade_design.py
+	@mkdir -p $(dir $@)
+	python3 flow/common/grade_design.py $< 0.$* $@ constraints/corvus_ske.func.$*.sdc
+
+build/grades/%/ske_tile.json: designs/ske_tile.json constraints/ske_tile.func.%.sdc flow/common/grade_design.py
+	@mkdir -p $(dir $@)
+	python3 flow/common/grade_design.py $< 0.$* $@ constraints/ske_tile.func.$*.sdc
 
 # DROP MAPS
 # Per-rail maps of each level's static drop at the workload's power, from
@@ -102,7 +136,7 @@ signoff: handoff
 IR_MAP_DIR = doc/images
 
 ir-maps:
-	python3 checks/ir_map.py --full-scale 4.2 --pixel 0.25 build/signoff/ske_tile/ir $(IR_MAP_DIR)/ir_ske_tile
-	python3 checks/ir_map.py --full-scale 12.6 build/signoff/corvus_ske/ir $(IR_MAP_DIR)/ir_corvus_ske
+	python3 checks/ir_map.py --full-scale 4.2 --pixel 0.25 build/signoff/ske_tile$(GRADE_TAG)/ir $(IR_MAP_DIR)/ir_ske_tile$(GRADE_MAP_SUFFIX)
+	python3 checks/ir_map.py --full-scale 12.6 build/signoff/corvus_ske$(GRADE_TAG)/ir $(IR_MAP_DIR)/ir_corvus_ske$(GRADE_MAP_SUFFIX)
 
-.PHONY: help handoff signoff ir-maps spares
+.PHONY: help handoff signoff signoff-grade ir-maps spares

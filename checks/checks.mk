@@ -3,14 +3,14 @@
 # router. In the file patterns, CORNER stands for slow, fast or typical and
 # MODE for func or shift.
 CHECKS_WORK       ?= build/checks
-FLAT_WORK         ?= $(CHECKS_WORK)/flat
+FLAT_WORK         ?= $(CHECKS_WORK)/flat$(GRADE_TAG)
 FLAT_TOP_DESIGN   ?= corvus_ske
 FLAT_TILE_DESIGN  ?= ske_tile
 FLAT_TILE_NETLIST ?= build/ske_tile/final/ske_tile.v
 FLAT_TILE_SPEF    ?= build/ske_tile/final/ske_tile.CORNER.spef
 FLAT_TOP_NETLIST  ?= build/corvus_ske/final/corvus_ske.v
 FLAT_TOP_SPEF     ?= build/corvus_ske/final/corvus_ske.CORNER.spef
-FLAT_SDC          ?= constraints/corvus_ske.MODE.sdc
+FLAT_SDC          ?= constraints/corvus_ske.MODE$(GRADE_SUFFIX).sdc
 FLAT_MODES        ?= func shift
 FLAT_CLOCK        ?= clk
 
@@ -147,15 +147,15 @@ POWER_LIBS_corvus_ske = $(TC_NLDM_LIB_FILES) build/ske_tile/abstract/ske_tile_ty
 POWER_LEFS_ske_tile   = $(TECH_LEF) $(LEF_FILES)
 POWER_LEFS_corvus_ske = $(TECH_LEF) $(LEF_FILES) build/ske_tile/abstract/ske_tile.lef
 POWER_MACRO_ske_tile   =
-POWER_MACRO_corvus_ske = --macro build/ske_tile/final/ske_tile.v --tile-report $(POWER_WORK)/ske_tile/report.json
+POWER_MACRO_corvus_ske = --macro build/ske_tile/final/ske_tile.v --tile-report $(POWER_WORK)/ske_tile$(GRADE_TAG)/report.json
 
 .PHONY: power-signoff power-breakdown power-tables power-static-registers
-power-signoff:
+power-signoff: $(GRADE_DESIGNS)
 	@mkdir -p $(POWER_WORK)
 	@for level in $(POWER_LEVELS); do \
-	  signoff run signoff/$$level.toml --only power --out $(POWER_WORK)/$$level > $(POWER_WORK)/$$level.log 2>&1; \
-	  grep -h '^\(PASS\|FAIL\|figures\)' $(POWER_WORK)/$$level.log; \
-	  grep -q '^figures: power_mw=' $(POWER_WORK)/$$level.log || { echo "FAIL power $$level: no figure, see $(POWER_WORK)/$$level.log"; exit 1; }; \
+	  signoff run signoff/$$level.toml -D grade=$(GRADE) -D tag=$(GRADE_TAG) --only power --out $(POWER_WORK)/$$level$(GRADE_TAG) > $(POWER_WORK)/$$level$(GRADE_TAG).log 2>&1; \
+	  grep -h '^\(PASS\|FAIL\|figures\)' $(POWER_WORK)/$$level$(GRADE_TAG).log; \
+	  grep -q '^figures: power_mw=' $(POWER_WORK)/$$level$(GRADE_TAG).log || { echo "FAIL power $$level: no figure, see $(POWER_WORK)/$$level$(GRADE_TAG).log"; exit 1; }; \
 	done
 
 power-breakdown: power-signoff
@@ -165,17 +165,17 @@ power-tables:
 	@mkdir -p $(POWER_RUNS)
 	@$(foreach level,$(POWER_LEVELS), \
 	  POWER_LIBS='$(POWER_LIBS_$(level))' POWER_LEFS='$(POWER_LEFS_$(level))' \
-	  POWER_DEF=build/$(level)/final/$(level).def POWER_SPEF=$(POWER_WORK)/$(level)/parasitics/TT.spef \
-	  POWER_ACTIVITY=$(POWER_WORK)/$(level)/activity/activity.tcl POWER_TABLE=$(POWER_WORK)/$(level).pass.tsv \
-	  $(PNR) checks/power_pass.tcl > $(POWER_WORK)/$(level).pass.log 2>&1 \
-	  || { grep -h '^FAIL\|^Error\|^\[ERROR' $(POWER_WORK)/$(level).pass.log; echo "FAIL power pass $(level): see $(POWER_WORK)/$(level).pass.log"; exit 1; }; \
-	  python3 checks/power_breakdown.py $(level) build/$(level)/final/$(level).v $(POWER_WORK)/$(level) \
-	    $(POWER_WORK)/$(level).pass.tsv $(POWER_RUNS)/$(level).txt --commit '$(POWER_COMMIT)' $(POWER_MACRO_$(level)) || exit 1;)
+	  POWER_DEF=build/$(level)/final/$(level).def POWER_SPEF=$(POWER_WORK)/$(level)$(GRADE_TAG)/parasitics/TT.spef \
+	  POWER_ACTIVITY=$(POWER_WORK)/$(level)$(GRADE_TAG)/activity/activity.tcl POWER_TABLE=$(POWER_WORK)/$(level)$(GRADE_TAG).pass.tsv \
+	  $(PNR) checks/power_pass.tcl > $(POWER_WORK)/$(level)$(GRADE_TAG).pass.log 2>&1 \
+	  || { grep -h '^FAIL\|^Error\|^\[ERROR' $(POWER_WORK)/$(level)$(GRADE_TAG).pass.log; echo "FAIL power pass $(level): see $(POWER_WORK)/$(level)$(GRADE_TAG).pass.log"; exit 1; }; \
+	  python3 checks/power_breakdown.py $(level) build/$(level)/final/$(level).v $(POWER_WORK)/$(level)$(GRADE_TAG) \
+	    $(POWER_WORK)/$(level)$(GRADE_TAG).pass.tsv $(POWER_RUNS)/$(level).txt --commit '$(POWER_COMMIT)' $(POWER_MACRO_$(level)) || exit 1;)
 
 power-static-registers:
 	@mkdir -p $(POWER_RUNS)
 	@$(foreach level,$(POWER_LEVELS), \
-	  python3 checks/static_registers.py $(level) $(POWER_WORK)/$(level) $(POWER_RUNS)/$(level).static.txt \
+	  python3 checks/static_registers.py $(level) $(POWER_WORK)/$(level)$(GRADE_TAG) $(POWER_RUNS)/$(level).static.txt \
 	    --commit '$(POWER_COMMIT)' || exit 1;)
 
 # SLVT CELLS OF THE TILE
@@ -232,27 +232,33 @@ hold-buffers:
 # its commit, so that the constraints of the new period time the old
 # layout.
 PERIOD_BUILD ?= build
-PERIOD_WORK  ?= $(CHECKS_WORK)/period
+PERIOD_WORK  ?= $(CHECKS_WORK)/period$(GRADE_TAG)
 PERIOD_OUT   ?= runs/timing
 PERIOD_LABEL ?= current
 PERIOD_NOTE  ?= layouts of $(PERIOD_BUILD), constraints of the checkout
 # Endpoints below this slack in ps are listed (0: the failing ones).
 PERIOD_BELOW ?= 0
-PERIOD_TILE_ENV = PERIOD_LIBS='$(SLOW_LIB_FILES)' PERIOD_LEFS='$(TECH_LEF) $(LEF_FILES)' PERIOD_SDC=$(TILE_SDC)
+PERIOD_TILE_ENV = PERIOD_LIBS='$(SLOW_LIB_FILES)' PERIOD_LEFS='$(TECH_LEF) $(LEF_FILES)' \
+	PERIOD_SDC=constraints/ske_tile.func$(GRADE_SUFFIX).sdc
 PERIOD_TOP_ENV = PERIOD_LIBS='$(SLOW_LIB_FILES) $(PERIOD_BUILD)/ske_tile/abstract/ske_tile_slow.lib' \
 	PERIOD_LEFS='$(TECH_LEF) $(LEF_FILES) $(PERIOD_BUILD)/ske_tile/abstract/ske_tile.lef' \
-	PERIOD_SDC=constraints/corvus_ske.func.sdc
+	PERIOD_SDC=constraints/corvus_ske.func$(GRADE_SUFFIX).sdc
 
 # $(call period_session,NAME,SETTINGS): one timer session into
 # $(PERIOD_WORK)/NAME.rpt; a session without its result line fails.
 define period_session
 $(2) PERIOD_REPORT=$(PERIOD_WORK)/$(1).rpt PERIOD_SLACK_MAX=$(PERIOD_BELOW) SIGNOFF_MODE=func $(PNR) checks/period_paths.tcl > $(PERIOD_WORK)/$(1).log 2>&1 \
-  && grep -h '^period paths' $(PERIOD_WORK)/$(1).log | sed 's/^/$(1): /' \
+  && grep -h '^period paths' $(PERIOD_WORK)/$(1).log | sed 's/^/$(GRADE) ps $(1): /' \
   || { grep -h '^FAIL\|^Error\|^\[ERROR' $(PERIOD_WORK)/$(1).log; echo "FAIL period paths $(1): see $(PERIOD_WORK)/$(1).log"; exit 1; }
 endef
 
-.PHONY: period-table
+# Each speed grade in turn, with its own constraints, into tables named
+# after the label and the grade's period.
+.PHONY: period-table period-table-grade
 period-table:
+	@set -e; for grade in $(GRADES); do $(MAKE) --no-print-directory period-table-grade GRADE=$$grade; done
+
+period-table-grade:
 	@mkdir -p $(PERIOD_WORK) $(PERIOD_OUT)
 	@$(call period_session,tile_placed,$(PERIOD_TILE_ENV) PERIOD_DB=$(PERIOD_BUILD)/ske_tile/place/ske_tile.odb)
 	@$(call period_session,tile_routed,$(PERIOD_TILE_ENV) PERIOD_DEF=$(PERIOD_BUILD)/ske_tile/final/ske_tile.def \
@@ -261,9 +267,9 @@ period-table:
 	@$(call period_session,top_routed,$(PERIOD_TOP_ENV) PERIOD_DEF=$(PERIOD_BUILD)/corvus_ske/final/corvus_ske.def \
 	  PERIOD_SPEF=$(PERIOD_BUILD)/corvus_ske/final/corvus_ske.slow.spef)
 	@python3 checks/period_table.py tile $(PERIOD_WORK)/tile_placed.rpt:placed $(PERIOD_WORK)/tile_routed.rpt:routed \
-	  --out $(PERIOD_OUT)/ske_tile.$(PERIOD_LABEL).rst --note '$(PERIOD_NOTE)' --below $(PERIOD_BELOW)
+	  --out $(PERIOD_OUT)/ske_tile.$(PERIOD_LABEL)_at_$(GRADE).rst --note '$(PERIOD_NOTE), core clock $(GRADE) ps' --below $(PERIOD_BELOW)
 	@python3 checks/period_table.py top $(PERIOD_WORK)/top_placed.rpt:placed $(PERIOD_WORK)/top_routed.rpt:routed \
-		  --out $(PERIOD_OUT)/corvus_ske.$(PERIOD_LABEL).rst --note '$(PERIOD_NOTE)' --below $(PERIOD_BELOW)
+	  --out $(PERIOD_OUT)/corvus_ske.$(PERIOD_LABEL)_at_$(GRADE).rst --note '$(PERIOD_NOTE), core clock $(GRADE) ps' --below $(PERIOD_BELOW)
 
 # CLOCK ARRIVAL AT THE TOP'S REGISTERS
 # Arrival of ARRIVAL_CLOCK at each of its registers in the top's final
@@ -279,7 +285,7 @@ ARRIVAL_CORNERS ?= slow fast
 ARRIVAL_LIBS_slow = $(SLOW_LIB_FILES) build/ske_tile/abstract/ske_tile_slow.lib
 ARRIVAL_LIBS_fast = $(FAST_LIB_FILES) build/ske_tile/abstract/ske_tile_fast.lib
 ARRIVAL_ENV = ARRIVAL_LEFS='$(TECH_LEF) $(LEF_FILES) build/ske_tile/abstract/ske_tile.lef' \
-	ARRIVAL_DEF=$(ARRIVAL_DIR)/corvus_ske.def ARRIVAL_SDC=constraints/corvus_ske.func.sdc ARRIVAL_CLOCK=$(ARRIVAL_CLOCK)
+	ARRIVAL_DEF=$(ARRIVAL_DIR)/corvus_ske.def ARRIVAL_SDC=constraints/corvus_ske.func$(GRADE_SUFFIX).sdc ARRIVAL_CLOCK=$(ARRIVAL_CLOCK)
 
 .PHONY: clock-arrival
 clock-arrival:
@@ -313,13 +319,13 @@ area-table: tile-place
 # timed by the router's timer with the flow's parasitics and again with
 # those of a sign-off run, beside sign-off's own slack of each endpoint
 # (checks/timing_compare.py). COMPARE_SIGNOFF is that run's folder.
-COMPARE_SIGNOFF ?= build/signoff/ske_tile
+COMPARE_SIGNOFF ?= build/signoff/ske_tile$(GRADE_TAG)
 COMPARE_WORK    ?= $(CHECKS_WORK)/compare
 COMPARE_COUNT   ?= 20
 # Paths timed in each session, enough to hold the worst endpoints of both.
 COMPARE_PATHS   ?= 400
 COMPARE_LABEL   ?= current
-COMPARE_ENV = COMPARE_LIBS='$(SLOW_LIB_FILES)' COMPARE_DB=build/ske_tile/final/ske_tile.odb COMPARE_SDC=$(TILE_SDC) \
+COMPARE_ENV = COMPARE_LIBS='$(SLOW_LIB_FILES)' COMPARE_DB=build/ske_tile/final/ske_tile.odb COMPARE_SDC=constraints/ske_tile.func$(GRADE_SUFFIX).sdc \
 	COMPARE_PATHS=$(COMPARE_PATHS)
 
 .PHONY: timing-compare

@@ -1,19 +1,19 @@
-include = ["signoff/corvus_ske.limits.toml", "flow/corvus_ske/bumps.toml"]
-design = "design.json"
+include = ["signoff/corvus_ske.limits.toml", "flow/corvus_ske/bumps.toml", "signoff/corvus_ske.grade_$grade.toml"]
+name = "corvus_ske$tag"
+
+# SPEED GRADE
+# Both grades sign off the same layouts, each against the tile's run of the
+# same grade. 625 is the 1.6 GHz grade, named without a tag as before, and
+# 678 the specification's 1.475 GHz grade (-D grade=678 -D tag=-678). Each
+# grade's file holds its design file, modes and goals.
+[vars]
+grade = "625"
+tag = ""
 
 [files]
 synth = "build/corvus_ske/synth/corvus_ske.v"
 def = "build/corvus_ske/final/corvus_ske.def"
 gds = "build/corvus_ske/final/corvus_ske.gds"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/corvus_ske.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/corvus_ske.shift.sdc"]
 
 # HARDENED TILE
 [[macro]]
@@ -21,6 +21,7 @@ name = "ske_tile"
 lef = "build/ske_tile/abstract/ske_tile.lef"
 gds = "build/ske_tile/final/ske_tile.gds"
 lib = { slow = "build/ske_tile/abstract/ske_tile_slow.lib", fast = "build/ske_tile/abstract/ske_tile_fast.lib", typical = "build/ske_tile/abstract/ske_tile_typical.lib" }
+report = "build/signoff/ske_tile$tag/report.json"
 
 # PORTS THE LOCKED LIMITS LEAVE OPEN
 [[timing.port]]
@@ -97,29 +98,6 @@ reason = "the answer is held while the acknowledge is high, and the ring half lo
 scheme = "qualified"
 from = ["u_ring_bridge.request_write", "u_ring_bridge.request_address", "u_ring_bridge.request_data"]
 reason = "the request word is held until the acknowledge returns, and the core half acts on it only once the synchronized request is seen"
-
-# RELEASE 1.5, the 1.6 GHz grade
-# The period holds the grade: the locked 0.678 ns is only the longest
-# allowed. Energy per search at most 5% above release 1.4's 458,020 pJ
-# (151.061 mW x 0.678 ns x 4,472 cycles), so that a higher power and a
-# longer search both count. Setup at SS with 15 ps in hand, as in release
-# 1.4, since flat timing reads up to 14.8 ps below the top alone.
-[[goal]]
-figure = "period_ns"
-max = 0.625
-
-[[goal]]
-figure = "energy_per_search_pj"
-value = "power_mw * period_ns * bench_search_cycles"
-max = 480920
-
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.015
-
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.0
 
 [power]
 workload = "test=workload"

@@ -222,9 +222,11 @@ $(ABSTRACT_OUT): $(ABSTRACT_DIR)/inputs.sha
 # The whole run reads the final DEF and GDS. It takes most of the machine's
 # memory, so nothing else large should run beside it.
 SIGNOFF_CORES ?= $(NUM_CORES)
+GRADE         ?= 625
+GRADE_TAG     = $(if $(filter 625,$(GRADE)),,-$(GRADE))
 
 signoff:
-	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_NAME)
+	signoff run signoff/$(DESIGN_NAME).toml -D grade=$(GRADE) -D tag=$(GRADE_TAG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_NAME)$(GRADE_TAG)
 
 # BUMPS
 # The supply bumps as the sign-off configuration's power sources. The file is

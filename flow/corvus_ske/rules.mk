@@ -31,8 +31,8 @@ top-final: tile-abstract
 top-abstract: tile-abstract
 	$(TOP_FLOW) abstract
 
-top-signoff: top-final top-abstract
-	$(TOP_FLOW) signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
+top-signoff: top-final top-abstract $(GRADE_DESIGNS)
+	$(TOP_FLOW) signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' GRADE=$(GRADE)
 
 top-bumps:
 	$(TOP_FLOW) bumps

@@ -179,10 +179,11 @@ $(TILE_EQUIV): $(TILE_FINAL) $(TILE_RTL) tools/equiv.mk tools/equiv.job tools/eq
 tile-equiv: $(TILE_EQUIV)
 
 # SIGN-OFF
-# The whole run, on the final views and the drop sources that follow them.
+# The whole run of one speed grade (GRADE), on the final views and the drop
+# sources that follow them.
 # It takes about 8 minutes, so nothing else large should run beside it.
-tile-signoff: $(TILE_FINAL) $(TILE_ABSTRACT)
-	signoff run signoff/ske_tile.toml $(SIGNOFF_FLAGS) --out build/signoff/ske_tile
+tile-signoff: $(TILE_FINAL) $(TILE_ABSTRACT) $(GRADE_DESIGNS)
+	signoff run signoff/ske_tile.toml -D grade=$(GRADE) -D tag=$(GRADE_TAG) $(SIGNOFF_FLAGS) --out build/signoff/ske_tile$(GRADE_TAG)
 
 .PHONY: tile-signoff
 

@@ -1,0 +1,54 @@
+#!/usr/bin/env python3
+"""usage: grade_design.py DESIGN_JSON PERIOD_NS OUT_JSON SDC [SDC ...]
+
+Writes a design file for another speed grade: the same design with the core
+clock (clk) at PERIOD_NS, as period and target, and the grade's functional
+constraints as the flow's.
+"""
+import json
+import os
+import sys
+
+
+def main(arguments):
+    if len(arguments) < 4:
+        print(__doc__.strip(), file=sys.stderr)
+        return 2
+    source, period, out, *constraints = arguments
+    try:
+        period_ns = float(period)
+    except ValueError:
+        print(f"FAIL grade design: period {period!r} is not a number", file=sys.stderr)
+        return 1
+    if not 0 < period_ns < 100:
+        print(f"FAIL grade design: period {period_ns} ns is out of range", file=sys.stderr)
+        return 1
+    try:
+        with open(source) as handle:
+            design = json.load(handle)
+    except (OSError, ValueError) as error:
+        print(f"FAIL grade design: cannot read {source}: {error}", file=sys.stderr)
+        return 1
+
+    clocks = [clock for clock in design.get("clocks") or [] if clock.get("port") == "clk"]
+    if len(clocks) != 1:
+        print(f"FAIL grade design: {source} has {len(clocks)} clocks on port clk, expected one", file=sys.stderr)
+        return 1
+    clocks[0]["period_ns"] = period_ns
+    clocks[0]["target_ns"] = period_ns
+
+    missing = [path for path in constraints if not os.path.isfile(path)]
+    if missing or not isinstance(design.get("flow"), dict):
+        print(f"FAIL grade design: no constraints {' '.join(missing)} or no flow entry in {source}", file=sys.stderr)
+        return 1
+    design["flow"]["sdc"] = constraints
+
+    with open(out, "w") as handle:
+        json.dump(design, handle, indent=2)
+        handle.write("\n")
+    print(f"grade design: {out} from {source}, clk at {period_ns:.3f} ns")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
