@@ -335,3 +335,32 @@ timing-compare:
 	@python3 checks/timing_compare.py $(COMPARE_WORK)/flow.rpt $(COMPARE_WORK)/signoff.rpt \
 	  $(COMPARE_SIGNOFF)/timing/func/SS/sta.tsv --out runs/timing/ske_tile.compare.$(COMPARE_LABEL).rst \
 	  --count $(COMPARE_COUNT) --commit "$$(git rev-parse --short HEAD)"
+
+# VT RECOVERY GUARD
+# The tile's Vt recovery stage as it stands, on the routed tile and in the
+# environment of its rule, with a fault put under it (checks/vt_stop.tcl).
+# The trial passes only when the stage prints both of its result lines, then
+# stops with its guard's message and a non-zero status, and writes no
+# database. VT_STOP_FAULT=none leaves the stage sound, so the trial fails.
+VT_STOP_WORK  ?= $(CHECKS_WORK)/vt_stop
+VT_STOP_FAULT ?= lost-undo
+VT_STOP_GUARD  = vt recovery: worst slack fell to setup -?[0-9.e+-]+, hold -?[0-9.e+-]+
+
+.PHONY: vt-stop-trial
+vt-stop-trial:
+	@rm -rf $(VT_STOP_WORK)
+	@mkdir -p $(VT_STOP_WORK)
+	@log=$(VT_STOP_WORK)/vt.log; \
+	$(TILE_LAYOUT_ENV) $(TILE_BACKEND_ENV) INPUT_DB=$(TILE_ROUTED) INPUT_SPEF=$(TILE_DIR)/route/ske_tile.spef \
+	STAGE_DIR=$(VT_STOP_WORK) VT_STOP_FAULT=$(VT_STOP_FAULT) $(PNR) checks/vt_stop.tcl > $$log 2>&1; \
+	status=$$?; \
+	grep -h '^tile: vt recovery: ' $$log; \
+	results=$$(grep -c '^tile: vt recovery: ' $$log); \
+	last=$$(tail -1 $$log); \
+	if [ $$status -ne 0 ] && [ "$$results" = 2 ] && echo "$$last" | grep -Eq '^Error: .*$(VT_STOP_GUARD)$$' \
+	  && [ ! -e $(VT_STOP_WORK)/ske_tile.odb ]; then \
+	  echo "PASS vt stop trial: fault $(VT_STOP_FAULT), exit status $$status, $$last"; \
+	else \
+	  echo "FAIL vt stop trial: fault $(VT_STOP_FAULT), exit status $$status, $${results:-no} result lines, last line: $${last:-none}, see $$log"; \
+	  exit 1; \
+	fi
