@@ -59,6 +59,7 @@ step signoff_tile_function signoff_run build/ci/signoff_tile_function signoff/sk
 
 # FLOW AT FULL SIZE, TILE THEN TOP
 step tile_flow make tile-final tile-abstract
+step vt_stop_trial make vt-stop-trial
 step top_flow make top-$TOP_STAGE
 if [ "$TOP_STAGE" = final ]; then
   step flow_results python3 flow/check_results.py
