@@ -64,24 +64,27 @@ clock-tree:
 
 # JOINT INPUT SWITCHING
 # The router's timer can time the inputs of a gate that carry one signal as
-# switching together. Each session times the accumulator loops at the slow
-# corner with that model as loaded, on and off, in these designs:
+# switching together. Each session times the accumulator loops and the
+# enables of their high-bit clock gates at the slow corner with that model
+# as loaded, on and off, in these designs:
 # - the tile from its database and from its netlist,
 # - the tile's netlist under a one-instance top, once for each name in
 #   JOINT_COPIES,
 # - both levels, as the flat checks load them.
 # All read the tile's extracted parasitics. The shared-input count reads the
-# tile's final netlist. Figures only, no verdict.
+# tile's final netlist. Every session reports the worst loop, the worst
+# enable and the worst of both. Figures only, no verdict.
 JOINT_WORK      ?= $(CHECKS_WORK)/joint
 JOINT_TILE_DB   ?= build/ske_tile/final/ske_tile.odb
 JOINT_COPIES    ?= u_tile_4 u_tile_7
 JOINT_ENDPOINT  ?= gen_hyp[4].u_hypothesis.acc_a[39]$$_SDFF*/D
 JOINT_ENDPOINTS ?= *u_hypothesis.acc_a*/D *u_hypothesis.acc_b*/D
+JOINT_ENABLES   ?= *u_hypothesis.u_high_a_gate*/ENA *u_hypothesis.u_high_b_gate*/ENA
 JOINT_CONE      ?= u_hypothesis\.acc_[ab]\[
 
 JOINT_ENV = $(FLAT_ENV) FLAT_TIMER_HOOK= FLAT_REPORTS=$(JOINT_WORK) JOINT_REPORTS=$(JOINT_WORK) \
 	JOINT_TILE_DB=$(JOINT_TILE_DB) SDC_FILE=$(TILE_SDC) \
-	JOINT_ENDPOINT='$(JOINT_ENDPOINT)' JOINT_ENDPOINTS='$(JOINT_ENDPOINTS)'
+	JOINT_ENDPOINT='$(JOINT_ENDPOINT)' JOINT_ENDPOINTS='$(JOINT_ENDPOINTS)' JOINT_ENABLES='$(JOINT_ENABLES)'
 
 # joint-switching-placed times the placed tile alike, before the clock tree:
 # the netlist and parasitics estimated from the placement, in the tile's
@@ -92,7 +95,7 @@ JOINT_PLACED_COPIES ?= u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_t
 JOINT_PLACED_ENV = $(FLAT_ENV) FLAT_TIMER_HOOK= JOINT_REPORTS=$(JOINT_PLACED_WORK) \
 	JOINT_TILE_DB=$(JOINT_PLACED_DB) SDC_FILE=$(TILE_SDC) JOINT_IDEAL_CLOCK=1 \
 	FLAT_TILE_NETLIST=$(JOINT_PLACED_WORK)/ske_tile.v FLAT_TILE_SPEF=$(JOINT_PLACED_WORK)/ske_tile.CORNER.spef \
-	JOINT_ENDPOINT='$(JOINT_ENDPOINT)' JOINT_ENDPOINTS='$(JOINT_ENDPOINTS)'
+	JOINT_ENDPOINT='$(JOINT_ENDPOINT)' JOINT_ENDPOINTS='$(JOINT_ENDPOINTS)' JOINT_ENABLES='$(JOINT_ENABLES)'
 
 .PHONY: joint-switching joint-switching-placed
 joint-switching-placed:
