@@ -120,8 +120,10 @@ switch $view {
   }
 }
 
-set ends [get_pins -hierarchical $::env(JOINT_ENDPOINTS)]
-if {![llength $ends]} { fail "no endpoint matches $::env(JOINT_ENDPOINTS)" }
+set loops [get_pins -hierarchical $::env(JOINT_ENDPOINTS)]
+if {![llength $loops]} { fail "no endpoint matches $::env(JOINT_ENDPOINTS)" }
+set enables [get_pins -hierarchical $::env(JOINT_ENABLES)]
+if {![llength $enables]} { fail "no enable matches $::env(JOINT_ENABLES)" }
 set endpoint $::env(JOINT_ENDPOINT)
 if {!$with_parasitics && $view ne "flat"} {
   append label " without parasitics"
@@ -201,11 +203,20 @@ foreach {setting state} {loaded "as loaded" 1 on 0 off} {
   }
   set prefix "joint $label model $state"
 
-  set worst [worst_path -to $ends]
+  set loop [worst_path -to $loops]
+  set enable [worst_path -to $enables]
+  set worst [expr {[get_property $enable slack] < [get_property $loop slack] ? $enable : $loop}]
+  set file_name $joint_reports/$report_name.[string map {" " _} $state]
   report_checks -corner slow -path_delay max -to [get_property $worst endpoint] -format full_clock_expanded \
-    -fields {input_pin slew cap} -digits 2 > $joint_reports/$report_name.[string map {" " _} $state].worst.rpt
+    -fields {input_pin slew cap} -digits 2 > $file_name.worst.rpt
+  report_checks -corner slow -path_delay max -to [get_property $enable endpoint] -format full_clock_expanded \
+    -fields {input_pin slew cap} -digits 2 > $file_name.enable.rpt
   puts [format "%s: worst accumulator setup slack %+.1f ps, %s to %s" $prefix \
-    [get_property $worst slack] [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+    [get_property $loop slack] [get_full_name [get_property $loop startpoint]] [get_full_name [get_property $loop endpoint]]]
+  puts [format "%s: worst high-gate enable setup slack %+.1f ps, %s to %s" $prefix \
+    [get_property $enable slack] [get_full_name [get_property $enable startpoint]] [get_full_name [get_property $enable endpoint]]]
+  puts [format "%s: worst setup slack of loops and enables %+.1f ps at %s" $prefix \
+    [get_property $worst slack] [get_full_name [get_property $worst endpoint]]]
 
   set reference {}
   foreach copy $copies {
