@@ -65,6 +65,7 @@ if [ "$TOP_STAGE" = final ]; then
   step flow_results python3 flow/check_results.py
   step handoff_views make handoff
   step metal_eco_unchanged make top-metal-eco-unchanged
+  step release_1_6_layouts bash -c "grep -v '^#' flow/eco/release.md5 | md5sum -c -"
 else
   step flow_results python3 flow/check_results.py --top-not-routed
 fi
