@@ -373,3 +373,26 @@ vt-stop-trial:
 	  echo "FAIL vt stop trial: fault $(VT_STOP_FAULT), exit status $$status, $${results:-no} result lines, last line: $${last:-none}, see $$log"; \
 	  exit 1; \
 	fi
+
+# TIMING VIEWS OF THE 678 PS GRADE
+# The tile's timing views written again from its final database with the
+# 678 ps constraints, one corner a session, and compared line by line with
+# the views of the build, which the 625 ps constraints write. Equal views
+# let both grades share them, at the top and in the hand-off.
+GRADE_VIEW_WORK ?= $(CHECKS_WORK)/views-678
+
+.PHONY: grade-views
+grade-views: tile-abstract
+	@mkdir -p $(GRADE_VIEW_WORK)
+	@for corner in $(TILE_ABSTRACT_CORNERS); do \
+	  $(TILE_LAYOUT_ENV) SDC_FILE=constraints/ske_tile.func.678.sdc CORNERS=$$corner TYPICAL_LIB_FILES='$(TC_NLDM_LIB_FILES)' TIMING_VIEW=1 \
+	  INPUT_DB=$(TILE_DIR)/final/ske_tile.odb ABSTRACT_DIR=$(GRADE_VIEW_WORK) ABSTRACT_SPEF=$(TILE_DIR)/final/ske_tile.$$corner.spef \
+	  $(PNR) -log $(GRADE_VIEW_WORK)/$$corner.log flow/ske_tile/abstract.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(GRADE_VIEW_WORK)/$$corner.log; echo "FAIL grade views: $$corner view not written"; exit 1; }; \
+	  if cmp -s $(GRADE_VIEW_WORK)/ske_tile_$$corner.lib $(TILE_DIR)/abstract/ske_tile_$$corner.lib; then \
+	    echo "PASS grade views: ske_tile_$$corner.lib equal at 625 and 678 ps"; \
+	  else \
+	    echo "FAIL grade views: ske_tile_$$corner.lib differs at 678 ps"; \
+	    diff $(GRADE_VIEW_WORK)/ske_tile_$$corner.lib $(TILE_DIR)/abstract/ske_tile_$$corner.lib | head -10; exit 1; \
+	  fi; \
+	done
