@@ -572,6 +572,48 @@ Release 1.5 review
      - ``make timing-compare`` (``runs/timing/ske_tile.compare.*``) and the
        tools' note on extraction.
 
+Release 1.6 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RV-16
+     - The hand-off named release 1.4, whose tile starts at 72.0% against
+       the specification's 68%, as the 1.475 GHz part, while the release
+       1.6 layouts, which meet every target, had no figures at 678 ps.
+     - high
+     - Release 1.7 signs off the release 1.6 layouts a second time at the
+       specification's 678 ps, with a second set of constraints and its
+       own goals (tile power at most 18.502 mW, energy per search at most
+       458,020 pJ). Release 1.4 is no longer offered.
+     - The 678 ps grade's whole sign-off runs of both levels and CI's
+       check of both DEFs against the release 1.6 checksums (run record
+       Release 1.7).
+   * - RV-17
+     - The Vt recovery stage's stop on its setup or hold floor had never
+       been seen to fire (DP-06).
+     - medium
+     - A scripted trial runs the unchanged stage on the routed tile with
+       the undo of its swaps lost.
+     - ``make vt-stop-trial`` in CI: the stage stops with exit status 1
+       and its own message. The hold side is not exercised.
+   * - RV-18
+     - The joint switching probe read the loops' D pins but not the high
+       gates' enables, which the Vt stage keeps for the same reason
+       (DP-07).
+     - medium
+     - The probe times the ENA pins as a group of their own and reports
+       the worst of both groups.
+     - ``make joint-switching``. Enable paths that start on the loop
+       registers are not reported apart from the worst enable path.
+
 Release 1.6 datapath review
 ---------------------------
 
@@ -693,8 +735,11 @@ margin), without running the flow or sign-off.
        review. Since 1ec922a a swap goes back when the worst hold falls
        under the hold margin or under where it stood, and the stage stops on
        the same floor. The flow's SDC leaves ``scan_en`` free, so the scan
-       paths are timed in the same session. A trial that forces the stop
-       was not built.
+       paths are timed in the same session. Since release 1.7, ``make
+       vt-stop-trial`` (in CI) runs the stage unchanged on the routed tile
+       with the undo of its swaps lost, and the stage stops with exit
+       status 1 at -9.10 ps setup. The hold side of the stop has still not
+       been seen to fire, because no swap moved the worst hold off 8.34 ps.
    * - DP-07
      - The cells kept as repair left them are the fan-in of the ``acc_a``
        and ``acc_b`` D pins, which stops at the clock gates' latches. The
@@ -715,8 +760,10 @@ margin), without running the flow or sign-off.
      - ``make joint-switching`` with the new endpoint, the stage's kept
        count and the flat timing check. Not run in this review. Since
        1ec922a the high gates' ENA pins are kept with the D pins (3,332 loop
-       cells against 3,202). The joint switching probe still reads the D
-       pins only.
+       cells against 3,202). Since release 1.7 the joint switching probe
+       reads the ENA pins too. They read +83.1 ps in every view with the
+       model as loaded, on and off, against +14.4 ps for the worst loop
+       (run record Release 1.7).
    * - DP-08
      - The setup repair margin of 12 ps does not reach the 15 ps goal by
        its own derivation. The goal less the smallest difference is

@@ -125,8 +125,8 @@ Timing at the ports
 Port delays count from the mean clock arrival at the port registers. The
 delays outside the block are given in ps, not as shares of the period,
 because the capture buffer's channel and the corrector's wiring do not get
-faster when the core clock does. Release 1.5 keeps release 1.4's values at
-678 ps.
+faster when the core clock does. They are the specification's 45% and 40%
+of 678 ps, and both speed grades use them.
 
 .. list-table::
    :header-rows: 1
@@ -151,6 +151,24 @@ faster when the core clock does. Release 1.5 keeps release 1.4's values at
      - ``ring_clk``
      - 2.5 ns
      - 0
+
+The budgets that the constraints derive from the period follow the grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - 625 ps grade
+     - 678 ps grade
+   * - tile spine inputs and outputs, tile scan ports (half the period)
+     - 312.5 ps
+     - 339 ps
+   * - reset assertion and the ring bridge's synchronizer inputs and answer word (one period, both modes)
+     - 625 ps
+     - 678 ps
+   * - ring bridge request word (fixed)
+     - 1,000 ps
+     - 1,000 ps
 
 Sample stream
 -------------
