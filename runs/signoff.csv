@@ -16,6 +16,23 @@ corvus_ske,setup_slack_ns,0.031871
 corvus_ske,synth_cells,12397
 corvus_ske,timed_endpoints,15802
 corvus_ske,wire_length_um,213405
+corvus_ske-678,bench_power_from_ns,3104.22
+corvus_ske-678,bench_power_to_ns,4505.65
+corvus_ske-678,bench_search_cycles,4470
+corvus_ske-678,cell_area_um2,2913.3
+corvus_ske-678,core_area_um2,56598.3
+corvus_ske-678,die_area_um2,56609.4
+corvus_ske-678,energy_per_search_pj,400204
+corvus_ske-678,excepted_endpoints,656
+corvus_ske-678,exceptions,22
+corvus_ske-678,hold_slack_ns,0.00945
+corvus_ske-678,max_delays_ns,1.678
+corvus_ske-678,period_ns,0.678
+corvus_ske-678,power_mw,132.052
+corvus_ske-678,setup_slack_ns,0.084871
+corvus_ske-678,synth_cells,12397
+corvus_ske-678,timed_endpoints,15802
+corvus_ske-678,wire_length_um,213405
 ske_tile,bench_power_from_ns,2869.27
 ske_tile,bench_power_to_ns,4163.19
 ske_tile,bench_search_cycles,4470
@@ -31,3 +48,18 @@ ske_tile,setup_slack_ns,0.017484
 ske_tile,synth_cells,22264
 ske_tile,timed_endpoints,12878
 ske_tile,wire_length_um,86455.3
+ske_tile-678,bench_power_from_ns,3104.22
+ske_tile-678,bench_power_to_ns,4505.65
+ske_tile-678,bench_search_cycles,4470
+ske_tile-678,cell_area_um2,3360.38
+ske_tile-678,core_area_um2,4777.57
+ske_tile-678,die_area_um2,4777.57
+ske_tile-678,excepted_endpoints,0
+ske_tile-678,exceptions,1
+ske_tile-678,hold_slack_ns,0.007975
+ske_tile-678,period_ns,0.678
+ske_tile-678,power_mw,16.1085
+ske_tile-678,setup_slack_ns,0.070484
+ske_tile-678,synth_cells,22264
+ske_tile-678,timed_endpoints,12878
+ske_tile-678,wire_length_um,86455.3
