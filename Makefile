@@ -114,6 +114,7 @@ signoff-grade: $(GRADE_DESIGNS)
 	python3 checks/vt_share.py build/ske_tile/final/ske_tile.v $(TOP_RELEASE)/corvus_ske.v $(SLVT_SHARE_LIMIT)
 	python3 checks/latency.py $(TOP_RELEASE)/corvus_ske.v build/ske_tile/final/ske_tile.v
 	python3 flow/check_floorplan.py --level both
+	$(MAKE) spares
 	python3 checks/ir_sum.py build/signoff/ske_tile$(GRADE_TAG)/report.json build/signoff/corvus_ske$(GRADE_TAG)/report.json
 	$(MAKE) ir-maps
 

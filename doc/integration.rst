@@ -9,42 +9,44 @@ specification, and feeds it from the bump array over its whole outline.
 Speed grades
 ------------
 
-Three releases of the same function, ports and outline can be built:
+Release 1.7 is one set of masks, signed off at two core clocks:
 
 .. list-table::
    :header-rows: 1
 
-   * - release
+   * - grade
      - core clock
      - power at TT on the workload
      - energy per search
-     - tile start
-     - build
-   * - 1.6
-     - 1.6 GHz (625 ps)
+     - setup at SS, tile and top
+     - constraints
+   * - 1.475 GHz
+     - 678 ps
+     - 132.1 mW
+     - 400,204 pJ
+     - +70.5 and +84.9 ps
+     - ``constraints/*.678.sdc``, and the tile's shift file
+   * - 1.6 GHz
+     - 625 ps
      - 143.0 mW
      - 399,405 pJ
-     - 66.4%
-     - this checkout
-   * - 1.5
-     - 1.6 GHz (625 ps)
-     - 167.6 mW
-     - 468,540 pJ
-     - 74.7%
-     - ``git checkout b0b0cd0``
-   * - 1.4
-     - 1.475 GHz (678 ps)
-     - 151.1 mW
-     - 458,020 pJ
-     - 72.0%
-     - ``git checkout 1c188f7``
+     - +17.5 and +31.9 ps
+     - ``constraints/*.sdc`` without a grade
 
-A chip that clocks the engine at 1.6 GHz should take release 1.6, which
-draws 15% less than release 1.5 and starts within the specification's 68%.
-Release 1.4 stays the signed-off part at 1.475 GHz. Release 1.6 was signed
-off at 625 ps only, although its power at 625 ps already lies below 1.4's
-at 678 ps. The delays that the chip may spend outside the block are the
-same in every release.
+Both grades share the GDS, DEF, LEF, netlists, SPEF, the tile's and the
+top's Liberty views, the grid scripts and the spare lists of the hand-off
+(``make grade-views`` found the tile's views byte for byte equal at both
+periods; the top's views are written once, with the 625 ps constraints, and
+were not compared at 678 ps).
+They differ in the SDC files, which ``make handoff`` gives for both, and in
+the drop maps, which are given for each grade. The delays that the chip may
+spend outside the block are the same in ps in both grades.
+
+Release 1.4, the earlier 1.475 GHz part, is no longer offered, because its
+tile starts at 72.0% against the specification's 68%. Release 1.7 replaces
+it at 678 ps with less power (132.1 against 151.1 mW) and the same ports.
+Earlier builds stay reachable with ``git checkout`` of their commits in
+the release notes.
 
 Connections
 -----------
@@ -144,10 +146,10 @@ released layout by the metal-only ECO stage of the level that holds it:
 
 Release 1.3 was made this way on release 1.2 (run record Release 1.3).
 Releases 1.4 to 1.6 are full builds from synthesis, and the stage's base
-is release 1.6, commit 0c0b4ff (``ECO_BASE_COMMIT``). A metal-only change
-of the 1.475 GHz part starts from release 1.4's checkout, whose stage has
-1.4 as its base, and one of the release 1.5 layout from the checkout of
-b0b0cd0, whose base is fdfa550. On the unchanged RTL the patch is empty and the
+is release 1.6, commit 0c0b4ff (``ECO_BASE_COMMIT``), for both grades of
+release 1.7, whose masks are release 1.6's. A changed layout is signed off
+at both grades. A metal-only change of the release 1.5 layout starts from
+the checkout of b0b0cd0, whose base is fdfa550. On the unchanged RTL the patch is empty and the
 stage gives the released top's DEF byte for byte, which CI checks at every
 landing (``make top-metal-eco-unchanged``). ``checks/gds_layers.py`` lists
 the layers in which two GDS files differ, for the mask order. The stage was

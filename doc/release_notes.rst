@@ -8,6 +8,58 @@ and its figures against the release before it, each with its run record.
 The rules of the RTL freeze, which every release has kept to, follow the
 releases.
 
+Release 1.7
+-----------
+
+Release 1.7 signs off the release 1.6 layouts at the specification's
+1.475 GHz (678 ps) as well as at 1.6 GHz. No RTL, netlist, layout or mask
+changed, and CI holds both DEFs to release 1.6's checksums. The 678 ps
+grade has a second constraints file per level and mode where the period
+enters, and sign-off grade files with its goals (``-D grade=678 -D
+tag=-678``). ``make signoff`` signs off both grades, and ``make handoff``
+gives the SDC files of both. The Vt recovery stage's stop is seen to fire
+in a scripted trial, and the joint switching probe reads the high gates'
+enables.
+
+In a clean clone of 848f288 beside the lock, with a build of the release
+1.6 stage inputs in which no stage was redone, ``make signoff-grade
+GRADE=678 SIGNOFF_FLAGS=--record`` ended both levels in SIGNOFF PASS (tile
+27 passed, top 29 passed) with every own check passing. A release run of
+both grades has not been made.
+
+Against release 1.4, the earlier 1.475 GHz part, at the same clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at 678 ps
+     - release 1.4
+     - release 1.7
+   * - tile start
+     - 72.0%
+     - 66.4%
+   * - tile power at TT on the workload
+     - 18.502 mW
+     - 16.109 mW
+   * - block power, energy per search
+     - 151.061 mW, 458,020 pJ
+     - 132.052 mW, 400,204 pJ
+   * - setup at SS, tile and top
+     - +24.2 and +32.2 ps
+     - +70.5 and +84.9 ps
+   * - hold, tile and top
+     - +3.7 and +6.3 ps
+     - +8.0 and +9.5 ps
+   * - flat setup and hold with joint switching
+     - +17.4 and +9.4 ps
+     - +67.4 and +8.3 ps
+   * - summed IR drop at 1.25 times the workload power
+     - 1.700%
+     - 1.503%
+   * - SLVT share
+     - 14.2%
+     - 17.0%
+
 Release 1.6
 -----------
 

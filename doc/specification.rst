@@ -10,9 +10,10 @@ strongest tone is the best alignment. The engine runs a coarse pass, then a
 fine pass around the coarse winner, interpolates the final estimate from three
 fine scores and sends a 16-bit skew word to the corrector.
 
-The block is built in ASAP7 at 1.6 GHz (625 ps) as eight identical hardened
-tiles (``ske_tile``, instances ``u_tile_0`` to ``u_tile_7``) and a top
-(``corvus_ske``). Every storage element is a flip-flop. Ports, registers and
+The block is built in ASAP7 at 1.475 GHz (678 ps) as eight identical
+hardened tiles (``ske_tile``, instances ``u_tile_0`` to ``u_tile_7``) and a
+top (``corvus_ske``). The same layouts are also signed off at 1.6 GHz
+(625 ps) as a faster grade. Every storage element is a flip-flop. Ports, registers and
 protocols are given in the interface description.
 
 Sizes and number formats
@@ -221,7 +222,7 @@ A window of 4,096 samples takes 2,048 cycles. The two turnarounds (drain,
 magnitude, score return, coefficient generation and load, fit) are budgeted
 at 512 cycles together, so a search takes at most 4,608 cycles from the coarse
 window's first beat to the skew word's handshake. The bench's workload
-search takes 4,470 cycles, 2.79 us at 625 ps.
+search takes 4,470 cycles, 3.03 us at 678 ps and 2.79 us at 625 ps.
 
 Each tile's magnitude unit squares one hypothesis while it takes the root
 of the previous one, so a root of 16 cycles sets the pace and the last
@@ -575,8 +576,8 @@ each level and overall. Inside the tile, each clock buffer keeps 10 sites
 free on either side, because two leaf buffers on one stretch of rail gave
 the tile's worst drop at 625 ps.
 
-The core clock's period is 625 ps. The ports of the core clock keep the
-delays outside the block that they had at 678 ps (305.1 ps on the samples,
-271.2 ps on the other core ports), since the capture buffer's channel and
-the corrector's wiring do not get faster with the period (Interface,
-Timing at the ports).
+The core clock's period is 678 ps, and 625 ps in the faster grade of the
+same layouts. The ports of the core clock have the same delays outside the
+block in both grades (305.1 ps on the samples, 271.2 ps on the other core
+ports), since the capture buffer's channel and the corrector's wiring do
+not get faster with the period (Interface, Timing at the ports).

@@ -721,3 +721,14 @@ equal to its RTL in functional mode (``scan_en`` held at 0, scan outputs
 left out), both in CI. At the top the tiles are compared at their pins, and
 an x of the RTL may take any value (``tools/README.rst``). Each failed with
 exit 1 on a copy of its netlist with one AND2 turned into an OR2.
+
+Release 1.7
+-----------
+
+The 678 ps grade runs the same bench, coverage and mutant checks with the
+core clock at 0.678 ns (``build/grades/678``, written by make). In its
+record run at 848f288 every bench run passed at both levels (tile 15 items,
+top 16), coverage passed, and the mutants gave tile 27 of 30 and 18 of 20,
+top 30 of 30 and 16 of 20, the same counts as release 1.6 at 625 ps. The
+bench's workload search takes 4,470 cycles in both grades. The own RTL
+checks do not depend on the grade and run once in ``make signoff``.

@@ -552,3 +552,21 @@ counts tap cells too, and at the top has the tiles' area taken off.
      - 0
      - 0
      - 2,913.3
+   * - :doc:`019_release_1_7`
+     - tile
+     - 678 ps grade record sign-off at 848f288 on the release 1.6 layout
+     - +70.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 3,360.4
+   * - :doc:`019_release_1_7`
+     - top
+     - 678 ps grade record sign-off at 848f288 on the release 1.6 layout
+     - +84.9
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 2,913.3

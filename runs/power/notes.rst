@@ -356,3 +356,17 @@ with the 12 ps setup margin, and leakage 17% with the SLVT share. At the
 top, its hold repair added 313 buffers, most on the scan paths, against the
 tiles' new views. The energy per search fell from 468,540 to 399,405 pJ
 (-14.8%), with two cycles fewer in the search.
+
+Release 1.7 at 678 ps
+---------------------
+
+The tables in ``release_1_7_678`` come from the 678 ps grade's record run
+at 848f288 (``make power-tables power-static-registers GRADE=678``), on the
+release 1.6 layouts. The tile draws 16.109 mW against 17.441 mW at 625 ps,
+close to the ratio of the clocks (0.922 against 0.924), since its leakage
+is 0.061 mW. Against release 1.4's tile at the same clock (18.502 mW), the
+register clock pins fall by 0.98 mW and the register data by 0.98 mW with
+the smaller filter, while the combinational power stays at about 8.5 mW.
+The top's own cells draw 3.183 mW against release 1.4's 3.049 mW, most of
+the rise in hold buffers (0.080 against 0.058 mW) and SLVT leakage.
+
