@@ -35,7 +35,11 @@ Constraints and configuration
 * ``make grade-views`` writes the tile's timing views again with the 678 ps
   constraints. All three corners came out byte for byte equal to the build's
   views, so the top and the hand-off use one set of tile views for both
-  grades. The top's own views were not compared this way.
+  grades. An altered view made the target fail. The top's own views were
+  not compared this way.
+* ``tests/test_grade_design.py`` holds the written design files to the
+  checked-in ones with only the core clock and the constraints changed, and
+  fails on a generator that leaves the clock's target at the old period.
 
 Goals of the 678 ps grade
 -------------------------
