@@ -24,8 +24,10 @@ enables.
 In a clean clone of 848f288 beside the lock, with a build of the release
 1.6 stage inputs in which no stage was redone, ``make signoff-grade
 GRADE=678 SIGNOFF_FLAGS=--record`` ended both levels in SIGNOFF PASS (tile
-27 passed, top 29 passed) with every own check passing. A release run of
-both grades has not been made.
+27 passed, top 29 passed) with every own check passing. In the same clone
+moved to e64c027, ``make signoff-grade GRADE=678 SIGNOFF_FLAGS=--release``
+passed both levels again (tile 28, top 30, record check included). The
+625 ps grade stands on release 1.6's runs.
 
 Against release 1.4, the earlier 1.475 GHz part, at the same clock:
 

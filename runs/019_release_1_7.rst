@@ -213,9 +213,11 @@ and off. The worst of both is therefore still the loop ``gen_hyp[0]``
 What went unchecked
 -------------------
 
-* No release run (``--release``) of either grade was made in release 1.7,
-  and the 625 ps grade was not run again under the new grade files. Its
-  figures are release 1.6's record and release runs.
+* The 678 ps grade's release run (``make signoff-grade GRADE=678
+  SIGNOFF_FLAGS=--release``, the same clone moved to e64c027) passed both
+  levels with the record check (tile 28 passed, top 30 passed). The 625 ps
+  grade was not run again under the new grade files. Its figures are
+  release 1.6's record and release runs.
 * The record run's build folder was a copy of a build of the same stage
   inputs, not a build from the clean clone. The DEF checksums show the
   layouts are the same.
