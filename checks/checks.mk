@@ -375,24 +375,49 @@ vt-stop-trial:
 	fi
 
 # TIMING VIEWS OF THE 678 PS GRADE
-# The tile's timing views written again from its final database with the
-# 678 ps constraints, one corner a session, and compared line by line with
+# Each level's timing views written again from its final database with the
+# 678 ps constraints, one corner a session, and compared byte for byte with
 # the views of the build, which the 625 ps constraints write. Equal views
-# let both grades share them, at the top and in the hand-off.
+# let both grades share them, at the top and in the hand-off. The top's
+# sessions run in its own flow's environment, through its run-script
+# target. grade-views-compare compares the views that are there, so that
+# GRADE_VIEW_TILE_RELEASED and GRADE_VIEW_TOP_RELEASED can name other
+# folders.
 GRADE_VIEW_WORK ?= $(CHECKS_WORK)/views-678
+GRADE_VIEW_TILE_RELEASED ?= $(TILE_DIR)/abstract
+GRADE_VIEW_TOP_RELEASED  ?= build/corvus_ske/abstract
+GRADE_VIEW_TOP_CORNERS = slow fast typical
 
-.PHONY: grade-views
-grade-views: tile-abstract
+.PHONY: grade-views grade-views-compare
+grade-views: tile-abstract top-abstract
 	@mkdir -p $(GRADE_VIEW_WORK)
+	@rm -f $(GRADE_VIEW_WORK)/*.lib
 	@for corner in $(TILE_ABSTRACT_CORNERS); do \
 	  $(TILE_LAYOUT_ENV) SDC_FILE=constraints/ske_tile.func.678.sdc CORNERS=$$corner TYPICAL_LIB_FILES='$(TC_NLDM_LIB_FILES)' TIMING_VIEW=1 \
 	  INPUT_DB=$(TILE_DIR)/final/ske_tile.odb ABSTRACT_DIR=$(GRADE_VIEW_WORK) ABSTRACT_SPEF=$(TILE_DIR)/final/ske_tile.$$corner.spef \
-	  $(PNR) -log $(GRADE_VIEW_WORK)/$$corner.log flow/ske_tile/abstract.tcl > /dev/null 2>&1 \
-	  || { tail -20 $(GRADE_VIEW_WORK)/$$corner.log; echo "FAIL grade views: $$corner view not written"; exit 1; }; \
-	  if cmp -s $(GRADE_VIEW_WORK)/ske_tile_$$corner.lib $(TILE_DIR)/abstract/ske_tile_$$corner.lib; then \
-	    echo "PASS grade views: ske_tile_$$corner.lib equal at 625 and 678 ps"; \
-	  else \
-	    echo "FAIL grade views: ske_tile_$$corner.lib differs at 678 ps"; \
-	    diff $(GRADE_VIEW_WORK)/ske_tile_$$corner.lib $(TILE_DIR)/abstract/ske_tile_$$corner.lib | head -10; exit 1; \
-	  fi; \
+	  $(PNR) -log $(GRADE_VIEW_WORK)/ske_tile.$$corner.log flow/ske_tile/abstract.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(GRADE_VIEW_WORK)/ske_tile.$$corner.log; echo "FAIL grade views: ske_tile_$$corner.lib not written"; exit 1; }; \
 	done
+	@for corner in $(GRADE_VIEW_TOP_CORNERS); do \
+	  $(TOP_FLOW) run-script SCRIPT=flow/corvus_ske/abstract.tcl NUM_CORES=$(NUM_CORES) SDC_FILE=constraints/corvus_ske.func.678.sdc \
+	    CORNERS=$$corner TIMING_VIEW=1 INPUT_DB=$(TOP_RELEASE)/corvus_ske.odb ABSTRACT_DIR=$(GRADE_VIEW_WORK) \
+	    ABSTRACT_SPEF=$(TOP_RELEASE)/corvus_ske.$$corner.spef > $(GRADE_VIEW_WORK)/corvus_ske.$$corner.log 2>&1 \
+	  || { tail -20 $(GRADE_VIEW_WORK)/corvus_ske.$$corner.log; echo "FAIL grade views: corvus_ske_$$corner.lib not written"; exit 1; }; \
+	done
+	@$(MAKE) --no-print-directory grade-views-compare
+
+grade-views-compare:
+	@status=0; \
+	for view in $(foreach corner,$(TILE_ABSTRACT_CORNERS),$(GRADE_VIEW_TILE_RELEASED)/ske_tile_$(corner).lib) \
+	  $(foreach corner,$(GRADE_VIEW_TOP_CORNERS),$(GRADE_VIEW_TOP_RELEASED)/corvus_ske_$(corner).lib); do \
+	  written=$(GRADE_VIEW_WORK)/$$(basename $$view); \
+	  if [ ! -s $$written ] || [ ! -s $$view ]; then \
+	    status=1; echo "FAIL grade views: $$(basename $$view) missing in $(GRADE_VIEW_WORK) or $$(dirname $$view)"; \
+	  elif cmp -s $$written $$view; then \
+	    echo "PASS grade views: $$(basename $$view) equal at 625 and 678 ps"; \
+	  else \
+	    status=1; echo "FAIL grade views: $$(basename $$view) differs at 678 ps ($$(diff $$written $$view | grep -c '^[<>]') lines)"; \
+	    diff $$written $$view | head -20; \
+	  fi; \
+	done; \
+	exit $$status
