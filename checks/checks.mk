@@ -347,32 +347,48 @@ timing-compare:
 
 # VT RECOVERY GUARD
 # The tile's Vt recovery stage as it stands, on the routed tile and in the
-# environment of its rule, with a fault put under it (checks/vt_stop.tcl).
-# The trial passes only when the stage prints both of its result lines, then
-# stops with its guard's message and a non-zero status, and writes no
-# database. VT_STOP_FAULT=none leaves the stage sound, so the trial fails.
-VT_STOP_WORK  ?= $(CHECKS_WORK)/vt_stop
-VT_STOP_FAULT ?= lost-undo
-VT_STOP_GUARD  = vt recovery: worst slack fell to setup -?[0-9.e+-]+, hold -?[0-9.e+-]+
+# environment of its rule, once for each fault put under it
+# (checks/vt_stop.tcl), each into its own folder. A fault passes only when
+# the stage prints the floors and both of its result lines, then stops with
+# its guard's message and a non-zero status on the side that the fault
+# breaks, and writes no database: lost-undo must stop on setup, hold-loss on
+# hold with setup still on its floor. VT_STOP_FAULTS=none leaves the stage
+# sound, so the trial fails.
+VT_STOP_WORK   ?= $(CHECKS_WORK)/vt_stop
+VT_STOP_FAULTS ?= lost-undo hold-loss
+VT_STOP_NUMBER  = -?[0-9.e+-]+
+VT_STOP_GUARD   = vt recovery: worst slack fell to setup $(VT_STOP_NUMBER), hold $(VT_STOP_NUMBER)
+
+# Side of the stop, from the floors line and the guard's message joined by |:
+# setup when its slack fell under its floor, else hold when that did.
+VT_STOP_SIDE = awk -F'|' '!match($$1, /^setup -?[0-9.]+, hold -?[0-9.]+$$/) || !match($$2, /fell to setup -?[0-9.e+-]+, hold -?[0-9.e+-]+$$/) { exit } \
+	{ split($$1, floor, /[ ,]+/); split(substr($$2, RSTART), fell, /[ ,]+/); print (fell[4] < floor[2]) ? "setup" : (fell[6] < floor[4]) ? "hold" : "neither" }'
 
 .PHONY: vt-stop-trial
 vt-stop-trial:
 	@rm -rf $(VT_STOP_WORK)
-	@mkdir -p $(VT_STOP_WORK)
-	@log=$(VT_STOP_WORK)/vt.log; \
-	$(TILE_LAYOUT_ENV) $(TILE_BACKEND_ENV) INPUT_DB=$(TILE_ROUTED) INPUT_SPEF=$(TILE_DIR)/route/ske_tile.spef \
-	STAGE_DIR=$(VT_STOP_WORK) VT_STOP_FAULT=$(VT_STOP_FAULT) $(PNR) checks/vt_stop.tcl > $$log 2>&1; \
-	status=$$?; \
-	grep -h '^tile: vt recovery: ' $$log; \
-	results=$$(grep -c '^tile: vt recovery: ' $$log); \
-	last=$$(tail -1 $$log); \
-	if [ $$status -ne 0 ] && [ "$$results" = 2 ] && echo "$$last" | grep -Eq '^Error: .*$(VT_STOP_GUARD)$$' \
-	  && [ ! -e $(VT_STOP_WORK)/ske_tile.odb ]; then \
-	  echo "PASS vt stop trial: fault $(VT_STOP_FAULT), exit status $$status, $$last"; \
-	else \
-	  echo "FAIL vt stop trial: fault $(VT_STOP_FAULT), exit status $$status, $${results:-no} result lines, last line: $${last:-none}, see $$log"; \
-	  exit 1; \
-	fi
+	@status=0; \
+	for fault in $(VT_STOP_FAULTS); do \
+	  case $$fault in lost-undo) side=setup;; hold-loss) side=hold;; *) side=none;; esac; \
+	  work=$(VT_STOP_WORK)/$$fault; log=$$work/vt.log; \
+	  mkdir -p $$work; \
+	  $(TILE_LAYOUT_ENV) $(TILE_BACKEND_ENV) INPUT_DB=$(TILE_ROUTED) INPUT_SPEF=$(TILE_DIR)/route/ske_tile.spef \
+	  STAGE_DIR=$$work VT_STOP_FAULT=$$fault $(PNR) checks/vt_stop.tcl > $$log 2>&1; \
+	  exit_status=$$?; \
+	  grep -h '^\(tile: vt recovery\|vt stop trial\): ' $$log; \
+	  results=$$(grep -c '^tile: vt recovery: ' $$log); \
+	  floors=$$(grep -m1 '^vt stop trial: floors ' $$log | sed 's/^vt stop trial: floors //'); \
+	  last=$$(tail -1 $$log); \
+	  stopped=$$(echo "$$floors|$$last" | $(VT_STOP_SIDE)); \
+	  if [ $$exit_status -ne 0 ] && [ "$$results" = 2 ] && echo "$$last" | grep -Eq '^Error: .*$(VT_STOP_GUARD)$$' \
+	    && [ "$$stopped" = $$side ] && [ ! -e $$work/ske_tile.odb ]; then \
+	    echo "PASS vt stop trial: fault $$fault, stopped on $$side (floors $$floors), exit status $$exit_status, $$last"; \
+	  else \
+	    status=1; \
+	    echo "FAIL vt stop trial: fault $$fault, exit status $$exit_status, $${results:-no} result lines, floors $${floors:-none}, stop side $${stopped:-unread} ($$side due), last line: $${last:-none}, see $$log"; \
+	  fi; \
+	done; \
+	exit $$status
 
 # TIMING VIEWS OF THE 678 PS GRADE
 # Each level's timing views written again from its final database with the
