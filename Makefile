@@ -70,9 +70,10 @@ handoff: tile-final tile-abstract top-final top-abstract spares
 	cp $(IR_MAPS_HANDOFF) $(HANDOFF_DIR)/ir_maps/
 
 # SPARE CELLS
-# Count of each level's spares and the distance from every logic cell to the
-# nearest cluster, read from the final DEF, and the list of spares (name,
-# master, place) for the hand-off.
+# Count of each level's free spares, those that no change has connected to
+# logic, and the distance from every logic cell to the nearest cluster with a
+# free spare, read from the final DEF, and the list of spares (name, master,
+# place, used) for the hand-off.
 # Releases 1.4 and 1.5 hold both to release 1.3's figures (9.6 um and 416
 # spares in the tile, 19.8 um and 370 at the top), inside the
 # specification's 15 um and 25 um.

@@ -122,8 +122,7 @@ def main():
     except (OSError, SpareError) as error:
         fail(str(error))
 
-    # CLUSTERS
-    clusters = collections.defaultdict(list)
+    # SPARES AND LOGIC
     spares = []
     logic = []
     for name, master, x, y, orient in components:
@@ -132,9 +131,7 @@ def main():
         width, height = sizes[master]
         if TIE.match(name):
             continue
-        spare = SPARE.match(name)
-        if spare:
-            clusters[spare.group(1)].append((x, y, x + width, y + height))
+        if SPARE.match(name):
             spares.append((name, master, x, y, orient))
         elif KIT_CELL.search(master) and not PHYSICAL_ONLY.match(master):
             logic.append((name, x + width / 2, y + height / 2))
@@ -146,16 +143,30 @@ def main():
         fail(str(error))
     if not logic:
         fail(f"{arguments.level}: no logic cells in {arguments.def_file}")
+
+    # FREE CLUSTERS
+    # A used spare carries logic, so it counts with the logic cells, and its
+    # cluster's outline shrinks to the spares that are still free.
+    clusters = collections.defaultdict(list)
+    for name, master, x, y, _ in spares:
+        width, height = sizes[master]
+        if name in used:
+            logic.append((name, x + width / 2, y + height / 2))
+        else:
+            clusters[SPARE.match(name).group(1)].append((x, y, x + width, y + height))
     boxes = {label: (min(b[0] for b in cells), min(b[1] for b in cells),
                      max(b[2] for b in cells), max(b[3] for b in cells))
              for label, cells in clusters.items()}
+    free = len(spares) - len(used)
 
     # DISTANCE
-    worst, worst_cell, worst_cluster = -1.0, None, None
-    for name, x, y in logic:
-        nearest, label = min((distance_to_box(x, y, box), label) for label, box in boxes.items())
-        if nearest > worst:
-            worst, worst_cell, worst_cluster = nearest, name, label
+    worst, worst_cell, worst_cluster = math.inf, None, None
+    if boxes:
+        worst = -1.0
+        for name, x, y in logic:
+            nearest, label = min((distance_to_box(x, y, box), label) for label, box in boxes.items())
+            if nearest > worst:
+                worst, worst_cell, worst_cluster = nearest, name, label
 
     if arguments.list:
         with open(arguments.list, "w") as out:
@@ -166,23 +177,27 @@ def main():
 
     by_master = collections.Counter(master for _, master, _, _, _ in spares)
     used_by_master = collections.Counter(master for name, master, _, _, _ in spares if name in used)
-    print(f"{arguments.level}: {len(spares)} spare cells in {len(boxes)} clusters, "
+    print(f"{arguments.level}: {len(spares)} spare cells, {len(boxes)} clusters with free spares, "
           f"{len(logic)} logic cells, worst distance {worst:.2f} um ({worst_cell} to cluster {worst_cluster})")
     print(f"{arguments.level}: " + ", ".join(f"{count} {master}" for master, count in sorted(by_master.items())))
-    print(f"{arguments.level}: {len(used)} used, {len(spares) - len(used)} free")
+    print(f"{arguments.level}: {len(used)} used, {free} free")
     for master, count in sorted(by_master.items()):
         print(f"{arguments.level}:   {master} used {used_by_master[master]} free {count - used_by_master[master]}")
     status = 0
-    if len(spares) < arguments.minimum:
-        print(f"FAIL spares {arguments.level}: {len(spares)} spare cells, fewer than {arguments.minimum}")
+    if free < arguments.minimum:
+        print(f"FAIL spares {arguments.level}: {free} free spare cells ({len(used)} of {len(spares)} used), "
+              f"fewer than {arguments.minimum}")
         status = 1
-    if worst > arguments.limit:
-        print(f"FAIL spares {arguments.level}: {worst_cell} lies {worst:.2f} um from the nearest cluster, "
+    if not boxes:
+        print(f"FAIL spares {arguments.level}: no cluster has a free spare")
+        status = 1
+    elif worst > arguments.limit:
+        print(f"FAIL spares {arguments.level}: {worst_cell} lies {worst:.2f} um from the nearest cluster with a free spare, "
               f"over {arguments.limit} um")
         status = 1
     if status == 0:
-        print(f"PASS spares {arguments.level}: {len(spares)} spares (at least {arguments.minimum}), "
-              f"worst distance {worst:.2f} um (at most {arguments.limit} um)")
+        print(f"PASS spares {arguments.level}: {free} free spares of {len(spares)} (at least {arguments.minimum}), "
+              f"worst distance to a cluster with a free spare {worst:.2f} um (at most {arguments.limit} um)")
     return status
 
 

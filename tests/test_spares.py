@@ -61,7 +61,7 @@ def test_passes_near_cluster(tmp_path):
     write_case(tmp_path, logic_x=20.0)
     result = run(tmp_path, extra=("--list", str(tmp_path / "spares.csv")))
     assert result.returncode == 0, result.stdout
-    assert "PASS spares case: 4 spares" in result.stdout
+    assert "PASS spares case: 4 free spares of 4 (at least 4)" in result.stdout
     rows = (tmp_path / "spares.csv").read_text().splitlines()
     assert rows[1] == "name,master,x_um,y_um,orient,used"
     assert all(row.endswith(",no") for row in rows[2:])
@@ -81,7 +81,7 @@ def test_fails_too_few(tmp_path):
     write_case(tmp_path, spares_per_cluster=1)
     result = run(tmp_path)
     assert result.returncode == 1
-    assert "2 spare cells, fewer than 4" in result.stdout
+    assert "2 free spare cells (0 of 2 used), fewer than 4" in result.stdout
 
 
 def test_fails_without_spares(tmp_path):
@@ -107,8 +107,9 @@ def test_fails_on_unknown_master(tmp_path):
 
 def test_counts_used_spare(tmp_path):
     write_case(tmp_path, used=("spare_b_inv_0",))
-    result = run(tmp_path, extra=("--list", str(tmp_path / "spares.csv")))
+    result = run(tmp_path, minimum="3", extra=("--list", str(tmp_path / "spares.csv")))
     assert result.returncode == 0, result.stdout
+    assert "PASS spares case: 3 free spares of 4 (at least 3)" in result.stdout
     assert "case: 1 used, 3 free" in result.stdout
     assert "INVx2_ASAP7_75t_L used 1 free 3" in result.stdout
     assert "spare_b_inv_0,INVx2_ASAP7_75t_L,30.200,0.000,N,yes" in (tmp_path / "spares.csv").read_text()
@@ -119,3 +120,26 @@ def test_fails_without_nets(tmp_path):
     result = run(tmp_path)
     assert result.returncode == 1
     assert "FAIL spares: " in result.stdout and "no NETS section" in result.stdout
+
+
+def test_fails_when_used_spares_leave_too_few_free(tmp_path):
+    write_case(tmp_path, used=("spare_a_inv_0", "spare_b_inv_1"))
+    result = run(tmp_path, minimum="3")
+    assert result.returncode == 1
+    assert "FAIL spares case: 2 free spare cells (2 of 4 used), fewer than 3" in result.stdout
+
+
+def test_distance_counts_free_spares_only(tmp_path):
+    write_case(tmp_path, logic_x=12.0)
+    assert run(tmp_path, minimum="2").returncode == 0
+    write_case(tmp_path, logic_x=12.0, used=("spare_a_inv_0", "spare_a_inv_1"))
+    result = run(tmp_path, minimum="2")
+    assert result.returncode == 1
+    assert "FAIL spares case: spare_a_inv_0 lies 19.89 um from the nearest cluster with a free spare, over 15.0 um" in result.stdout
+
+
+def test_fails_without_free_spares(tmp_path):
+    write_case(tmp_path, used=("spare_a_inv_0", "spare_a_inv_1", "spare_b_inv_0", "spare_b_inv_1"))
+    result = run(tmp_path, minimum="0")
+    assert result.returncode == 1
+    assert "no cluster has a free spare" in result.stdout
