@@ -79,8 +79,8 @@ set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to $
 set_false_path -hold -from [get_clocks clk] -to $acknowledge_sync
 # The request word is launched with the request and held until the
 # acknowledge returns. The core takes it on its third edge after the
-# request rises, so at least two core periods (1,356 ps) after launch. The
-# bound of 1,000 ps keeps over 300 ps of that for the difference between the
+# request rises, so at least two core periods (1,250 ps) after launch. The
+# bound of 1,000 ps keeps 250 ps of that for the difference between the
 # two clock trees, which -ignore_clock_latency leaves out.
 set request_word [get_cells {u_ring_bridge.request_write* u_ring_bridge.request_address* u_ring_bridge.request_data*}]
 set_max_delay -ignore_clock_latency 1000 -from $request_word -to [get_clocks clk]
