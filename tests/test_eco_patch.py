@@ -572,6 +572,29 @@ def test_timing_file_steers_nothing_wrong(tmp_path, capsys):
     assert "2 changed endpoints" in verdict
 
 
+# CLOCK LEAF OF A NEW REGISTER
+def test_new_register_reports_its_leaf_and_slacks(tmp_path, capsys):
+    timing = tmp_path / "timing.txt"
+    timing.write_text("net n_d1 80.0 300.0\nnet q0_n 300.0 100.0\nrequired u_core.r1$_DFF_P_/D 950.0\n")
+    _, out = passes(tmp_path, capsys, new=case("new_sticky.v"), extra=("--timing", str(timing)))
+    summary = (out / "summary.txt").read_text()
+    assert re.search(r"clock of u_core\.seen\S*: ungated leaf clknet_0_clk, .*captured 80\.0 ps, launched 300\.0 ps", summary)
+
+
+def test_leaf_of_little_slack_is_refused(tmp_path, capsys):
+    timing = tmp_path / "timing.txt"
+    timing.write_text("net n_d1 12.0 600.0\nnet q0_n 300.0 100.0\nrequired u_core.r1$_DFF_P_/D 950.0\n")
+    fails(tmp_path, capsys, "no ungated clock leaf near new register u_core.seen.* keeps 20 ps",
+          new=case("new_sticky.v"), extra=("--timing", str(timing)))
+
+
+def test_gated_leaf_is_refused(tmp_path, capsys):
+    gated = case("old.v").replace("BUFx4_ASAP7_75t_R clkbuf_0_clk (.A(clk), .Y(clknet_0_clk));",
+                                  "ICGx1_ASAP7_75t_R clkbuf_0_clk (.CLK(clk), .ENA(a), .SE(n_se), .GCLK(clknet_0_clk));")
+    assert gated != case("old.v")
+    fails(tmp_path, capsys, "no ungated clock leaf near new register u_core.seen", old=gated, new=case("new_sticky.v"))
+
+
 @pytest.mark.parametrize("text, expected", [
     ("net n_y 5.0\n", "unreadable timing line"),
     ("net n_y 5.0 900.0\n", "holds no net or no required time"),
