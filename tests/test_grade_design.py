@@ -62,3 +62,29 @@ def test_missing_constraints_and_bad_period_fail(tmp_path):
     sdc.write_text("")
     assert run(source, "fast", tmp_path / "out.json", sdc).returncode == 1
     assert run(source, "0.678", tmp_path / "out.json").returncode == 2
+
+
+def test_sources_from_a_patched_copy(tmp_path):
+    copy = tmp_path / "source"
+    for path in ("rtl/a.sv", "tb/tb.sv", "tests/cases/x.hex", "doc/spec.rst", "model/m.py"):
+        (copy / path).parent.mkdir(parents=True, exist_ok=True)
+        (copy / path).write_text("")
+    sdc = tmp_path / "grade.sdc"
+    sdc.write_text("")
+    source = tmp_path / "design.json"
+    source.write_text(json.dumps({"top": "t", "files": ["rtl/a.sv"], "inc": [],
+                                  "clocks": [{"port": "clk", "period_ns": 0.625, "target_ns": 0.625}],
+                                  "bench": {"files": ["tb/tb.sv"], "data": ["tests/cases"]},
+                                  "spec": "doc/spec.rst", "model": "model/m.py", "flow": {"sdc": ["a.sdc"]}}))
+    out = tmp_path / "out.json"
+    result = run("--source", copy, source, "0.625", out, sdc)
+    assert result.returncode == 0, result.stderr
+    written = json.loads(out.read_text())
+    assert written["files"] == [str(copy / "rtl/a.sv")]
+    assert written["bench"]["files"] == [str(copy / "tb/tb.sv")]
+    assert written["bench"]["data"] == [str(copy / "tests/cases")]
+    assert written["spec"] == str(copy / "doc/spec.rst") and written["model"] == str(copy / "model/m.py")
+
+    (copy / "tb/tb.sv").unlink()
+    result = run("--source", copy, source, "0.625", out, sdc)
+    assert result.returncode == 1 and "lacks" in result.stderr and "tb/tb.sv" in result.stderr

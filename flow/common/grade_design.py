@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-"""usage: grade_design.py DESIGN_JSON PERIOD_NS OUT_JSON SDC [SDC ...]
+"""usage: grade_design.py [--source DIR] DESIGN_JSON PERIOD_NS OUT_JSON SDC [SDC ...]
 
 Writes a design file for another speed grade: the same design with the core
 clock (clk) at PERIOD_NS, as period and target, and the grade's functional
-constraints as the flow's.
+constraints as the flow's. With --source, the RTL, bench, bench data,
+specification and model are taken from the copy in DIR, as a metal-only
+change's patched sources are.
 """
 import json
 import os
@@ -14,6 +16,15 @@ def main(arguments):
     if len(arguments) < 4:
         print(__doc__.strip(), file=sys.stderr)
         return 2
+    root = None
+    if arguments[0] == "--source":
+        root, arguments = arguments[1], arguments[2:]
+        if len(arguments) < 4:
+            print(__doc__.strip(), file=sys.stderr)
+            return 2
+        if not os.path.isdir(root):
+            print(f"FAIL grade design: no source copy {root}", file=sys.stderr)
+            return 1
     source, period, out, *constraints = arguments
     try:
         period_ns = float(period)
@@ -43,10 +54,26 @@ def main(arguments):
         return 1
     design["flow"]["sdc"] = constraints
 
+    # PATCHED SOURCES
+    if root is not None:
+        bench = design.get("bench") or {}
+        lists = [design.get("files"), design.get("inc"), bench.get("files"), bench.get("inc"), bench.get("data")]
+        for paths in lists:
+            for index, path in enumerate(paths or []):
+                paths[index] = os.path.join(root, path)
+        for key in ("spec", "model"):
+            if design.get(key):
+                design[key] = os.path.join(root, design[key])
+        missing = [path for paths in lists for path in paths or [] if not os.path.exists(path)]
+        missing += [design[key] for key in ("spec", "model") if design.get(key) and not os.path.exists(design[key])]
+        if missing or not design.get("files"):
+            print(f"FAIL grade design: the source copy lacks {' '.join(missing) or 'every RTL file'}", file=sys.stderr)
+            return 1
+
     with open(out, "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")
-    print(f"grade design: {out} from {source}, clk at {period_ns:.3f} ns")
+    print(f"grade design: {out} from {source}, clk at {period_ns:.3f} ns" + (f", sources in {root}" if root else ""))
     return 0
 
 
