@@ -95,7 +95,16 @@ spares: tile-final top-final
 # the specification's 28%.
 SLVT_SHARE_LIMIT = 18.7
 
-signoff: handoff
+signoff: eco-handoff
+	@set -e; for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory eco-signoff-grade GRADE=$$grade SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'; \
+	done
+	$(MAKE) eco-checks
+
+# The frozen design's own whole runs, release 1.7 of both grades. make
+# signoff leaves them out, because the ECO stage rebuilds the release and
+# holds its DEFs to the checksums of these runs.
+signoff-base: handoff
 	@set -e; for grade in $(GRADES); do \
 	  $(MAKE) --no-print-directory signoff-grade GRADE=$$grade SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'; \
 	done
@@ -135,10 +144,13 @@ build/grades/%/ske_tile.json: designs/ske_tile.json constraints/ske_tile.func.%.
 # Per-rail maps of each level's static drop at the workload's power, from
 # the sign-off runs' drop results, drawn red at the level's share of the
 # limit (tile 0.6%, top 1.8% of 0.7 V). The pictures are generated files.
-IR_MAP_DIR = doc/images
+IR_MAP_DIR  = doc/images
+IR_TILE_RUN = build/signoff/ske_tile$(GRADE_TAG)
+IR_TOP_RUN  = build/signoff/corvus_ske$(GRADE_TAG)
+IR_MAP_NAME =
 
 ir-maps:
-	python3 checks/ir_map.py --full-scale 4.2 --pixel 0.25 build/signoff/ske_tile$(GRADE_TAG)/ir $(IR_MAP_DIR)/ir_ske_tile$(GRADE_MAP_SUFFIX)
-	python3 checks/ir_map.py --full-scale 12.6 build/signoff/corvus_ske$(GRADE_TAG)/ir $(IR_MAP_DIR)/ir_corvus_ske$(GRADE_MAP_SUFFIX)
+	python3 checks/ir_map.py --full-scale 4.2 --pixel 0.25 $(IR_TILE_RUN)/ir $(IR_MAP_DIR)/ir_ske_tile$(IR_MAP_NAME)$(GRADE_MAP_SUFFIX)
+	python3 checks/ir_map.py --full-scale 12.6 $(IR_TOP_RUN)/ir $(IR_MAP_DIR)/ir_corvus_ske$(IR_MAP_NAME)$(GRADE_MAP_SUFFIX)
 
-.PHONY: help handoff signoff signoff-grade ir-maps spares
+.PHONY: help handoff signoff signoff-base signoff-grade ir-maps spares

@@ -20,12 +20,61 @@ $(ECO_BASE_DONE):
 	@rm -rf $(ECO_BASE_SOURCE) && mkdir -p $(ECO_BASE_SOURCE)
 	@git archive $(ECO_BASE_COMMIT) | tar -x -C $(ECO_BASE_SOURCE)
 	@env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$(FLOW_HOME)" PYTHON_EXE="$(PYTHON_EXE)" \
-	  $(MAKE) --no-print-directory -C $(ECO_BASE_SOURCE) tile-final tile-abstract top-final > $(ECO_BASE_SOURCE)/build.log 2>&1 \
+	  $(MAKE) --no-print-directory -C $(ECO_BASE_SOURCE) tile-final tile-abstract top-final top-abstract > $(ECO_BASE_SOURCE)/build.log 2>&1 \
 	  || { tail -20 $(ECO_BASE_SOURCE)/build.log; exit 1; }
 	@cd $(ECO_BASE_SOURCE) && md5sum -c $(CURDIR)/flow/eco/release.md5
 	@touch $@
 
 eco-base: $(ECO_BASE_DONE)
+
+# CHANGE OF FUNCTION
+# The frozen sources stay as they are, so that make still rebuilds the
+# release. Release 1.8's change (valid-mode sums) is a patch on them that is
+# applied to a copy: the RTL, the model, the bench and its cases, the design
+# files, the specification and the interface. Its synthesis and its design
+# files for sign-off read the copy alone.
+ECO_CHANGE       = eco/valid_mode.patch
+ECO_WORK         = build/eco
+ECO_SOURCE       = $(ECO_WORK)/source
+ECO_SOURCE_FILES = $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*.hex) tb/pending \
+  tests/cases/README.rst design.json designs/ske_tile.json doc/specification.rst doc/interface.rst)
+ECO_SOURCE_DONE  = $(ECO_SOURCE)/patched
+
+$(ECO_WORK)/source.sha: FORCE
+	$(call content_stamp,$@,$(ECO_CHANGE) $(ECO_SOURCE_FILES),)
+
+$(ECO_SOURCE_DONE): $(ECO_WORK)/source.sha
+	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	@tar -cf - $(ECO_SOURCE_FILES) | tar -xf - -C $(ECO_SOURCE)
+	@patch -s -p1 -F0 --no-backup-if-mismatch -d $(ECO_SOURCE) < $(ECO_CHANGE) \
+	  || { echo "FAIL eco source: $(ECO_CHANGE) does not apply to the frozen sources"; exit 1; }
+	@echo "eco source: $(ECO_CHANGE) applied in $(ECO_SOURCE)"
+	@touch $@
+
+eco-source: $(ECO_SOURCE_DONE)
+
+# The tile's synthesis, run on the copy into a folder of its own.
+ECO_TILE_DIR     = $(ECO_WORK)/ske_tile
+ECO_TILE_NETLIST = $(ECO_TILE_DIR)/synth/ske_tile.v
+
+eco-synth: $(ECO_SOURCE_DONE)
+	@$(MAKE) --no-print-directory tile-synth TILE_DIR=$(ECO_TILE_DIR) TILE_RTL='$(addprefix $(ECO_SOURCE)/,$(TILE_RTL))'
+
+# DESIGN FILES OF THE CHANGED DESIGN
+# As the grades' own, with the sources taken from the copy.
+ECO_DESIGNS = $(ECO_WORK)/grades/$(GRADE)/design.json $(ECO_WORK)/grades/$(GRADE)/ske_tile.json
+
+$(ECO_WORK)/grades/%/design.json: $(ECO_SOURCE_DONE) flow/common/grade_design.py
+	@mkdir -p $(dir $@)
+	python3 flow/common/grade_design.py --source $(ECO_SOURCE) $(ECO_SOURCE)/design.json 0.$* $@ \
+	  constraints/corvus_ske.func$(if $(filter 625,$*),,.$*).sdc
+
+$(ECO_WORK)/grades/%/ske_tile.json: $(ECO_SOURCE_DONE) flow/common/grade_design.py
+	@mkdir -p $(dir $@)
+	python3 flow/common/grade_design.py --source $(ECO_SOURCE) $(ECO_SOURCE)/designs/ske_tile.json 0.$* $@ \
+	  constraints/ske_tile.func$(if $(filter 625,$*),,.$*).sdc
+
+.PHONY: eco-source eco-synth
 
 # PATCH
 # $(call eco_patch,LEVEL,NEW_NETLIST[,MORE FLAGS])
@@ -55,9 +104,22 @@ ECO_SIGNOFF_CHECKS = frozen,equiv,rtl,routing,antenna,slack
 # A compare of the tile's 8-bit slot count with a constant shows in about one
 # vector of 4,096, too few to tell which net a moved pin must take, so the
 # tile's patch runs on 65,536 (half a minute).
+# The patch reads the released tile's slacks at 625 ps, the tighter grade,
+# so that its spares sit on late paths and a new register joins only an
+# ungated leaf whose paths keep 20 ps.
+TILE_ECO_TIMING = build/ske_tile/metal_eco/timing/base_timing.txt
+
+$(TILE_ECO_TIMING): $(ECO_BASE_DONE) flow/eco/timing.tcl
+	@mkdir -p $(dir $@)
+	@$(TILE_LAYOUT_ENV) CORNERS=slow INPUT_DB=$(ECO_BASE_BUILD)/ske_tile/final/ske_tile.odb \
+	TIMING_SPEF_DIR=$(ECO_BASE_BUILD)/ske_tile/final TIMING_OUT=$@.tmp \
+	$(PNR) flow/eco/timing.tcl > $(dir $@)timing.log 2>&1 || { tail -20 $(dir $@)timing.log; exit 1; }
+	@mv $@.tmp $@
+	@echo "release timing of the tile at 625 ps: $$(grep -c '^net ' $@) nets, $$(grep -c '^required ' $@) endpoints"
+
 tile-metal-eco: ECO_PATCH_FLAGS += --vectors 65536
-tile-metal-eco: $(ECO_BASE_DONE) tile-synth
-	$(call eco_patch,ske_tile,$(TILE_NETLIST))
+tile-metal-eco: $(ECO_BASE_DONE) eco-synth $(TILE_ECO_TIMING)
+	$(call eco_patch,ske_tile,$(ECO_TILE_NETLIST),--timing $(TILE_ECO_TIMING))
 	@$(TILE_LAYOUT_ENV) $(TILE_BACKEND_ENV) INPUT_DB=$(ECO_BASE_BUILD)/ske_tile/final/ske_tile.odb \
 	RESULTS_DIR=build/ske_tile/metal_eco PATCH_FILE=build/ske_tile/metal_eco/patch/patch.txt \
 	ECO_SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) ECO_CLOCK_LAYERS=$(TILE_CLOCK_LAYERS) ECO_FILL_CELLS='$(TILE_FILL_CELLS)' \
@@ -103,3 +165,4 @@ top-metal-eco-unchanged: top-metal-eco
 .PHONY: top-metal-eco-unchanged eco-base tile-metal-eco tile-metal-eco-signoff top-metal-eco top-metal-eco-signoff
 
 include flow/eco/tile.mk
+include flow/eco/signoff.mk

@@ -1,0 +1,91 @@
+# SIGN-OFF OF THE CHANGED DESIGN
+# Release 1.8 is the frozen design with its change of function made in
+# metal: the ECO'd tile in all eight places of the released top. Each level
+# has one configuration for both grades, written from its own with the
+# run's name, the ECO's grade files (signoff/LEVEL.eco_GRADE.toml) and a
+# [frozen] section that starts from the released DEF.
+ECO_TAG         = -1.8
+ECO_TILE_CONFIG = $(TILE_ECO_DIR)/ske_tile.release.toml
+ECO_TOP_CONFIG  = $(TOP_MERGE_DIR)/corvus_ske.release.toml
+ECO_TILE_RUN    = build/signoff/ske_tile$(ECO_TAG)$(GRADE_TAG)
+ECO_TOP_RUN     = build/signoff/corvus_ske$(ECO_TAG)$(GRADE_TAG)
+ECO_TOP_FINAL   = $(ECO_BASE_BUILD)/corvus_ske/final
+ECO_TOP_NETLIST = $(ECO_TOP_FINAL)/corvus_ske.v
+
+$(ECO_TILE_CONFIG): $(TILE_ECO_DIR)/ske_tile.odb signoff/ske_tile.toml flow/eco/signoff_config.py
+	python3 flow/eco/signoff_config.py signoff/ske_tile.toml $(ECO_BASE_BUILD) $(TILE_ECO_DIR) \
+	  --name 'ske_tile$(ECO_TAG)$$tag' --grades 'signoff/ske_tile.eco_$$grade.toml' --synth $(ECO_TILE_NETLIST) > $@.new
+	@mv $@.new $@
+
+$(ECO_TOP_CONFIG): $(TOP_MERGE_GDS) signoff/corvus_ske.toml flow/eco/merge_config.py
+	python3 flow/eco/merge_config.py signoff/corvus_ske.toml $(ECO_BASE_BUILD) $(TILE_ECO_DIR) $(TOP_MERGE_GDS) \
+	  --name 'corvus_ske$(ECO_TAG)$$tag' --grades 'signoff/corvus_ske.eco_$$grade.toml' \
+	  --tile-report 'build/signoff/ske_tile$(ECO_TAG)$$tag/report.json' > $@.new
+	@mv $@.new $@
+
+eco-tile-signoff: $(ECO_DESIGNS) $(ECO_TILE_CONFIG)
+	signoff run $(ECO_TILE_CONFIG) -D grade=$(GRADE) -D tag=$(GRADE_TAG) $(SIGNOFF_FLAGS) --out $(ECO_TILE_RUN)
+
+eco-top-signoff: $(ECO_DESIGNS) $(ECO_TOP_CONFIG)
+	signoff run $(ECO_TOP_CONFIG) -D grade=$(GRADE) -D tag=$(GRADE_TAG) $(SIGNOFF_FLAGS) --out $(ECO_TOP_RUN)
+
+# HAND-OFF OF THE CHANGED DESIGN
+# The ECO'd tile with its own parasitics and views, and the released top
+# with the GDS merged from it. The top's netlist, DEF, parasitics and its
+# own timing views are the release's, since none of its cells or wires
+# changed.
+ECO_HANDOFF_DIR = $(HANDOFF_DIR)/release_1_8
+ECO_TILE_HANDOFF = $(addprefix $(TILE_ECO_DIR)/ske_tile.,odb def gds v slow.spef typical.spef fast.spef) \
+  $(TILE_ECO_ABSTRACT)/ske_tile.lef $(addprefix $(TILE_ECO_ABSTRACT)/ske_tile_,slow.lib typical.lib fast.lib) \
+  constraints/ske_tile.func.sdc constraints/ske_tile.shift.sdc constraints/ske_tile.func.678.sdc
+ECO_TOP_HANDOFF = $(addprefix $(ECO_TOP_FINAL)/corvus_ske.,odb def v slow.spef typical.spef fast.spef) $(TOP_MERGE_GDS) \
+  $(ECO_BASE_BUILD)/corvus_ske/abstract/corvus_ske.lef \
+  $(addprefix $(ECO_BASE_BUILD)/corvus_ske/abstract/corvus_ske_,slow.lib typical.lib fast.lib) \
+  constraints/corvus_ske.func.sdc constraints/corvus_ske.shift.sdc \
+  constraints/corvus_ske.func.678.sdc constraints/corvus_ske.shift.678.sdc
+
+eco-handoff: tile-metal-eco
+	$(MAKE) tile-metal-eco-abstract $(ECO_TILE_CONFIG) $(ECO_TOP_CONFIG)
+	@mkdir -p $(ECO_HANDOFF_DIR)/ske_tile $(ECO_HANDOFF_DIR)/corvus_ske
+	cp $(ECO_TILE_HANDOFF) $(ECO_HANDOFF_DIR)/ske_tile/
+	cp $(ECO_TOP_HANDOFF) $(ECO_HANDOFF_DIR)/corvus_ske/
+
+# OWN CHECKS OF ONE GRADE
+# Flat timing and the clock tree on the ECO'd tile's netlist and parasitics
+# inside the released top, then the checks that read the grade's runs.
+ECO_FLAT = FLAT_WORK=$(CHECKS_WORK)/flat$(ECO_TAG)$(GRADE_TAG) \
+  FLAT_TILE_NETLIST=$(TILE_ECO_DIR)/ske_tile.v FLAT_TILE_SPEF=$(TILE_ECO_DIR)/ske_tile.CORNER.spef \
+  FLAT_TOP_NETLIST=$(ECO_TOP_NETLIST) FLAT_TOP_SPEF=$(ECO_TOP_FINAL)/corvus_ske.CORNER.spef
+
+eco-signoff-grade: $(ECO_DESIGNS)
+	$(MAKE) eco-tile-signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
+	$(MAKE) eco-top-signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
+	$(MAKE) flat-timing clock-tree $(ECO_FLAT)
+	python3 checks/vt_share.py $(TILE_ECO_DIR)/ske_tile.v $(ECO_TOP_NETLIST) $(SLVT_SHARE_LIMIT)
+	python3 checks/latency.py $(ECO_TOP_NETLIST) $(TILE_ECO_DIR)/ske_tile.v
+	python3 checks/ir_sum.py $(ECO_TILE_RUN)/report.json $(ECO_TOP_RUN)/report.json
+	$(MAKE) ir-maps IR_TILE_RUN=$(ECO_TILE_RUN) IR_TOP_RUN=$(ECO_TOP_RUN) IR_MAP_NAME=_1_8
+
+# OWN CHECKS OF BOTH GRADES
+# Scan shift through every chain of the changed netlists, the spares left
+# free on the changed DEFs, the masks (metal and via layers only), and the
+# RTL checks on the patched sources.
+ECO_METAL_LAYERS = 19/0 20/0 30/0 40/0 50/0 60/0 70/0 80/0 90/0 21/0 25/0 35/0 45/0 55/0 65/0 75/0 85/0
+
+eco-checks: $(ECO_SOURCE_DONE)
+	checks/scan_shift.sh $(TILE_ECO_DIR)/ske_tile.v
+	checks/scan_shift.sh $(ECO_TOP_NETLIST) $(TILE_ECO_DIR)/ske_tile.v
+	python3 checks/spares.py ske_tile $(TILE_ECO_DIR)/ske_tile.def 9.6 416 --lef $(LEF_FILES) \
+	  --list $(TILE_ECO_DIR)/ske_tile.spares.csv
+	python3 checks/spares.py corvus_ske $(ECO_TOP_FINAL)/corvus_ske.def 19.8 370 --lef $(LEF_FILES) \
+	  $(TILE_ECO_ABSTRACT)/ske_tile.lef --list $(TOP_MERGE_DIR)/corvus_ske.spares.csv
+	$(PYTHON_EXE) checks/gds_layers.py $(ECO_BASE_BUILD)/ske_tile/final/ske_tile.gds $(TILE_ECO_DIR)/ske_tile.gds \
+	  --allow $(ECO_METAL_LAYERS)
+	$(PYTHON_EXE) checks/gds_layers.py $(ECO_TOP_FINAL)/corvus_ske.gds $(TOP_MERGE_GDS) --allow $(ECO_METAL_LAYERS)
+	checks/reset_x.sh $(ECO_SOURCE)/rtl
+	checks/clock_gates.sh $(ECO_SOURCE)/rtl
+	checks/accumulators.sh $(ECO_SOURCE)/rtl
+	checks/filter_taps.sh $(ECO_SOURCE)/rtl
+	checks/score_slot.sh $(ECO_SOURCE)/rtl
+
+.PHONY: eco-handoff eco-tile-signoff eco-top-signoff eco-signoff-grade eco-checks
