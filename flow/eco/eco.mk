@@ -166,3 +166,28 @@ top-metal-eco-unchanged: top-metal-eco
 
 include flow/eco/tile.mk
 include flow/eco/signoff.mk
+
+# LEAF TIMING
+# The new register's leaf before and after the change, and its paths into
+# the hypotheses' gated tone_valid registers, at SS and FF, with each
+# grade's constraints.
+ECO_LEAF     = clknet_leaf_27_clk
+ECO_REGISTER = spare_c12_flop_2
+ECO_TARGETS  = gen_hyp*.u_hypothesis.tone_valid*/D
+
+eco-leaf-timing:
+	@mkdir -p $(TILE_ECO_DIR)/timing
+	@for grade in $(GRADES); do \
+	  sdc=constraints/ske_tile.func$$( [ $$grade = 625 ] || echo .$$grade ).sdc; \
+	  for side in release change; do \
+	    if [ $$side = release ]; then db=$(ECO_BASE_BUILD)/ske_tile/final/ske_tile.odb; spef=$(ECO_BASE_BUILD)/ske_tile/final; register=; \
+	    else db=$(TILE_ECO_DIR)/ske_tile.odb; spef=$(TILE_ECO_DIR); register=$(ECO_REGISTER); fi; \
+	    log=$(TILE_ECO_DIR)/timing/leaf_$${side}_$$grade.log; \
+	    $(TILE_LAYOUT_ENV) SDC_FILE=$$sdc INPUT_DB=$$db TIMING_SPEF_DIR=$$spef ECO_LEAF=$(ECO_LEAF) \
+	    ECO_REGISTER=$$register ECO_TARGETS='$(ECO_TARGETS)' $(PNR) flow/eco/leaf_timing.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; exit 1; }; \
+	    grep -h '^\(leaf timing\|new register\):' $$log | sed "s/^/$$grade ps, $$side: /"; \
+	  done; \
+	done
+
+.PHONY: eco-leaf-timing
