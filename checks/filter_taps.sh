@@ -1,9 +1,11 @@
 #!/bin/bash
-# usage: checks/filter_taps.sh [RTL_DIR]
+# usage: checks/filter_taps.sh [RTL_DIR] [FIRST_SUMMED_SAMPLE]
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 rtl_dir=$(realpath -e "${1:-$root/rtl}" 2>/dev/null) || { echo "FAIL filter_taps: no RTL folder ${1:-rtl}"; exit 1; }
+sum_from=${2:-0}
+[[ "$sum_from" =~ ^[0-9]+$ ]] || { echo "FAIL filter_taps: first summed sample $sum_from is not a count"; exit 1; }
 work=${CHECKS_WORK:-$root/build/checks}/filter_taps
 stdcell=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 mkdir -p "$work"
@@ -28,7 +30,7 @@ done
 # RUN
 rm -f "$work/sim.log"
 timeout "${CHECKS_TIMEOUT:-600}" make -s -C "$root" -f tools/sim.mk rtl-sim SIM_FILES="$work/files.f" SIM_TOP=filter_taps_tb \
-  SIM_LOG="$work/sim.log"
+  SIM_LOG="$work/sim.log" SIM_ARGS="+sum_from=$sum_from"
 status=$?
 
 # VERDICT
@@ -42,7 +44,11 @@ if [ -z "$summary" ]; then
 fi
 read -r windows samples digits bins high low qf_compared sums_compared held mismatches \
   < <(echo "$summary" | sed -E 's/^filter_taps_tb//; s/[^0-9]+/ /g')
-figure="$mismatches mismatches in $qf_compared Qf and $sums_compared sums of A and B ($windows windows, $samples samples),"
+if ! grep -qx "filter_taps_tb: sums from sample $sum_from" "$work/sim.log"; then
+  echo "FAIL filter_taps: the simulation did not sum from sample $sum_from (log $work/sim.log)"
+  exit 1
+fi
+figure="$mismatches mismatches in $qf_compared Qf and $sums_compared sums of A and B from sample $sum_from ($windows windows, $samples samples),"
 figure+=" Booth digits $digits of $bins, saturated $high high and $low low, $held disabled sums held"
 if [ "$status" -ne 0 ] || [ "$mismatches" -ne 0 ] || [ "$digits" -ne "$bins" ] || [ "$high" -eq 0 ] || [ "$low" -eq 0 ] \
   || [ "$qf_compared" -eq 0 ] || [ "$sums_compared" -eq 0 ] || [ "$held" -eq 0 ]; then

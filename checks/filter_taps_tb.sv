@@ -124,6 +124,11 @@ module filter_taps_tb;
     return 2 * signed_byte(i_samples[n - int'(i_delay[h])]);
   endfunction
 
+  // FIRST SUMMED SAMPLE
+  // 0 sums every sample of a window; valid-mode sums (release 1.8) start at
+  // sample 4, and samples 0 to 3 only fill the history.
+  int sum_from = 0;
+
   function automatic void tone_sums(input int h, output longint sum_a, output longint sum_b);
     longint qf;
     longint qf_previous;
@@ -138,8 +143,10 @@ module filter_taps_tb;
       qf     = filtered(h, n, 1'b1);
       scaled = scaled_i(h, n);
       sign   = (n % 2 == 0) ? 1 : -1;
-      sum_a += sign * (scaled * scaled + qf * qf);
-      sum_b += sign * (scaled * scaled_previous + qf * qf_previous);
+      if (n >= sum_from) begin
+        sum_a += sign * (scaled * scaled + qf * qf);
+        sum_b += sign * (scaled * scaled_previous + qf * qf_previous);
+      end
       qf_previous = qf;
       scaled_previous = scaled;
     end
@@ -330,6 +337,7 @@ module filter_taps_tb;
   endtask
 
   initial begin
+    void'($value$plusargs("sum_from=%d", sum_from));
     for (int h = 0; h < H; h++)
       enable[h] = 1'b0;
     repeat (6) @(negedge clk);
@@ -337,6 +345,7 @@ module filter_taps_tb;
     repeat (4) @(negedge clk);
     for (int window = 0; window < SWEEP + EXTRA; window++)
       run_window(window, window < SWEEP);
+    $display("filter_taps_tb: sums from sample %0d", sum_from);
     $display("filter_taps_tb: %0d windows, %0d samples, Booth digits %0d of %0d, saturated %0d high and %0d low, Qf %0d compared, sums %0d compared, disabled %0d held, %0d mismatches",
              SWEEP + EXTRA, sample_count, digits_seen(), DIGIT_BINS, saturated_high, saturated_low,
              qf_compared, sums_compared, disabled_held, mismatches);

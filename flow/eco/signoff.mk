@@ -85,7 +85,7 @@ eco-checks: $(ECO_SOURCE_DONE)
 	checks/reset_x.sh $(ECO_SOURCE)/rtl
 	checks/clock_gates.sh $(ECO_SOURCE)/rtl
 	checks/accumulators.sh $(ECO_SOURCE)/rtl
-	checks/filter_taps.sh $(ECO_SOURCE)/rtl
+	checks/filter_taps.sh $(ECO_SOURCE)/rtl 4
 	checks/score_slot.sh $(ECO_SOURCE)/rtl
 
 .PHONY: eco-handoff eco-tile-signoff eco-top-signoff eco-signoff-grade eco-checks
