@@ -66,6 +66,14 @@ if [ "$TOP_STAGE" = final ]; then
   step handoff_views make handoff
   step metal_eco_unchanged make top-metal-eco-unchanged
   step release_1_6_layouts bash -c "grep -v '^#' flow/eco/release.md5 | md5sum -c -"
+  step release_1_8_eco make eco-handoff
+  step release_1_8_layouts make eco-layouts
+  step release_1_8_function make eco-function
+  step release_1_8_spares make eco-spares
+  step release_1_8_masks make eco-masks
+  step release_1_8_scan_shift make eco-scan-shift
+  step release_1_8_model make eco-model-tests
+  step release_1_8_filter_taps make eco-filter-taps
 else
   step flow_results python3 flow/check_results.py --top-not-routed
 fi

@@ -37,7 +37,7 @@ ECO_CHANGE       = eco/valid_mode.patch
 ECO_WORK         = build/eco
 ECO_SOURCE       = $(ECO_WORK)/source
 ECO_SOURCE_FILES = $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*.hex) tb/pending \
-  tests/cases/README.rst design.json designs/ske_tile.json doc/specification.rst doc/interface.rst)
+  tests/cases/README.rst tests/test_model.py design.json designs/ske_tile.json doc/specification.rst doc/interface.rst)
 ECO_SOURCE_DONE  = $(ECO_SOURCE)/patched
 
 $(ECO_WORK)/source.sha: FORCE
