@@ -35,9 +35,8 @@ Release 1.7 is one set of masks, signed off at two core clocks:
 
 Both grades share the GDS, DEF, LEF, netlists, SPEF, the tile's and the
 top's Liberty views, the grid scripts and the spare lists of the hand-off
-(``make grade-views`` found the tile's views byte for byte equal at both
-periods; the top's views are written once, with the 625 ps constraints, and
-were not compared at 678 ps).
+(``make grade-views`` finds the tile's and the top's views byte for byte
+equal at both periods).
 They differ in the SDC files, which ``make handoff`` gives for both, and in
 the drop maps, which are given for each grade. The delays that the chip may
 spend outside the block are the same in ps in both grades.
@@ -122,7 +121,9 @@ released layout by the metal-only ECO stage of the level that holds it:
    already exist, and maps each new gate onto the nearest free spare of a
    fitting function, splitting a gate into simpler ones where none is left.
    A new register takes a spare flop, whose clock joins the leaf net of the
-   nearest register of its clock, and which is stitched by metal into the
+   nearest register of its clock that is not below a clock gate and, with
+   the release's timing, whose registers' paths keep 20 ps, and which is
+   stitched by metal into the
    scan chain of that leaf, ahead of the nearest scan flop there
    (``--stitch``): the chain grows by one flop and one inversion. At the top
    the program reads the release's slack and arrival of every net
@@ -143,6 +144,47 @@ released layout by the metal-only ECO stage of the level that holds it:
    tree too, with each spare flop that the patch clocks as the listed
    exception. A whole sign-off run of the changed level follows before the
    masks are made.
+
+Release 1.8 was made this way on the release 1.6 layout, which release
+1.7 signs off. Its change of function (valid-mode sums, Specification,
+Filtered Q, scaled I and the tone terms) is ``eco/valid_mode.patch``, which
+make applies to a copy of the frozen sources in ``build/eco/source``: the
+RTL, the model, the bench and its cases, the design files, the
+specification and the interface. The frozen sources, scripts and
+constraints stay as they are, so make still builds release 1.7 with the
+checksums that CI holds. The tile's patch reads the released tile's slacks
+at 625 ps, and its one new register took a spare ``SDFHx1`` on an ungated
+leaf of the core clock whose paths keep 20 ps (run record Release 1.8). The
+targets of the change, in order:
+
+#. ``make eco-handoff`` applies the patch, synthesizes the patched tile
+   apart (``build/eco/ske_tile``), runs ``make tile-metal-eco`` on the
+   released tile with the release's timing, writes the changed tile's
+   views, merges the released top with it, and copies the changed design's
+   views to ``build/handoff/release_1_8``.
+#. ``make signoff`` signs off the changed design at both grades, tile and
+   top, each with its own configuration (``signoff/LEVEL.eco_GRADE.toml``
+   in a file written beside the layout, with a ``[frozen]`` section from
+   the released DEF), and runs the own checks on it. It makes no whole run
+   of release 1.7: the stage rebuilds the release from its commit and stops
+   unless both DEFs match their checksums. ``make signoff-base`` gives
+   release 1.7's own runs.
+#. ``make eco-leaf-timing`` times the new register's leaf before and after
+   the change, with its paths into the hypotheses' gated registers at SS
+   and FF, at both grades.
+
+The next metal-only change starts from the release 1.8 layout. Its stage
+keeps this one as the way to the base: the release is built from 0c0b4ff,
+``make eco-handoff`` takes it to release 1.8, and ``make eco-layouts`` holds
+the changed tile's DEF and GDS and the merged top's GDS to the digests of
+the record run (``flow/eco/release_1_8.digest``). A second patch then
+applies after ``eco/valid_mode.patch`` on the same copy, and the patch
+program takes ``build/ske_tile/metal_eco/ske_tile.v`` and its DEF as the old
+netlist and layout, the router's stage
+``build/ske_tile/metal_eco/ske_tile.odb`` as its database, and the
+``[frozen]`` start is the release 1.8 tile DEF. The spare list of release
+1.8 (``ske_tile.spares.csv`` in the hand-off) has 513 free spares in the
+tile, the one flop and six gates of cluster c12 being used.
 
 Release 1.3 was made this way on release 1.2 (run record Release 1.3).
 Releases 1.4 to 1.6 are full builds from synthesis, and the stage's base
