@@ -164,8 +164,11 @@ targets of the change, in order:
    views to ``build/handoff/release_1_8``.
 #. ``make signoff`` signs off the changed design at both grades, tile and
    top, each with its own configuration (``signoff/LEVEL.eco_GRADE.toml``
-   in a file written beside the layout, with a ``[frozen]`` section from
-   the released DEF), and runs the own checks on it. It makes no whole run
+   in a file written beside the layout), and runs the own checks on it. The
+   tile's has a ``[frozen]`` section from the released DEF. The top's DEF is
+   the released one byte for byte, and sign-off refuses a ``[frozen]``
+   start equal to the layout it judges, so the top's has none. Its metal
+   changes are the tile's, which ``make eco-masks`` lists. It makes no whole run
    of release 1.7: the stage rebuilds the release from its commit and stops
    unless both DEFs match their checksums. ``make signoff-base`` gives
    release 1.7's own runs.

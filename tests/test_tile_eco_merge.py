@@ -139,7 +139,7 @@ def test_merge_config_of_the_changed_design():
     assert 'name = "corvus_ske-1.8$tag"' in text and 'name = "corvus_ske$tag"' not in text
     assert '"signoff/corvus_ske.eco_$grade.toml"' in text and "grade_$grade" not in text
     assert 'report = "build/signoff/ske_tile-1.8$tag/report.json"' in text
-    assert '[frozen]\nstart = "base/build/corvus_ske/final/corvus_ske.def"' in text
+    assert 'def = "base/build/corvus_ske/final/corvus_ske.def"' in text and "[frozen]" not in text
 
 
 def test_merge_config_of_a_renamed_top_fails(tmp_path):
