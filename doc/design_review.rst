@@ -823,3 +823,129 @@ margin), without running the flow or sign-off.
        run record. Not run in this review. The fill keeps its flavour, and
        the fill comment says so (1ec922a). ``tile-vt`` is in the README,
        and run record Release 1.6 gives the stage's figures.
+
+Release 1.7 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RV-19
+     - Release 1.7 had never been signed off by one ``make signoff
+       SIGNOFF_FLAGS=--release`` from a clean checkout. Its 625 ps grade
+       stood on release 1.6's runs, and its 678 ps record run used a copied
+       build.
+     - medium
+     - One release run of both grades from a clean clone of the release
+       1.7 commit beside the lock, building every stage, before the ECO.
+     - ``make signoff SIGNOFF_FLAGS=--release`` at 72d4a36 in a clean clone
+       beside the lock, every stage built (90 minutes): tile and top
+       SIGNOFF PASS at both grades (28 and 30 passed each, record check
+       included), every own check passed, and both DEFs equal release
+       1.6's checksums (run record Release 1.8).
+   * - RV-20
+     - The top's own timing views were written with the 625 ps
+       constraints only and never compared with views written at 678 ps.
+     - low
+     - ``make grade-views`` writes the top's three views with the 678 ps
+       constraints too, one corner a session, and compares all six views
+       byte for byte.
+     - ``make grade-views``: all six views are equal, so both grades share
+       one set. The comparison fails on an altered, missing or empty view
+       (``tests/test_grade_views.py``).
+   * - RV-21
+     - Each 678 ps constraints file is a full copy of its 625 ps file, so a
+       fix to one grade could miss the other.
+     - medium
+     - A test holds each pair equal line for line but for the values
+       derived from the period, each checked against its grade's period.
+     - ``tests/test_grade_constraints.py``, with eight one-line edits that
+       fail in every run. It found that the 625 ps shift file's note on the
+       request word still gave the 678 ps figures (1,356 ps and over
+       300 ps). The note now gives 1,250 ps and 250 ps (comment only).
+   * - RV-22
+     - The README had grown to 319 lines with two full target tables.
+     - low
+     - The README gives the design, the picture, one targets table with a
+       column per grade, the open points in a few lines, and how to build
+       and test. The rest is in the documents.
+     - README.rst.
+   * - RV-23
+     - The Vt recovery stage's hold floor had never fired (RV-17 covered
+       setup only).
+     - low
+     - ``make vt-stop-trial`` adds a second fault that turns the worst hold
+       path's launching register to SLVT with the stage's first swap, and
+       each fault must stop the unchanged stage on its own side.
+     - ``make vt-stop-trial`` in CI: hold falls from 8.34 to 3.30 ps under
+       its 5.00 ps floor and the stage stops with exit status 1. The setup
+       case still stops at -9.10 ps.
+
+Release 1.8 plan
+----------------
+
+The plan takes valid-mode sums into the release 1.6 tile by metal only,
+with a new register on a spare flop. It was reviewed from the requirements,
+the plan and the released tile's RTL, constraints and ECO stage. The
+function's cases (valid gaps, a first beat inside an open window, windows
+of 1 to 3 beats, a core reset mid-window, scan, a disabled hypothesis,
+every I delay at beat 2) were worked through without a fault, since beat 2
+is the first beat whose terms all lie inside the window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-25
+     - The tile signs off at +17.5 ps at 625 ps, with front paths at +15.3
+       ps in the router's timing. The patch gave a new flop the leaf of the
+       nearest old register without reading the release's slacks, and its
+       rule also allowed the coefficient gate's leaf, which is closed
+       during windows, so the count would hold its reset value.
+     - medium
+     - The tile's patch reads the release's slacks at 625 ps. A new flop
+       joins only an ungated core-clock leaf whose captured and launched
+       paths keep 20 ps. Hold at FF into the gated ``tone_valid``
+       registers is timed on the chosen leaf. The 625 ps grade is timed
+       first.
+     - ``flow/eco/patch.py`` refuses a gated leaf and a leaf under 20 ps
+       (unit tests). ``make eco-leaf-timing`` and the tile's ECO sign-off
+       at both grades (run record Release 1.8). The new register joined
+       ``clknet_leaf_27_clk`` (17 registers, ungated, +35.5 ps launched
+       and +120.1 ps captured at 625 ps in the release). After the change
+       the leaf reads +32.7 and +121.7 ps at SS and +13.2 and +14.1 ps hold
+       at FF, and the new register reaches the five ``tone_valid``
+       registers with +32.1 ps of hold at FF. The tile signs off at
+       +17.5 ps setup and +8.0 ps hold, as released.
+   * - DR-26
+     - A window whose first beat reaches stage 5 one cycle after the last
+       beat of the window before clears the sums while that beat's term is
+       in ``tone_a``, so its scores are lost. This is the released tile's
+       behaviour, and the ports cannot give it, because ``smp_ready`` falls
+       the cycle after a last beat.
+     - low
+     - The specification states that a tile window needs one cycle without
+       a beat after its last beat, which the top gives.
+     - The patched bench's back-to-back case starts the next window at the
+       first cycle that ``smp_ready`` allows, on the patched RTL and on the
+       changed netlists.
+   * - DR-27
+     - The spare check compared all spares, used and free, with the
+       minimum, so it read 520 against 416 whatever the patch took.
+     - low
+     - The check counts the free spares only, and measures each logic cell
+       to the nearest cluster that still has a free spare.
+     - ``make eco-spares`` on the changed DEFs (513 of 520 free in the
+       tile). With a minimum of 514 the same DEF fails, and a unit test
+       fails where used spares leave too few free.

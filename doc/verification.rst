@@ -732,3 +732,106 @@ top 16), coverage passed, and the mutants gave tile 27 of 30 and 18 of 20,
 top 30 of 30 and 16 of 20, the same counts as release 1.6 at 625 ps. The
 bench's workload search takes 4,470 cycles in both grades. The own RTL
 checks do not depend on the grade and run once in ``make signoff``.
+
+Release 1.8
+-----------
+
+Release 1.8 changes the function to valid-mode sums (Specification,
+Filtered Q, scaled I and the tone terms). The frozen bench, model and cases
+stay in ``tb/``, ``model/`` and ``tests/cases``, held by sign-off's lock.
+The changed ones are part of ``eco/valid_mode.patch`` and stand in the
+patched copy that make writes to ``build/eco/source``. The changed bench was
+written from the specification's text of the change, apart from the RTL
+change. It reads its cases from the copy, because sign-off runs every bench
+from the project's root.
+
+* The model sums the terms of samples 4 to L-1 only, and frames the port's
+  stream (gaps, stray beats, a first beat inside an open window, a core
+  reset, truncation at 8,192 beats). Its tests in the copy
+  (``make eco-model-tests``, 40 tests) hold it to the specification's
+  formulas written sample by sample for windows of 1 to 8 beats at every I
+  delay, and to a window of three beats worked by hand (A = -36, B = -32,
+  score 12).
+* Every case's expectations are written again by ``model/gen_cases.py``,
+  with four new cases: ``vm_one`` and ``vm_two`` (every score 0), and
+  ``vm_three`` and ``vm_five`` on a coarse grid from -2 samples that gives
+  each I delay m = 0 to 3 to ten hypotheses.
+* Every search over one-beat windows in the other runs expects the skew
+  word of all-zero scores.
+* A new test, ``valid_mode``, runs with ``stream`` in one run
+  (``+test=stream,valid_mode +seed=5``), because the bench has twelve runs
+  at most and ``+test=`` now takes a list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - checked against the model
+   * - windows of 1 and 2 beats
+     - every score 0 in both passes, RESULT, COARSE_RESULT and STATUS
+   * - window of 3 beats
+     - every score, I delays m = 0 to 3 at beat 2
+   * - gaps in ``smp_valid``
+     - 1 and 3 cycles before beats 1 and 2 of ``vm_three``, 2, 1, 3 and 1
+       before beats 1 to 4 of ``vm_five``
+   * - first beat inside an open window
+     - after 1, 2, 3 and 6 beats, scores and skew words
+   * - core reset in mid-window
+     - after 1, 2 and 5 beats, then a normal window
+   * - windows back to back
+     - each starts at the first edge that ``smp_ready`` allows, which is
+       checked against the cycle it rose (DR-26)
+
+On the patched RTL the changed bench passes at both levels (tile 15 items,
+top 16, design checks 14 each), and the workload search still takes 4,470
+cycles. With the frozen front (``rtl/ske_tile_front.sv`` of 72d4a36) in the
+copy, all 12 runs fail, for example::
+
+    BENCH FAIL 5557.628 ns: skew word of workload search 1: expected 0x000017af, seen 0x000017ac
+    BENCH FAIL 826.320 ns: skew word of a search over two one-beat windows (every score 0): expected 0x00008404, seen 0x00000222
+    read of coarse SCORE[0] of vm_one (0x40) under mask 0xffffffff: expected 0x00000000, seen 0x00001146
+
+``checks/filter_taps.sh build/eco/source/rtl 4`` holds every hypothesis's
+sums to the formulas from sample 4, and fails on the frozen RTL with 1,472
+of 1,472 sums wrong, as the frozen RTL passes with sample 0 and the patched
+fails.
+
+Mutants of the changed bench on the patched RTL, drawn by sign-off: tile 26
+of 30 (one proved equivalent) and 18 of 20, top 30 of 30 and 16 of 20, each
+check passed. The survivors were applied one at a time to a copy of the RTL
+and run through the own RTL checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mutant
+     - change
+     - own checks that catch it
+   * - tile 23
+     - hypothesis 1's gate enable with ``!rst_n`` inverted, a reset and
+       power effect
+     - clock gates, filter taps
+   * - tile 28, 29
+     - a Booth digit of -2 read as 0, or ``negative`` stuck, in
+       hypothesis 4, whose taps the bench's grids seldom give such digits
+     - filter taps
+   * - tile 30
+     - the first-beat zero of the delay-2 I term in the front
+     - none. In valid mode a first beat's terms never reach ``tone_a``,
+       so this select no longer reaches an output. Shown by reasoning on
+       the stage 6 flags, not proved
+   * - tile 91, 109
+     - the bank gate's reset term inverted, the high-b gate always open
+     - clock gates
+   * - top 90
+     - ``centre_coef_valid`` loses its reset
+     - none (release 1.6's survivor, reloaded one cycle later)
+   * - top 93, 99
+     - high-b gate enables, power only
+     - clock gates
+   * - top 102
+     - ``wrap_b`` misses large terms
+     - filter taps
+
+A lost reset of ``past_second`` is not seen by any test, because the next
+first beat clears the flag before it is read.
