@@ -28,8 +28,11 @@ help:
 	@echo "tile: make tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract tile-equiv tile-signoff"
 	@echo "top:  make top-synth top-floorplan top-place top-cts top-route top-eco top-final top-abstract top-equiv top-signoff"
 	@echo "both: make flat-timing clock-tree ir-maps spares handoff signoff"
+	@echo "1.8:  make eco-source eco-synth tile-metal-eco eco-handoff eco-signoff-grade eco-checks eco-leaf-timing eco-layouts eco-function signoff"
 
 # HAND-OFF
+# Release 1.7 in build/handoff, and the changed design of release 1.8 in
+# build/handoff/release_1_8 (flow/eco/signoff.mk).
 # Each level's final database (in the router's schema) and DEF (the portable
 # form), GDS, LEF, Liberty, netlist, SPEF and SDC; the scripts and settings
 # that generate each level's power grid and the top's bumps; and the per-rail
@@ -68,6 +71,7 @@ handoff: tile-final tile-abstract top-final top-abstract spares
 	cp $(TILE_GRID_HANDOFF) $(HANDOFF_DIR)/ske_tile/grid/
 	cp $(TOP_GRID_HANDOFF) $(HANDOFF_DIR)/corvus_ske/grid/
 	cp $(IR_MAPS_HANDOFF) $(HANDOFF_DIR)/ir_maps/
+	$(MAKE) eco-handoff
 
 # SPARE CELLS
 # Count of each level's free spares, those that no change has connected to

@@ -66,7 +66,6 @@ if [ "$TOP_STAGE" = final ]; then
   step handoff_views make handoff
   step metal_eco_unchanged make top-metal-eco-unchanged
   step release_1_6_layouts bash -c "grep -v '^#' flow/eco/release.md5 | md5sum -c -"
-  step release_1_8_eco make eco-handoff
   step release_1_8_layouts make eco-layouts
   step release_1_8_function make eco-function
   step release_1_8_spares make eco-spares

@@ -44,11 +44,15 @@ ECO_TOP_HANDOFF = $(addprefix $(ECO_TOP_FINAL)/corvus_ske.,odb def v slow.spef t
   constraints/corvus_ske.func.sdc constraints/corvus_ske.shift.sdc \
   constraints/corvus_ske.func.678.sdc constraints/corvus_ske.shift.678.sdc
 
+ECO_IR_MAPS = $(foreach level,ske_tile_1_8 corvus_ske_1_8 ske_tile_1_8_678 corvus_ske_1_8_678,$(foreach net,VDD VSS,$(IR_MAP_DIR)/ir_$(level)_$(net).png))
+
 eco-handoff: tile-metal-eco
 	$(MAKE) tile-metal-eco-abstract $(ECO_TILE_CONFIG) $(ECO_TOP_CONFIG)
 	@mkdir -p $(ECO_HANDOFF_DIR)/ske_tile $(ECO_HANDOFF_DIR)/corvus_ske
 	cp $(ECO_TILE_HANDOFF) $(ECO_HANDOFF_DIR)/ske_tile/
 	cp $(ECO_TOP_HANDOFF) $(ECO_HANDOFF_DIR)/corvus_ske/
+	@mkdir -p $(ECO_HANDOFF_DIR)/ir_maps
+	cp $(ECO_IR_MAPS) $(ECO_HANDOFF_DIR)/ir_maps/
 
 # OWN CHECKS OF ONE GRADE
 # Flat timing and the clock tree on the ECO'd tile's netlist and parasitics
