@@ -16,6 +16,40 @@ corvus_ske,setup_slack_ns,0.031871
 corvus_ske,synth_cells,12397
 corvus_ske,timed_endpoints,15802
 corvus_ske,wire_length_um,213405
+corvus_ske-1.8,bench_power_from_ns,2869.27
+corvus_ske-1.8,bench_power_to_ns,4163.19
+corvus_ske-1.8,bench_search_cycles,4470
+corvus_ske-1.8,cell_area_um2,2913.3
+corvus_ske-1.8,core_area_um2,56598.3
+corvus_ske-1.8,die_area_um2,56609.4
+corvus_ske-1.8,energy_per_search_pj,399379
+corvus_ske-1.8,excepted_endpoints,656
+corvus_ske-1.8,exceptions,22
+corvus_ske-1.8,hold_slack_ns,0.00945
+corvus_ske-1.8,max_delays_ns,1.625
+corvus_ske-1.8,period_ns,0.625
+corvus_ske-1.8,power_mw,142.954
+corvus_ske-1.8,setup_slack_ns,0.031871
+corvus_ske-1.8,synth_cells,12397
+corvus_ske-1.8,timed_endpoints,15802
+corvus_ske-1.8,wire_length_um,213405
+corvus_ske-1.8-678,bench_power_from_ns,3104.22
+corvus_ske-1.8-678,bench_power_to_ns,4505.65
+corvus_ske-1.8-678,bench_search_cycles,4470
+corvus_ske-1.8-678,cell_area_um2,2913.3
+corvus_ske-1.8-678,core_area_um2,56598.3
+corvus_ske-1.8-678,die_area_um2,56609.4
+corvus_ske-1.8-678,energy_per_search_pj,400178
+corvus_ske-1.8-678,excepted_endpoints,656
+corvus_ske-1.8-678,exceptions,22
+corvus_ske-1.8-678,hold_slack_ns,0.00945
+corvus_ske-1.8-678,max_delays_ns,1.678
+corvus_ske-1.8-678,period_ns,0.678
+corvus_ske-1.8-678,power_mw,132.043
+corvus_ske-1.8-678,setup_slack_ns,0.084871
+corvus_ske-1.8-678,synth_cells,12397
+corvus_ske-1.8-678,timed_endpoints,15802
+corvus_ske-1.8-678,wire_length_um,213405
 corvus_ske-678,bench_power_from_ns,3104.22
 corvus_ske-678,bench_power_to_ns,4505.65
 corvus_ske-678,bench_search_cycles,4470
@@ -48,6 +82,36 @@ ske_tile,setup_slack_ns,0.017484
 ske_tile,synth_cells,22264
 ske_tile,timed_endpoints,12878
 ske_tile,wire_length_um,86455.3
+ske_tile-1.8,bench_power_from_ns,2869.27
+ske_tile-1.8,bench_power_to_ns,4163.19
+ske_tile-1.8,bench_search_cycles,4470
+ske_tile-1.8,cell_area_um2,3360.38
+ske_tile-1.8,core_area_um2,4777.57
+ske_tile-1.8,die_area_um2,4777.57
+ske_tile-1.8,excepted_endpoints,0
+ske_tile-1.8,exceptions,1
+ske_tile-1.8,hold_slack_ns,0.007974
+ske_tile-1.8,period_ns,0.625
+ske_tile-1.8,power_mw,17.4397
+ske_tile-1.8,setup_slack_ns,0.017485
+ske_tile-1.8,synth_cells,22427
+ske_tile-1.8,timed_endpoints,12883
+ske_tile-1.8,wire_length_um,86560
+ske_tile-1.8-678,bench_power_from_ns,3104.22
+ske_tile-1.8-678,bench_power_to_ns,4505.65
+ske_tile-1.8-678,bench_search_cycles,4470
+ske_tile-1.8-678,cell_area_um2,3360.38
+ske_tile-1.8-678,core_area_um2,4777.57
+ske_tile-1.8-678,die_area_um2,4777.57
+ske_tile-1.8-678,excepted_endpoints,0
+ske_tile-1.8-678,exceptions,1
+ske_tile-1.8-678,hold_slack_ns,0.007974
+ske_tile-1.8-678,period_ns,0.678
+ske_tile-1.8-678,power_mw,16.1075
+ske_tile-1.8-678,setup_slack_ns,0.070485
+ske_tile-1.8-678,synth_cells,22427
+ske_tile-1.8-678,timed_endpoints,12883
+ske_tile-1.8-678,wire_length_um,86560
 ske_tile-678,bench_power_from_ns,3104.22
 ske_tile-678,bench_power_to_ns,4505.65
 ske_tile-678,bench_search_cycles,4470
