@@ -570,3 +570,57 @@ counts tap cells too, and at the top has the tiles' area taken off.
      - 0
      - 0
      - 2,913.3
+   * - :doc:`020_release_1_8`
+     - tile
+     - release 1.7 release sign-off of both grades at 72d4a36, every stage built
+     - +17.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 3,360.4
+   * - :doc:`020_release_1_8`
+     - top
+     - release 1.7 release sign-off of both grades at 72d4a36, every stage built
+     - +31.9
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 2,913.3
+   * - :doc:`020_release_1_8`
+     - tile
+     - release 1.8 record sign-off at d31b64e, valid-mode sums by metal on release 1.6 (625 ps; +70.5 at 678 ps)
+     - +17.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 3,360.4
+   * - :doc:`020_release_1_8`
+     - top
+     - release 1.8 record sign-off at d31b64e, the changed tile merged (625 ps; +84.9 at 678 ps)
+     - +31.9
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 2,913.3
+   * - :doc:`020_release_1_8`
+     - tile
+     - release 1.8 release sign-off of both grades at 85bcad2, same clone
+     - +17.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 3,360.4
+   * - :doc:`020_release_1_8`
+     - top
+     - release 1.8 release sign-off of both grades at 85bcad2, same clone
+     - +31.9
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 2,913.3
