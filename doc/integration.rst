@@ -9,7 +9,8 @@ specification, and feeds it from the bump array over its whole outline.
 Speed grades
 ------------
 
-Release 1.7 is one set of masks, signed off at two core clocks:
+Release 1.8, like release 1.7 before it, is one set of masks signed off at
+two core clocks (release 1.8's record run):
 
 .. list-table::
    :header-rows: 1
@@ -22,14 +23,14 @@ Release 1.7 is one set of masks, signed off at two core clocks:
      - constraints
    * - 1.475 GHz
      - 678 ps
-     - 132.1 mW
-     - 400,204 pJ
+     - 132.0 mW
+     - 400,178 pJ
      - +70.5 and +84.9 ps
      - ``constraints/*.678.sdc``, and the tile's shift file
    * - 1.6 GHz
      - 625 ps
      - 143.0 mW
-     - 399,405 pJ
+     - 399,379 pJ
      - +17.5 and +31.9 ps
      - ``constraints/*.sdc`` without a grade
 

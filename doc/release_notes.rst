@@ -8,6 +8,97 @@ and its figures against the release before it, each with its run record.
 The rules of the RTL freeze, which every release has kept to, follow the
 releases.
 
+Release 1.8
+-----------
+
+Release 1.8 changes the function of every tile to valid-mode sums: both
+accumulators of a hypothesis sum the tone terms of beats 2 onwards of a
+window, so a window of one or two beats scores 0 and the filter transient
+of the first two beats no longer enters the scores. Ports, registers, slot
+timing, sample latency and search cycles are unchanged. The change is made
+in metal and vias only on the release 1.6 layout: one new register on a
+spare ``SDFHx1`` and six spare gates in cluster c12 of each tile, with
+``eco/valid_mode.patch`` carrying the RTL, model, bench, cases,
+specification and interface, applied by make to a copy of the frozen
+sources. The top's cells and wires are the release's, and its GDS is
+merged again with the changed tile. ``make signoff`` now signs off the
+changed design at both grades, and ``make signoff-base`` keeps release
+1.7's own runs.
+
+In a clean clone of d31b64e beside the lock, ``make signoff
+SIGNOFF_FLAGS=--record`` rebuilt release 1.6 from 0c0b4ff (both DEFs equal
+its checksums), applied the change at both levels and signed off the
+changed design at both grades in 50 minutes: tile and top SIGNOFF PASS at
+625 ps and at 678 ps (28 and 29 passed each), with every own check passing.
+In the same clone moved to 85bcad2, ``make signoff
+SIGNOFF_FLAGS=--release`` passed both levels at both grades again (tile 29,
+top 30, record check included) with every own check, in 53 minutes. The top's configuration has no ``[frozen]`` section, because
+its DEF is the released one byte for byte and sign-off refuses a start
+equal to the layout it judges.
+
+Against release 1.7, at each grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.7 at 625 ps
+     - 1.8 at 625 ps
+     - 1.7 at 678 ps
+     - 1.8 at 678 ps
+   * - setup at SS, tile and top
+     - +17.5, +31.9 ps
+     - +17.5, +31.9 ps
+     - +70.5, +84.9 ps
+     - +70.5, +84.9 ps
+   * - hold, tile and top
+     - +8.0, +9.5 ps
+     - +8.0, +9.5 ps
+     - +8.0, +9.5 ps
+     - +8.0, +9.5 ps
+   * - tile power at TT on the workload
+     - 17.441 mW
+     - 17.440 mW
+     - 16.109 mW
+     - 16.108 mW
+   * - energy per search
+     - 399,405 pJ
+     - 399,379 pJ
+     - 400,204 pJ
+     - 400,178 pJ
+   * - summed static drop at 1.25 times peak
+     - 1.627%
+     - 1.628%
+     - 1.503%
+     - 1.504%
+   * - free spares, tile
+     - 520
+     - 513
+     - 520
+     - 513
+   * - skew sweep at N = 40, worst
+     - 0.0269 sample
+     - 0.0175 sample
+     - 0.0269 sample
+     - 0.0175 sample
+
+Run record Release 1.8 gives the rest, with the spares used and the new
+register's leaf.
+
+Also in this release:
+
+* The patch program gives a new register only an ungated clock leaf whose
+  paths keep 20 ps in the release's timing, which the tile's patch now
+  reads at 625 ps (DR-25).
+* The spare check counts free spares only (DR-27): 513 of 520 in the tile.
+* ``make grade-views`` compares the top's views too (RV-20), a test holds
+  each 678 ps constraints file to its 625 ps file (RV-21), and the Vt stop
+  trial fires on hold as well as setup (RV-23).
+* Release 1.7 was signed off once from a clean checkout at 72d4a36, both
+  grades in one release run (RV-19, run record Release 1.8).
+* The filter taps check takes the first summed sample, and the layouts of
+  the change are held to digests of the record run in CI.
+
 Release 1.7
 -----------
 
@@ -785,3 +876,8 @@ of data (commits 0e8940a and 438c6a1, run record Release 1.4). They change
 no function: the locked bench passes unchanged, each final netlist is proved
 equal to the 1.4 RTL, and the own accumulator check compares the gated
 accumulators with plain sums.
+
+Release 1.8 leaves ``rtl/`` at release 1.6's RTL and makes its change of
+function, valid-mode sums, in ``eco/valid_mode.patch``, which make applies
+to a copy. The reason is the specification's new rule for the sums, and
+the locked bench stays the frozen design's.
