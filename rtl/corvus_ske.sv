@@ -1,6 +1,18 @@
 // I/Q skew search engine: spine, search controller, register ring and eight tiles.
+
+// QUARTERS OF THE SPINE
+// ROW_HALVES = 0 is the 2:1 floorplan, two rows of four tiles: the west
+// quarter register feeds tiles 0, 1, 6 and 7 and the east one tiles 2 to 5.
+// ROW_HALVES = 1 is the strip, one row of eight tiles from west to east: the
+// west quarter feeds tiles 0 to 3 and the east one tiles 4 to 7. The default
+// comes from the define SKE_ROW_HALVES and is 0 without it.
+`ifndef SKE_ROW_HALVES
+`define SKE_ROW_HALVES 0
+`endif
+
 module corvus_ske #(
-  parameter int HYPS_PER_TILE = ske_pkg::HYPS_PER_TILE
+  parameter int HYPS_PER_TILE = ske_pkg::HYPS_PER_TILE,
+  parameter bit ROW_HALVES    = `SKE_ROW_HALVES
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -118,7 +130,9 @@ module corvus_ske #(
   logic [5:0]       score_index;
   logic [31:0]      score_data;
 
-  ske_spine u_spine (
+  ske_spine #(
+    .ROW_HALVES (ROW_HALVES)
+  ) u_spine (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
@@ -210,16 +224,16 @@ module corvus_ske #(
 
   ske_tile u_tile_2 (
     .clk          (clk),
-    .rst_n        (east_rst_n),
+    .rst_n        (ROW_HALVES ? west_rst_n : east_rst_n),
     .tile_id      (3'd2),
-    .stream_valid (east_stream_valid),
-    .stream_first (east_stream_first),
-    .stream_last  (east_stream_last),
-    .stream_i     (east_stream_i),
-    .stream_q     (east_stream_q),
-    .coef_valid   (east_coef_valid),
-    .coef_index   (east_coef_index),
-    .coef_data    (east_coef_data),
+    .stream_valid (ROW_HALVES ? west_stream_valid : east_stream_valid),
+    .stream_first (ROW_HALVES ? west_stream_first : east_stream_first),
+    .stream_last  (ROW_HALVES ? west_stream_last : east_stream_last),
+    .stream_i     (ROW_HALVES ? west_stream_i : east_stream_i),
+    .stream_q     (ROW_HALVES ? west_stream_q : east_stream_q),
+    .coef_valid   (ROW_HALVES ? west_coef_valid : east_coef_valid),
+    .coef_index   (ROW_HALVES ? west_coef_index : east_coef_index),
+    .coef_data    (ROW_HALVES ? west_coef_data : east_coef_data),
     .score_valid  (tile_score_valid[2]),
     .score_index  (tile_score_index[2]),
     .score_data   (tile_score_data[2]),
@@ -230,16 +244,16 @@ module corvus_ske #(
 
   ske_tile u_tile_3 (
     .clk          (clk),
-    .rst_n        (east_rst_n),
+    .rst_n        (ROW_HALVES ? west_rst_n : east_rst_n),
     .tile_id      (3'd3),
-    .stream_valid (east_stream_valid),
-    .stream_first (east_stream_first),
-    .stream_last  (east_stream_last),
-    .stream_i     (east_stream_i),
-    .stream_q     (east_stream_q),
-    .coef_valid   (east_coef_valid),
-    .coef_index   (east_coef_index),
-    .coef_data    (east_coef_data),
+    .stream_valid (ROW_HALVES ? west_stream_valid : east_stream_valid),
+    .stream_first (ROW_HALVES ? west_stream_first : east_stream_first),
+    .stream_last  (ROW_HALVES ? west_stream_last : east_stream_last),
+    .stream_i     (ROW_HALVES ? west_stream_i : east_stream_i),
+    .stream_q     (ROW_HALVES ? west_stream_q : east_stream_q),
+    .coef_valid   (ROW_HALVES ? west_coef_valid : east_coef_valid),
+    .coef_index   (ROW_HALVES ? west_coef_index : east_coef_index),
+    .coef_data    (ROW_HALVES ? west_coef_data : east_coef_data),
     .score_valid  (tile_score_valid[3]),
     .score_index  (tile_score_index[3]),
     .score_data   (tile_score_data[3]),
@@ -290,16 +304,16 @@ module corvus_ske #(
 
   ske_tile u_tile_6 (
     .clk          (clk),
-    .rst_n        (west_rst_n),
+    .rst_n        (ROW_HALVES ? east_rst_n : west_rst_n),
     .tile_id      (3'd6),
-    .stream_valid (west_stream_valid),
-    .stream_first (west_stream_first),
-    .stream_last  (west_stream_last),
-    .stream_i     (west_stream_i),
-    .stream_q     (west_stream_q),
-    .coef_valid   (west_coef_valid),
-    .coef_index   (west_coef_index),
-    .coef_data    (west_coef_data),
+    .stream_valid (ROW_HALVES ? east_stream_valid : west_stream_valid),
+    .stream_first (ROW_HALVES ? east_stream_first : west_stream_first),
+    .stream_last  (ROW_HALVES ? east_stream_last : west_stream_last),
+    .stream_i     (ROW_HALVES ? east_stream_i : west_stream_i),
+    .stream_q     (ROW_HALVES ? east_stream_q : west_stream_q),
+    .coef_valid   (ROW_HALVES ? east_coef_valid : west_coef_valid),
+    .coef_index   (ROW_HALVES ? east_coef_index : west_coef_index),
+    .coef_data    (ROW_HALVES ? east_coef_data : west_coef_data),
     .score_valid  (tile_score_valid[6]),
     .score_index  (tile_score_index[6]),
     .score_data   (tile_score_data[6]),
@@ -310,16 +324,16 @@ module corvus_ske #(
 
   ske_tile u_tile_7 (
     .clk          (clk),
-    .rst_n        (west_rst_n),
+    .rst_n        (ROW_HALVES ? east_rst_n : west_rst_n),
     .tile_id      (3'd7),
-    .stream_valid (west_stream_valid),
-    .stream_first (west_stream_first),
-    .stream_last  (west_stream_last),
-    .stream_i     (west_stream_i),
-    .stream_q     (west_stream_q),
-    .coef_valid   (west_coef_valid),
-    .coef_index   (west_coef_index),
-    .coef_data    (west_coef_data),
+    .stream_valid (ROW_HALVES ? east_stream_valid : west_stream_valid),
+    .stream_first (ROW_HALVES ? east_stream_first : west_stream_first),
+    .stream_last  (ROW_HALVES ? east_stream_last : west_stream_last),
+    .stream_i     (ROW_HALVES ? east_stream_i : west_stream_i),
+    .stream_q     (ROW_HALVES ? east_stream_q : west_stream_q),
+    .coef_valid   (ROW_HALVES ? east_coef_valid : west_coef_valid),
+    .coef_index   (ROW_HALVES ? east_coef_index : west_coef_index),
+    .coef_data    (ROW_HALVES ? east_coef_data : west_coef_data),
     .score_valid  (tile_score_valid[7]),
     .score_index  (tile_score_index[7]),
     .score_data   (tile_score_data[7]),

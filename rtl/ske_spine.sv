@@ -1,5 +1,9 @@
 // Registered spine from the port to the tiles and the OR-merged score return.
-module ske_spine (
+module ske_spine #(
+  // 0: the 2:1 grouping below; 1: the strip's row halves, tiles 0 to 3 on the
+  // west quarter and 4 to 7 on the east
+  parameter bit ROW_HALVES = 1'b0
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
@@ -14,8 +18,9 @@ module ske_spine (
   input  logic [5:0]       coef_index,
   input  logic [34:0]      coef_data,
 
-  // west quarter feeds tiles 0, 1, 6 and 7, east quarter tiles 2, 3, 4 and 5, as
-  // the north row runs from east to west
+  // with ROW_HALVES = 0 the west quarter feeds tiles 0, 1, 6 and 7 and the east
+  // quarter tiles 2, 3, 4 and 5, as the north row runs from east to west; with
+  // ROW_HALVES = 1 the west quarter feeds tiles 0 to 3 and the east 4 to 7
   output logic             west_rst_n,
   output logic             west_stream_valid,
   output logic             west_stream_first,
@@ -179,17 +184,23 @@ module ske_spine (
       east_score_valid <= 1'b0;
       score_valid      <= 1'b0;
     end else begin
-      west_score_valid <= tile_score_valid[0] | tile_score_valid[1] | tile_score_valid[6] | tile_score_valid[7];
-      east_score_valid <= tile_score_valid[2] | tile_score_valid[3] | tile_score_valid[4] | tile_score_valid[5];
+      west_score_valid <= ROW_HALVES ? tile_score_valid[0] | tile_score_valid[1] | tile_score_valid[2] | tile_score_valid[3]
+                                     : tile_score_valid[0] | tile_score_valid[1] | tile_score_valid[6] | tile_score_valid[7];
+      east_score_valid <= ROW_HALVES ? tile_score_valid[4] | tile_score_valid[5] | tile_score_valid[6] | tile_score_valid[7]
+                                     : tile_score_valid[2] | tile_score_valid[3] | tile_score_valid[4] | tile_score_valid[5];
       score_valid      <= west_score_valid | east_score_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    west_score_index <= tile_score_index[0] | tile_score_index[1] | tile_score_index[6] | tile_score_index[7];
-    west_score_data  <= tile_score_data[0] | tile_score_data[1] | tile_score_data[6] | tile_score_data[7];
-    east_score_index <= tile_score_index[2] | tile_score_index[3] | tile_score_index[4] | tile_score_index[5];
-    east_score_data  <= tile_score_data[2] | tile_score_data[3] | tile_score_data[4] | tile_score_data[5];
+    west_score_index <= ROW_HALVES ? tile_score_index[0] | tile_score_index[1] | tile_score_index[2] | tile_score_index[3]
+                                   : tile_score_index[0] | tile_score_index[1] | tile_score_index[6] | tile_score_index[7];
+    west_score_data  <= ROW_HALVES ? tile_score_data[0] | tile_score_data[1] | tile_score_data[2] | tile_score_data[3]
+                                   : tile_score_data[0] | tile_score_data[1] | tile_score_data[6] | tile_score_data[7];
+    east_score_index <= ROW_HALVES ? tile_score_index[4] | tile_score_index[5] | tile_score_index[6] | tile_score_index[7]
+                                   : tile_score_index[2] | tile_score_index[3] | tile_score_index[4] | tile_score_index[5];
+    east_score_data  <= ROW_HALVES ? tile_score_data[4] | tile_score_data[5] | tile_score_data[6] | tile_score_data[7]
+                                   : tile_score_data[2] | tile_score_data[3] | tile_score_data[4] | tile_score_data[5];
     score_index      <= west_score_index | east_score_index;
     score_data       <= west_score_data | east_score_data;
   end
