@@ -23,6 +23,7 @@ include flow/ske_tile/rules.mk
 -include flow/corvus_ske/rules.mk
 -include checks/checks.mk
 include flow/eco/eco.mk
+include flow/corvus_ske_strip/rules.mk
 
 help:
 	@echo "tile: make tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract tile-equiv tile-signoff"

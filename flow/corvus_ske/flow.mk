@@ -2,9 +2,20 @@ include flow/common/platform.mk
 include tools/tools.mk
 include flow/corvus_ske/config.mk
 
-TOP_DIR = build/corvus_ske
+# VARIANTS
+# The 2:1 top is corvus_ske. A variant of the same module with its own
+# layout (the strip, corvus_ske_strip) builds in build/TOP_NAME and takes its
+# scripts from TOP_VARIANT first: a script of that folder stands in for the
+# 2:1's of the same name, and the 2:1's serve for the rest.
+TOP_NAME ?= corvus_ske
+TOP_VARIANT ?=
+TOP_DIR = build/$(TOP_NAME)
 PYTHON ?= python3
 TOP_SCRIPTS = flow/corvus_ske
+top_script = $(firstword $(if $(TOP_VARIANT),$(wildcard $(TOP_VARIANT)/$(1))) $(TOP_SCRIPTS)/$(1))
+space := $(subst ,, )
+# Settings of a variant's scripts, which the 2:1's stamps leave out.
+VARIANT_SETTINGS = $(if $(RING_PIN_X),$(space)ring_pin_x=$(RING_PIN_X))
 COMMON_SCRIPTS = flow/common/load.tcl flow/common/scan.tcl flow/common/grid.tcl flow/common/spares.tcl
 
 # SYNTHESIS
@@ -14,7 +25,7 @@ SYNTH_OUT = $(SYNTH_DIR)/$(DESIGN_NAME).v
 synth: $(SYNTH_OUT)
 
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call content_stamp,$@,$(VERILOG_FILES) $(SDC_FILE) tools/synth.tcl $(SYNTH_BLACKBOX_LIB_FILES),$(DONT_USE_CELLS) $(SYNTH_BLACKBOXES) $(SYNTH_LIB_FILES))
+	$(call content_stamp,$@,$(VERILOG_FILES) $(SDC_FILE) tools/synth.tcl $(SYNTH_BLACKBOX_LIB_FILES),$(DONT_USE_CELLS) $(SYNTH_BLACKBOXES) $(SYNTH_LIB_FILES)$(if $(SYNTH_PARAMETERS),$(space)$(SYNTH_PARAMETERS)))
 
 $(SYNTH_OUT): $(SYNTH_DIR)/inputs.sha
 	SYNTH_NETLIST=$@ SYNTH_REPORTS_DIR=$(SYNTH_DIR)/reports \
@@ -25,32 +36,32 @@ $(SYNTH_OUT): $(SYNTH_DIR)/inputs.sha
 # FLOORPLAN
 FLOORPLAN_DIR = $(TOP_DIR)/floorplan
 FLOORPLAN_OUT = $(FLOORPLAN_DIR)/2_floorplan.odb
-FLOORPLAN_SCRIPTS = $(addprefix $(TOP_SCRIPTS)/,floorplan.tcl pdn.tcl) $(COMMON_SCRIPTS)
+FLOORPLAN_SCRIPTS = $(call top_script,floorplan.tcl) $(call top_script,pdn.tcl) $(COMMON_SCRIPTS)
 
 floorplan: $(FLOORPLAN_OUT)
 
 $(FLOORPLAN_DIR)/inputs.sha: FORCE $(SYNTH_OUT) $(TILE_ABSTRACT)/ske_tile.lef
-	$(call content_stamp,$@,$(SYNTH_OUT) $(SDC_FILE) $(LEF_FILES) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(FLOORPLAN_SCRIPTS),$(DONT_USE_CELLS) $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y) $(IO_PLACER_H) $(IO_PLACER_V))
+	$(call content_stamp,$@,$(SYNTH_OUT) $(SDC_FILE) $(LEF_FILES) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(FLOORPLAN_SCRIPTS),$(DONT_USE_CELLS) $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y) $(IO_PLACER_H) $(IO_PLACER_V)$(VARIANT_SETTINGS))
 
 $(FLOORPLAN_OUT): $(FLOORPLAN_DIR)/inputs.sha
 	INPUT_NETLIST=$(SYNTH_OUT) RESULTS_DIR=$(FLOORPLAN_DIR) \
-	  /usr/bin/time -f 'floorplan: %e s, %M kB' $(PNR) $(TOP_SCRIPTS)/floorplan.tcl > $(FLOORPLAN_DIR)/floorplan.log 2>&1 \
+	  /usr/bin/time -f 'floorplan: %e s, %M kB' $(PNR) $(call top_script,floorplan.tcl) > $(FLOORPLAN_DIR)/floorplan.log 2>&1 \
 	  || { tail -20 $(FLOORPLAN_DIR)/floorplan.log; exit 1; }
 	@tail -1 $(FLOORPLAN_DIR)/floorplan.log
 
 # PLACEMENT
 PLACE_DIR = $(TOP_DIR)/place
 PLACE_OUT = $(PLACE_DIR)/3_place.odb
-PLACE_SCRIPTS = $(addprefix $(TOP_SCRIPTS)/,place.tcl regions.tcl scan_stitch.tcl) $(COMMON_SCRIPTS)
+PLACE_SCRIPTS = $(foreach script,place.tcl regions.tcl scan_stitch.tcl,$(call top_script,$(script))) $(COMMON_SCRIPTS)
 
 place: $(PLACE_OUT)
 
 $(PLACE_DIR)/inputs.sha: FORCE $(FLOORPLAN_OUT)
-	$(call content_stamp,$@,$(FLOORPLAN_OUT) $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(PLACE_SCRIPTS),$(DONT_USE_CELLS) $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(TNS_END_PERCENT))
+	$(call content_stamp,$@,$(FLOORPLAN_OUT) $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(PLACE_SCRIPTS),$(DONT_USE_CELLS) $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(TNS_END_PERCENT)$(VARIANT_SETTINGS))
 
 $(PLACE_OUT): $(PLACE_DIR)/inputs.sha
 	INPUT_DB=$(FLOORPLAN_OUT) RESULTS_DIR=$(PLACE_DIR) \
-	  /usr/bin/time -f 'placement: %e s, %M kB' $(PNR) $(TOP_SCRIPTS)/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
+	  /usr/bin/time -f 'placement: %e s, %M kB' $(PNR) $(call top_script,place.tcl) > $(PLACE_DIR)/place.log 2>&1 \
 	  || { tail -20 $(PLACE_DIR)/place.log; exit 1; }
 	@tail -1 $(PLACE_DIR)/place.log
 
@@ -63,11 +74,11 @@ CTS_SETTINGS = $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CTS
 cts: $(CTS_OUT)
 
 $(CTS_DIR)/inputs.sha: FORCE $(PLACE_OUT)
-	$(call content_stamp,$@,$(PLACE_OUT) $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(TOP_SCRIPTS)/cts.tcl $(COMMON_SCRIPTS),$(CTS_SETTINGS))
+	$(call content_stamp,$@,$(PLACE_OUT) $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(call top_script,cts.tcl) $(COMMON_SCRIPTS),$(CTS_SETTINGS))
 
 $(CTS_OUT): $(CTS_DIR)/inputs.sha
 	INPUT_DB=$(PLACE_OUT) RESULTS_DIR=$(CTS_DIR) \
-	  /usr/bin/time -f 'clock tree: %e s, %M kB' $(PNR) $(TOP_SCRIPTS)/cts.tcl > $(CTS_DIR)/cts.log 2>&1 \
+	  /usr/bin/time -f 'clock tree: %e s, %M kB' $(PNR) $(call top_script,cts.tcl) > $(CTS_DIR)/cts.log 2>&1 \
 	  || { tail -20 $(CTS_DIR)/cts.log; exit 1; }
 	@tail -1 $(CTS_DIR)/cts.log
 
@@ -81,20 +92,20 @@ ROUTE_SETTINGS = $(CTS_SETTINGS) $(ROUTING_LAYER_ADJUSTMENT) $(FILL_CELLS)
 route: $(ROUTE_OUT)
 
 $(ROUTE_DIR)/inputs.sha: FORCE $(CTS_OUT)
-	$(call content_stamp,$@,$(CTS_OUT) $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(TOP_SCRIPTS)/global_route.tcl $(COMMON_SCRIPTS),$(ROUTE_SETTINGS))
+	$(call content_stamp,$@,$(CTS_OUT) $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(call top_script,global_route.tcl) $(COMMON_SCRIPTS),$(ROUTE_SETTINGS))
 
 $(GRT_OUT): $(ROUTE_DIR)/inputs.sha
 	INPUT_DB=$(CTS_OUT) RESULTS_DIR=$(ROUTE_DIR) \
-	  /usr/bin/time -f 'global route: %e s, %M kB' $(PNR) $(TOP_SCRIPTS)/global_route.tcl > $(ROUTE_DIR)/global_route.log 2>&1 \
+	  /usr/bin/time -f 'global route: %e s, %M kB' $(PNR) $(call top_script,global_route.tcl) > $(ROUTE_DIR)/global_route.log 2>&1 \
 	  || { tail -20 $(ROUTE_DIR)/global_route.log; exit 1; }
 	@grep "^global_route:\|^repaired:\|overflow" $(ROUTE_DIR)/global_route.log; tail -1 $(ROUTE_DIR)/global_route.log
 
 $(ROUTE_DIR)/detail.sha: FORCE $(GRT_OUT)
-	$(call content_stamp,$@,$(GRT_OUT) $(TOP_SCRIPTS)/detail_route.tcl flow/common/extract.tcl $(ROUTER_HOOK),$(ROUTE_SETTINGS))
+	$(call content_stamp,$@,$(GRT_OUT) $(call top_script,detail_route.tcl) flow/common/extract.tcl $(ROUTER_HOOK),$(ROUTE_SETTINGS))
 
 $(ROUTE_OUT): $(ROUTE_DIR)/detail.sha
 	INPUT_DB=$(GRT_OUT) GUIDE_FILE=$(ROUTE_DIR)/5_1_grt.guide RESULTS_DIR=$(ROUTE_DIR) \
-	  /usr/bin/time -f 'detailed route: %e s, %M kB' $(PNR) $(TOP_SCRIPTS)/detail_route.tcl > $(ROUTE_DIR)/detail_route.log 2>&1 \
+	  /usr/bin/time -f 'detailed route: %e s, %M kB' $(PNR) $(call top_script,detail_route.tcl) > $(ROUTE_DIR)/detail_route.log 2>&1 \
 	  || { tail -20 $(ROUTE_DIR)/detail_route.log; exit 1; }
 	@grep "violations\|faults\|^routed:" $(ROUTE_DIR)/detail_route.log; tail -1 $(ROUTE_DIR)/detail_route.log
 
@@ -108,11 +119,11 @@ ECO_SETTINGS = $(ROUTE_SETTINGS) $(ECO_HOLD_MARGIN)
 eco: $(ECO_OUT)
 
 $(ECO_DIR)/inputs.sha: FORCE $(ROUTE_OUT)
-	$(call content_stamp,$@,$(ROUTE_OUT) $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(TOP_SCRIPTS)/eco.tcl $(ECO_REPAIR_HOOK) $(ROUTER_HOOK) flow/common/extract.tcl $(COMMON_SCRIPTS),$(ECO_SETTINGS))
+	$(call content_stamp,$@,$(ROUTE_OUT) $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(call top_script,eco.tcl) $(ECO_REPAIR_HOOK) $(ROUTER_HOOK) flow/common/extract.tcl $(COMMON_SCRIPTS),$(ECO_SETTINGS))
 
 $(ECO_OUT): $(ECO_DIR)/inputs.sha
 	INPUT_DB=$(ROUTE_OUT) RESULTS_DIR=$(ECO_DIR) \
-	  /usr/bin/time -f 'eco: %e s, %M kB' $(PNR) $(TOP_SCRIPTS)/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
+	  /usr/bin/time -f 'eco: %e s, %M kB' $(PNR) $(call top_script,eco.tcl) > $(ECO_DIR)/eco.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
 	@grep "^before_eco:\|^after_eco:\|^eco:\|violations\|faults" $(ECO_DIR)/eco.log; tail -1 $(ECO_DIR)/eco.log
 
@@ -123,16 +134,16 @@ FINAL_DIR = $(TOP_DIR)/final
 FINAL_OUT = $(FINAL_DIR)/$(DESIGN_NAME).gds
 TILE_GDS = build/ske_tile/final/ske_tile.gds
 GDS_PYTHON ?= $(PYTHON_EXE)
-FINAL_PICTURE = doc/images/$(DESIGN_NAME).png
+FINAL_PICTURE = doc/images/$(TOP_NAME).png
 
 final: $(FINAL_OUT)
 
 $(FINAL_DIR)/inputs.sha: FORCE $(ECO_OUT)
-	$(call content_stamp,$@,$(ECO_OUT) $(SDC_FILE) $(TILE_GDS) $(TOP_SCRIPTS)/final.tcl $(TOP_SCRIPTS)/gds.py,$(PHYSICAL_CELLS) $(SPEF_CORNERS) $(GDS_FILES))
+	$(call content_stamp,$@,$(ECO_OUT) $(SDC_FILE) $(TILE_GDS) $(call top_script,final.tcl) $(TOP_SCRIPTS)/gds.py,$(PHYSICAL_CELLS) $(SPEF_CORNERS) $(GDS_FILES))
 
 $(FINAL_OUT): $(FINAL_DIR)/inputs.sha
 	INPUT_DB=$(ECO_OUT) RESULTS_DIR=$(FINAL_DIR) \
-	  /usr/bin/time -f 'final: %e s, %M kB' $(PNR) $(TOP_SCRIPTS)/final.tcl > $(FINAL_DIR)/final.log 2>&1 \
+	  /usr/bin/time -f 'final: %e s, %M kB' $(PNR) $(call top_script,final.tcl) > $(FINAL_DIR)/final.log 2>&1 \
 	  || { tail -20 $(FINAL_DIR)/final.log; exit 1; }
 	@grep "^final:" $(FINAL_DIR)/final.log
 	GDS_LEF_FILES='$(TECH_LEF) $(LEF_FILES)' GDS_CELL_FILES='$(GDS_FILES) $(TILE_GDS)' \
@@ -226,16 +237,20 @@ GRADE         ?= 625
 GRADE_TAG     = $(if $(filter 625,$(GRADE)),,-$(GRADE))
 
 signoff:
-	signoff run signoff/$(DESIGN_NAME).toml -D grade=$(GRADE) -D tag=$(GRADE_TAG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_NAME)$(GRADE_TAG)
+	signoff run signoff/$(TOP_NAME).toml -D grade=$(GRADE) -D tag=$(GRADE_TAG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP_NAME)$(GRADE_TAG)
 
 # BUMPS
 # The supply bumps as the sign-off configuration's power sources. The file is
-# committed and made again whenever the die or the M9 straps move.
+# committed and made again whenever the die or the M9 straps move. The grid's
+# origin is BUMP_ORIGIN, in um from the die's centre (x y).
+BUMP_ORIGIN ?= 0 0
+BUMPS_FILE = $(firstword $(TOP_VARIANT) $(TOP_SCRIPTS))/bumps.toml
+
 bumps: $(FLOORPLAN_OUT)
-	$(PYTHON) $(TOP_SCRIPTS)/bumps.py --def $(FLOORPLAN_DIR)/2_floorplan.def --output $(TOP_SCRIPTS)/bumps.toml
+	$(PYTHON) $(TOP_SCRIPTS)/bumps.py --def $(FLOORPLAN_DIR)/2_floorplan.def --origin $(BUMP_ORIGIN) --output $(BUMPS_FILE)
 
 # PICTURE
-PICTURE_OUT = doc/images/corvus_ske_placed.png
+PICTURE_OUT = doc/images/$(TOP_NAME)_placed.png
 
 picture: $(PLACE_OUT)
 	@mkdir -p $(dir $(PICTURE_OUT))
@@ -243,8 +258,9 @@ picture: $(PLACE_OUT)
 	  $(PICTURE) $(TOP_SCRIPTS)/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
 
 # CHECKS
+FLOORPLAN_CHECK_LEVEL ?= top
 check: $(PLACE_OUT)
-	$(PYTHON) flow/check_floorplan.py --level top
+	$(PYTHON) flow/check_floorplan.py --level $(FLOORPLAN_CHECK_LEVEL)
 
 .PHONY: synth floorplan place cts route eco final abstract signoff bumps picture check
 
