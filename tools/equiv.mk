@@ -9,6 +9,8 @@
 
 EQUIV_BUDGET_S ?= 1800
 EQUIV_LIBS     ?= $(SLOW_LIB_FILES)
+# Macros of the RTL side, NAME=VALUE (the strip's SKE_ROW_HALVES=1).
+EQUIV_DEFINES  ?=
 
 equiv_comma := ,
 equiv_empty :=
@@ -23,7 +25,7 @@ equiv_control = $(if $(word 2,$(call equiv_clocks,$(1))),control_rule: off,)
 define equiv_run
 	@rm -rf $(1)/in $(1)/job.yaml $(1)/equiv.log && mkdir -p $(1)/in
 	@$(GATESYN) ref --top $(2) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --remove-port ,$(5)) $(addprefix --blackbox ,$(7)) \
-	  --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+	  --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(addprefix -D,$(EQUIV_DEFINES)) $(3) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
 	@python3 tools/equiv_ports.py $(4) $(1)/in/net.v $(5)
 	@sed -e "s|@TOP@|$(2)|g" \
 	  -e "s|@LIBS@|$(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(EQUIV_LIBS)))|" \
