@@ -42,6 +42,9 @@ class Def:
         self.units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
         box = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
         self.die = [int(value) / self.units for value in box.groups()]
+        self.declared = {name: int(count) for name, count in re.findall(r"^(\w+) (\d+) ;", text, re.M)
+                         if re.search(rf"^END {name}\b", text, re.M)}
+        self.read = {}
         self.components = {}
         for match in re.finditer(
                 r"^\s*- (\S+) (\S+)(?:[^;]*?\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+))?[^;]*;",
@@ -49,8 +52,11 @@ class Def:
             name, master, x, y, orient = match.groups()
             location = (int(x) / self.units, int(y) / self.units) if x is not None else None
             self.components[unescape(name)] = (master, location, orient)
+            self.read["COMPONENTS"] = self.read.get("COMPONENTS", 0) + 1
         self.pins = {}
-        for block in re.split(r"^\s*- ", section(text, "PINS"), flags=re.M)[1:]:
+        pin_blocks = re.split(r"^\s*- ", section(text, "PINS"), flags=re.M)[1:]
+        self.read["PINS"] = len(pin_blocks)
+        for block in pin_blocks:
             name = unescape(block.split()[0])
             layer = re.search(r"\+ LAYER (\S+)", block)
             place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", block)
@@ -68,9 +74,24 @@ class Def:
             self.net_layers[name] = set(re.findall(r"(?:ROUTED|NEW) (\w+)", block))
         self.pin_net = {connection: net for net, connections in self.nets.items() for connection in connections}
         self.special_layers = {}
-        for block in re.split(r"^\s*- ", section(text, "SPECIALNETS"), flags=re.M)[1:]:
+        self.stripes = {}
+        special_blocks = re.split(r"^\s*- ", section(text, "SPECIALNETS"), flags=re.M)[1:]
+        self.read["SPECIALNETS"] = len(special_blocks)
+        for block in special_blocks:
             name = unescape(block.split()[0])
             self.special_layers[name] = set(re.findall(r"(?:ROUTED|NEW) (\w+)", block))
+            self.stripes[name] = [
+                (layer, int(width) / self.units, int(x1) / self.units, int(y1) / self.units,
+                 int(x1 if x2 == "*" else x2) / self.units, int(y1 if y2 == "*" else y2) / self.units)
+                for layer, width, x1, y1, x2, y2 in re.findall(
+                    r"(?:ROUTED|NEW) (\w+) (\d+) \+ SHAPE \w+ \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)", block)]
+
+    def require(self, names):
+        for name in names:
+            if name not in self.declared:
+                raise ValueError(f"no {name} section")
+            if self.read.get(name, 0) != self.declared[name]:
+                raise ValueError(f"{name} declares {self.declared[name]} entries, {self.read.get(name, 0)} were read")
 
 
 def section(text, name):
