@@ -331,6 +331,287 @@ def check_layers(design, top_layer, power_only, errors):
             errors.append(f"special net {name} uses the power-only layers")
 
 
+# STRIP
+STRIP_TILES = 8
+STRIP_BAND = 21.0  # spine band, south of the row
+STRIP_AREA_LIMIT = 66380.0
+STRIP_SECTIONS = ("COMPONENTS", "PINS", "SPECIALNETS")
+STRIP_PIN_RULES = [
+    ("smp_", re.compile(r"smp_"), "west", True),
+    ("skw_", re.compile(r"skw_"), "east", True),
+    ("scan_, rst_n and ring_", re.compile(r"scan_|rst_n$|ring_"), "south", False),
+]
+RING_PIN = re.compile(r"ring_")
+RING_PIN_REACH = 5.0
+CLOCK_CORNER = 5.0
+STRAP_TOLERANCE = 0.002
+SPINE_QUARTERS = (("west", range(0, 4)), ("east", range(4, 8)))
+SPINE_REACH = 160.0
+TILE_INPUTS = re.compile(r"stream_|coef_|rst_n$")
+
+
+def lef_pins(path, macro):
+    text = Path(path).read_text()
+    body = re.search(rf"^MACRO {macro}\s*$(.*?)^END {macro}\s*$", text, re.S | re.M)
+    if body is None:
+        raise ValueError(f"no macro {macro} in {path}")
+    pins = {}
+    for name, pin in re.findall(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", body.group(1), re.S | re.M):
+        direction = re.search(r"DIRECTION (\w+)", pin)
+        rects = [tuple(float(value) for value in rect)
+                 for rect in re.findall(r"RECT\s+(?:MASK \d+\s+)?(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", pin)]
+        pins[name] = (direction.group(1) if direction else None, rects)
+    return pins
+
+
+def grid_settings(path):
+    settings = {name: float(value)
+                for name, value in re.findall(r"^\s*set\s+(grid_\w+)\s+([-0-9.]+)\s*$", Path(path).read_text(), re.M)}
+    for name in ("grid_m7_width", "grid_m7_pitch", "grid_m7_offset", "grid_m7_spacing"):
+        if name not in settings:
+            raise ValueError(f"no {name} in {path}")
+    return settings
+
+
+def place_point(point, size, origin, orient):
+    """Moves a point of a macro into the die, as DEF places the macro."""
+    x, y = point
+    width, height = size
+    local = {"N": (x, y), "S": (width - x, height - y), "FN": (width - x, y), "FS": (x, height - y),
+             "W": (height - y, x), "E": (y, width - x), "FW": (y, x), "FE": (height - y, width - x)}
+    if orient not in local:
+        raise ValueError(f"unknown orientation {orient}")
+    return origin[0] + local[orient][0], origin[1] + local[orient][1]
+
+
+def check_strip(design, tile_lef, settings, grid, errors):
+    design.require(STRIP_SECTIONS)
+    size = lef_sizes([tile_lef]).get("ske_tile")
+    if size is None:
+        raise ValueError(f"no ske_tile in {tile_lef}")
+    pins = lef_pins(tile_lef, "ske_tile")
+    if "STRIP_RING_PIN_X" not in settings:
+        raise ValueError("no STRIP_RING_PIN_X in the strip's settings")
+    ring_x = float(settings["STRIP_RING_PIN_X"])
+
+    check_strip_die(design, size, errors)
+    tiles = check_strip_tiles(design, size[0], errors)
+    check_strip_pins(design, ring_x, errors)
+    if tiles:
+        check_tile_straps(design, tiles, size, grid, errors)
+        check_spine(design, tiles, size, pins, errors)
+
+
+def check_strip_die(design, size, errors):
+    edge = size[0]
+    if abs(size[0] - size[1]) > 1e-6:
+        errors.append(f"tile {size[0]} x {size[1]} um is not square")
+    x0, y0, x1, y1 = design.die
+    width, height = x1 - x0, y1 - y0
+    area = width * height
+    wanted = (STRIP_TILES * edge + (STRIP_TILES - 1) * CHANNEL + 2 * MARGIN_X, edge + STRIP_BAND + MARGIN_Y)
+    print(f"strip die: {width:.3f} x {height:.3f} um for T = {edge} (8T+108 by T+30 is {wanted[0]:.3f} x "
+          f"{wanted[1]:.3f}), {area:.1f} um2 of at most {STRIP_AREA_LIMIT:.0f}")
+    if abs(width - wanted[0]) > 1e-3 or abs(height - wanted[1]) > 1e-3:
+        errors.append(f"die {width:.3f} x {height:.3f} um is not 8T+108 by T+30 "
+                      f"({wanted[0]:.3f} x {wanted[1]:.3f} um for T = {edge})")
+    if area > STRIP_AREA_LIMIT:
+        errors.append(f"die area {area:.1f} um2 is above {STRIP_AREA_LIMIT:.0f} um2")
+
+
+def check_strip_tiles(design, edge, errors):
+    tiles = {}
+    for index in range(STRIP_TILES):
+        component = design.components.get(f"u_tile_{index}")
+        if component is None or component[1] is None:
+            errors.append(f"u_tile_{index} is missing or not placed")
+            continue
+        tiles[index] = component
+    if len(tiles) < STRIP_TILES:
+        return None
+
+    for index, (master, _, orient) in tiles.items():
+        if master != "ske_tile":
+            errors.append(f"u_tile_{index} is a {master}, not a ske_tile")
+        if orient != "FS":
+            errors.append(f"u_tile_{index} is placed {orient}, not FS (MX)")
+
+    x0, y0, x1, y1 = design.die
+    wests = [tiles[index][1][0] for index in range(STRIP_TILES)]
+    souths = [tiles[index][1][1] for index in range(STRIP_TILES)]
+    channels = [east - west - edge for west, east in zip(wests, wests[1:])]
+    west_margin = wests[0] - x0
+    east_margin = x1 - wests[-1] - edge
+    band = min(souths) - y0
+    north_margin = y1 - max(souths) - edge
+    print(f"strip tiles: u_tile_0 to u_tile_7 placed {', '.join(sorted({orient for _, _, orient in tiles.values()}))}, "
+          f"south edges at {min(souths):.3f} to {max(souths):.3f} um, band {band:.3f}, north margin "
+          f"{north_margin:.3f}, west and east margins {west_margin:.3f} and {east_margin:.3f}, "
+          f"channels {min(channels):.3f} to {max(channels):.3f} um")
+
+    if max(souths) - min(souths) > 1e-6:
+        errors.append(f"tiles are not in one row (south edges at {min(souths):.3f} to {max(souths):.3f} um)")
+    if abs(band - STRIP_BAND) > 1e-6:
+        errors.append(f"spine band is {band:.3f} um, not {STRIP_BAND} um")
+    if abs(north_margin - MARGIN_Y) > 1e-6:
+        errors.append(f"north margin is {north_margin:.3f} um, not {MARGIN_Y} um")
+    if abs(west_margin - MARGIN_X) > 1e-6 or abs(east_margin - MARGIN_X) > 1e-6:
+        errors.append(f"west and east margins are {west_margin:.3f} and {east_margin:.3f} um, not {MARGIN_X} um")
+    for index, channel in enumerate(channels):
+        if channel < 0:
+            errors.append(f"u_tile_{index + 1} is not east of u_tile_{index}")
+        elif abs(channel - CHANNEL) > 1e-6:
+            errors.append(f"channel between u_tile_{index} and u_tile_{index + 1} is {channel:.3f} um, not {CHANNEL} um")
+    return tiles
+
+
+def check_strip_pins(design, ring_x, errors):
+    x0, y0, x1, y1 = design.die
+    placed = {}
+    for name, pin in design.pins.items():
+        if name in ("VDD", "VSS"):
+            continue
+        if pin["location"] is None:
+            errors.append(f"pin {name} is not placed")
+            continue
+        x, y = pin["location"]
+        distances = {"west": abs(x - x0), "east": abs(x1 - x), "south": abs(y - y0), "north": abs(y1 - y)}
+        placed[name] = (x, y, min(distances, key=distances.get))
+
+    figures = []
+    for label, pattern, wanted, in_band in STRIP_PIN_RULES:
+        group = {name: place for name, place in placed.items() if pattern.match(name)}
+        if not group:
+            errors.append(f"no {label} pins")
+            continue
+        off_edge = sorted(name for name, (_, _, side) in group.items() if side != wanted)
+        if off_edge:
+            name = off_edge[0]
+            errors.append(f"{len(off_edge)} of {len(group)} {label} pins are off the {wanted} edge, "
+                          f"such as {name} on the {group[name][2]} edge")
+        heights = [y - y0 for _, y, _ in group.values()]
+        if in_band:
+            outside = sorted(name for name, (_, y, _) in group.items() if not 0 <= y - y0 <= STRIP_BAND)
+            if outside:
+                name = outside[0]
+                errors.append(f"{len(outside)} of {len(group)} {label} pins are outside the band (y 0 to "
+                              f"{STRIP_BAND} um), such as {name} at y = {group[name][1] - y0:.3f} um")
+            figures.append(f"{len(group)} {label} on the {wanted} edge at y {min(heights):.3f} to {max(heights):.3f} um")
+        else:
+            figures.append(f"{len(group)} {label} on the {wanted} edge")
+    print(f"strip pin sides: {'; '.join(figures)}")
+
+    ring = {name: x for name, (x, _, _) in placed.items() if RING_PIN.match(name)}
+    if not ring:
+        errors.append("no ring_ pins")
+    else:
+        worst = max(ring, key=lambda name: abs(ring[name] - ring_x))
+        print(f"strip ring pins: {len(ring)} at x {min(ring.values()):.3f} to {max(ring.values()):.3f} um, "
+              f"at most {abs(ring[worst] - ring_x):.3f} um from STRIP_RING_PIN_X = {ring_x} (limit {RING_PIN_REACH} um)")
+        if abs(ring[worst] - ring_x) > RING_PIN_REACH:
+            far = [name for name, x in ring.items() if abs(x - ring_x) > RING_PIN_REACH]
+            errors.append(f"{len(far)} of {len(ring)} ring pins lie more than {RING_PIN_REACH} um from "
+                          f"STRIP_RING_PIN_X = {ring_x}, such as {worst} at x = {ring[worst]:.3f} um")
+
+    clock = placed.get("clk")
+    if clock is None:
+        errors.append("no placed clk pin")
+        return
+    x, y, side = clock
+    print(f"strip clock pin: clk on the {side} edge, {x - x0:.3f} um from the west end (at most {CLOCK_CORNER} um)")
+    if side != "south" or x - x0 > CLOCK_CORNER:
+        errors.append(f"clk is not at the south-west corner ({side} edge, {x - x0:.3f} um from the west end)")
+
+
+def check_tile_straps(design, tiles, size, grid, errors):
+    # Feed points as flow/ske_tile/ir_sources.py places them for the tile's
+    # drop analysis: the VDD strap of each pitch centred at the offset plus
+    # half a width from the tile's own west edge, its VSS strap one width and
+    # one spacing further east.
+    width = grid["grid_m7_width"]
+    pitch = grid["grid_m7_pitch"]
+    feeds = {}
+    for order, net in enumerate(("VDD", "VSS")):
+        x = grid["grid_m7_offset"] + width / 2 + order * (width + grid["grid_m7_spacing"])
+        feeds[net] = []
+        while x < size[0]:
+            feeds[net].append(x)
+            x += pitch
+
+    shifts = {}
+    counts = set()
+    for index, (_, origin, orient) in sorted(tiles.items()):
+        if orient not in ("N", "S", "FN", "FS"):
+            errors.append(f"u_tile_{index} straps not checked: placed {orient}")
+            continue
+        west, south = origin
+        mirrored = orient in ("S", "FN")
+        for net in ("VDD", "VSS"):
+            straps = sorted(
+                (size[0] - (x - west)) if mirrored else x - west
+                for layer, _, x, y_start, x_end, y_end in design.stripes.get(net, [])
+                if layer == "M7" and x == x_end and west < x < west + size[0]
+                and south - 1e-6 <= min(y_start, y_end) and max(y_start, y_end) <= south + size[1] + 1e-6)
+            counts.add(len(straps))
+            if len(straps) != len(feeds[net]):
+                errors.append(f"u_tile_{index} has {len(straps)} {net} M7 straps, its drop analysis is fed "
+                              f"on {len(feeds[net])}")
+                if not straps:
+                    continue
+            shift = max(min(abs(strap - feed) for feed in feeds[net]) for strap in straps)
+            shifts[f"u_tile_{index} {net}"] = shift
+            if shift > STRAP_TOLERANCE:
+                errors.append(f"u_tile_{index} {net} M7 straps lie up to {shift:.3f} um off the drop analysis's "
+                              f"feed points (first strap at {straps[0]:.3f} um from the tile's own west edge, "
+                              f"first feed at {feeds[net][0]:.3f} um)")
+    worst = max(shifts, key=shifts.get) if shifts else None
+    print(f"strip tile straps: {', '.join(str(count) for count in sorted(counts))} M7 straps a net on each tile "
+          f"against {len(feeds['VDD'])} VDD and {len(feeds['VSS'])} VSS feed points (VDD at "
+          f"{feeds['VDD'][0]:.3f} um + n x {pitch}, VSS at {feeds['VSS'][0]:.3f} um), worst offset "
+          + (f"{shifts[worst]:.3f} um ({worst})" if worst else "not measured") + f", at most {STRAP_TOLERANCE} um")
+
+
+def check_spine(design, tiles, size, pins, errors):
+    inputs = {}
+    for name, (direction, rects) in pins.items():
+        if TILE_INPUTS.match(name) and direction == "INPUT" and rects:
+            inputs[name] = ((min(rect[0] for rect in rects) + max(rect[2] for rect in rects)) / 2,
+                            (min(rect[1] for rect in rects) + max(rect[3] for rect in rects)) / 2)
+    if not inputs:
+        errors.append("the tile LEF has no stream_, coef_ or rst_n input pins")
+        return
+
+    # Registers are taken at their placement origin, a flop being about a micron across.
+    figures = []
+    for quarter, fed in SPINE_QUARTERS:
+        prefix = f"u_spine.{quarter}_"
+        registers = {name: location for name, (_, location, _) in design.components.items() if name.startswith(prefix)}
+        if not registers:
+            errors.append(f"no {quarter} quarter registers ({prefix}*)")
+            continue
+        unplaced = sorted(name for name, location in registers.items() if location is None)
+        if unplaced:
+            errors.append(f"{len(unplaced)} of {len(registers)} {quarter} quarter registers are not placed, "
+                          f"such as {unplaced[0]}")
+            continue
+        targets = [(f"u_tile_{index}/{name}", place_point(centre, size, tiles[index][1], tiles[index][2]))
+                   for index in fed for name, centre in inputs.items()]
+        reaches = {}
+        for register, (x, y) in registers.items():
+            reaches[register] = max((abs(x - pin_x) + abs(y - pin_y), target) for target, (pin_x, pin_y) in targets)
+        register = max(reaches, key=lambda name: reaches[name][0])
+        distance, target = reaches[register]
+        figures.append(f"{quarter} {len(registers)} registers to {len(inputs)} input pins of tiles {fed[0]} to "
+                       f"{fed[-1]}, worst {distance:.1f} um ({register} to {target})")
+        far = [name for name, (reach, _) in reaches.items() if reach > SPINE_REACH]
+        if far:
+            errors.append(f"{len(far)} of {len(registers)} {quarter} quarter registers lie more than {SPINE_REACH:.0f} um "
+                          f"from an input pin of tiles {fed[0]} to {fed[-1]}, worst {distance:.1f} um "
+                          f"({register} to {target})")
+    if figures:
+        print(f"strip spine: {'; '.join(figures)} (at most {SPINE_REACH:.0f} um, Manhattan)")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--tile-def", default="build/ske_tile/place/ske_tile.def")
@@ -342,7 +623,11 @@ def main():
     parser.add_argument("--top-def", default="build/corvus_ske/place/3_place.def")
     parser.add_argument("--top-settings", default="flow/corvus_ske/config.mk")
     parser.add_argument("--tile-lef", default="build/ske_tile/abstract/ske_tile.lef")
-    parser.add_argument("--level", choices=("tile", "top", "both"), default="both")
+    parser.add_argument("--strip-def", default="build/corvus_ske_strip/place/3_place.def")
+    parser.add_argument("--strip-tile-lef", default="build/ske_tile/metal_eco/abstract/ske_tile.lef")
+    parser.add_argument("--strip-settings", default="flow/corvus_ske_strip/settings.mk")
+    parser.add_argument("--grid-settings", default="flow/common/grid.tcl")
+    parser.add_argument("--level", choices=("tile", "top", "both", "strip"), default="both")
     args = parser.parse_args()
 
     errors = []
@@ -363,6 +648,11 @@ def main():
             top_errors = []
             check_top(Def(args.top_def), make_settings(args.top_settings), size, top_errors)
             errors += [f"top: {error}" for error in top_errors]
+        if args.level == "strip":
+            strip_errors = []
+            check_strip(Def(args.strip_def), args.strip_tile_lef, make_settings(args.strip_settings),
+                        grid_settings(args.grid_settings), strip_errors)
+            errors += [f"strip: {error}" for error in strip_errors]
     except (OSError, AttributeError, ValueError) as error:
         print(f"FAIL: cannot check: {error}")
         return 1
@@ -373,10 +663,11 @@ def main():
         print(f"OPEN: {item} ({START_PENDING_KEY} on the pending list)")
     if errors:
         return 1
+    targets = "floorplan targets" if args.level == "strip" else "floorplan and scan targets"
     if opens:
-        print(f"OPEN: floorplan and scan targets of {args.level} met but for the pending items above")
+        print(f"OPEN: {targets} of {args.level} met but for the pending items above")
     else:
-        print(f"PASS: floorplan and scan targets of {args.level}")
+        print(f"PASS: {targets} of {args.level}")
     return 0
 
 
