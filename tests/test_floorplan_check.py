@@ -2,6 +2,8 @@ import pathlib
 import subprocess
 import sys
 
+import pytest
+
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CHECK = ROOT / "flow" / "check_floorplan.py"
 
@@ -203,3 +205,216 @@ def test_top_other_than_locked_outline_fails(tmp_path):
     result = run_check(tmp_path)
     assert result.returncode == 1
     assert "top outline 327.840 x 163.920 um is not 336.48 x 168.24 um" in result.stdout
+
+
+STRIP_GRID = {"width": 0.544, "pitch": 10.8, "offset": 2.7, "spacing": 0.672}
+STRIP_TILE_PINS = [("rst_n", 5.376, "INPUT"), ("scan_in[0]", 4.32, "INPUT"), ("coef_data[0]", 12.48, "INPUT"),
+                   ("stream_valid", 21.504, "INPUT"), ("stream_q[15]", 29.184, "INPUT"), ("clk", 34.56, "INPUT"),
+                   ("score_valid", 40.32, "OUTPUT")]
+
+
+def write_strip(folder, edge=EDGE):
+    """A placed strip: tiles in one row, the tiles' own straps on their feed points, the spine's quarters in the band."""
+    units = 1000
+    width = 8 * edge + 108
+    height = edge + 30
+    tile_wests = [12 + column * (edge + 12) for column in range(8)]
+
+    def um(value):
+        return int(round(value * units))
+
+    components = [f"    - u_tile_{column} ske_tile + FIXED ( {um(x)} {um(21)} ) FS ;" for column, x in enumerate(tile_wests)]
+    registers = {"west": 160.0, "east": 480.0, "centre": 330.0}
+    for quarter, x in registers.items():
+        for offset, name in enumerate(("coef_data\\[0\\]", "rst_n", "score_valid")):
+            components.append(f"    - u_spine.{quarter}_{name}$_DFF_P_ SDFHx1_ASAP7_75t_L + PLACED "
+                              f"( {um(x + offset)} {um(12)} ) N ;")
+    components.append(f"    - TAP_0 TAPCELL_ASAP7_75t_L + FIXED ( 0 0 ) N ;")
+
+    pins = {"clk": ("south", 2.0), "rst_n": ("south", 4.0), "scan_en": ("south", 87.0),
+            "scan_in[0]": ("south", 83.0), "scan_out[0]": ("south", 91.0), "ring_clk": ("south", 330.0),
+            "ring_in_valid": ("south", 331.5), "smp_valid": ("west", 15.0), "smp_i[0]": ("west", 16.0),
+            "skw_valid": ("east", 12.0), "skw_data[0]": ("east", 13.0)}
+    pin_lines = []
+    for name, (side, offset) in pins.items():
+        x, y = {"west": (0, offset), "east": (width, offset), "south": (offset, 0)}[side]
+        layer = "M4" if side in ("west", "east") else "M5"
+        pin_lines.append(f"    - {name} + NET {name} + DIRECTION INPUT + USE SIGNAL\n"
+                         f"      + PORT\n        + LAYER {layer} ( -12 -42 ) ( 12 42 )\n"
+                         f"        + PLACED ( {um(x)} {um(y)} ) N ;")
+
+    # The tiles' own straps on the feed points, and the top grid, cut at the
+    # tiles, in the margins, channels, band and north margin.
+    special = []
+    for order, net in enumerate(("VDD", "VSS")):
+        step = order * (STRIP_GRID["width"] + STRIP_GRID["spacing"])
+        shapes = []
+        for west in tile_wests:
+            x = STRIP_GRID["offset"] + STRIP_GRID["width"] / 2 + step
+            while x < edge:
+                shapes.append(f"M7 544 + SHAPE STRIPE ( {um(west + x)} {um(22.198)} ) ( {um(west + x)} {um(89.367)} )")
+                x += STRIP_GRID["pitch"]
+        x = STRIP_GRID["offset"] + step
+        while x < width:
+            if any(west <= x <= west + edge for west in tile_wests):
+                shapes.append(f"M7 544 + SHAPE STRIPE ( {um(x)} {um(0.369)} ) ( {um(x)} {um(17.548)} )")
+                shapes.append(f"M7 544 + SHAPE STRIPE ( {um(x)} {um(90.948)} ) ( {um(x)} {um(98.798)} )")
+            else:
+                shapes.append(f"M7 544 + SHAPE STRIPE ( {um(x)} {um(0.369)} ) ( {um(x)} {um(98.798)} )")
+            x += STRIP_GRID["pitch"]
+        shapes.append(f"M7 0 + SHAPE STRIPE ( {um(tile_wests[0] + 2.972)} {um(30)} ) via7_8_544_1600_21_7_78_78")
+        special.append(f"    - {net} ( * {net} ) + USE {'POWER' if net == 'VDD' else 'GROUND'}\n      + ROUTED "
+                       + "\n      NEW ".join(shapes) + " ;")
+
+    text = "\n".join([
+        "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN corvus_ske ;",
+        f"UNITS DISTANCE MICRONS {units} ;",
+        f"DIEAREA ( 0 0 ) ( {um(width)} {um(height)} ) ;",
+        f"COMPONENTS {len(components)} ;", *components, "END COMPONENTS",
+        f"PINS {len(pin_lines)} ;", *pin_lines, "END PINS",
+        f"SPECIALNETS {len(special)} ;", *special, "END SPECIALNETS",
+        "NETS 0 ;", "END NETS",
+        "END DESIGN", ""])
+    (folder / "strip.def").write_text(text)
+
+    lef = [f"MACRO ske_tile\n  CLASS BLOCK ;\n  SIZE {edge} BY {edge} ;"]
+    for name, x, direction in STRIP_TILE_PINS:
+        lef.append(f"  PIN {name}\n    DIRECTION {direction} ;\n    USE SIGNAL ;\n    PORT\n      LAYER M5 ;\n"
+                   f"        RECT  {x} {edge - 0.084:.3f} {x + 0.024:.3f} {edge} ;\n    END\n  END {name}")
+    lef.append("END ske_tile\n")
+    (folder / "ske_tile.lef").write_text("\n".join(lef))
+    (folder / "settings.mk").write_text("STRIP_RING_PIN_X = 330.48\n")
+    (folder / "grid.tcl").write_text("".join(f"set grid_m7_{name} {value}\n" for name, value in STRIP_GRID.items()))
+
+
+def edit(path, old, new):
+    text = path.read_text()
+    assert old in text, old
+    path.write_text(text.replace(old, new))
+
+
+def run_strip(folder):
+    command = [sys.executable, str(CHECK), "--level", "strip", "--strip-def", str(folder / "strip.def"),
+               "--strip-tile-lef", str(folder / "ske_tile.lef"), "--strip-settings", str(folder / "settings.mk"),
+               "--grid-settings", str(folder / "grid.tcl")]
+    return subprocess.run(command, capture_output=True, text=True, timeout=60)
+
+
+def test_good_strip_passes(tmp_path):
+    write_strip(tmp_path)
+    result = run_strip(tmp_path)
+    assert result.returncode == 0, result.stdout
+    assert "strip die: 660.960 x 99.120 um for T = 69.12" in result.stdout
+    assert "worst offset 0.000 um" in result.stdout
+    assert "west 3 registers to 4 input pins of tiles 0 to 3, worst 153.7 um" in result.stdout
+    assert "PASS: floorplan targets of strip" in result.stdout
+
+
+def test_strip_die_fails(tmp_path):
+    write_strip(tmp_path)
+    edit(tmp_path / "strip.def", "DIEAREA ( 0 0 ) ( 660960 99120 )", "DIEAREA ( 0 0 ) ( 660960 100120 )")
+    result = run_strip(tmp_path)
+    assert result.returncode == 1
+    assert "die 660.960 x 100.120 um is not 8T+108 by T+30 (660.960 x 99.120 um for T = 69.12)" in result.stdout
+
+    write_strip(tmp_path, edge=70.0)
+    result = run_strip(tmp_path)
+    assert result.returncode == 1
+    assert "FAIL: strip: die area 66800.0 um2 is above 66380 um2" in result.stdout
+
+
+def test_strip_tile_row_fails(tmp_path):
+    write_strip(tmp_path)
+    edit(tmp_path / "strip.def", "u_tile_2 ske_tile + FIXED ( 174240", "u_tile_2 ske_tile + FIXED ( 255360")
+    edit(tmp_path / "strip.def", "u_tile_3 ske_tile + FIXED ( 255360", "u_tile_3 ske_tile + FIXED ( 174240")
+    edit(tmp_path / "strip.def", "( 498720 21000 ) FS", "( 498720 21000 ) N")
+    result = run_strip(tmp_path)
+    assert result.returncode == 1
+    assert "u_tile_3 is not east of u_tile_2" in result.stdout
+    assert "u_tile_6 is placed N, not FS (MX)" in result.stdout
+
+
+def test_strip_band_and_margins_fail(tmp_path):
+    write_strip(tmp_path)
+    text = (tmp_path / "strip.def").read_text()
+    for column in range(8):
+        x = 12000 + column * 81120
+        text = text.replace(f"( {x} 21000 ) FS", f"( {x + 1000} {22000 if column != 5 else 22500} ) FS")
+    (tmp_path / "strip.def").write_text(text)
+    result = run_strip(tmp_path)
+    assert result.returncode == 1
+    assert "tiles are not in one row (south edges at 22.000 to 22.500 um)" in result.stdout
+    assert "spine band is 22.000 um, not 21.0 um" in result.stdout
+    assert "north margin is 7.500 um, not 9.0 um" in result.stdout
+    assert "west and east margins are 13.000 and 11.000 um, not 12.0 um" in result.stdout
+
+
+def test_strip_channel_fails(tmp_path):
+    write_strip(tmp_path)
+    edit(tmp_path / "strip.def", "u_tile_7 ske_tile + FIXED ( 579840", "u_tile_7 ske_tile + FIXED ( 578840")
+    result = run_strip(tmp_path)
+    assert result.returncode == 1
+    assert "channel between u_tile_6 and u_tile_7 is 11.000 um, not 12.0 um" in result.stdout
+
+
+def test_strip_pins_fail(tmp_path):
+    write_strip(tmp_path)
+    strip = tmp_path / "strip.def"
+    edit(strip, "+ PLACED ( 0 15000 )", "+ PLACED ( 0 30000 )")
+    edit(strip, "+ PLACED ( 4000 0 )", "+ PLACED ( 4000 99120 )")
+    edit(strip, "+ PLACED ( 2000 0 )", "+ PLACED ( 20000 0 )")
+    edit(strip, "+ PLACED ( 331500 0 )", "+ PLACED ( 340000 0 )")
+    result = run_strip(tmp_path)
+    assert result.returncode == 1
+    assert "1 of 2 smp_ pins are outside the band (y 0 to 21.0 um), such as smp_valid at y = 30.000 um" in result.stdout
+    assert "1 of 6 scan_, rst_n and ring_ pins are off the south edge, such as rst_n on the north edge" in result.stdout
+    assert "clk is not at the south-west corner (south edge, 20.000 um from the west end)" in result.stdout
+    assert "1 of 2 ring pins lie more than 5.0 um from STRIP_RING_PIN_X = 330.48, such as ring_in_valid" in result.stdout
+
+
+def test_strip_tile_straps_fail(tmp_path):
+    write_strip(tmp_path)
+    strip = tmp_path / "strip.def"
+    # Tile 2's first VDD strap centred on the offset itself, and one VSS strap of tile 5 gone.
+    edit(strip, "( 177212 22198 ) ( 177212 89367 )", "( 176940 22198 ) ( 176940 89367 )")
+    edit(strip, "\n      NEW M7 544 + SHAPE STRIPE ( 421788 22198 ) ( 421788 89367 )", "")
+    result = run_strip(tmp_path)
+    assert result.returncode == 1
+    assert ("u_tile_2 VDD M7 straps lie up to 0.272 um off the drop analysis's feed points "
+            "(first strap at 2.700 um from the tile's own west edge, first feed at 2.972 um)") in result.stdout
+    assert "u_tile_5 has 6 VSS M7 straps, its drop analysis is fed on 7" in result.stdout
+    assert result.stdout.count("FAIL") == 2
+
+
+def test_strip_spine_fails(tmp_path):
+    write_strip(tmp_path)
+    strip = tmp_path / "strip.def"
+    edit(strip, "u_spine.west_rst_n$_DFF_P_ SDFHx1_ASAP7_75t_L + PLACED ( 161000 12000 )",
+         "u_spine.west_rst_n$_DFF_P_ SDFHx1_ASAP7_75t_L + PLACED ( 200000 12000 )")
+    edit(strip, "u_spine.east_score_valid$_DFF_P_ SDFHx1_ASAP7_75t_L + PLACED ( 482000 12000 ) N ;",
+         "u_spine.east_score_valid$_DFF_P_ SDFHx1_ASAP7_75t_L ;")
+    result = run_strip(tmp_path)
+    assert result.returncode == 1
+    assert ("1 of 3 west quarter registers lie more than 160 um from an input pin of tiles 0 to 3, "
+            "worst 191.7 um (u_spine.west_rst_n$_DFF_P_ to u_tile_0/rst_n)") in result.stdout
+    assert "1 of 3 east quarter registers are not placed, such as u_spine.east_score_valid$_DFF_P_" in result.stdout
+
+
+@pytest.mark.parametrize("damage, message", [
+    ("missing", "No such file"),
+    ("END SPECIALNETS", "no SPECIALNETS section"),
+    ("u_tile_4 ske_tile + FIXED ( 336480 21000 ) FS ;", "COMPONENTS declares 18 entries, 17 were read"),
+    ("MACRO ske_tile", "no ske_tile in"),
+])
+def test_unreadable_strip_fails(tmp_path, damage, message):
+    write_strip(tmp_path)
+    if damage == "missing":
+        (tmp_path / "strip.def").unlink()
+    elif damage.startswith("MACRO"):
+        edit(tmp_path / "ske_tile.lef", damage, "MACRO other_tile")
+    else:
+        edit(tmp_path / "strip.def", damage, damage.replace(";", "").replace("END SPECIALNETS", "END"))
+    result = run_strip(tmp_path)
+    assert result.returncode == 1
+    assert "FAIL: cannot check" in result.stdout
+    assert message in result.stdout
