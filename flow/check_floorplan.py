@@ -524,19 +524,23 @@ def check_strip_pins(design, ring_x, errors):
 
 
 def check_tile_straps(design, tiles, size, grid, errors):
-    # Feed points as flow/ske_tile/ir_sources.py places them for the tile's
-    # drop analysis: the VDD strap of each pitch centred at the offset plus
-    # half a width from the tile's own west edge, its VSS strap one width and
-    # one spacing further east.
+    # Each tile's own M7 straps stand where the grid settings put them from
+    # the tile's west edge: the VDD strap of each pitch centred at the offset,
+    # its VSS strap one width and one spacing further east. The tile's drop
+    # analysis (flow/ske_tile/ir_sources.py) reads the same settings and feeds
+    # each strap half a width east of that centre, on the strap's east edge,
+    # so its feed points must lie on the straps.
     width = grid["grid_m7_width"]
     pitch = grid["grid_m7_pitch"]
+    centres = {}
     feeds = {}
     for order, net in enumerate(("VDD", "VSS")):
-        x = grid["grid_m7_offset"] + width / 2 + order * (width + grid["grid_m7_spacing"])
-        feeds[net] = []
+        x = grid["grid_m7_offset"] + order * (width + grid["grid_m7_spacing"])
+        centres[net] = []
         while x < size[0]:
-            feeds[net].append(x)
+            centres[net].append(x)
             x += pitch
+        feeds[net] = [x + width / 2 for x in centres[net] if x + width / 2 < size[0]]
 
     shifts = {}
     counts = set()
@@ -553,22 +557,27 @@ def check_tile_straps(design, tiles, size, grid, errors):
                 if layer == "M7" and x == x_end and west < x < west + size[0]
                 and south - 1e-6 <= min(y_start, y_end) and max(y_start, y_end) <= south + size[1] + 1e-6)
             counts.add(len(straps))
-            if len(straps) != len(feeds[net]):
-                errors.append(f"u_tile_{index} has {len(straps)} {net} M7 straps, its drop analysis is fed "
-                              f"on {len(feeds[net])}")
+            if len(straps) != len(centres[net]):
+                errors.append(f"u_tile_{index} has {len(straps)} {net} M7 straps, the grid settings give "
+                              f"{len(centres[net])}")
                 if not straps:
                     continue
-            shift = max(min(abs(strap - feed) for feed in feeds[net]) for strap in straps)
+            shift = max(min(abs(strap - centre) for centre in centres[net]) for strap in straps)
             shifts[f"u_tile_{index} {net}"] = shift
             if shift > STRAP_TOLERANCE:
-                errors.append(f"u_tile_{index} {net} M7 straps lie up to {shift:.3f} um off the drop analysis's "
-                              f"feed points (first strap at {straps[0]:.3f} um from the tile's own west edge, "
-                              f"first feed at {feeds[net][0]:.3f} um)")
+                errors.append(f"u_tile_{index} {net} M7 straps lie up to {shift:.3f} um off the offset of the "
+                              f"grid settings (first strap at {straps[0]:.3f} um from the tile's own west edge, "
+                              f"setting {centres[net][0]:.3f} um)")
+            off_strap = [feed for feed in feeds[net]
+                         if min(abs(strap - feed) for strap in straps) > width / 2 + STRAP_TOLERANCE]
+            if off_strap:
+                errors.append(f"u_tile_{index} {net}: {len(off_strap)} feed points of the tile's drop analysis "
+                              f"lie off its M7 straps, the first at {off_strap[0]:.3f} um from the tile's west edge")
     worst = max(shifts, key=shifts.get) if shifts else None
-    print(f"strip tile straps: {', '.join(str(count) for count in sorted(counts))} M7 straps a net on each tile "
-          f"against {len(feeds['VDD'])} VDD and {len(feeds['VSS'])} VSS feed points (VDD at "
-          f"{feeds['VDD'][0]:.3f} um + n x {pitch}, VSS at {feeds['VSS'][0]:.3f} um), worst offset "
-          + (f"{shifts[worst]:.3f} um ({worst})" if worst else "not measured") + f", at most {STRAP_TOLERANCE} um")
+    print(f"strip tile straps: {', '.join(str(count) for count in sorted(counts))} M7 straps a net on each tile, "
+          f"centred at VDD {centres['VDD'][0]:.3f} and VSS {centres['VSS'][0]:.3f} um + n x {pitch} from the "
+          f"tile's west edge, worst offset " + (f"{shifts[worst]:.3f} um ({worst})" if worst else "not measured")
+          + f", at most {STRAP_TOLERANCE} um; the drop analysis feeds {width / 2:.3f} um east of each centre")
 
 
 def check_spine(design, tiles, size, pins, errors):

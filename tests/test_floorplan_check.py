@@ -250,7 +250,7 @@ def write_strip(folder, edge=EDGE):
         step = order * (STRIP_GRID["width"] + STRIP_GRID["spacing"])
         shapes = []
         for west in tile_wests:
-            x = STRIP_GRID["offset"] + STRIP_GRID["width"] / 2 + step
+            x = STRIP_GRID["offset"] + step
             while x < edge:
                 shapes.append(f"M7 544 + SHAPE STRIPE ( {um(west + x)} {um(22.198)} ) ( {um(west + x)} {um(89.367)} )")
                 x += STRIP_GRID["pitch"]
@@ -375,15 +375,20 @@ def test_strip_pins_fail(tmp_path):
 def test_strip_tile_straps_fail(tmp_path):
     write_strip(tmp_path)
     strip = tmp_path / "strip.def"
-    # Tile 2's first VDD strap centred on the offset itself, and one VSS strap of tile 5 gone.
-    edit(strip, "( 177212 22198 ) ( 177212 89367 )", "( 176940 22198 ) ( 176940 89367 )")
-    edit(strip, "\n      NEW M7 544 + SHAPE STRIPE ( 421788 22198 ) ( 421788 89367 )", "")
+    # Tile 2's first VDD strap half a width east, tile 3's first one a micron
+    # east, off its feed point, and one VSS strap of tile 5 gone.
+    edit(strip, "( 176940 22198 ) ( 176940 89367 )", "( 177212 22198 ) ( 177212 89367 )")
+    edit(strip, "( 258060 22198 ) ( 258060 89367 )", "( 259060 22198 ) ( 259060 89367 )")
+    edit(strip, "\n      NEW M7 544 + SHAPE STRIPE ( 421516 22198 ) ( 421516 89367 )", "")
     result = run_strip(tmp_path)
     assert result.returncode == 1
-    assert ("u_tile_2 VDD M7 straps lie up to 0.272 um off the drop analysis's feed points "
-            "(first strap at 2.700 um from the tile's own west edge, first feed at 2.972 um)") in result.stdout
-    assert "u_tile_5 has 6 VSS M7 straps, its drop analysis is fed on 7" in result.stdout
-    assert result.stdout.count("FAIL") == 2
+    assert ("u_tile_2 VDD M7 straps lie up to 0.272 um off the offset of the grid settings "
+            "(first strap at 2.972 um from the tile's own west edge, setting 2.700 um)") in result.stdout
+    assert "u_tile_2 VDD: " not in result.stdout
+    assert "u_tile_3 VDD: 1 feed points of the tile's drop analysis lie off its M7 straps" in result.stdout
+    assert "u_tile_5 has 6 VSS M7 straps, the grid settings give 7" in result.stdout
+    assert "u_tile_5 VSS: 1 feed points of the tile's drop analysis lie off its M7 straps" in result.stdout
+    assert result.stdout.count("FAIL") == 5
 
 
 def test_strip_spine_fails(tmp_path):
