@@ -88,3 +88,23 @@ def test_sources_from_a_patched_copy(tmp_path):
     (copy / "tb/tb.sv").unlink()
     result = run("--source", copy, source, "0.625", out, sdc)
     assert result.returncode == 1 and "lacks" in result.stderr and "tb/tb.sv" in result.stderr
+
+
+def test_defines_reach_the_design(tmp_path):
+    sdc = tmp_path / "grade.sdc"
+    sdc.write_text("")
+    source = design(tmp_path, [{"port": "clk", "period_ns": 0.625, "target_ns": 0.625}])
+    out = tmp_path / "out.json"
+    result = run("--define", "SKE_ROW_HALVES=1", source, "0.625", out, sdc)
+    assert result.returncode == 0, result.stderr
+    assert json.loads(out.read_text())["defines"] == {"SKE_ROW_HALVES": "1"}
+    assert "SKE_ROW_HALVES=1" in result.stdout
+
+
+def test_malformed_define_fails(tmp_path):
+    sdc = tmp_path / "grade.sdc"
+    sdc.write_text("")
+    source = design(tmp_path, [{"port": "clk", "period_ns": 0.625, "target_ns": 0.625}])
+    result = run("--define", "ROW HALVES", source, "0.625", tmp_path / "out.json", sdc)
+    assert result.returncode == 1
+    assert "not NAME=VALUE" in result.stderr

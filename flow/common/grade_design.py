@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""usage: grade_design.py [--source DIR] DESIGN_JSON PERIOD_NS OUT_JSON SDC [SDC ...]
+"""usage: grade_design.py [--source DIR] [--define NAME=VALUE ...] DESIGN_JSON PERIOD_NS OUT_JSON SDC [SDC ...]
 
 Writes a design file for another speed grade: the same design with the core
 clock (clk) at PERIOD_NS, as period and target, and the grade's functional
 constraints as the flow's. With --source, the RTL, bench, bench data,
 specification and model are taken from the copy in DIR, as a metal-only
-change's patched sources are.
+change's patched sources are. Each --define sets a macro of the RTL and the
+bench (the strip's SKE_ROW_HALVES=1).
 """
 import json
 import os
@@ -17,14 +18,26 @@ def main(arguments):
         print(__doc__.strip(), file=sys.stderr)
         return 2
     root = None
-    if arguments[0] == "--source":
-        root, arguments = arguments[1], arguments[2:]
-        if len(arguments) < 4:
+    defines = {}
+    while arguments and arguments[0] in ("--source", "--define"):
+        if len(arguments) < 2:
             print(__doc__.strip(), file=sys.stderr)
             return 2
-        if not os.path.isdir(root):
-            print(f"FAIL grade design: no source copy {root}", file=sys.stderr)
+        option, value, arguments = arguments[0], arguments[1], arguments[2:]
+        if option == "--source":
+            root = value
+        elif "=" not in value or not value.split("=", 1)[0].isidentifier():
+            print(f"FAIL grade design: define {value!r} is not NAME=VALUE", file=sys.stderr)
             return 1
+        else:
+            name, setting = value.split("=", 1)
+            defines[name] = setting
+    if len(arguments) < 4:
+        print(__doc__.strip(), file=sys.stderr)
+        return 2
+    if root is not None and not os.path.isdir(root):
+        print(f"FAIL grade design: no source copy {root}", file=sys.stderr)
+        return 1
     source, period, out, *constraints = arguments
     try:
         period_ns = float(period)
@@ -70,10 +83,19 @@ def main(arguments):
             print(f"FAIL grade design: the source copy lacks {' '.join(missing) or 'every RTL file'}", file=sys.stderr)
             return 1
 
+    # MACROS
+    # The design's defines reach the RTL and the bench alike.
+    if defines:
+        given = design.get("defines") or {}
+        if isinstance(given, list):
+            given = dict(item.split("=", 1) if "=" in item else (item, "1") for item in given)
+        design["defines"] = {**given, **defines}
+
     with open(out, "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")
-    print(f"grade design: {out} from {source}, clk at {period_ns:.3f} ns" + (f", sources in {root}" if root else ""))
+    print(f"grade design: {out} from {source}, clk at {period_ns:.3f} ns" + (f", sources in {root}" if root else "")
+          + "".join(f", {name}={value}" for name, value in defines.items()))
     return 0
 
 
