@@ -43,7 +43,9 @@ tapcell -distance 25 \
 
 # PINS
 # Samples on the west edge and the skew word on the east edge, both at the
-# band. The clock at the south-west corner and the core reset beside it. The
+# band. The clock at the south-west corner. The core reset at the middle of
+# the south edge, since its synchronizer feeds the whole spine and the first
+# placement put it there, 330 um from a pin at the corner. The
 # scan ports on the south edge under the first channel, next to tile 0 where
 # chains 0 to 7 enter and near the west end where the top's segments end.
 # The ring ports and chain 8 on the south edge at RING_PIN_X, under the
@@ -53,7 +55,7 @@ set first_channel_x [expr {$margin_x + $edge + $channel / 2}]
 set ring_x $::env(RING_PIN_X)
 
 place_pin -pin_name clk -layer $::env(IO_PLACER_V) -location "2.0 0" -force_to_die_boundary
-place_pin -pin_name rst_n -layer $::env(IO_PLACER_V) -location "4.0 0" -force_to_die_boundary
+place_pin -pin_name rst_n -layer $::env(IO_PLACER_V) -location "[expr {$die_width / 2}] 0" -force_to_die_boundary
 
 proc port_names {patterns} {
   set names {}

@@ -13,8 +13,6 @@ set edge [expr {[[[ord::get_db] findMaster ske_tile] getWidth] / double($dbu)}]
 set band 21.0
 set margin 12.0
 set centre [expr {$die_width / 2}]
-set quarter_west [expr {$die_width / 4}]
-set quarter_east [expr {$die_width * 3 / 4}]
 set reach 16.0
 
 # Database names escape the brackets of flattened names.
@@ -53,8 +51,29 @@ place_group skew_word {u_search.skw_*} [list \
   [list [expr {$die_width - $margin - $reach}] 0 $die_width $band]]
 
 # SPINE
-# The centre register at W/2 and the quarter registers at W/4 and 3W/4, each
-# in the band.
+# The centre register at W/2 in the band. Each quarter register stands in
+# the band at the middle of the span of its four tiles' input pins, not at
+# W/4 and 3W/4: the pins lie in the west part of every tile's edge, and at
+# W/4 the west quarter was 183 um from tile 0's pins.
+proc input_pin_span {tiles} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set xs {}
+  foreach tile $tiles {
+    foreach iterm [[$block findInst $tile] getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {![string match stream_* $name] && ![string match coef_* $name] && $name ne "rst_n"} continue
+      set box [$iterm getBBox]
+      lappend xs [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+    }
+  }
+  if {![llength $xs]} { error "regions: no input pins on $tiles" }
+  set xs [lsort -real $xs]
+  return [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+}
+set quarter_west [input_pin_span {u_tile_0 u_tile_1 u_tile_2 u_tile_3}]
+set quarter_east [input_pin_span {u_tile_4 u_tile_5 u_tile_6 u_tile_7}]
+puts [format "quarters at x = %.2f and %.2f um" $quarter_west $quarter_east]
 place_group spine_centre {u_spine.centre_* u_spine.port_*} \
   [list [list [expr {$centre - $reach}] 0 [expr {$centre + $reach}] $band]]
 place_group spine_west {u_spine.west_*} \
