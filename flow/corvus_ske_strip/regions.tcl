@@ -76,10 +76,15 @@ set quarter_east [input_pin_span {u_tile_4 u_tile_5 u_tile_6 u_tile_7}]
 puts [format "quarters at x = %.2f and %.2f um" $quarter_west $quarter_east]
 place_group spine_centre {u_spine.centre_* u_spine.port_*} \
   [list [list [expr {$centre - $reach}] 0 [expr {$centre + $reach}] $band]]
+# The quarters' regions are narrower and keep to the band's north part, so
+# that every quarter register lies within 160 um of the farthest input pin
+# of its tiles (the pins of four tiles span 267 um).
+set quarter_reach 8.0
+set quarter_south 6.0
 place_group spine_west {u_spine.west_*} \
-  [list [list [expr {$quarter_west - $reach}] 0 [expr {$quarter_west + $reach}] $band]]
+  [list [list [expr {$quarter_west - $quarter_reach}] $quarter_south [expr {$quarter_west + $quarter_reach}] $band]]
 place_group spine_east {u_spine.east_*} \
-  [list [list [expr {$quarter_east - $reach}] 0 [expr {$quarter_east + $reach}] $band]]
+  [list [list [expr {$quarter_east - $quarter_reach}] $quarter_south [expr {$quarter_east + $quarter_reach}] $band]]
 
 # RING
 # Ring node, bridge and both ring reset synchronizers in the band within
