@@ -16,3 +16,6 @@ STRIP_CORES = 8
 # The same switch for sign-off's and the equivalence check's reading of the
 # RTL, as a macro (rtl/corvus_ske.sv).
 STRIP_DEFINES = SKE_ROW_HALVES=1
+
+# Setup margin of the tree's and the ECO's repairs, in ps.
+STRIP_SETUP_MARGIN = 25
