@@ -29,18 +29,38 @@ eco-tile-signoff: $(ECO_DESIGNS) $(ECO_TILE_CONFIG)
 eco-top-signoff: $(ECO_DESIGNS) $(ECO_TOP_CONFIG)
 	signoff run $(ECO_TOP_CONFIG) -D grade=$(GRADE) -D tag=$(GRADE_TAG) $(SIGNOFF_FLAGS) --out $(ECO_TOP_RUN)
 
+# TOP VIEWS WITH THE CHANGED TILE
+# The released top's LEF and timing views written again, one corner a
+# session as the release's, from its database and parasitics with the
+# ECO'd tile's views in place of the released tile's, and compared with the
+# released ones. These are the ones handed off.
+ECO_TOP_VIEWS = $(TOP_MERGE_DIR)/abstract
+ECO_TOP_VIEW_CORNERS = slow fast typical
+
+$(ECO_TOP_VIEWS)/corvus_ske.lef: $(TILE_ECO_ABSTRACT)/pins.checked $(ECO_BASE_DONE) flow/corvus_ske/abstract.tcl
+	@mkdir -p $(ECO_TOP_VIEWS)
+	@for corner in $(ECO_TOP_VIEW_CORNERS); do \
+	  $(TOP_FLOW) run-script SCRIPT=flow/corvus_ske/abstract.tcl TILE_ABSTRACT=$(TILE_ECO_ABSTRACT) \
+	    CORNERS=$$corner TIMING_VIEW=1 INPUT_DB=$(ECO_TOP_FINAL)/corvus_ske.odb ABSTRACT_DIR=$(ECO_TOP_VIEWS) \
+	    ABSTRACT_SPEF=$(ECO_TOP_FINAL)/corvus_ske.$$corner.spef > $(ECO_TOP_VIEWS)/$$corner.log 2>&1 \
+	  || { tail -20 $(ECO_TOP_VIEWS)/$$corner.log; echo "FAIL top views: corvus_ske_$$corner.lib not written"; exit 1; }; \
+	done
+
+eco-top-views: $(ECO_TOP_VIEWS)/corvus_ske.lef
+	@python3 checks/view_compare.py $(ECO_BASE_BUILD)/corvus_ske/abstract $(ECO_TOP_VIEWS) corvus_ske.lef \
+	  $(foreach corner,$(ECO_TOP_VIEW_CORNERS),corvus_ske_$(corner).lib)
+
 # HAND-OFF OF THE CHANGED DESIGN
 # The ECO'd tile with its own parasitics and views, and the released top
-# with the GDS merged from it. The top's netlist, DEF, parasitics and its
-# own timing views are the release's, since none of its cells or wires
-# changed.
+# with the GDS merged from it and its views written with the ECO'd tile's.
+# The top's netlist, DEF and parasitics are the release's, since none of
+# its cells or wires changed.
 ECO_HANDOFF_DIR = $(HANDOFF_DIR)/release_1_8
 ECO_TILE_HANDOFF = $(addprefix $(TILE_ECO_DIR)/ske_tile.,odb def gds v slow.spef typical.spef fast.spef) \
   $(TILE_ECO_ABSTRACT)/ske_tile.lef $(addprefix $(TILE_ECO_ABSTRACT)/ske_tile_,slow.lib typical.lib fast.lib) \
   constraints/ske_tile.func.sdc constraints/ske_tile.shift.sdc constraints/ske_tile.func.678.sdc
 ECO_TOP_HANDOFF = $(addprefix $(ECO_TOP_FINAL)/corvus_ske.,odb def v slow.spef typical.spef fast.spef) $(TOP_MERGE_GDS) \
-  $(ECO_BASE_BUILD)/corvus_ske/abstract/corvus_ske.lef \
-  $(addprefix $(ECO_BASE_BUILD)/corvus_ske/abstract/corvus_ske_,slow.lib typical.lib fast.lib) \
+  $(ECO_TOP_VIEWS)/corvus_ske.lef $(addprefix $(ECO_TOP_VIEWS)/corvus_ske_,slow.lib typical.lib fast.lib) \
   constraints/corvus_ske.func.sdc constraints/corvus_ske.shift.sdc \
   constraints/corvus_ske.func.678.sdc constraints/corvus_ske.shift.678.sdc
 
@@ -48,6 +68,7 @@ ECO_IR_MAPS = $(foreach level,ske_tile_1_8 corvus_ske_1_8 ske_tile_1_8_678 corvu
 
 eco-handoff: tile-metal-eco
 	$(MAKE) tile-metal-eco-abstract $(ECO_TILE_CONFIG) $(ECO_TOP_CONFIG)
+	$(MAKE) eco-top-views
 	@mkdir -p $(ECO_HANDOFF_DIR)/ske_tile $(ECO_HANDOFF_DIR)/corvus_ske
 	cp $(ECO_TILE_HANDOFF) $(ECO_HANDOFF_DIR)/ske_tile/
 	cp $(ECO_TOP_HANDOFF) $(ECO_HANDOFF_DIR)/corvus_ske/
@@ -126,4 +147,4 @@ eco-function: $(ECO_DESIGNS) $(ECO_TILE_CONFIG)
 	  --out build/signoff/ske_tile$(ECO_TAG)-function$(GRADE_TAG)
 
 .PHONY: eco-handoff eco-tile-signoff eco-top-signoff eco-signoff-grade eco-checks eco-scan-shift eco-spares eco-masks \
-  eco-rtl-checks eco-filter-taps eco-model-tests eco-layouts eco-digests eco-function
+  eco-rtl-checks eco-filter-taps eco-model-tests eco-layouts eco-digests eco-function eco-top-views
