@@ -29,7 +29,9 @@ help:
 	@echo "tile: make tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract tile-equiv tile-signoff"
 	@echo "top:  make top-synth top-floorplan top-place top-cts top-route top-eco top-final top-abstract top-equiv top-signoff"
 	@echo "both: make flat-timing clock-tree ir-maps spares handoff signoff"
-	@echo "1.8:  make eco-source eco-synth tile-metal-eco eco-handoff eco-signoff-grade eco-checks eco-leaf-timing eco-layouts eco-function signoff"
+	@echo "1.8:  make eco-source eco-synth tile-metal-eco eco-handoff eco-signoff-grade eco-checks eco-leaf-timing eco-layouts eco-function eco-top-views"
+	@echo "1.9:  make strip-synth strip-floorplan strip-place strip-cts strip-route strip-eco strip-final strip-abstract strip-bumps"
+	@echo "      strip-signoff strip-signoff-grade strip-checks strip-period-table strip-layout strip-function strip-handoff signoff"
 
 # HAND-OFF
 # Release 1.7 in build/handoff, and the changed design of release 1.8 in
@@ -73,6 +75,7 @@ handoff: tile-final tile-abstract top-final top-abstract spares
 	cp $(TOP_GRID_HANDOFF) $(HANDOFF_DIR)/corvus_ske/grid/
 	cp $(IR_MAPS_HANDOFF) $(HANDOFF_DIR)/ir_maps/
 	$(MAKE) eco-handoff
+	$(MAKE) strip-handoff
 
 # SPARE CELLS
 # Count of each level's free spares, those that no change has connected to
@@ -103,8 +106,10 @@ SLVT_SHARE_LIMIT = 18.7
 signoff: eco-handoff
 	@set -e; for grade in $(GRADES); do \
 	  $(MAKE) --no-print-directory eco-signoff-grade GRADE=$$grade SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'; \
+	  $(MAKE) --no-print-directory strip-signoff-grade GRADE=$$grade SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'; \
 	done
 	$(MAKE) eco-checks
+	$(MAKE) strip-checks
 
 # The frozen design's own whole runs, release 1.7 of both grades. make
 # signoff leaves them out, because the ECO stage rebuilds the release and

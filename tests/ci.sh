@@ -73,6 +73,16 @@ if [ "$TOP_STAGE" = final ]; then
   step release_1_8_scan_shift make eco-scan-shift
   step release_1_8_model make eco-model-tests
   step release_1_8_filter_taps make eco-filter-taps
+  step strip_flow make strip-final
+  step strip_layout make strip-layout
+  step strip_floorplan make strip-check
+  step strip_early signoff_run build/ci/signoff_strip_early signoff/corvus_ske_strip.toml --early build/corvus_ske_strip/place/3_place.def
+  step strip_function make strip-function
+  step strip_equivalence make strip-equiv
+  step strip_scan_shift make strip-scan-shift
+  step strip_spares make strip-spares
+  step strip_vt_share python3 checks/vt_share.py build/ske_tile/metal_eco/ske_tile.v build/corvus_ske_strip/final/corvus_ske.v 18.7
+  step strip_latency python3 checks/latency.py build/corvus_ske_strip/final/corvus_ske.v build/ske_tile/metal_eco/ske_tile.v
 else
   step flow_results python3 flow/check_results.py --top-not-routed
 fi

@@ -74,7 +74,8 @@ STRIP_RUN     = build/signoff/$(STRIP_NAME)$(GRADE_TAG)
 STRIP_FINAL   = $(STRIP_DIR)/final
 STRIP_NETLIST = $(STRIP_FINAL)/corvus_ske.v
 
-.PHONY: strip-signoff strip-signoff-grade strip-checks strip-equiv strip-scan-shift strip-spares strip-ir-maps strip-layout
+.PHONY: strip-signoff strip-signoff-grade strip-checks strip-equiv strip-scan-shift strip-spares strip-ir-maps strip-layout \
+  strip-digests strip-function strip-script
 strip-signoff: strip-final $(STRIP_DESIGNS)
 	$(STRIP_FLOW) signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' GRADE=$(GRADE)
 
@@ -131,3 +132,31 @@ strip-digests:
 # A script of one's own on a saved stage: make strip-script SCRIPT=file INPUT_DB=file
 strip-script:
 	$(STRIP_FLOW) run-script SCRIPT=$(SCRIPT) INPUT_DB=$(INPUT_DB)
+
+# The patched bench on the strip's RTL, through sign-off's design and bench
+# checks.
+strip-function: $(STRIP_DESIGNS)
+	signoff run signoff/$(STRIP_NAME).toml -D grade=$(GRADE) -D tag=$(GRADE_TAG) --only lock,design,bench \
+	  --out build/signoff/$(STRIP_NAME)-function$(GRADE_TAG)
+
+# HAND-OFF
+# The strip's database, DEF, GDS, netlist, parasitics, LEF, timing views and
+# constraints, its grid and bump settings with the generator, the spares
+# list and the drop maps of both grades. Release 1.8's tile is in
+# build/handoff/release_1_8.
+STRIP_HANDOFF_DIR = $(HANDOFF_DIR)/strip
+STRIP_HANDOFF = $(addprefix $(STRIP_FINAL)/corvus_ske.,odb def gds v slow.spef typical.spef fast.spef) \
+  $(STRIP_DIR)/abstract/corvus_ske.lef $(addprefix $(STRIP_DIR)/abstract/corvus_ske_,slow.lib typical.lib fast.lib) \
+  constraints/corvus_ske.func.sdc constraints/corvus_ske.shift.sdc \
+  constraints/corvus_ske.func.678.sdc constraints/corvus_ske.shift.678.sdc
+STRIP_GRID_HANDOFF = flow/common/grid.tcl flow/corvus_ske/pdn.tcl flow/corvus_ske/bumps.py \
+  flow/corvus_ske_strip/bumps.toml $(STRIP_SETTINGS)
+STRIP_IR_MAPS = $(foreach grade,$(GRADES),$(foreach net,VDD VSS,\
+  $(IR_MAP_DIR)/ir_$(STRIP_NAME)$(if $(filter 625,$(grade)),,_$(grade))_$(net).png))
+
+.PHONY: strip-handoff
+strip-handoff: strip-final strip-abstract strip-spares
+	@mkdir -p $(STRIP_HANDOFF_DIR)/grid $(STRIP_HANDOFF_DIR)/ir_maps
+	cp $(STRIP_HANDOFF) $(STRIP_FINAL)/corvus_ske.spares.csv $(STRIP_HANDOFF_DIR)/
+	cp $(STRIP_GRID_HANDOFF) $(STRIP_HANDOFF_DIR)/grid/
+	cp $(STRIP_IR_MAPS) $(STRIP_HANDOFF_DIR)/ir_maps/
