@@ -68,7 +68,9 @@ class Def:
             }
         self.nets = {}
         self.net_layers = {}
-        for block in re.split(r"^\s*- ", section(text, "NETS"), flags=re.M)[1:]:
+        net_blocks = re.split(r"^\s*- ", section(text, "NETS"), flags=re.M)[1:]
+        self.read["NETS"] = len(net_blocks)
+        for block in net_blocks:
             name = unescape(block.split()[0])
             self.nets[name] = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", block.split("+")[0])]
             self.net_layers[name] = set(re.findall(r"(?:ROUTED|NEW) (\w+)", block))
@@ -400,6 +402,31 @@ def check_strip(design, tile_lef, settings, grid, errors):
     if tiles:
         check_tile_straps(design, tiles, size, grid, errors)
         check_spine(design, tiles, size, pins, errors)
+
+    # SCAN AND LAYERS
+    design.require(("NETS",))
+    check_layers(design, TOP_TOP_LAYER, POWER_ONLY_LAYERS, errors)
+    through = {(f"u_tile_{index}", f"scan_in[{chain}]"): f"scan_out[{chain}]"
+               for index in range(8) for chain in range(TILE_CHAINS)}
+    check_chains(design, CHAINS, through, errors)
+    orders = {chain: trace_chain(design, design.pins[f"scan_in[{chain}]"]["net"], f"scan_out[{chain}]", through)
+              for chain in range(CHAINS) if f"scan_in[{chain}]" in design.pins}
+    errors.extend(strip_chain_order_errors(orders))
+    print(f"strip scan chains: {sum(order is not None for order in orders.values())} of {CHAINS} traced, chains 0 to "
+          f"{TILE_CHAINS - 1} through u_tile_0 to u_tile_7 in row order, chain {TILE_CHAINS} through no tile")
+
+
+def strip_chain_order_errors(orders):
+    """Chains 0 to 7 pass the tiles west to east, and chain 8 passes none."""
+    errors = []
+    for chain, order in sorted(orders.items()):
+        if order is None:
+            continue
+        tiles = [inst for inst in order if re.fullmatch(r"u_tile_\d", inst)]
+        wanted = [f"u_tile_{index}" for index in range(8)] if chain < TILE_CHAINS else []
+        if tiles != wanted:
+            errors.append(f"scan chain {chain} passes {' '.join(tiles) or 'no tile'}, not {' '.join(wanted) or 'no tile'}")
+    return errors
 
 
 def check_strip_die(design, size, errors):

@@ -232,7 +232,9 @@ def write_strip(folder, edge=EDGE):
     components.append(f"    - TAP_0 TAPCELL_ASAP7_75t_L + FIXED ( 0 0 ) N ;")
 
     pins = {"clk": ("south", 2.0), "rst_n": ("south", 4.0), "scan_en": ("south", 87.0),
-            "scan_in[0]": ("south", 83.0), "scan_out[0]": ("south", 91.0), "ring_clk": ("south", 330.0),
+            **{f"scan_in[{chain}]": ("south", 80.0 + chain * 0.2) for chain in range(9)},
+            **{f"scan_out[{chain}]": ("south", 90.0 + chain * 0.2) for chain in range(9)},
+            "ring_clk": ("south", 330.0),
             "ring_in_valid": ("south", 331.5), "smp_valid": ("west", 15.0), "smp_i[0]": ("west", 16.0),
             "skw_valid": ("east", 12.0), "skw_data[0]": ("east", 13.0)}
     pin_lines = []
@@ -266,6 +268,20 @@ def write_strip(folder, edge=EDGE):
         special.append(f"    - {net} ( * {net} ) + USE {'POWER' if net == 'VDD' else 'GROUND'}\n      + ROUTED "
                        + "\n      NEW ".join(shapes) + " ;")
 
+    # Scan: chains 0 to 7 through the tiles west to east and one top flop,
+    # chain 8 through the last top flop.
+    nets = []
+    flops = [line.split()[1] for line in components if "SDFHx1" in line]
+    for chain in range(9):
+        stops = ([(f"u_tile_{column}", f"scan_in[{chain}]", f"scan_out[{chain}]") for column in range(8)]
+                 if chain < 8 else [])
+        stops.append((flops[chain], "SI", "QN"))
+        sources = [("PIN", f"scan_in[{chain}]")] + [(inst, out) for inst, _, out in stops]
+        sinks = [(inst, into) for inst, into, _ in stops] + [("PIN", f"scan_out[{chain}]")]
+        for index, (source, sink) in enumerate(zip(sources, sinks)):
+            name = {0: f"scan_in[{chain}]", len(stops): f"scan_out[{chain}]"}.get(index, f"chain_{chain}_{index}")
+            nets.append(f"    - {name} ( {source[0]} {source[1]} ) ( {sink[0]} {sink[1]} ) ;")
+
     text = "\n".join([
         "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN corvus_ske ;",
         f"UNITS DISTANCE MICRONS {units} ;",
@@ -273,7 +289,7 @@ def write_strip(folder, edge=EDGE):
         f"COMPONENTS {len(components)} ;", *components, "END COMPONENTS",
         f"PINS {len(pin_lines)} ;", *pin_lines, "END PINS",
         f"SPECIALNETS {len(special)} ;", *special, "END SPECIALNETS",
-        "NETS 0 ;", "END NETS",
+        f"NETS {len(nets)} ;", *nets, "END NETS",
         "END DESIGN", ""])
     (folder / "strip.def").write_text(text)
 
@@ -367,7 +383,7 @@ def test_strip_pins_fail(tmp_path):
     result = run_strip(tmp_path)
     assert result.returncode == 1
     assert "1 of 2 smp_ pins are outside the band (y 0 to 21.0 um), such as smp_valid at y = 30.000 um" in result.stdout
-    assert "1 of 6 scan_, rst_n and ring_ pins are off the south edge, such as rst_n on the north edge" in result.stdout
+    assert "1 of 22 scan_, rst_n and ring_ pins are off the south edge, such as rst_n on the north edge" in result.stdout
     assert "clk is not at the south-west corner (south edge, 20.000 um from the west end)" in result.stdout
     assert "1 of 2 ring pins lie more than 5.0 um from STRIP_RING_PIN_X = 330.48, such as ring_in_valid" in result.stdout
 
@@ -423,3 +439,21 @@ def test_unreadable_strip_fails(tmp_path, damage, message):
     assert result.returncode == 1
     assert "FAIL: cannot check" in result.stdout
     assert message in result.stdout
+
+
+def test_strip_chain_order():
+    import importlib.util
+    spec = importlib.util.spec_from_file_location("check_floorplan", ROOT / "flow" / "check_floorplan.py")
+    check = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(check)
+    row = [f"u_tile_{index}" for index in range(8)]
+    good = {chain: ["a", *row, "b"] for chain in range(8)}
+    good[8] = ["ring_a", "ring_b"]
+    assert check.strip_chain_order_errors(good) == []
+    bad = dict(good)
+    bad[3] = ["a", *row[:5], row[6], row[5], row[7]]
+    bad[8] = ["u_tile_0"]
+    errors = check.strip_chain_order_errors(bad)
+    assert len(errors) == 2
+    assert errors[0].startswith("scan chain 3 passes u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_6 u_tile_5")
+    assert errors[1] == "scan chain 8 passes u_tile_0, not no tile"
