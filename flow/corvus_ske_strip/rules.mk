@@ -113,7 +113,7 @@ strip-equiv: strip-final
 	@echo "equivalence of the strip's final netlist with release 1.8's RTL, $(STRIP_DEFINES)"
 	$(call equiv_run,$(STRIP_DIR)/equiv,corvus_ske,$(STRIP_RTL),$(STRIP_NETLIST),scan_out,scan_en:0,ske_tile,clk ring_clk,dont_care)
 
-strip-checks: strip-scan-shift strip-spares strip-check strip-equiv
+strip-checks: strip-scan-shift strip-spares strip-check strip-equiv strip-sample-arrival
 
 # LANDING CHECK
 # CI builds the strip to its final stage and holds the DEF to the record
@@ -160,3 +160,21 @@ strip-handoff: strip-final strip-abstract strip-spares
 	cp $(STRIP_HANDOFF) $(STRIP_FINAL)/corvus_ske.spares.csv $(STRIP_HANDOFF_DIR)/
 	cp $(STRIP_GRID_HANDOFF) $(STRIP_HANDOFF_DIR)/grid/
 	cp $(STRIP_IR_MAPS) $(STRIP_HANDOFF_DIR)/ir_maps/
+
+# SAMPLE REGISTERS ON THE TREE
+# The sample port's registers within STRIP_SAMPLE_ARRIVAL ps of the mean
+# arrival of the core clock at every corner, since the sample port's budgets
+# count from that mean and its paths are the tightest at 625 ps.
+STRIP_SAMPLE_ARRIVAL ?= 65
+
+.PHONY: strip-sample-arrival
+strip-sample-arrival:
+	@for corner in slow typical fast; do \
+	  $(STRIP_FLOW) run-script SCRIPT=flow/corvus_ske_strip/sample_arrival.tcl INPUT_DB=$(STRIP_FINAL)/corvus_ske.odb \
+	    CORNERS=$$corner ARRIVAL_SPEF_DIR=$(STRIP_FINAL) SAMPLE_ARRIVAL_LIMIT=$(STRIP_SAMPLE_ARRIVAL) \
+	    TYPICAL_LIB_FILES='$(TC_NLDM_LIB_FILES) $(STRIP_TILE_ABSTRACT)/ske_tile_typical.lib' \
+	    > $(STRIP_FINAL)/sample_arrival.$$corner.log 2>&1; \
+	  grep -h '^sample arrival\|^PASS\|^FAIL' $(STRIP_FINAL)/sample_arrival.$$corner.log \
+	    || { echo "FAIL sample arrival $$corner: no result, see $(STRIP_FINAL)/sample_arrival.$$corner.log"; exit 1; }; \
+	  grep -q '^PASS' $(STRIP_FINAL)/sample_arrival.$$corner.log || exit 1; \
+	done
