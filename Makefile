@@ -103,13 +103,25 @@ spares: tile-final top-final
 # the specification's 28%.
 SLVT_SHARE_LIMIT = 18.7
 
-signoff: eco-handoff
-	@set -e; for grade in $(GRADES); do \
-	  $(MAKE) --no-print-directory eco-signoff-grade GRADE=$$grade SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'; \
-	  $(MAKE) --no-print-directory strip-signoff-grade GRADE=$$grade SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'; \
-	done
+# The grades run side by side, each signing off release 1.8's tile and top
+# and then the strip, with its lines marked by its period. Every layout is
+# built before they start.
+SIGNOFF_LAYOUTS = eco-handoff strip-final strip-abstract \
+  $(foreach grade,$(GRADES),$(ECO_WORK)/grades/$(grade)/design.json $(ECO_WORK)/grades/$(grade)/ske_tile.json \
+  $(STRIP_DIR)/grades/$(grade)/design.json)
+
+signoff:
+	$(MAKE) $(SIGNOFF_LAYOUTS)
+	@set -o pipefail; pids=; for grade in $(GRADES); do \
+	  { $(MAKE) --no-print-directory signoff-one-grade GRADE=$$grade SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' 2>&1 \
+	    | sed -u "s/^/$$grade ps: /"; } & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	$(MAKE) eco-checks
 	$(MAKE) strip-checks
+
+signoff-one-grade:
+	$(MAKE) --no-print-directory eco-signoff-grade SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
+	$(MAKE) --no-print-directory strip-signoff-grade SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
 
 # The frozen design's own whole runs, release 1.7 of both grades. make
 # signoff leaves them out, because the ECO stage rebuilds the release and
@@ -163,4 +175,4 @@ ir-maps:
 	python3 checks/ir_map.py --full-scale 4.2 --pixel 0.25 $(IR_TILE_RUN)/ir $(IR_MAP_DIR)/ir_ske_tile$(IR_MAP_NAME)$(GRADE_MAP_SUFFIX)
 	python3 checks/ir_map.py --full-scale 12.6 $(IR_TOP_RUN)/ir $(IR_MAP_DIR)/ir_corvus_ske$(IR_MAP_NAME)$(GRADE_MAP_SUFFIX)
 
-.PHONY: help handoff signoff signoff-base signoff-grade ir-maps spares
+.PHONY: help handoff signoff signoff-one-grade signoff-base signoff-grade ir-maps spares

@@ -33,10 +33,12 @@ export LEF_FILES      = $(SC_LEF) $(ADDITIONAL_LEFS)
 # CONTENT STAMPS
 # A stage runs again when the content of its inputs or its settings changes,
 # not when a file is only touched. $(call content_stamp,STAMP,FILES,SETTINGS)
+# The new stamp is written under the shell's own name first, so that makes of
+# the two grades running side by side can stamp the same inputs.
 define content_stamp
-	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); printf '%s\n' '$(3)'; } | sha256sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed inputs: $(1)"; fi
+	@mkdir -p $(dir $(1)); new=$(1).new.$$$$; \
+	{ sha256sum $(2); printf '%s\n' '$(3)'; } | sha256sum > $$new; \
+	if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); echo "changed inputs: $(1)"; fi
 endef
 
 .PHONY: FORCE
