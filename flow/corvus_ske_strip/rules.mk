@@ -178,3 +178,24 @@ strip-sample-arrival:
 	    || { echo "FAIL sample arrival $$corner: no result, see $(STRIP_FINAL)/sample_arrival.$$corner.log"; exit 1; }; \
 	  grep -q '^PASS' $(STRIP_FINAL)/sample_arrival.$$corner.log || exit 1; \
 	done
+
+# CLOCK TREE AFTER ITS STAGE AND AFTER ROUTING
+# Arrival at the tiles' clock pins and at the top's registers at TT and SS:
+# on the tree stage's database with placement estimates, and on the final
+# layout with each corner's extracted parasitics. Figures only; the flat
+# clock tree check judges the final tree.
+.PHONY: strip-tree
+strip-tree:
+	@for corner in typical slow; do \
+	  $(STRIP_FLOW) run-script SCRIPT=flow/corvus_ske_strip/tree_report.tcl INPUT_DB=$(STRIP_DIR)/cts/4_cts.odb \
+	    CORNERS=$$corner TYPICAL_LIB_FILES='$(TC_NLDM_LIB_FILES) $(STRIP_TILE_ABSTRACT)/ske_tile_typical.lib' \
+	    > $(STRIP_DIR)/cts/tree.$$corner.log 2>&1; \
+	  grep -h '^tree' $(STRIP_DIR)/cts/tree.$$corner.log | sed 's/^tree/after the tree stage,/' \
+	    || { echo "FAIL tree report: see $(STRIP_DIR)/cts/tree.$$corner.log"; exit 1; }; \
+	  $(STRIP_FLOW) run-script SCRIPT=flow/corvus_ske_strip/tree_report.tcl INPUT_DB=$(STRIP_FINAL)/corvus_ske.odb \
+	    CORNERS=$$corner TREE_SPEF=$(STRIP_FINAL)/corvus_ske.$$corner.spef \
+	    TYPICAL_LIB_FILES='$(TC_NLDM_LIB_FILES) $(STRIP_TILE_ABSTRACT)/ske_tile_typical.lib' \
+	    > $(STRIP_FINAL)/tree.$$corner.log 2>&1; \
+	  grep -h '^tree' $(STRIP_FINAL)/tree.$$corner.log | sed 's/^tree/after routing,/' \
+	    || { echo "FAIL tree report: see $(STRIP_FINAL)/tree.$$corner.log"; exit 1; }; \
+	done
