@@ -29,7 +29,7 @@ help:
 	@echo "tile: make tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract tile-equiv tile-signoff"
 	@echo "top:  make top-synth top-floorplan top-place top-cts top-route top-eco top-final top-abstract top-equiv top-signoff"
 	@echo "both: make flat-timing clock-tree ir-maps spares handoff signoff"
-	@echo "1.8:  make eco-source eco-synth tile-metal-eco eco-handoff eco-signoff-grade eco-checks eco-leaf-timing eco-layouts eco-function signoff"
+	@echo "1.8:  make eco-source eco-synth tile-metal-eco eco-handoff eco-signoff-grade eco-checks eco-leaf-timing eco-layouts eco-function eco-frozen-front signoff"
 
 # HAND-OFF
 # Release 1.7 in build/handoff, and the changed design of release 1.8 in

@@ -73,6 +73,7 @@ if [ "$TOP_STAGE" = final ]; then
   step release_1_8_scan_shift make eco-scan-shift
   step release_1_8_model make eco-model-tests
   step release_1_8_filter_taps make eco-filter-taps
+  step release_1_8_frozen_front make eco-frozen-front
 else
   step flow_results python3 flow/check_results.py --top-not-routed
 fi

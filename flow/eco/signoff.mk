@@ -97,7 +97,14 @@ eco-filter-taps: $(ECO_SOURCE_DONE)
 eco-model-tests: $(ECO_SOURCE_DONE)
 	python3 -m pytest -q $(ECO_SOURCE)/tests/test_model.py
 
-eco-rtl-checks: $(ECO_SOURCE_DONE) eco-filter-taps eco-model-tests
+# The patched bench's valid_mode run must fail with the frozen front in
+# place of the patched one (ECO_FRONT names another front to try).
+ECO_FRONT ?= rtl/ske_tile_front.sv
+
+eco-frozen-front: $(ECO_SOURCE_DONE)
+	checks/frozen_front.sh $(ECO_SOURCE) $(ECO_FRONT)
+
+eco-rtl-checks: $(ECO_SOURCE_DONE) eco-filter-taps eco-model-tests eco-frozen-front
 	checks/reset_x.sh $(ECO_SOURCE)/rtl
 	checks/clock_gates.sh $(ECO_SOURCE)/rtl
 	checks/accumulators.sh $(ECO_SOURCE)/rtl
@@ -126,4 +133,4 @@ eco-function: $(ECO_DESIGNS) $(ECO_TILE_CONFIG)
 	  --out build/signoff/ske_tile$(ECO_TAG)-function$(GRADE_TAG)
 
 .PHONY: eco-handoff eco-tile-signoff eco-top-signoff eco-signoff-grade eco-checks eco-scan-shift eco-spares eco-masks \
-  eco-rtl-checks eco-filter-taps eco-model-tests eco-layouts eco-digests eco-function
+  eco-rtl-checks eco-filter-taps eco-model-tests eco-frozen-front eco-layouts eco-digests eco-function
