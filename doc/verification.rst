@@ -758,9 +758,10 @@ from the project's root.
   each I delay m = 0 to 3 to ten hypotheses.
 * Every search over one-beat windows in the other runs expects the skew
   word of all-zero scores.
-* A new test, ``valid_mode``, runs with ``stream`` in one run
-  (``+test=stream,valid_mode +seed=5``), because the bench has twelve runs
-  at most and ``+test=`` now takes a list:
+* A new test, ``valid_mode``, has a run of its own (``+test=valid_mode
+  +seed=5``), so that a failure of another test cannot hide its lines. The
+  bench has twelve runs at most, so this run takes the place of the repeat
+  of ``stream`` at seed 5, and ``stream`` runs at seed 1 only:
 
 .. list-table::
    :header-rows: 1
@@ -791,6 +792,20 @@ copy, all 12 runs fail, for example::
     BENCH FAIL 826.320 ns: skew word of a search over two one-beat windows (every score 0): expected 0x00008404, seen 0x00000222
     read of coarse SCORE[0] of vm_one (0x40) under mask 0xffffffff: expected 0x00000000, seen 0x00001146
 
+``make eco-frozen-front`` repeats this for the ``valid_mode`` run alone,
+with the simulator (``checks/frozen_front.sh``). It reads the run from each
+level's patched design file, which must give ``valid_mode`` a run of its
+own, puts the frozen front into a copy of the patched sources, and passes
+only when the run starts and then fails a check of the bench or an
+assertion::
+
+    PASS frozen_front: the valid_mode run (+test=valid_mode +seed=5 +period_ns=0.625) fails with rtl/ske_tile_front.sv (corvus_ske 549 of 360232 checks failed, ske_tile 549 of 360232 checks failed)
+    BENCH FAIL 277.089 ns: read of coarse SCORE[0] of vm_one (0x40) under mask 0xffffffff: expected 0x00000000, seen 0x00001146
+
+Given the patched front (``ECO_FRONT=build/eco/source/rtl/ske_tile_front.sv``)
+the check fails, because the run passes. It also fails on a design file in
+which ``valid_mode`` shares a run, and on a front that does not build.
+
 ``checks/filter_taps.sh build/eco/source/rtl 4`` holds every hypothesis's
 sums to the formulas from sample 4, and fails on the frozen RTL with 1,472
 of 1,472 sums wrong, as the frozen RTL passes with sample 0 and the patched
@@ -798,7 +813,10 @@ fails.
 
 Mutants of the changed bench on the patched RTL, drawn by sign-off: tile 26
 of 30 (one proved equivalent) and 18 of 20, top 30 of 30 and 16 of 20, each
-check passed. The survivors were applied one at a time to a copy of the RTL
+check passed. The run list and the shorter runs below give the same counts
+and survivors, and the same coverage (tile 311 of 313 lines and 107 of 109
+branches, top 1,596 of 1,638 and 580 of 601), so the run of ``stream`` at
+seed 5 reached nothing that the others do not. The survivors were applied one at a time to a copy of the RTL
 and run through the own RTL checks:
 
 .. list-table::
@@ -835,3 +853,62 @@ and run through the own RTL checks:
 
 A lost reset of ``past_second`` is not seen by any test, because the next
 first beat clears the flag before it is read.
+
+Bench time
+^^^^^^^^^^
+
+Gate simulation and mutants repeat every bench run many times, and
+sign-off advises keeping the runs under 40 s together. In the record run of
+release 1.8 they took 57 s. Most of it was spent waiting in ``ring``. The
+SCORE order check sends each timed read from a ring_clk edge of one fixed
+phase against clk, and that phase comes back only after 313 ring cycles at
+625 ps (1.57 us), so its 89 reads took 140 us of the run's 163. Two runs of
+the changed bench were shortened, and every check stays:
+
+* ``ring`` reads in five phases spread over those 313 ring cycles, in
+  turn. Each phase has its own lead for SCORE[0], found by halving as
+  before (39 or 40 cycles at 625 ps and 44 or 45 at 678 ps, depending on
+  the phase and the seed), and each hypothesis is read in one phase, one
+  cycle before and at the lead where it must turn new. The limit of 400
+  cycles is read only in a phase where no shorter lead read new, because a
+  window that far ahead does not fit between two phases. A copy of the RTL
+  whose SCORE[23] turns new one cycle late fails the run (``SCORE[23]
+  still old with a lead of 63 in phase 2``), and so does one whose
+  SCORE[30] turns new one cycle early.
+* ``stall`` alternates the short case with ``vm_one`` in place of the
+  2,048-beat ``early_0p8``. Both use the reset settings, and their words
+  (0xF00A and 0x8404) differ in 7 of 16 bits. STALLED does not depend on
+  the length of a window, and RTL that sets STALLED only after a word was
+  held for two edges still fails the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - simulated, before
+     - simulated, after
+   * - ``ring`` and ``ring`` at seed 4
+     - 163 us each
+     - 65 us each (69 us at 678 ps)
+   * - ``stall``
+     - 13 us
+     - 5 us
+   * - ``stream`` and ``valid_mode`` at seed 5
+     - 72 us together
+     - 63 us, ``valid_mode`` alone
+   * - the other eight runs
+     - 304 us
+     - 304 us
+   * - all twelve
+     - 715 us
+     - 502 us
+
+Sign-off's sum of the runs' wall times follows the simulated time, but it
+moves with the load of the machine, which other jobs share. At 625 ps the
+median was 58 s in eight runs of both levels before and 45 s in ten runs
+after (38 to 61 s), and each pair run back to back took 6 to 23 s less
+after. At 678 ps the changed bench took 36 s at the tile and 39.5 s at the
+top. The ring reset sweep of ``reset_ring`` still waits 256 ring cycles
+for each response that a ring reset cut, 29 us of each of its two runs. A
+shorter wait would narrow the time in which a late response is caught, so
+it stays.
