@@ -949,3 +949,123 @@ is the first beat whose terms all lie inside the window.
      - ``make eco-spares`` on the changed DEFs (513 of 520 free in the
        tile). With a minimum of 514 the same DEF fails, and a unit test
        fails where used spares leave too few free.
+
+Release 1.8 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RV-24
+     - The patched bench ran ``valid_mode`` in one run with ``stream``, so
+       a ``stream`` failure could hide its lines, and its runs took 57 s
+       against sign-off's 40 s advice.
+     - low
+     - ``valid_mode`` has a run of its own at seed 5, in place of the
+       shared run, in both patched design files (twelve runs). The ring
+       test's score-order check reads in five phases of ``ring_clk`` in
+       turn, and the stall test takes a one-beat window. ``make
+       eco-frozen-front`` runs the ``valid_mode`` run with the frozen front
+       and passes only when it fails.
+     - ``tests/test_valid_mode_patch.py``, ``make eco-frozen-front`` (549
+       of 360,232 checks failed with the frozen front at both levels; the
+       patched front fails the check) and release 1.8 signed off again at
+       both grades with the changed bench in the record and release runs
+       of run record Release 1.9. The runs take 502 us of simulation in
+       place of 715 us, about 45 s on the shared machine. Coverage and the
+       mutants' survivors are unchanged.
+   * - RV-25
+     - The top's hand-off timing views of release 1.8 were release 1.7's,
+       never written with the changed tile's views.
+     - low
+     - ``make eco-top-views`` writes the top's LEF and three Liberty
+       views again from the released database and parasitics with the
+       changed tile's views, one corner a session, and compares them with
+       the released ones. The hand-off carries the new views.
+     - ``make eco-top-views`` (part of ``make eco-handoff``): the LEF is
+       equal, and the Liberty views differ by up to 7.03 ps (0.42%) at SS,
+       3.82 ps at FF and 4.97 ps at TT, in the setup and hold arcs of
+       ``scan_en`` and ``scan_in``, which enter the tiles.
+       ``checks/view_compare.py`` fails on a missing view or one
+       without timing tables (unit tests).
+
+Release 1.9 plan
+----------------
+
+The strip plan was reviewed against the requirements, the released top's
+specification, spine and controller RTL, floorplan, bump, grid, clock and
+scan scripts and the earlier run records. The outline and channels, the
+spine distances, the search length, the score order, the ring bridge's
+bounds and the energy headroom held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-28
+     - The bump generator centred the grid on the die, so the 99.12 um
+       strip got one row of 13 bumps (7 VDD, 6 VSS), about 10,900 um2 of
+       die a VSS bump, and no VSS bump within 80 um of either end.
+     - high
+     - The grid's origin is a setting of the generator (``--origin``),
+       half a pitch north of the centre for the strip: two rows at y =
+       24.56 and 74.56 um, 13 bumps a rail.
+     - ``flow/corvus_ske_strip/bumps.toml``: 13 VDD and 13 VSS bumps in
+       two rows. The strip's drop at the workload's power and the summed
+       drop at 1.25 times peak, both grades (run record Release 1.9). The
+       2:1's bumps file comes out unchanged with the default origin.
+   * - DR-29
+     - The 2:1's west quarter feeds tiles 0, 1, 6 and 7, so no tile order
+       in one row gives both neighbouring quarter tiles and scan chains
+       that do not double back.
+     - medium
+     - ``ROW_HALVES`` (macro ``SKE_ROW_HALVES``, default 0) regroups the
+       quarters by row half, and the tiles stand 0 to 7 from west to east.
+     - The 2:1 top's netlist is the same file with the default. The strip's
+       netlist is equivalent to the RTL with the macro and not without it.
+       The floorplan check traces chains 0 to 7 through the tiles in row
+       order and holds every quarter register within 160 um of its tiles'
+       input pins (155.0 and 156.1 um). Scan shift through all nine chains,
+       and setup by class at both grades with tile pins above +40 ps.
+   * - DR-30
+     - Holding the controller between the centre and the east quarter
+       lost 196 ps in the 2:1, and only 20 um of that stretch lies within
+       170 um of both the centre and the east edge.
+     - medium
+     - The controller and register file are left to the placer. The ring
+       node, the bridge and the port registers are held at their pins, and
+       the ring pins stand under the register file.
+     - Placement trials with setup by class at both grades and the
+       controller's distances (run record Release 1.9): the controller
+       settles 361 um from the ingress and 297 um from the skew word
+       registers, and its classes keep +32 ps after routing at 625 ps.
+   * - DR-31
+     - The clock estimate assumed the 2:1's hand trunk, which gave 812
+       ps, and named M7 for east-west wires.
+     - medium
+     - The tree builder grows the tree from the pin, with no trunk, within
+       about 365 ps at SS to the tile pins. The sample registers stay
+       within 65 ps of the mean arrival. East-west wires use M2, M4 and M6.
+     - ``make strip-tree`` after the tree stage and after routing (tile
+       pins 262 to 317 ps at SS routed), the flat clock tree check (303 to
+       362 ps at TT, 58.5 ps across), ``make strip-sample-arrival`` (17.5
+       ps at SS) and sign-off's clock check.
+   * - DR-32
+     - A die-wide M7 grid at 10.8 um shifts by 5.52 um from one tile to
+       the next at the 81.12 um pitch.
+     - low
+     - Each tile keeps the released M7 offset from its own west edge.
+     - The floorplan check: every tile's straps at 2.700 and 3.916 um plus
+       multiples of 10.8 um from its west edge, with the tile drop run's
+       feed points on them. The tile drop run is unchanged.

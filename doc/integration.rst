@@ -48,6 +48,86 @@ it at 678 ps with less power (132.1 against 151.1 mW) and the same ports.
 Earlier builds stay reachable with ``git checkout`` of their commits in
 the release notes.
 
+The strip
+---------
+
+Release 1.9 adds a second outline of the same block for a chip that has
+room only for a strip about 100 um tall, such as beside an equalizer. The
+strip, ``corvus_ske_strip``, is the module ``corvus_ske`` with release
+1.8's function and tile, laid out as one row of eight tiles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2:1 top (release 1.8)
+     - strip (release 1.9)
+   * - outline
+     - 336.48 x 168.24 um (56,610 um2)
+     - 660.96 x 99.12 um (65,514 um2)
+   * - bumps at 50 um, each rail
+     - 11 VDD, 10 VSS, centred on the die
+     - 13 and 13, in two rows half a pitch north of the centre
+   * - clock insertion to every flop at TT, skew across
+     - 255.0 to 298.2 ps, 43.2 ps
+     - 303.0 to 361.6 ps, 58.5 ps
+   * - setup at SS at 625 ps, top
+     - +31.9 ps
+     - +27.5 ps
+   * - block power and energy per search at 625 ps
+     - 142.95 mW, 399,379 pJ
+     - 144.04 mW, 402,420 pJ
+
+Both have the same ports, protocols, registers, latency (4 cycles), search
+time (4,470 cycles), constraint files and port budgets, and the same tile
+in every place. Choose the 2:1 top where the chip has a square site, since
+it is 14% smaller and has the shorter clock tree. Choose the strip where
+the site is a strip. Its sample port sits at the west end and its skew word
+at the east end, 661 um apart, so the chip's sample source and skew
+consumer should lie at opposite ends.
+
+Pin map of the strip (pins on M4 at the west and east edges, M5 on the
+south edge, nothing on the north edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - place
+   * - ``smp_valid``, ``smp_first``, ``smp_last``, ``smp_i``, ``smp_q``, ``smp_ready``
+     - west
+     - y = 15.8 to 19.5 um
+   * - ``skw_valid``, ``skw_data``, ``skw_ready``
+     - east
+     - y = 5.6 to 12.5 um
+   * - ``clk``
+     - south
+     - x = 1.98 um
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - south
+     - x = 82.9 to 91.0 um
+   * - ``rst_n``
+     - south
+     - x = 330.5 um
+   * - ``ring_*``, ``scan_in[8]``, ``scan_out[8]``
+     - south
+     - x = 435.1 to 445.0 um
+
+The bump grid's origin is the die's centre moved 25 um north (``flow/
+corvus_ske_strip/settings.mk``, ``STRIP_BUMP_ORIGIN``), so the bumps stand
+in two rows at y = 24.56 and 74.56 um and at x = 30.48 um and every 50 um
+to 630.48 um, VDD and VSS alternating. The chip's bump array must match
+that grid, or the strip's drop figures do not hold. The M9 straps under
+the bumps are the supply pins, as in the 2:1.
+
+The clock enters at the south-west corner, like the 2:1's, and the block's
+own tree reaches the tiles' pins 262 to 317 ps later at SS (198 to 246 ps
+at TT) and every flop 405 to 474 ps later at SS (303 to 362 ps at TT).
+The chip's clock spine should deliver ``clk`` to that corner with the
+latency it balances against its other sinks. The port budgets count from
+the block's own mean clock arrival, as in the 2:1.
+
 Connections
 -----------
 

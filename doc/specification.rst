@@ -402,6 +402,21 @@ the tiles in snake order and every pin edge faces the spine.
    * - ``clk``
      - south, at the south-west corner
 
+The strip (``corvus_ske_strip``, release 1.9) holds the same module in one
+row: ``u_tile_0`` to ``u_tile_7`` from west to east, all mirrored about the x
+axis with the pin edge south, a 21 um spine band along the south side, 12 um
+channels and west and east margins, and a 9 um north margin:
+
+* width = 8 T + 7 x 12 + 2 x 12 = 8 T + 108 = 660.96 um
+* height = T + 21 + 9 = T + 30 = 99.12 um
+
+The die must stay under 66,380 um2, the formula at the tile goal's edge.
+The parameter ``ROW_HALVES`` of ``corvus_ske`` (macro ``SKE_ROW_HALVES``,
+default 0) then feeds tiles 0 to 3 from the spine's west quarter and 4 to 7
+from the east one, so that chains 0 to 7 run through the tiles in row
+order. The pins keep their edges, with ``smp_*`` and ``skw_*`` at the band,
+and the ring pins stand on the south edge under the register file.
+
 The tile uses M1 to M6 and the top M1 to M7; M8 and M9 carry power only.
 Inside a tile, signals and the clock route on M2 to M5, and M6 holds only the
 supply straps, which are the tile's supply pins. The tile's abstract leaves
@@ -560,7 +575,11 @@ pitch is one setting that both levels read. The tile's own drop run
 is fed only where the top's M7 straps cross its M6 pins, so the drop along M6
 between crossings is counted in the tile. The bumps stand at 50 um pitch,
 alternating VDD and VSS in a checkerboard centred on the outline, and each
-feeds the M9 straps under its 16 um pad.
+feeds the M9 straps under its 16 um pad. On the strip the checkerboard's
+origin lies half a pitch north of the die's centre, so that two full rows
+(y = 24.56 and 74.56 um) of 13 bumps lie over the 99.12 um height, 13 bumps
+a rail. Each tile's M7 straps keep the same offset from the tile's own west
+edge on both tops.
 
 Clocking
 --------

@@ -912,3 +912,42 @@ top. The ring reset sweep of ``reset_ring`` still waits 256 ring cycles
 for each response that a ring reset cut, 29 us of each of its two runs. A
 shorter wait would narrow the time in which a late response is caught, so
 it stays.
+
+Release 1.9
+-----------
+
+The strip runs release 1.8's patched bench and model on release 1.8's RTL
+with the macro ``SKE_ROW_HALVES=1``, which regroups the spine's quarters.
+Its design files (``build/corvus_ske_strip/grades/*/design.json``, written
+by ``flow/common/grade_design.py --define``) give the macro to the RTL and
+the bench alike. The bench's checks do not depend on which quarter feeds a
+tile, since every tile sees the same latency and the score return is
+OR-merged, and the latency assertions of ``corvus_ske`` hold for both
+groupings. Sign-off runs the bench, coverage, mutants and gate simulation
+of the strip's netlists at both grades (run record Release 1.9).
+
+Own checks of the strip, each seen to fail once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - make target
+     - fails on
+   * - floorplan: outline, tiles, band, margins, channels, pin edges, clock
+       corner, ring pins, each tile's M7 straps, quarter reach, scan chains
+       in row order
+     - ``strip-check``
+     - edited copies of a synthetic strip, one fault each
+       (``tests/test_floorplan_check.py``)
+   * - equivalence of the final netlist with the RTL and the macro
+     - ``strip-equiv``
+     - the same netlist against the RTL without the macro (not equivalent
+       at ``u_tile_3.coef_data[2]``)
+   * - sample registers within 65 ps of the mean clock arrival
+     - ``strip-sample-arrival``
+     - a 5 ps bound (17.5 ps at SS)
+   * - scan shift through every chain, spares, SLVT share, latency, flat
+       timing, clock tree, summed drop
+     - ``strip-scan-shift``, ``strip-spares``, ``strip-signoff-grade``
+     - the 2:1's checks, which were seen to fail before
