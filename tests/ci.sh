@@ -77,8 +77,8 @@ if [ "$TOP_STAGE" = final ]; then
   step strip_flow make strip-final
   step strip_layout make strip-layout
   step strip_floorplan make strip-check
-  step strip_early signoff_run build/ci/signoff_strip_early signoff/corvus_ske_strip.toml --early build/corvus_ske_strip/place/3_place.def
   step strip_function make strip-function
+  step strip_early signoff_run build/ci/signoff_strip_early signoff/corvus_ske_strip.toml --early build/corvus_ske_strip/place/3_place.def
   step strip_equivalence make strip-equiv
   step strip_scan_shift make strip-scan-shift
   step strip_spares make strip-spares
