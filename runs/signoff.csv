@@ -67,6 +67,40 @@ corvus_ske-678,setup_slack_ns,0.084871
 corvus_ske-678,synth_cells,12397
 corvus_ske-678,timed_endpoints,15802
 corvus_ske-678,wire_length_um,213405
+corvus_ske_strip,bench_power_from_ns,2869.27
+corvus_ske_strip,bench_power_to_ns,4163.19
+corvus_ske_strip,bench_search_cycles,4470
+corvus_ske_strip,cell_area_um2,3043.81
+corvus_ske_strip,core_area_um2,65494.5
+corvus_ske_strip,die_area_um2,65514.4
+corvus_ske_strip,energy_per_search_pj,402422
+corvus_ske_strip,excepted_endpoints,656
+corvus_ske_strip,exceptions,22
+corvus_ske_strip,hold_slack_ns,0.008384
+corvus_ske_strip,max_delays_ns,1.625
+corvus_ske_strip,period_ns,0.625
+corvus_ske_strip,power_mw,144.044
+corvus_ske_strip,setup_slack_ns,0.027491
+corvus_ske_strip,synth_cells,12267
+corvus_ske_strip,timed_endpoints,15802
+corvus_ske_strip,wire_length_um,254395
+corvus_ske_strip-678,bench_power_from_ns,3104.22
+corvus_ske_strip-678,bench_power_to_ns,4505.65
+corvus_ske_strip-678,bench_search_cycles,4470
+corvus_ske_strip-678,cell_area_um2,3043.81
+corvus_ske_strip-678,core_area_um2,65494.5
+corvus_ske_strip-678,die_area_um2,65514.4
+corvus_ske_strip-678,energy_per_search_pj,403226
+corvus_ske_strip-678,excepted_endpoints,656
+corvus_ske_strip-678,exceptions,22
+corvus_ske_strip-678,hold_slack_ns,0.008384
+corvus_ske_strip-678,max_delays_ns,1.678
+corvus_ske_strip-678,period_ns,0.678
+corvus_ske_strip-678,power_mw,133.049
+corvus_ske_strip-678,setup_slack_ns,0.080491
+corvus_ske_strip-678,synth_cells,12267
+corvus_ske_strip-678,timed_endpoints,15802
+corvus_ske_strip-678,wire_length_um,254395
 ske_tile,bench_power_from_ns,2869.27
 ske_tile,bench_power_to_ns,4163.19
 ske_tile,bench_search_cycles,4470
