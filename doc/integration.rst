@@ -76,7 +76,7 @@ strip, ``corvus_ske_strip``, is the module ``corvus_ske`` with release
      - +27.5 ps
    * - block power and energy per search at 625 ps
      - 142.95 mW, 399,379 pJ
-     - 144.04 mW, 402,420 pJ
+     - 144.04 mW, 402,422 pJ
 
 Both have the same ports, protocols, registers, latency (4 cycles), search
 time (4,470 cycles), constraint files and port budgets, and the same tile

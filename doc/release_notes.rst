@@ -8,6 +8,93 @@ and its figures against the release before it, each with its run record.
 The rules of the RTL freeze, which every release has kept to, follow the
 releases.
 
+Release 1.9
+-----------
+
+Release 1.9 is the strip derivative, ``corvus_ske_strip``: release 1.8's
+function and tile, byte for byte, in a new top laid out as one row of eight
+tiles, 660.96 x 99.12 um, for a chip that has room only for a strip about
+100 um tall. Ports, clocks, modes, constraint files of both grades, budgets
+and targets are the 2:1 top's. The 2:1 top stays release 1.8 and is signed
+off again with it, and its layouts keep their checksums. The RTL gains
+``ROW_HALVES`` (macro ``SKE_ROW_HALVES``, default 0), which feeds tiles 0
+to 3 from the spine's west quarter and 4 to 7 from the east one; with the
+default the 2:1 top synthesizes to the same netlist file. ``make signoff``
+signs off release 1.8 (tile and 2:1 top) and the strip at both grades in
+one command, the grades side by side.
+
+In a clean clone of 11c4b66 beside the lock, ``make signoff
+SIGNOFF_FLAGS=--record`` built release 1.6 from 0c0b4ff, the release 1.8
+change and the strip, and signed off all three at both grades with every
+own check in 68 minutes. In the same clone moved to
+@RELEASE_COMMIT@, ``make signoff SIGNOFF_FLAGS=--release`` passed them all
+again, record check included (@RELEASE_COUNTS@).
+
+The strip against the 2:1 top of release 1.8, from the record run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2:1 at 625 ps
+     - strip at 625 ps
+     - 2:1 at 678 ps
+     - strip at 678 ps
+   * - setup at SS, tile and top
+     - +17.5, +31.9 ps
+     - +17.5, +27.5 ps
+     - +70.5, +84.9 ps
+     - +70.5, +80.5 ps
+   * - hold, tile and top
+     - +8.0, +9.5 ps
+     - +8.0, +8.4 ps
+     - +8.0, +9.5 ps
+     - +8.0, +8.4 ps
+   * - flat setup and hold
+     - +14.4, +8.3 ps
+     - +14.4, +8.1 ps
+     - +67.4, +8.3 ps
+     - +67.4, +8.1 ps
+   * - block power, energy per search
+     - 142.95 mW, 399,379 pJ
+     - 144.04 mW, 402,422 pJ
+     - 132.04 mW, 400,178 pJ
+     - 133.05 mW, 403,226 pJ
+   * - summed static drop at 1.25 times peak
+     - 1.628%
+     - 1.475%
+     - 1.504%
+     - 1.362%
+   * - clock insertion at TT, skew across
+     - 255 to 298 ps, 43.2 ps
+     - 303 to 362 ps, 58.5 ps
+     - same tree
+     - same tree
+   * - die
+     - 336.48 x 168.24 um
+     - 660.96 x 99.12 um
+     - same
+     - same
+   * - free spares at the top
+     - 600 at 19.12 um
+     - 730 at 19.04 um
+     - same
+     - same
+
+Run record Release 1.9 gives the floorplan, its distances, the placement
+trials, the clock tree, the bumps and what is not covered.
+
+Also in this release:
+
+* The patched bench gives ``valid_mode`` a run of its own, and two runs
+  were shortened (502 us of simulation in place of 715 us). ``make
+  eco-frozen-front`` shows that the frozen front fails the new run
+  (RV-24).
+* The 1.8 hand-off's top timing views are written again with the changed
+  tile's views and compared with the released ones (RV-25).
+* The bump generator takes the grid's origin (DR-28), and the floorplan
+  check has a level for the strip (DR-29, DR-32).
+
 Release 1.8
 -----------
 

@@ -624,3 +624,48 @@ counts tap cells too, and at the top has the tiles' area taken off.
      - 0
      - 0
      - 2,913.3
+   * - :doc:`021_release_1_9`
+     - strip top
+     - trial 5 at 1b60e8d, placement (flow, ideal clock, 625 ps)
+     - +33.9
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`021_release_1_9`
+     - strip top
+     - trial 5 at 1b60e8d, sign-off slack only, repairs to 15 ps (625 ps; +68.0 at 678 ps)
+     - +15.0
+     - 0
+     - +9.0
+     - 0
+     - n/a
+     - n/a
+   * - :doc:`021_release_1_9`
+     - tile
+     - release 1.8 record sign-off again at 11c4b66 with the changed bench (625 ps; +70.5 at 678 ps)
+     - +17.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 3,360.4
+   * - :doc:`021_release_1_9`
+     - top
+     - release 1.8 record sign-off again at 11c4b66 with the changed bench (625 ps; +84.9 at 678 ps)
+     - +31.9
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 2,913.3
+   * - :doc:`021_release_1_9`
+     - strip top
+     - release 1.9 record sign-off at 11c4b66, repairs to 25 ps (625 ps; +80.5 at 678 ps)
+     - +27.5
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 3,043.8
