@@ -27,8 +27,8 @@ In a clean clone of 11c4b66 beside the lock, ``make signoff
 SIGNOFF_FLAGS=--record`` built release 1.6 from 0c0b4ff, the release 1.8
 change and the strip, and signed off all three at both grades with every
 own check in 68 minutes. In the same clone moved to
-@RELEASE_COMMIT@, ``make signoff SIGNOFF_FLAGS=--release`` passed them all
-again, record check included (@RELEASE_COUNTS@).
+ee383dc, ``make signoff SIGNOFF_FLAGS=--release`` passed them all
+again, record check included (tile 29, 2:1 top 30 and strip 30 passed at each grade) in 64 minutes.
 
 The strip against the 2:1 top of release 1.8, from the record run:
 

@@ -325,6 +325,21 @@ The strip spends 1.1 mW more than the 2:1 top on the workload at 625 ps
 drop is lower, since each rail has 13 bumps over a die less than 100 um
 tall.
 
+Release run
+-----------
+
+We committed the record rows, the strip's drop maps, picture and layout
+digests (ee383dc), moved the same clone to that commit and ran ``make
+signoff SIGNOFF_FLAGS=--release`` in 64 minutes. Every layout came out the
+same, and every own check passed with the record run's figures::
+
+    SIGNOFF PASS ske_tile-1.8: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS corvus_ske-1.8: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS corvus_ske_strip: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS ske_tile-1.8-678: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS corvus_ske-1.8-678: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS corvus_ske_strip-678: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Attempts
 --------
 

@@ -669,3 +669,12 @@ counts tap cells too, and at the top has the tiles' area taken off.
      - 0
      - 0
      - 3,043.8
+   * - :doc:`021_release_1_9`
+     - strip top
+     - release 1.9 release sign-off of both grades at ee383dc, same clone (625 ps; +80.5 at 678 ps)
+     - +27.5
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 3,043.8
