@@ -340,6 +340,10 @@ same, and every own check passed with the record run's figures::
     SIGNOFF PASS corvus_ske-1.8-678: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     SIGNOFF PASS corvus_ske_strip-678: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
+CI from a clean checkout of 09b2670 with an empty HOME passed 45 of 45
+steps in 26 minutes, among them the strip's flow to its final stage with
+its DEF and GDS held to the record run's digests.
+
 Attempts
 --------
 
