@@ -1,0 +1,52 @@
+#!/bin/bash
+# usage: checks/reset_phase.sh [RTL_DIR]
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+rtl_dir=$(realpath -e "${1:-$root/rtl}" 2>/dev/null) || { echo "FAIL reset_phase: no RTL folder ${1:-rtl}"; exit 1; }
+work=${CHECKS_WORK:-$root/build/checks}/reset_phase
+stdcell=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+expected_cases=20
+mkdir -p "$work"
+
+# FILE LIST
+sources=("$rtl_dir"/*.sv)
+if [ ! -f "${sources[0]}" ] || [ ! -f "$rtl_dir/corvus_ske.sv" ]; then
+  echo "FAIL reset_phase: no corvus_ske.sv in $rtl_dir"
+  exit 1
+fi
+for model in asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_INVBUF_RVT_TT_201020.v; do
+  [ -f "$stdcell/$model" ] || { echo "FAIL reset_phase: no cell model $stdcell/$model"; exit 1; }
+done
+{
+  printf '%s\n' "${sources[@]}"
+  echo "$stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+  echo "$stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
+  echo "$root/checks/asap7_icg_l.v"
+  echo "$root/tb/ske_tb_pkg.sv"
+  echo "$root/checks/reset_phase_tb.sv"
+} > "$work/files.f"
+
+# RUN
+rm -f "$work/sim.log"
+timeout "${CHECKS_TIMEOUT:-300}" make -s -C "$root" -f tools/sim.mk rtl-sim SIM_FILES="$work/files.f" SIM_TOP=reset_phase_tb \
+  SIM_LOG="$work/sim.log"
+status=$?
+
+# VERDICT
+summary=$(grep -E '^reset_phase_tb: [0-9]+ cases, [0-9]+ changes between edges, [0-9]+ bad answers$' "$work/sim.log" 2>/dev/null | tail -1)
+if [ -z "$summary" ]; then
+  echo "FAIL reset_phase: the simulation ended without a summary (exit $status, log $work/sim.log)"
+  tail -5 "$work/sim.log" 2>/dev/null
+  exit 1
+fi
+read -r cases changes bad_answers < <(echo "$summary" | sed -E 's/^reset_phase_tb//; s/[^0-9]+/ /g')
+figure="$cases of $expected_cases cases, $changes changes between edges, $bad_answers bad answers"
+latency=$(grep -E '^reset_phase_tb: longest response ' "$work/sim.log" | tail -1 | sed -E 's/^reset_phase_tb: //')
+[ -n "$latency" ] && figure+="; $latency"
+if [ "$status" -ne 0 ] || [ "$cases" -ne "$expected_cases" ] || [ "$changes" -ne 0 ] || [ "$bad_answers" -ne 0 ]; then
+  echo "FAIL reset_phase: $figure (simulator exit $status)"
+  grep -m 3 -E '^reset_phase_tb: at ' "$work/sim.log"
+  exit 1
+fi
+echo "PASS reset_phase: $figure"
