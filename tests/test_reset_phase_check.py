@@ -1,0 +1,108 @@
+import os
+import pathlib
+import re
+import shutil
+import subprocess
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+SIMULATOR_TIMEOUT = 300
+GOOD_SUMMARY = "reset_phase_tb: 20 cases, 0 changes between edges, 0 bad answers"
+LATENCY = "reset_phase_tb: longest response 21 of 64 ring cycles, 101 read path changes with a new request"
+
+
+def run_check(rtl, work, environment=None):
+    environment = dict(os.environ, CHECKS_WORK=str(work), **(environment or {}))
+    result = subprocess.run(["checks/reset_phase.sh", str(rtl)], cwd=ROOT, env=environment,
+                            capture_output=True, text=True, timeout=SIMULATOR_TIMEOUT)
+    verdicts = [line for line in result.stdout.splitlines() if line.startswith(("PASS ", "FAIL "))]
+    assert len(verdicts) == 1, result.stdout + result.stderr
+    return result.returncode, verdicts[0]
+
+
+# STAND-IN SIMULATOR
+# tools/sim.mk takes the simulator command from SIMULATOR, so a script that
+# prints a given log judges the runner's parsing without a simulation.
+def run_with_log(tmp_path, lines, exit_status=0):
+    log = tmp_path / "canned.log"
+    log.write_text("".join(line + "\n" for line in lines))
+    script = tmp_path / "canned_simulator"
+    script.write_text(f"#!/bin/sh\ncat '{log}'\nexit {exit_status}\n")
+    script.chmod(0o755)
+    return run_check(ROOT / "rtl", tmp_path / "work", {"SIMULATOR": str(script)})
+
+
+def test_good_summary_passes(tmp_path):
+    status, verdict = run_with_log(tmp_path, [LATENCY, GOOD_SUMMARY])
+    assert status == 0 and verdict.startswith("PASS reset_phase: 20 of 20 cases, 0 changes"), verdict
+    assert "longest response 21 of 64 ring cycles" in verdict, verdict
+
+
+def test_missing_summary_fails(tmp_path):
+    status, verdict = run_with_log(tmp_path, [LATENCY, "reset_phase_tb: stopped after 200 us"])
+    assert status == 1 and verdict.startswith("FAIL") and "without a summary" in verdict, verdict
+
+
+def test_changes_between_edges_fail(tmp_path):
+    summary = GOOD_SUMMARY.replace("0 changes", "40 changes")
+    status, verdict = run_with_log(tmp_path, [summary])
+    assert status == 1 and verdict.startswith("FAIL") and "40 changes between edges" in verdict, verdict
+
+
+def test_bad_answers_fail(tmp_path):
+    summary = GOOD_SUMMARY.replace("0 bad answers", "2 bad answers")
+    status, verdict = run_with_log(tmp_path, [summary])
+    assert status == 1 and verdict.startswith("FAIL") and "2 bad answers" in verdict, verdict
+
+
+def test_missing_cases_fail(tmp_path):
+    status, verdict = run_with_log(tmp_path, [GOOD_SUMMARY.replace("20 cases", "19 cases")])
+    assert status == 1 and verdict.startswith("FAIL") and "19 of 20 cases" in verdict, verdict
+
+
+def test_simulator_error_fails(tmp_path):
+    status, verdict = run_with_log(tmp_path, [GOOD_SUMMARY], exit_status=1)
+    assert status == 1 and verdict.startswith("FAIL") and "simulator exit 0" not in verdict, verdict
+
+
+def test_missing_rtl_fails(tmp_path):
+    status, verdict = run_check(tmp_path / "missing", tmp_path)
+    assert status == 1 and verdict.startswith("FAIL"), verdict
+
+
+# SIMULATION
+def patched_rtl(tmp_path, name, pattern, replacement):
+    rtl = tmp_path / "rtl"
+    shutil.copytree(ROOT / "rtl", rtl)
+    source = rtl / name
+    text = source.read_text()
+    patched, count = re.subn(pattern, replacement, text)
+    assert count == 1, pattern
+    source.write_text(patched)
+    return rtl
+
+
+def count(verdict, what):
+    found = re.search(rf"(\d+) {what}", verdict)
+    assert found, verdict
+    return int(found.group(1))
+
+
+def test_repository_rtl_runs_every_case(tmp_path):
+    status, verdict = run_check(ROOT / "rtl", tmp_path)
+    assert "20 of 20 cases" in verdict and "0 bad answers" in verdict, verdict
+    assert (status == 0) == (count(verdict, "changes between edges") == 0), verdict
+
+
+def test_bridge_on_reset_pin_fails(tmp_path):
+    # The pin changes at every phase of the cases, and it is released at a
+    # falling edge of clk.
+    rtl = patched_rtl(tmp_path, "corvus_ske.sv", r"(\.core_rst_n\s*\()\w+(\))", r"\1rst_n\2")
+    status, verdict = run_check(rtl, tmp_path)
+    assert status == 1 and verdict.startswith("FAIL") and count(verdict, "changes between edges") > 0, verdict
+
+
+def test_read_data_in_reset_fails(tmp_path):
+    # Only the reads under a core reset are answered with status 1.
+    rtl = patched_rtl(tmp_path, "ske_ring_bridge.sv", r"answer_data   <= 32'd0;", "answer_data   <= 32'd1;")
+    status, verdict = run_check(rtl, tmp_path)
+    assert status == 1 and verdict.startswith("FAIL") and "5 bad answers" in verdict, verdict
