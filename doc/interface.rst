@@ -186,7 +186,8 @@ beat is taken at a rising edge of ``clk`` where ``smp_valid`` and
 * A taken beat with ``smp_first`` inside an open window starts the window
   again, and the beats before it are discarded.
 * A window that reaches 8,192 beats without ``smp_last`` is closed by its
-  8,192nd beat, and STATUS.TRUNCATED is set.
+  8,192nd beat, and STATUS.TRUNCATED is set. A taken beat with
+  ``smp_first`` starts the window again even as its 8,192nd beat.
 * Beats while ``smp_ready`` is low are ignored.
 
 A taken beat reaches the first register of every tile exactly 4 cycles after
@@ -221,7 +222,8 @@ high. Multi-byte fields are sent most significant byte first.
      - response
    * - 0
      - command: bit 0 write, bit 7 zero
-     - command: bit 0 as requested, bit 7 one, bits 5:4 status
+     - command: bit 0 as requested, bit 7 one, bits 5:4 status, other bits
+       zero
    * - 1
      - hop count
      - zero
@@ -230,13 +232,17 @@ high. Multi-byte fields are sent most significant byte first.
      - register address
    * - 3 to 6
      - write data (any value for a read)
-     - read data, or the data written
+     - read data, or the data written as sent
 
 A node forwards a response unchanged. It forwards a request whose hop count
 is not zero with the count lowered by one, and takes a request whose count is
 zero. Forwarded bytes leave ``ring_out`` two cycles after they enter
 ``ring_in``. A frame whose valid bit falls before the seventh byte is
-discarded by the node it addresses.
+discarded by the node it addresses. A fragment of one byte, which carries no
+hop count, is forwarded.
+
+The response's first byte is on ``ring_out`` 8 cycles of ``ring_clk`` after
+the request's last byte was on ``ring_in``.
 
 The ring carries one request at a time. The master sends the next request
 only after the response to the previous one has returned, or 256 cycles of
@@ -255,6 +261,9 @@ last byte of its response, is dropped.
      - the core is in reset, nothing was done, read data is zero
    * - 2
      - unknown address or a write to a read-only register, nothing was done
+
+A read answered with status 1 or 2 carries zero data, and a write carries its
+data as sent, whatever the status.
 
 Registers
 ^^^^^^^^^
@@ -286,10 +295,11 @@ takes a copy of every setting when a search starts.
      - STATUS
      - RO
      - 0
-     - [0] BUSY, [1] WORD_WAITING, [2] FIT_FLAG of the last search,
+     - [0] BUSY: a search runs, from its start until its skew word is
+       produced, [1] WORD_WAITING, [2] FIT_FLAG of the last search,
        [3] TRUNCATED (sticky until reset), [4] STALLED (sticky until
        reset: a word was held back by ``skw_ready``), [31:16] searches
-       completed
+       completed, counted when the skew word is produced
    * - 0x03
      - COARSE_START
      - RW
@@ -319,7 +329,8 @@ takes a copy of every setting when a search starts.
      - COARSE_RESULT
      - RO
      - 0
-     - [15:0] coarse winner's delay, [31:24] coarse winner
+     - [15:0] coarse winner's delay, [31:24] coarse winner, written when
+       the coarse pass's scores are in
    * - 0x09
      - HYP_ENABLE_HIGH
      - RW

@@ -203,17 +203,38 @@ the corrector advances Q by 0.25 sample.
 Accuracy
 ^^^^^^^^
 
-The reference model's skew sweep places every skew word within 1/32 sample of
-the true skew from -0.9 to +0.9 sample, for 16-QAM at two samples per symbol
-with root-raised-cosine shaping of roll-off 0.35 or more, 15 dB SNR and windows
-of 4,096 samples, at N = 24, 32 and 40. Two conditions fall outside that
-bound and are listed as open:
+The reference model's skew sweep measures each skew word against the true
+skew under these conditions:
 
-* At roll-off 0.25 the noise alone takes the error past 1/32 sample, for an
-  ideal floating-point estimator too.
-* With both lanes sampled a quarter of a sample away from the symbol instants
-  the estimate is biased by about -0.034 sample, because the lag-one tone is
-  about 6% weaker than the square-law tone.
+* 16-QAM at two samples per symbol with root-raised-cosine shaping.
+* Noise at 15 dB SNR over the sampled band, per sample, which is 18 dB
+  Es/N0.
+* Windows of 4,096 samples, scaled to a peak of 127.
+* True skews from -0.9 to +0.9 sample in steps of 0.05, with 10 windows at
+  each, so 370 windows for each N.
+
+With roll-off 0.5 every skew word lies within 1/32 sample of the true skew at
+N = 24, 32 and 40. In three conditions some windows fall outside that bound,
+and these are listed as open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - windows beyond 1/32 sample at each N
+     - cause
+   * - roll-off 0.35
+     - 1 of 370
+     - noise. The rms error is about 0.009 sample and the worst window is
+       up to 0.037 sample off.
+   * - roll-off 0.25
+     - 4 to 12 of 370
+     - noise, for an ideal floating-point estimator too
+   * - both lanes sampled a quarter of a sample away from the symbol
+       instants, roll-off 0.5
+     - about 230 to 240 of 370
+     - a bias of about -0.034 sample, because the lag-one tone is about 6%
+       weaker than the square-law tone
 
 Throughput
 ^^^^^^^^^^
@@ -264,7 +285,10 @@ running maximum) stay closed in reset.
    * - ``ring_rst_n`` alone
      - 4 cycles of ``ring_clk``
      - clears the ring node and the ring half of the bridge, then the core
-       half through a synchronizer into ``clk``. The search goes on.
+       half through a synchronizer into ``clk``. The search goes on. The
+       node takes a frame whose first byte is on ``ring_in`` at the second
+       rising edge of ``ring_clk`` after ``ring_rst_n`` rises, or later. An
+       earlier frame is ignored.
    * - both
      - both lengths
      - both of the above
@@ -273,10 +297,11 @@ The core reset reaches the tiles down the same registered spine as the
 stream, so every tile leaves reset in the same cycle. Because the reset is
 asserted asynchronously and the outputs leave registers, ``smp_ready`` and
 ``skw_valid`` are low from the first rising edge of ``clk`` after ``rst_n``
-falls. A ring request that is
-outstanding when the ring reset is asserted is performed completely or not at
-all, because the core performs a request in a single cycle. Its response is
-lost, so software reads back or repeats it.
+falls, and ``ring_out_valid`` is low from the first rising edge of
+``ring_clk`` after ``ring_rst_n`` falls until the node leaves reset. A ring
+request that is outstanding when the ring reset is asserted is performed
+completely or not at all, because the core performs a request in a single
+cycle. Its response is lost, so software reads back or repeats it.
 
 Scan and clock gating
 ---------------------
