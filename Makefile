@@ -24,6 +24,7 @@ include flow/ske_tile/rules.mk
 -include checks/checks.mk
 include flow/eco/eco.mk
 include flow/corvus_ske_strip/rules.mk
+include flow/corvus_ske_block/rules.mk
 
 help:
 	@echo "tile: make tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract tile-equiv tile-signoff"
@@ -31,11 +32,15 @@ help:
 	@echo "both: make flat-timing clock-tree ir-maps spares handoff signoff"
 	@echo "1.8:  make eco-source eco-synth tile-metal-eco eco-handoff eco-signoff-grade eco-checks eco-leaf-timing eco-layouts eco-function eco-top-views eco-frozen-front"
 	@echo "1.9:  make strip-synth strip-floorplan strip-place strip-cts strip-route strip-eco strip-final strip-abstract strip-bumps"
-	@echo "      strip-signoff strip-signoff-grade strip-checks strip-period-table strip-layout strip-function strip-handoff signoff"
+	@echo "      strip-signoff strip-signoff-grade strip-checks strip-period-table strip-layout strip-function strip-handoff"
+	@echo "1.10: make tops-source tops-rtl-checks block-synth block-floorplan block-place block-cts block-route block-eco block-final"
+	@echo "      block-abstract block-signoff block-signoff-grade block-checks block-layout block-function block-handoff"
+	@echo "      tile-eco-checks signoff"
 
 # HAND-OFF
-# Release 1.7 in build/handoff, and the changed design of release 1.8 in
-# build/handoff/release_1_8 (flow/eco/signoff.mk).
+# Release 1.7 in build/handoff, release 1.10's tile and 2:1 block in
+# build/handoff/release_1_10 (flow/corvus_ske_block/rules.mk) and its strip
+# in build/handoff/strip.
 # Each level's final database (in the router's schema) and DEF (the portable
 # form), GDS, LEF, Liberty, netlist, SPEF and SDC; the scripts and settings
 # that generate each level's power grid and the top's bumps; and the per-rail
@@ -74,7 +79,7 @@ handoff: tile-final tile-abstract top-final top-abstract spares
 	cp $(TILE_GRID_HANDOFF) $(HANDOFF_DIR)/ske_tile/grid/
 	cp $(TOP_GRID_HANDOFF) $(HANDOFF_DIR)/corvus_ske/grid/
 	cp $(IR_MAPS_HANDOFF) $(HANDOFF_DIR)/ir_maps/
-	$(MAKE) eco-handoff
+	$(MAKE) block-handoff
 	$(MAKE) strip-handoff
 
 # SPARE CELLS
@@ -103,12 +108,12 @@ spares: tile-final top-final
 # the specification's 28%.
 SLVT_SHARE_LIMIT = 18.7
 
-# The grades run side by side, each signing off release 1.8's tile and top
-# and then the strip, with its lines marked by its period. Every layout is
-# built before they start.
-SIGNOFF_LAYOUTS = eco-handoff strip-final strip-abstract \
-  $(foreach grade,$(GRADES),$(ECO_WORK)/grades/$(grade)/design.json $(ECO_WORK)/grades/$(grade)/ske_tile.json \
-  $(STRIP_DIR)/grades/$(grade)/design.json)
+# The grades run side by side, each signing off release 1.8's tile and then
+# release 1.10's 2:1 block and strip, with its lines marked by its period.
+# Every layout is built before they start.
+SIGNOFF_LAYOUTS = tile-metal-eco-abstract $(ECO_TILE_CONFIG) block-final block-abstract strip-final strip-abstract \
+  $(foreach grade,$(GRADES),$(ECO_WORK)/grades/$(grade)/ske_tile.json \
+  $(BLOCK_DIR)/grades/$(grade)/design.json $(STRIP_DIR)/grades/$(grade)/design.json)
 
 signoff:
 	$(MAKE) $(SIGNOFF_LAYOUTS)
@@ -116,11 +121,15 @@ signoff:
 	  { $(MAKE) --no-print-directory signoff-one-grade GRADE=$$grade SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' 2>&1 \
 	    | sed -u "s/^/$$grade ps: /"; } & pids="$$pids $$!"; \
 	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
-	$(MAKE) eco-checks
+	$(MAKE) tile-eco-checks
+	$(MAKE) tops-rtl-checks
+	$(MAKE) block-checks
 	$(MAKE) strip-checks
 
 signoff-one-grade:
-	$(MAKE) --no-print-directory eco-signoff-grade SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
+	$(MAKE) --no-print-directory eco-tile-signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
+	python3 checks/ir_map.py --full-scale 4.2 --pixel 0.25 $(ECO_TILE_RUN)/ir $(IR_MAP_DIR)/ir_ske_tile_1_8$(GRADE_MAP_SUFFIX)
+	$(MAKE) --no-print-directory block-signoff-grade SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
 	$(MAKE) --no-print-directory strip-signoff-grade SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
 
 # The frozen design's own whole runs, release 1.7 of both grades. make

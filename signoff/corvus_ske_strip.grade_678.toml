@@ -1,5 +1,5 @@
 # STRIP, 1.475 GHz grade
-# The design file is release 1.8's patched sources' with the core clock at
+# The design file is the tops' sources' with the core clock at
 # 0.678 ns and SKE_ROW_HALVES=1, written by make (flow/common/grade_design.py
 # --source --define). Modes and goals are release 1.8's of the grade.
 design = "build/corvus_ske_strip/grades/678/design.json"

@@ -70,9 +70,20 @@ def test_missing_rtl_fails(tmp_path):
 
 
 # SIMULATION
-def patched_rtl(tmp_path, name, pattern, replacement):
-    rtl = tmp_path / "rtl"
-    shutil.copytree(ROOT / "rtl", rtl)
+# The frozen RTL has the fault, and the tops' RTL is the frozen one with the
+# RTL hunks of release 1.8's patch and of the mend applied.
+CHANGES = ["eco/valid_mode.patch", "eco/reset_phase.patch"]
+
+
+def tops_rtl(tmp_path):
+    tree = tmp_path / "tops"
+    shutil.copytree(ROOT / "rtl", tree / "rtl")
+    subprocess.run(["git", "apply", "--include=rtl/*", *[str(ROOT / change) for change in CHANGES]],
+                   cwd=tree, check=True)
+    return tree / "rtl"
+
+
+def patched_rtl(rtl, name, pattern, replacement):
     source = rtl / name
     text = source.read_text()
     patched, count = re.subn(pattern, replacement, text)
@@ -87,22 +98,27 @@ def count(verdict, what):
     return int(found.group(1))
 
 
-def test_repository_rtl_runs_every_case(tmp_path):
+def test_frozen_rtl_fails(tmp_path):
     status, verdict = run_check(ROOT / "rtl", tmp_path)
-    assert "20 of 20 cases" in verdict and "0 bad answers" in verdict, verdict
-    assert (status == 0) == (count(verdict, "changes between edges") == 0), verdict
+    assert status == 1 and verdict.startswith("FAIL"), verdict
+    assert "20 of 20 cases" in verdict and count(verdict, "changes between edges") > 0, verdict
+
+
+def test_tops_rtl_passes(tmp_path):
+    status, verdict = run_check(tops_rtl(tmp_path), tmp_path)
+    assert status == 0 and verdict.startswith("PASS") and "20 of 20 cases" in verdict, verdict
 
 
 def test_bridge_on_reset_pin_fails(tmp_path):
     # The pin changes at every phase of the cases, and it is released at a
     # falling edge of clk.
-    rtl = patched_rtl(tmp_path, "corvus_ske.sv", r"(\.core_rst_n\s*\()\w+(\))", r"\1rst_n\2")
+    rtl = patched_rtl(tops_rtl(tmp_path), "corvus_ske.sv", r"(\.core_rst_n\s*\()\w+(\))", r"\1rst_n\2")
     status, verdict = run_check(rtl, tmp_path)
     assert status == 1 and verdict.startswith("FAIL") and count(verdict, "changes between edges") > 0, verdict
 
 
 def test_read_data_in_reset_fails(tmp_path):
     # Only the reads under a core reset are answered with status 1.
-    rtl = patched_rtl(tmp_path, "ske_ring_bridge.sv", r"answer_data   <= 32'd0;", "answer_data   <= 32'd1;")
+    rtl = patched_rtl(tops_rtl(tmp_path), "ske_ring_bridge.sv", r"answer_data   <= 32'd0;", "answer_data   <= 32'd1;")
     status, verdict = run_check(rtl, tmp_path)
     assert status == 1 and verdict.startswith("FAIL") and "5 bad answers" in verdict, verdict

@@ -76,6 +76,43 @@ $(ECO_WORK)/grades/%/ske_tile.json: $(ECO_SOURCE_DONE) flow/common/grade_design.
 
 .PHONY: eco-source eco-synth
 
+# RELEASE 1.10
+# Both tops of release 1.10 take the mend of the resets' phase, a patch
+# applied after release 1.8's to a copy of its own. The tile's sources are
+# the same in both copies, so release 1.8's tile serves both tops.
+RESET_CHANGE     = eco/reset_phase.patch
+TOPS_CHANGES     = $(ECO_CHANGE) $(RESET_CHANGE)
+TOPS_SOURCE      = $(ECO_WORK)/source_1_10
+TOPS_SOURCE_DONE = $(TOPS_SOURCE)/patched
+
+$(ECO_WORK)/source_1_10.sha: FORCE
+	$(call content_stamp,$@,$(TOPS_CHANGES) $(ECO_SOURCE_FILES),)
+
+$(TOPS_SOURCE_DONE): $(ECO_WORK)/source_1_10.sha
+	@rm -rf $(TOPS_SOURCE) && mkdir -p $(TOPS_SOURCE)
+	@tar -cf - $(ECO_SOURCE_FILES) | tar -xf - -C $(TOPS_SOURCE)
+	@for change in $(TOPS_CHANGES); do \
+	  patch -s -p1 -F0 --no-backup-if-mismatch -d $(TOPS_SOURCE) < $$change \
+	  || { echo "FAIL tops source: $$change does not apply after the ones before it"; exit 1; }; \
+	done
+	@echo "tops source: $(TOPS_CHANGES) applied in $(TOPS_SOURCE)"
+	@touch $@
+
+tops-source: $(TOPS_SOURCE_DONE)
+
+# The RTL checks on the tops' sources.
+tops-rtl-checks: $(TOPS_SOURCE_DONE)
+	checks/filter_taps.sh $(TOPS_SOURCE)/rtl 4
+	python3 -m pytest -q $(TOPS_SOURCE)/tests/test_model.py
+	checks/frozen_front.sh $(TOPS_SOURCE) $(ECO_FRONT)
+	checks/reset_x.sh $(TOPS_SOURCE)/rtl
+	checks/clock_gates.sh $(TOPS_SOURCE)/rtl
+	checks/accumulators.sh $(TOPS_SOURCE)/rtl
+	checks/score_slot.sh $(TOPS_SOURCE)/rtl
+	checks/reset_phase.sh $(TOPS_SOURCE)/rtl
+
+.PHONY: tops-source tops-rtl-checks
+
 # PATCH
 # $(call eco_patch,LEVEL,NEW_NETLIST[,MORE FLAGS])
 # A new register is stitched into the scan chain of its clock leaf. 16,384

@@ -64,3 +64,21 @@ tile-metal-eco-top-signoff: $(TOP_MERGE_CONFIG)
 	signoff run $(TOP_MERGE_CONFIG) --only $(TOP_MERGE_CHECKS) -j $(NUM_CORES) --out build/signoff/corvus_ske_tile_eco_merge
 
 .PHONY: tile-metal-eco-abstract tile-metal-eco-top-merge tile-metal-eco-top-signoff
+
+# CHECKS OF THE TILE ALONE
+# Release 1.8's tile serves both tops of release 1.10: its scan chains, its
+# free spares and its masks, which may differ from the release's in metal
+# and via layers only.
+.PHONY: tile-eco-scan-shift tile-eco-spares tile-eco-masks tile-eco-checks
+tile-eco-scan-shift:
+	checks/scan_shift.sh $(TILE_ECO_DIR)/ske_tile.v
+
+tile-eco-spares:
+	python3 checks/spares.py ske_tile $(TILE_ECO_DIR)/ske_tile.def 9.6 416 --lef $(LEF_FILES) \
+	  --list $(TILE_ECO_DIR)/ske_tile.spares.csv
+
+tile-eco-masks:
+	$(PYTHON_EXE) checks/gds_layers.py $(ECO_BASE_BUILD)/ske_tile/final/ske_tile.gds $(TILE_ECO_DIR)/ske_tile.gds \
+	  --allow $(ECO_METAL_LAYERS)
+
+tile-eco-checks: tile-eco-scan-shift tile-eco-spares tile-eco-masks
