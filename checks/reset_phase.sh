@@ -1,10 +1,15 @@
 #!/bin/bash
-# usage: checks/reset_phase.sh [RTL_DIR]
+# usage: checks/reset_phase.sh [RTL_DIR] [PERIOD_PS]
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 rtl_dir=$(realpath -e "${1:-$root/rtl}" 2>/dev/null) || { echo "FAIL reset_phase: no RTL folder ${1:-rtl}"; exit 1; }
-work=${CHECKS_WORK:-$root/build/checks}/reset_phase
+period=${2:-625}
+case "$period" in
+  625|678) ;;
+  *) echo "FAIL reset_phase: no speed grade with a clk period of $period ps (625 or 678)"; exit 1 ;;
+esac
+work=${CHECKS_WORK:-$root/build/checks}/reset_phase/$period
 stdcell=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 expected_cases=20
 mkdir -p "$work"
@@ -30,7 +35,7 @@ done
 # RUN
 rm -f "$work/sim.log"
 timeout "${CHECKS_TIMEOUT:-300}" make -s -C "$root" -f tools/sim.mk rtl-sim SIM_FILES="$work/files.f" SIM_TOP=reset_phase_tb \
-  SIM_LOG="$work/sim.log"
+  SIM_LOG="$work/sim.log" SIM_PLUSARGS="+clk_period_ps=$period"
 status=$?
 
 # VERDICT
@@ -41,7 +46,11 @@ if [ -z "$summary" ]; then
   exit 1
 fi
 read -r cases changes bad_answers < <(echo "$summary" | sed -E 's/^reset_phase_tb//; s/[^0-9]+/ /g')
-figure="$cases of $expected_cases cases, $changes changes between edges, $bad_answers bad answers"
+if ! grep -q -E "^reset_phase_tb: clk period $period ps," "$work/sim.log"; then
+  echo "FAIL reset_phase: the testbench did not run clk at $period ps (log $work/sim.log)"
+  exit 1
+fi
+figure="clk $period ps, $cases of $expected_cases cases, $changes changes between edges, $bad_answers bad answers"
 latency=$(grep -E '^reset_phase_tb: longest response ' "$work/sim.log" | tail -1 | sed -E 's/^reset_phase_tb: //')
 [ -n "$latency" ] && figure+="; $latency"
 if [ "$status" -ne 0 ] || [ "$cases" -ne "$expected_cases" ] || [ "$changes" -ne 0 ] || [ "$bad_answers" -ne 0 ]; then

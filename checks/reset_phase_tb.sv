@@ -5,9 +5,7 @@ module reset_phase_tb;
 
   import ske_tb_pkg::*;
 
-  localparam real CLK_PERIOD        = 625.0;
   localparam real RING_PERIOD       = 5000.0;
-  localparam real RING_OFFSET       = 1001.0;
   localparam int  RESET_CYCLES      = 8;
   localparam int  RING_RESET_CYCLES = 4;
   localparam int  RESPONSE_WAIT     = 64;     // ring cycles from the first request byte
@@ -21,38 +19,62 @@ module reset_phase_tb;
   typedef enum int {RING_WRITE, RING_READ, CORE_READ, CORE_WRITE} case_kind_t;
   localparam string CASE_NAMES [4] = '{"ring reset against a write", "ring reset against a read",
                                       "core reset against a read", "core reset against a write"};
+  localparam int    CASE_COUNT     = $size(CASE_NAMES) * $size(PHASES);
 
   // CLOCKS
   // The time of each rising edge of clk is noted before the edge itself, so
   // a change that the edge causes always finds it.
   logic    clk = 1'b0;
   logic    ring_clk = 1'b0;
+  realtime clk_period = 625.0;    // +clk_period_ps
+  realtime ring_shift = 0.0;
   realtime last_rise = -1.0;
   bit      started = 1'b0;
   longint  ring_cycle = 0;
 
   initial begin
+    int period_ps;
+    if ($value$plusargs("clk_period_ps=%d", period_ps))
+      clk_period = period_ps;
+    $display("reset_phase_tb: clk period %0.0f ps, ring_clk period %0.0f ps", clk_period, RING_PERIOD);
     forever begin
-      #(CLK_PERIOD / 2.0);
+      #(clk_period / 2.0);
       last_rise = $realtime;
       started = 1'b1;
       clk = 1'b1;
-      #(CLK_PERIOD / 2.0);
+      #(clk_period / 2.0);
       clk = 1'b0;
     end
   end
 
   initial begin
-    #(RING_OFFSET);
     forever begin
+      #(RING_PERIOD / 2.0);
+      if (ring_shift > 0.0) begin
+        #(ring_shift);
+        ring_shift = 0.0;
+      end
       ring_clk = 1'b1;
       #(RING_PERIOD / 2.0);
       ring_clk = 1'b0;
-      #(RING_PERIOD / 2.0);
     end
   end
 
   always @(posedge ring_clk) ring_cycle++;
+
+  // RING PHASE
+  // One low half of ring_clk is stretched so that its next rising edge falls
+  // phase after a rising edge of clk. Every phase that is set is an odd
+  // multiple of a 40th of the clk period. At 625 ps and at 678 ps such a
+  // phase never lands on an edge of clk, nor do the edges that drift from it
+  // by 254 ps a cycle at 678 ps, so from the first case on no ring edge
+  // shares a time step with an edge of clk.
+  task automatic set_ring_phase(input realtime phase);
+    realtime shift;
+    @(negedge ring_clk);
+    shift = clk_period / 2.0 + phase - ($realtime + RING_PERIOD / 2.0);
+    ring_shift = shift - clk_period * $floor(shift / clk_period);
+  endtask
 
   // DESIGN
   logic        rst_n = 1'b0;
@@ -296,7 +318,7 @@ module reset_phase_tb;
   // CASES
   int unsigned cases = 0;
 
-  task automatic run_case(input case_kind_t kind, input int percent);
+  task automatic run_case(input case_kind_t kind, input int percent, input realtime ring_phase);
     bit          write;
     logic [31:0] data;
     bit          got;
@@ -305,6 +327,7 @@ module reset_phase_tb;
     bit          done;
 
     case_name = $sformatf("%0s at %0d%%", CASE_NAMES[kind], percent);
+    set_ring_phase(ring_phase);
     restore();
 
     // known state
@@ -319,7 +342,7 @@ module reset_phase_tb;
     write = (kind == RING_WRITE || kind == CORE_WRITE);
     data = write ? WRITE_VALUE : 32'h0;
     strike_core = (kind == CORE_READ || kind == CORE_WRITE);
-    strike_delay = CLK_PERIOD * percent / 100.0;
+    strike_delay = clk_period * percent / 100.0;
     strike_armed = 1'b1;
     transfer(write, ADDR_COARSE_START, data, got, status, answer);
     if (strike_armed) begin
@@ -383,10 +406,16 @@ module reset_phase_tb;
 
   // RUN
   initial begin
+    int index;
+
+    set_ring_phase(0.5 * clk_period / CASE_COUNT);
     restore();
+    index = 0;
     for (int kind = RING_WRITE; kind <= CORE_WRITE; kind++)
-      foreach (PHASES[index])
-        run_case(case_kind_t'(kind), PHASES[index]);
+      foreach (PHASES[percent]) begin
+        run_case(case_kind_t'(kind), PHASES[percent], (index + 0.5) * clk_period / CASE_COUNT);
+        index++;
+      end
     @(posedge clk);
     @(negedge clk);
     judge_read_path();

@@ -4,15 +4,20 @@ import re
 import shutil
 import subprocess
 
+import pytest
+
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 SIMULATOR_TIMEOUT = 300
+PERIODS = [625, 678]
+CLOCKS = "reset_phase_tb: clk period 625 ps, ring_clk period 5000 ps"
 GOOD_SUMMARY = "reset_phase_tb: 20 cases, 0 changes between edges, 0 bad answers"
 LATENCY = "reset_phase_tb: longest response 21 of 64 ring cycles, 101 read path changes with a new request"
 
 
-def run_check(rtl, work, environment=None):
+def run_check(rtl, work, environment=None, period=None):
     environment = dict(os.environ, CHECKS_WORK=str(work), **(environment or {}))
-    result = subprocess.run(["checks/reset_phase.sh", str(rtl)], cwd=ROOT, env=environment,
+    arguments = [str(rtl)] + ([str(period)] if period else [])
+    result = subprocess.run(["checks/reset_phase.sh", *arguments], cwd=ROOT, env=environment,
                             capture_output=True, text=True, timeout=SIMULATOR_TIMEOUT)
     verdicts = [line for line in result.stdout.splitlines() if line.startswith(("PASS ", "FAIL "))]
     assert len(verdicts) == 1, result.stdout + result.stderr
@@ -22,46 +27,57 @@ def run_check(rtl, work, environment=None):
 # STAND-IN SIMULATOR
 # tools/sim.mk takes the simulator command from SIMULATOR, so a script that
 # prints a given log judges the runner's parsing without a simulation.
-def run_with_log(tmp_path, lines, exit_status=0):
+def run_with_log(tmp_path, lines, exit_status=0, period=None):
     log = tmp_path / "canned.log"
     log.write_text("".join(line + "\n" for line in lines))
     script = tmp_path / "canned_simulator"
     script.write_text(f"#!/bin/sh\ncat '{log}'\nexit {exit_status}\n")
     script.chmod(0o755)
-    return run_check(ROOT / "rtl", tmp_path / "work", {"SIMULATOR": str(script)})
+    return run_check(ROOT / "rtl", tmp_path / "work", {"SIMULATOR": str(script)}, period)
 
 
 def test_good_summary_passes(tmp_path):
-    status, verdict = run_with_log(tmp_path, [LATENCY, GOOD_SUMMARY])
-    assert status == 0 and verdict.startswith("PASS reset_phase: 20 of 20 cases, 0 changes"), verdict
+    status, verdict = run_with_log(tmp_path, [CLOCKS, LATENCY, GOOD_SUMMARY])
+    assert status == 0 and verdict.startswith("PASS reset_phase: clk 625 ps, 20 of 20 cases, 0 changes"), verdict
     assert "longest response 21 of 64 ring cycles" in verdict, verdict
 
 
 def test_missing_summary_fails(tmp_path):
-    status, verdict = run_with_log(tmp_path, [LATENCY, "reset_phase_tb: stopped after 200 us"])
+    status, verdict = run_with_log(tmp_path, [CLOCKS, LATENCY, "reset_phase_tb: stopped after 200 us"])
     assert status == 1 and verdict.startswith("FAIL") and "without a summary" in verdict, verdict
 
 
 def test_changes_between_edges_fail(tmp_path):
     summary = GOOD_SUMMARY.replace("0 changes", "40 changes")
-    status, verdict = run_with_log(tmp_path, [summary])
+    status, verdict = run_with_log(tmp_path, [CLOCKS, summary])
     assert status == 1 and verdict.startswith("FAIL") and "40 changes between edges" in verdict, verdict
 
 
 def test_bad_answers_fail(tmp_path):
     summary = GOOD_SUMMARY.replace("0 bad answers", "2 bad answers")
-    status, verdict = run_with_log(tmp_path, [summary])
+    status, verdict = run_with_log(tmp_path, [CLOCKS, summary])
     assert status == 1 and verdict.startswith("FAIL") and "2 bad answers" in verdict, verdict
 
 
 def test_missing_cases_fail(tmp_path):
-    status, verdict = run_with_log(tmp_path, [GOOD_SUMMARY.replace("20 cases", "19 cases")])
+    status, verdict = run_with_log(tmp_path, [CLOCKS, GOOD_SUMMARY.replace("20 cases", "19 cases")])
     assert status == 1 and verdict.startswith("FAIL") and "19 of 20 cases" in verdict, verdict
 
 
 def test_simulator_error_fails(tmp_path):
-    status, verdict = run_with_log(tmp_path, [GOOD_SUMMARY], exit_status=1)
+    status, verdict = run_with_log(tmp_path, [CLOCKS, GOOD_SUMMARY], exit_status=1)
     assert status == 1 and verdict.startswith("FAIL") and "simulator exit 0" not in verdict, verdict
+
+
+def test_period_not_taken_fails(tmp_path):
+    # A simulator that drops the plusarg runs clk at the testbench's default.
+    status, verdict = run_with_log(tmp_path, [CLOCKS, LATENCY, GOOD_SUMMARY], period=678)
+    assert status == 1 and verdict.startswith("FAIL") and "678 ps" in verdict, verdict
+
+
+def test_unknown_period_fails(tmp_path):
+    status, verdict = run_check(ROOT / "rtl", tmp_path, period=700)
+    assert status == 1 and verdict.startswith("FAIL") and "700 ps" in verdict, verdict
 
 
 def test_missing_rtl_fails(tmp_path):
@@ -98,15 +114,17 @@ def count(verdict, what):
     return int(found.group(1))
 
 
-def test_frozen_rtl_fails(tmp_path):
-    status, verdict = run_check(ROOT / "rtl", tmp_path)
-    assert status == 1 and verdict.startswith("FAIL"), verdict
+@pytest.mark.parametrize("period", PERIODS)
+def test_frozen_rtl_fails(tmp_path, period):
+    status, verdict = run_check(ROOT / "rtl", tmp_path, period=period)
+    assert status == 1 and verdict.startswith(f"FAIL reset_phase: clk {period} ps"), verdict
     assert "20 of 20 cases" in verdict and count(verdict, "changes between edges") > 0, verdict
 
 
-def test_tops_rtl_passes(tmp_path):
-    status, verdict = run_check(tops_rtl(tmp_path), tmp_path)
-    assert status == 0 and verdict.startswith("PASS") and "20 of 20 cases" in verdict, verdict
+@pytest.mark.parametrize("period", PERIODS)
+def test_tops_rtl_passes(tmp_path, period):
+    status, verdict = run_check(tops_rtl(tmp_path), tmp_path, period=period)
+    assert status == 0 and verdict.startswith(f"PASS reset_phase: clk {period} ps, 20 of 20 cases"), verdict
 
 
 def test_bridge_on_reset_pin_fails(tmp_path):
