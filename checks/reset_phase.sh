@@ -12,6 +12,7 @@ esac
 work=${CHECKS_WORK:-$root/build/checks}/reset_phase/$period
 stdcell=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 expected_cases=20
+response_cycles=8    # interface, Frames
 mkdir -p "$work"
 
 # FILE LIST
@@ -50,12 +51,23 @@ if ! grep -q -E "^reset_phase_tb: clk period $period ps," "$work/sim.log"; then
   echo "FAIL reset_phase: the testbench did not run clk at $period ps (log $work/sim.log)"
   exit 1
 fi
+timing=$(grep -E '^reset_phase_tb: response time [0-9]+ to [0-9]+ ring cycles over [0-9]+ requests in [0-9]+ of [0-9]+ phase bins$' \
+  "$work/sim.log" | tail -1)
+if [ -z "$timing" ]; then
+  echo "FAIL reset_phase: clk $period ps, no response time in the log (log $work/sim.log)"
+  exit 1
+fi
+read -r fastest slowest timed covered bins < <(echo "$timing" | sed -E 's/^reset_phase_tb//; s/[^0-9]+/ /g')
 figure="clk $period ps, $cases of $expected_cases cases, $changes changes between edges, $bad_answers bad answers"
+figure+=", response time $fastest to $slowest ring cycles ($response_cycles due) over $timed requests in $covered of $bins phase bins"
 latency=$(grep -E '^reset_phase_tb: longest response ' "$work/sim.log" | tail -1 | sed -E 's/^reset_phase_tb: //')
 [ -n "$latency" ] && figure+="; $latency"
-if [ "$status" -ne 0 ] || [ "$cases" -ne "$expected_cases" ] || [ "$changes" -ne 0 ] || [ "$bad_answers" -ne 0 ]; then
+if [ "$status" -ne 0 ] || [ "$cases" -ne "$expected_cases" ] || [ "$changes" -ne 0 ] || [ "$bad_answers" -ne 0 ] \
+   || [ "$timed" -eq 0 ] || [ "$fastest" -ne "$response_cycles" ] || [ "$slowest" -ne "$response_cycles" ] \
+   || [ "$covered" -ne "$bins" ]; then
   echo "FAIL reset_phase: $figure (simulator exit $status)"
   grep -m 3 -E '^reset_phase_tb: at ' "$work/sim.log"
+  grep -E '^reset_phase_tb: [0-9]+ ring cycles for ' "$work/sim.log"
   exit 1
 fi
 echo "PASS reset_phase: $figure"

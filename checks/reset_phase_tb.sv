@@ -11,6 +11,8 @@ module reset_phase_tb;
   localparam int  RESPONSE_WAIT     = 64;     // ring cycles from the first request byte
   localparam int  SHOWN             = 10;     // detail lines of each kind
   localparam int  PHASES [5]        = '{5, 25, 50, 75, 95};
+  localparam int  SWEEP_STEPS       = 32;     // ring phases of the response time sweep
+  localparam int  PHASE_BINS        = 16;
 
   localparam logic [31:0] WRITE_VALUE = 32'h0000A5A5;
   localparam logic [31:0] HELD_VALUE  = 32'h00005A5A;
@@ -65,16 +67,21 @@ module reset_phase_tb;
   // RING PHASE
   // One low half of ring_clk is stretched so that its next rising edge falls
   // phase after a rising edge of clk. Every phase that is set is an odd
-  // multiple of a 40th of the clk period. At 625 ps and at 678 ps such a
-  // phase never lands on an edge of clk, nor do the edges that drift from it
-  // by 254 ps a cycle at 678 ps, so from the first case on no ring edge
-  // shares a time step with an edge of clk.
+  // multiple of a 40th or a 64th of the clk period. At 625 ps and at 678 ps
+  // such a phase never lands on an edge of clk, nor do the edges that drift
+  // from it by 254 ps a cycle at 678 ps, so from the first case on no ring
+  // edge shares a time step with an edge of clk.
   task automatic set_ring_phase(input realtime phase);
     realtime shift;
     @(negedge ring_clk);
     shift = clk_period / 2.0 + phase - ($realtime + RING_PERIOD / 2.0);
     ring_shift = shift - clk_period * $floor(shift / clk_period);
   endtask
+
+  function automatic realtime clk_phase(input realtime moment);
+    realtime since = moment - clk_period / 2.0;
+    return since - clk_period * $floor(since / clk_period);
+  endfunction
 
   // DESIGN
   logic        rst_n = 1'b0;
@@ -167,9 +174,12 @@ module reset_phase_tb;
   logic [6:0][7:0] response_frame = '0;
   int              response_count = 0;
   bit              response_ready = 1'b0;
+  longint          response_cycle = 0;
 
   always @(negedge ring_clk) begin
     if (ring_out_valid === 1'b1) begin
+      if (response_count == 0)
+        response_cycle = ring_cycle;
       response_frame[response_count] = ring_out_data;
       response_count++;
       if (response_count == 7) begin
@@ -180,6 +190,31 @@ module reset_phase_tb;
       response_count = 0;
     end
   end
+
+  // RESPONSE TIME
+  // Both ends are taken at the falling edge of ring_clk before the rising
+  // edge at which the byte is on the port, so the difference of ring_cycle is
+  // the number of ring_clk cycles between those rising edges. The phase is
+  // that of the rising edge with the request's last byte, after an edge of
+  // clk, in bins of a sixteenth of the clk period.
+  int                     timed_requests [int];
+  logic [PHASE_BINS-1:0]  phase_map [int];
+
+  function automatic void note_response_time(input int cycles, input realtime phase);
+    if (!timed_requests.exists(cycles)) begin
+      timed_requests[cycles] = 0;
+      phase_map[cycles] = '0;
+    end
+    timed_requests[cycles]++;
+    phase_map[cycles][int'($floor(phase * PHASE_BINS / clk_period))] = 1'b1;
+  endfunction
+
+  function automatic string map_text(input logic [PHASE_BINS-1:0] map);
+    string text = "";
+    for (int bin = 0; bin < PHASE_BINS; bin++)
+      text = {text, map[bin] ? "#" : "."};
+    return text;
+  endfunction
 
   // RING TRANSFER
   int unsigned bad_answers = 0;
@@ -194,10 +229,14 @@ module reset_phase_tb;
 
   // Sends one request and waits RESPONSE_WAIT ring cycles at most for its
   // response. A response of the wrong form counts as bad and as missing.
+  // Only requests that no reset strikes are timed.
   task automatic transfer(input bit write, input logic [7:0] address, input logic [31:0] data,
-                          output bit got, output int status, output logic [31:0] read_data);
+                          output bit got, output int status, output logic [31:0] read_data,
+                          input bit timed = 1'b1);
     logic [6:0][7:0] frame;
     longint first;
+    longint last;
+    realtime phase;
 
     frame[0] = {7'd0, write};
     frame[1] = 8'd0;
@@ -218,6 +257,8 @@ module reset_phase_tb;
       if (index == 0)
         first = ring_cycle;
     end
+    last = ring_cycle;
+    phase = clk_phase($realtime + RING_PERIOD / 2.0);
     @(negedge ring_clk);
     ring_in_valid = 1'b0;
     ring_in_data = 8'h00;
@@ -239,6 +280,8 @@ module reset_phase_tb;
     got = 1'b1;
     if (ring_cycle - first > longest_latency)
       longest_latency = ring_cycle - first;
+    if (timed)
+      note_response_time(int'(response_cycle - last), phase);
   endtask
 
   // An access outside the strike must be answered with status 0.
@@ -344,7 +387,7 @@ module reset_phase_tb;
     strike_core = (kind == CORE_READ || kind == CORE_WRITE);
     strike_delay = clk_period * percent / 100.0;
     strike_armed = 1'b1;
-    transfer(write, ADDR_COARSE_START, data, got, status, answer);
+    transfer(write, ADDR_COARSE_START, data, got, status, answer, 1'b0);
     if (strike_armed) begin
       strike_armed = 1'b0;
       bad("the request never raised access");
@@ -404,9 +447,24 @@ module reset_phase_tb;
     cases++;
   endtask
 
+  // RESPONSE TIME SWEEP
+  // A write and a read of COARSE_STEP at each ring phase, without resets.
+  task automatic sweep_step(input int step);
+    logic [31:0] value;
+    case_name = $sformatf("sweep step %0d", step);
+    value = STEP_VALUE + step;
+    set_ring_phase((step + 0.5) * clk_period / SWEEP_STEPS);
+    expect_write(ADDR_COARSE_STEP, value, "COARSE_STEP");
+    expect_read(ADDR_COARSE_STEP, value, "COARSE_STEP");
+  endtask
+
   // RUN
   initial begin
     int index;
+    int fastest;
+    int slowest;
+    int timed;
+    logic [PHASE_BINS-1:0] coverage;
 
     set_ring_phase(0.5 * clk_period / CASE_COUNT);
     restore();
@@ -416,11 +474,31 @@ module reset_phase_tb;
         run_case(case_kind_t'(kind), PHASES[percent], (index + 0.5) * clk_period / CASE_COUNT);
         index++;
       end
+    for (int step = 0; step < SWEEP_STEPS; step++)
+      sweep_step(step);
     @(posedge clk);
     @(negedge clk);
     judge_read_path();
+
+    // summary
+    fastest = 0;
+    slowest = 0;
+    timed = 0;
+    coverage = '0;
+    foreach (timed_requests[cycles]) begin
+      $display("reset_phase_tb: %0d ring cycles for %0d requests, phase bins %0s", cycles, timed_requests[cycles],
+               map_text(phase_map[cycles]));
+      if (timed == 0 || cycles < fastest)
+        fastest = cycles;
+      if (timed == 0 || cycles > slowest)
+        slowest = cycles;
+      timed += timed_requests[cycles];
+      coverage |= phase_map[cycles];
+    end
     $display("reset_phase_tb: longest response %0d of %0d ring cycles, %0d read path changes with a new request",
              longest_latency, RESPONSE_WAIT, request_changes);
+    $display("reset_phase_tb: response time %0d to %0d ring cycles over %0d requests in %0d of %0d phase bins",
+             fastest, slowest, timed, $countones(coverage), PHASE_BINS);
     $display("reset_phase_tb: %0d cases, %0d changes between edges, %0d bad answers", cases, between_edges, bad_answers);
     $finish;
   end

@@ -12,6 +12,7 @@ PERIODS = [625, 678]
 CLOCKS = "reset_phase_tb: clk period 625 ps, ring_clk period 5000 ps"
 GOOD_SUMMARY = "reset_phase_tb: 20 cases, 0 changes between edges, 0 bad answers"
 LATENCY = "reset_phase_tb: longest response 21 of 64 ring cycles, 101 read path changes with a new request"
+TIMING = "reset_phase_tb: response time 8 to 8 ring cycles over 154 requests in 16 of 16 phase bins"
 
 
 def run_check(rtl, work, environment=None, period=None):
@@ -37,42 +38,61 @@ def run_with_log(tmp_path, lines, exit_status=0, period=None):
 
 
 def test_good_summary_passes(tmp_path):
-    status, verdict = run_with_log(tmp_path, [CLOCKS, LATENCY, GOOD_SUMMARY])
+    status, verdict = run_with_log(tmp_path, [CLOCKS, LATENCY, TIMING, GOOD_SUMMARY])
     assert status == 0 and verdict.startswith("PASS reset_phase: clk 625 ps, 20 of 20 cases, 0 changes"), verdict
     assert "longest response 21 of 64 ring cycles" in verdict, verdict
+    assert "response time 8 to 8 ring cycles (8 due) over 154 requests" in verdict, verdict
 
 
 def test_missing_summary_fails(tmp_path):
-    status, verdict = run_with_log(tmp_path, [CLOCKS, LATENCY, "reset_phase_tb: stopped after 200 us"])
+    status, verdict = run_with_log(tmp_path, [CLOCKS, LATENCY, TIMING, "reset_phase_tb: stopped after 200 us"])
     assert status == 1 and verdict.startswith("FAIL") and "without a summary" in verdict, verdict
 
 
 def test_changes_between_edges_fail(tmp_path):
     summary = GOOD_SUMMARY.replace("0 changes", "40 changes")
-    status, verdict = run_with_log(tmp_path, [CLOCKS, summary])
+    status, verdict = run_with_log(tmp_path, [CLOCKS, TIMING, summary])
     assert status == 1 and verdict.startswith("FAIL") and "40 changes between edges" in verdict, verdict
 
 
 def test_bad_answers_fail(tmp_path):
     summary = GOOD_SUMMARY.replace("0 bad answers", "2 bad answers")
-    status, verdict = run_with_log(tmp_path, [CLOCKS, summary])
+    status, verdict = run_with_log(tmp_path, [CLOCKS, TIMING, summary])
     assert status == 1 and verdict.startswith("FAIL") and "2 bad answers" in verdict, verdict
 
 
 def test_missing_cases_fail(tmp_path):
-    status, verdict = run_with_log(tmp_path, [CLOCKS, GOOD_SUMMARY.replace("20 cases", "19 cases")])
+    status, verdict = run_with_log(tmp_path, [CLOCKS, TIMING, GOOD_SUMMARY.replace("20 cases", "19 cases")])
     assert status == 1 and verdict.startswith("FAIL") and "19 of 20 cases" in verdict, verdict
 
 
 def test_simulator_error_fails(tmp_path):
-    status, verdict = run_with_log(tmp_path, [CLOCKS, GOOD_SUMMARY], exit_status=1)
+    status, verdict = run_with_log(tmp_path, [CLOCKS, TIMING, GOOD_SUMMARY], exit_status=1)
     assert status == 1 and verdict.startswith("FAIL") and "simulator exit 0" not in verdict, verdict
 
 
 def test_period_not_taken_fails(tmp_path):
     # A simulator that drops the plusarg runs clk at the testbench's default.
-    status, verdict = run_with_log(tmp_path, [CLOCKS, LATENCY, GOOD_SUMMARY], period=678)
+    status, verdict = run_with_log(tmp_path, [CLOCKS, LATENCY, TIMING, GOOD_SUMMARY], period=678)
     assert status == 1 and verdict.startswith("FAIL") and "678 ps" in verdict, verdict
+
+
+@pytest.mark.parametrize("times", ["8 to 9", "7 to 8", "9 to 9"])
+def test_other_response_time_fails(tmp_path, times):
+    timing = TIMING.replace("8 to 8", times)
+    status, verdict = run_with_log(tmp_path, [CLOCKS, LATENCY, timing, GOOD_SUMMARY])
+    assert status == 1 and verdict.startswith("FAIL") and f"response time {times} ring cycles" in verdict, verdict
+
+
+def test_missing_response_time_fails(tmp_path):
+    status, verdict = run_with_log(tmp_path, [CLOCKS, LATENCY, GOOD_SUMMARY])
+    assert status == 1 and verdict.startswith("FAIL") and "no response time" in verdict, verdict
+
+
+def test_missing_phase_bins_fail(tmp_path):
+    timing = TIMING.replace("16 of 16", "15 of 16")
+    status, verdict = run_with_log(tmp_path, [CLOCKS, LATENCY, timing, GOOD_SUMMARY])
+    assert status == 1 and verdict.startswith("FAIL") and "15 of 16 phase bins" in verdict, verdict
 
 
 def test_unknown_period_fails(tmp_path):
@@ -125,6 +145,24 @@ def test_frozen_rtl_fails(tmp_path, period):
 def test_tops_rtl_passes(tmp_path, period):
     status, verdict = run_check(tops_rtl(tmp_path), tmp_path, period=period)
     assert status == 0 and verdict.startswith(f"PASS reset_phase: clk {period} ps, 20 of 20 cases"), verdict
+    assert "response time 8 to 8 ring cycles" in verdict and "16 of 16 phase bins" in verdict, verdict
+
+
+def test_late_acknowledge_fails_at_678(tmp_path):
+    # Three more settling cycles raise the acknowledge 7 clk cycles after the
+    # first edge of clk that sees the request. At 625 ps that is still before
+    # the next edge of ring_clk, and at 678 ps it is after it whenever that
+    # first edge comes more than 254 ps after the request.
+    rtl = tops_rtl(tmp_path)
+    for pattern, replacement in [(r"logic \[1:0\] settle;", "logic [4:0] settle;"),
+                                 (r"\{settle\[0\], perform\}", "{settle[3:0], perform}"),
+                                 (r"if \(settle\[1\]\)", "if (settle[4])"),
+                                 (r"settle\[1\] &&", "settle[4] &&")]:
+        patched_rtl(rtl, "ske_ring_bridge.sv", pattern, replacement)
+    status, verdict = run_check(rtl, tmp_path, period=625)
+    assert status == 0 and "response time 8 to 8 ring cycles" in verdict, verdict
+    status, verdict = run_check(rtl, tmp_path, period=678)
+    assert status == 1 and verdict.startswith("FAIL") and "response time 8 to 9 ring cycles" in verdict, verdict
 
 
 def test_bridge_on_reset_pin_fails(tmp_path):
