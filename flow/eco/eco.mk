@@ -109,7 +109,8 @@ tops-rtl-checks: $(TOPS_SOURCE_DONE)
 	checks/clock_gates.sh $(TOPS_SOURCE)/rtl
 	checks/accumulators.sh $(TOPS_SOURCE)/rtl
 	checks/score_slot.sh $(TOPS_SOURCE)/rtl
-	checks/reset_phase.sh $(TOPS_SOURCE)/rtl
+	checks/reset_phase.sh $(TOPS_SOURCE)/rtl 625
+	checks/reset_phase.sh $(TOPS_SOURCE)/rtl 678
 
 .PHONY: tops-source tops-rtl-checks
 
