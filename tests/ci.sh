@@ -66,14 +66,22 @@ if [ "$TOP_STAGE" = final ]; then
   step handoff_views make handoff
   step metal_eco_unchanged make top-metal-eco-unchanged
   step release_1_6_layouts bash -c "grep -v '^#' flow/eco/release.md5 | md5sum -c -"
-  step release_1_8_layouts make eco-layouts
-  step release_1_8_function make eco-function
-  step release_1_8_spares make eco-spares
-  step release_1_8_masks make eco-masks
-  step release_1_8_scan_shift make eco-scan-shift
-  step release_1_8_model make eco-model-tests
-  step release_1_8_filter_taps make eco-filter-taps
-  step release_1_8_frozen_front make eco-frozen-front
+  step release_1_8_tile_function make eco-function
+  step release_1_8_tile_spares make tile-eco-spares
+  step release_1_8_tile_masks make tile-eco-masks
+  step release_1_8_tile_scan_shift make tile-eco-scan-shift
+  step tops_rtl_checks make tops-rtl-checks
+  step block_flow make block-final
+  step block_layout make block-layout
+  step block_floorplan make block-floorplan-check
+  step block_function make block-function
+  step block_early signoff_run build/ci/signoff_block_early signoff/corvus_ske_block.toml --early build/corvus_ske_block/place/3_place.def
+  step block_equivalence make block-equiv
+  step block_scan_shift make block-scan-shift
+  step block_spares make block-spares
+  step block_vt_share python3 checks/vt_share.py build/ske_tile/metal_eco/ske_tile.v build/corvus_ske_block/final/corvus_ske.v 18.7
+  step block_latency python3 checks/latency.py build/corvus_ske_block/final/corvus_ske.v build/ske_tile/metal_eco/ske_tile.v
+  step block_reset_paths make block-reset-paths
   step strip_flow make strip-final
   step strip_layout make strip-layout
   step strip_floorplan make strip-check
@@ -84,6 +92,9 @@ if [ "$TOP_STAGE" = final ]; then
   step strip_spares make strip-spares
   step strip_vt_share python3 checks/vt_share.py build/ske_tile/metal_eco/ske_tile.v build/corvus_ske_strip/final/corvus_ske.v 18.7
   step strip_latency python3 checks/latency.py build/corvus_ske_strip/final/corvus_ske.v build/ske_tile/metal_eco/ske_tile.v
+  step strip_reset_paths make strip-reset-paths
+  step frozen_top_fails_reset_paths bash -c 'out=$(python3 checks/reset_paths.py build/corvus_ske/final/corvus_ske.v); status=$?;
+    echo "$out"; [ $status -eq 1 ] && echo "$out" | grep -q "^FAIL reset_paths: [0-9]* registers take a reset"'
 else
   step flow_results python3 flow/check_results.py --top-not-routed
 fi

@@ -37,7 +37,7 @@ BLOCK_FINAL   = $(BLOCK_DIR)/final
 BLOCK_NETLIST = $(BLOCK_FINAL)/corvus_ske.v
 
 .PHONY: block-signoff block-signoff-grade block-checks block-equiv block-scan-shift block-spares block-floorplan-check \
-  block-layout block-digests block-function block-handoff
+  block-reset-paths block-layout block-digests block-function block-handoff
 block-signoff: block-final $(BLOCK_DESIGNS)
 	$(BLOCK_FLOW) signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' GRADE=$(GRADE)
 
@@ -70,7 +70,10 @@ block-equiv: block-final
 	@echo "equivalence of the 2:1 block's final netlist with the tops' RTL"
 	$(call equiv_run,$(BLOCK_DIR)/equiv,corvus_ske,$(BLOCK_RTL),$(BLOCK_NETLIST),scan_out,scan_en:0,ske_tile,clk ring_clk,dont_care)
 
-block-checks: block-scan-shift block-spares block-floorplan-check block-equiv
+block-reset-paths:
+	python3 checks/reset_paths.py $(BLOCK_NETLIST)
+
+block-checks: block-scan-shift block-spares block-floorplan-check block-equiv block-reset-paths
 
 # LANDING CHECK
 # CI builds the block to its final stage and holds its DEF and GDS, and

@@ -75,7 +75,7 @@ STRIP_RUN     = build/signoff/$(STRIP_NAME)$(GRADE_TAG)
 STRIP_FINAL   = $(STRIP_DIR)/final
 STRIP_NETLIST = $(STRIP_FINAL)/corvus_ske.v
 
-.PHONY: strip-signoff strip-signoff-grade strip-checks strip-equiv strip-scan-shift strip-spares strip-ir-maps strip-layout \
+.PHONY: strip-signoff strip-signoff-grade strip-checks strip-equiv strip-scan-shift strip-spares strip-reset-paths strip-ir-maps strip-layout \
   strip-digests strip-function strip-script
 strip-signoff: strip-final $(STRIP_DESIGNS)
 	$(STRIP_FLOW) signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' GRADE=$(GRADE)
@@ -114,7 +114,10 @@ strip-equiv: strip-final
 	@echo "equivalence of the strip's final netlist with the tops' RTL, $(STRIP_DEFINES)"
 	$(call equiv_run,$(STRIP_DIR)/equiv,corvus_ske,$(STRIP_RTL),$(STRIP_NETLIST),scan_out,scan_en:0,ske_tile,clk ring_clk,dont_care)
 
-strip-checks: strip-scan-shift strip-spares strip-check strip-equiv strip-sample-arrival
+strip-reset-paths:
+	python3 checks/reset_paths.py $(STRIP_NETLIST)
+
+strip-checks: strip-scan-shift strip-spares strip-check strip-equiv strip-sample-arrival strip-reset-paths
 
 # LANDING CHECK
 # CI builds the strip to its final stage and holds the DEF to the record
