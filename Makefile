@@ -79,6 +79,7 @@ handoff: tile-final tile-abstract top-final top-abstract spares
 	cp $(TILE_GRID_HANDOFF) $(HANDOFF_DIR)/ske_tile/grid/
 	cp $(TOP_GRID_HANDOFF) $(HANDOFF_DIR)/corvus_ske/grid/
 	cp $(IR_MAPS_HANDOFF) $(HANDOFF_DIR)/ir_maps/
+	$(MAKE) tile-metal-eco
 	$(MAKE) block-handoff
 	$(MAKE) strip-handoff
 
@@ -111,7 +112,7 @@ SLVT_SHARE_LIMIT = 18.7
 # The grades run side by side, each signing off release 1.8's tile and then
 # release 1.10's 2:1 block and strip, with its lines marked by its period.
 # Every layout is built before they start.
-SIGNOFF_LAYOUTS = tile-metal-eco-abstract $(ECO_TILE_CONFIG) block-final block-abstract strip-final strip-abstract \
+SIGNOFF_LAYOUTS = tile-metal-eco tile-metal-eco-abstract $(ECO_TILE_CONFIG) block-final block-abstract strip-final strip-abstract \
   $(foreach grade,$(GRADES),$(ECO_WORK)/grades/$(grade)/ske_tile.json \
   $(BLOCK_DIR)/grades/$(grade)/design.json $(STRIP_DIR)/grades/$(grade)/design.json)
 
