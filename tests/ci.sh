@@ -82,6 +82,7 @@ if [ "$TOP_STAGE" = final ]; then
   step block_vt_share python3 checks/vt_share.py build/ske_tile/metal_eco/ske_tile.v build/corvus_ske_block/final/corvus_ske.v 18.7
   step block_latency python3 checks/latency.py build/corvus_ske_block/final/corvus_ske.v build/ske_tile/metal_eco/ske_tile.v
   step block_reset_paths make block-reset-paths
+  step block_pin_places make block-pin-places
   step strip_flow make strip-final
   step strip_layout make strip-layout
   step strip_floorplan make strip-check
@@ -93,6 +94,7 @@ if [ "$TOP_STAGE" = final ]; then
   step strip_vt_share python3 checks/vt_share.py build/ske_tile/metal_eco/ske_tile.v build/corvus_ske_strip/final/corvus_ske.v 18.7
   step strip_latency python3 checks/latency.py build/corvus_ske_strip/final/corvus_ske.v build/ske_tile/metal_eco/ske_tile.v
   step strip_reset_paths make strip-reset-paths
+  step strip_pin_places make strip-pin-places
   step frozen_top_fails_reset_paths bash -c 'out=$(python3 checks/reset_paths.py build/corvus_ske/final/corvus_ske.v); status=$?;
     echo "$out"; [ $status -eq 1 ] && echo "$out" | grep -q "^FAIL reset_paths: [0-9]* registers take a reset"'
 else

@@ -36,7 +36,9 @@ $(SYNTH_OUT): $(SYNTH_DIR)/inputs.sha
 # FLOORPLAN
 FLOORPLAN_DIR = $(TOP_DIR)/floorplan
 FLOORPLAN_OUT = $(FLOORPLAN_DIR)/2_floorplan.odb
-FLOORPLAN_SCRIPTS = $(call top_script,floorplan.tcl) $(call top_script,pdn.tcl) $(COMMON_SCRIPTS)
+# A variant names any further file that its floorplan script reads.
+FLOORPLAN_INPUTS ?=
+FLOORPLAN_SCRIPTS = $(call top_script,floorplan.tcl) $(call top_script,pdn.tcl) $(COMMON_SCRIPTS) $(FLOORPLAN_INPUTS)
 
 floorplan: $(FLOORPLAN_OUT)
 

@@ -1,7 +1,7 @@
 # 2:1 BLOCK
 # Release 1.10's 2:1 top: the module corvus_ske laid out again with the 2:1
-# top's floorplan, regions and scripts (flow/corvus_ske) around release 1.8's
-# tile, from the tops' sources (build/eco/source_1_10), in
+# top's floorplan, regions and scripts (flow/corvus_ske) and the released
+# top's pin places around release 1.8's tile, from the tops' sources (build/eco/source_1_10), in
 # build/corvus_ske_block. It is signed off as corvus_ske-1.10 against the
 # locked limits of corvus_ske. Nothing here changes the frozen top's stages
 # or stamps.
@@ -11,8 +11,13 @@ BLOCK_RTL      = $(addprefix $(TOPS_SOURCE)/,$(sort $(wildcard rtl/*.sv)))
 BLOCK_SETTINGS = flow/corvus_ske_block/settings.mk
 include $(BLOCK_SETTINGS)
 
-BLOCK_FLOW = $(TOP_FLOW) TOP_NAME=$(BLOCK_NAME) TILE_ABSTRACT=$(TILE_ECO_ABSTRACT) TILE_GDS=$(TILE_ECO_DIR)/ske_tile.gds \
-  VERILOG_FILES='$(BLOCK_RTL)' NUM_CORES=$(BLOCK_CORES)
+# The floorplan puts every signal pin where the released 2:1 top has it
+# (flow/corvus_ske_block/pins.tcl, written by flow/common/pin_places.py).
+BLOCK_PIN_PLACES = flow/corvus_ske_block/pins.tcl
+
+BLOCK_FLOW = $(TOP_FLOW) TOP_NAME=$(BLOCK_NAME) TOP_VARIANT=flow/corvus_ske_block \
+  TILE_ABSTRACT=$(TILE_ECO_ABSTRACT) TILE_GDS=$(TILE_ECO_DIR)/ske_tile.gds VERILOG_FILES='$(BLOCK_RTL)' \
+  PIN_PLACES=$(BLOCK_PIN_PLACES) FLOORPLAN_INPUTS='flow/corvus_ske/floorplan.tcl $(BLOCK_PIN_PLACES)' NUM_CORES=$(BLOCK_CORES)
 
 # Every stage reads release 1.8's tile views and the tops' sources.
 BLOCK_INPUTS = $(TOPS_SOURCE_DONE) $(TILE_ECO_ABSTRACT)/ske_tile.lef
@@ -37,7 +42,7 @@ BLOCK_FINAL   = $(BLOCK_DIR)/final
 BLOCK_NETLIST = $(BLOCK_FINAL)/corvus_ske.v
 
 .PHONY: block-signoff block-signoff-grade block-checks block-equiv block-scan-shift block-spares block-floorplan-check \
-  block-reset-paths block-layout block-digests block-function block-handoff
+  block-reset-paths block-pin-places block-layout block-digests block-function block-handoff
 block-signoff: block-final $(BLOCK_DESIGNS)
 	$(BLOCK_FLOW) signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' GRADE=$(GRADE)
 
@@ -73,7 +78,10 @@ block-equiv: block-final
 block-reset-paths:
 	python3 checks/reset_paths.py $(BLOCK_NETLIST)
 
-block-checks: block-scan-shift block-spares block-floorplan-check block-equiv block-reset-paths
+block-pin-places:
+	python3 flow/common/pin_places.py $(BLOCK_FINAL)/corvus_ske.def --check $(BLOCK_PIN_PLACES)
+
+block-checks: block-scan-shift block-spares block-floorplan-check block-equiv block-reset-paths block-pin-places
 
 # LANDING CHECK
 # CI builds the block to its final stage and holds its DEF and GDS, and

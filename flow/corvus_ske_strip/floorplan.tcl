@@ -108,6 +108,10 @@ set exclusions [strap_exclusions $::env(IO_PLACER_V) 0.1]
 puts "pins: [expr {[llength $exclusions] / 2}] stretches of the south and north edges under $::env(IO_PLACER_V) straps closed"
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) {*}$exclusions
 
+# Since release 1.10 every signal pin then moves to its place in release
+# 1.9's strip, so that the strip drops into a chip laid out for it.
+source $::env(PIN_PLACES)
+
 # SPARE CELLS
 # The 2:1's mix on a fixed pattern: vertical lines on the centres of the
 # west and east margins and of the seven channels; on the band's centre line

@@ -16,10 +16,14 @@ STRIP_RTL           = $(addprefix $(TOPS_SOURCE)/,$(sort $(wildcard rtl/*.sv)))
 STRIP_SETTINGS      = flow/corvus_ske_strip/settings.mk
 include $(STRIP_SETTINGS)
 
+# Pin places of release 1.9's strip (written by flow/common/pin_places.py).
+STRIP_PIN_PLACES = flow/corvus_ske_strip/pins.tcl
+
 STRIP_FLOW = $(TOP_FLOW) TOP_NAME=$(STRIP_NAME) TOP_VARIANT=flow/corvus_ske_strip \
   TILE_ABSTRACT=$(STRIP_TILE_ABSTRACT) TILE_GDS=$(STRIP_TILE_GDS) VERILOG_FILES='$(STRIP_RTL)' \
   SYNTH_PARAMETERS='$(STRIP_PARAMETERS)' RING_PIN_X=$(STRIP_RING_PIN_X) BUMP_ORIGIN='$(STRIP_BUMP_ORIGIN)' \
-  NUM_CORES=$(STRIP_CORES) SETUP_SLACK_MARGIN=$(STRIP_SETUP_MARGIN) FLOORPLAN_CHECK_LEVEL=strip
+  NUM_CORES=$(STRIP_CORES) SETUP_SLACK_MARGIN=$(STRIP_SETUP_MARGIN) FLOORPLAN_CHECK_LEVEL=strip \
+  PIN_PLACES=$(STRIP_PIN_PLACES) FLOORPLAN_INPUTS=$(STRIP_PIN_PLACES)
 
 # Every stage reads release 1.8's tile views and the tops' sources.
 STRIP_INPUTS = $(TOPS_SOURCE_DONE) $(STRIP_TILE_ABSTRACT)/ske_tile.lef
@@ -75,7 +79,7 @@ STRIP_RUN     = build/signoff/$(STRIP_NAME)$(GRADE_TAG)
 STRIP_FINAL   = $(STRIP_DIR)/final
 STRIP_NETLIST = $(STRIP_FINAL)/corvus_ske.v
 
-.PHONY: strip-signoff strip-signoff-grade strip-checks strip-equiv strip-scan-shift strip-spares strip-reset-paths strip-ir-maps strip-layout \
+.PHONY: strip-signoff strip-signoff-grade strip-checks strip-equiv strip-scan-shift strip-spares strip-reset-paths strip-pin-places strip-ir-maps strip-layout \
   strip-digests strip-function strip-script
 strip-signoff: strip-final $(STRIP_DESIGNS)
 	$(STRIP_FLOW) signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' GRADE=$(GRADE)
@@ -117,7 +121,10 @@ strip-equiv: strip-final
 strip-reset-paths:
 	python3 checks/reset_paths.py $(STRIP_NETLIST)
 
-strip-checks: strip-scan-shift strip-spares strip-check strip-equiv strip-sample-arrival strip-reset-paths
+strip-pin-places:
+	python3 flow/common/pin_places.py $(STRIP_FINAL)/corvus_ske.def --check $(STRIP_PIN_PLACES)
+
+strip-checks: strip-scan-shift strip-spares strip-check strip-equiv strip-sample-arrival strip-reset-paths strip-pin-places
 
 # LANDING CHECK
 # CI builds the strip to its final stage and holds the DEF to the record
