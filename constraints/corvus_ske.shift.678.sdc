@@ -85,8 +85,8 @@ set_false_path -hold -from [get_clocks clk] -to $acknowledge_sync
 set request_word [get_cells {u_ring_bridge.request_write* u_ring_bridge.request_address* u_ring_bridge.request_data*}]
 set_max_delay -ignore_clock_latency 1000 -from $request_word -to [get_clocks clk]
 set_false_path -hold -from $request_word -to [get_clocks clk]
-# The answer word is launched with the acknowledge and held until the
-# request falls. The ring takes it on its third edge after the acknowledge,
+# The answer word is launched no later than the acknowledge and held until
+# the request falls. The ring takes it on its third edge after the acknowledge,
 # so one functional core period bounds its settling with margin.
 set answer_word [get_cells {u_ring_bridge.answer_status* u_ring_bridge.answer_data*}]
 set_max_delay -ignore_clock_latency $crossing_bound -from $answer_word -to [get_clocks ring_clk]
