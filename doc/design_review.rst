@@ -1069,3 +1069,48 @@ bounds and the energy headroom held.
      - The floorplan check: every tile's straps at 2.700 and 3.916 um plus
        multiples of 10.8 um from its west edge, with the tile drop run's
        feed points on them. The tile drop run is unchanged.
+
+Release 1.10
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RV-26
+     - A ring write of COARSE_START with 0x0000A5A5 over 0xC004, with
+       ``ring_rst_n`` falling inside the cycle that performs it: the
+       bridge's ``access``, the write enable of the 89 setting flops that
+       the ring reset leaves as they are, fell between edges of ``clk``,
+       inside the setup window of the writing edge when the pin fell late
+       in the cycle, because ``perform`` took the reset synchronizer's
+       output, which falls with the pin. The answer
+       registers took ``core_rst_n`` as their select in the same way, so a
+       core reset at the edge of a read could give status 0 with mixed
+       data. The gates of the coefficient generator, the divider and the
+       gain store opened on the same net in front of registers without a
+       reset. A zero-delay simulation samples the pins only at edges, so
+       the bench's reset sweep passed.
+     - high
+     - The bridge's core half and those three gates take copies of the
+       resets two flops after the synchronizers, which change only at
+       edges of ``clk``. The bridge settles each answer two cycles, turns
+       it to status 1 with zero data when the core reset was asserted at
+       the performing edge, and raises the acknowledge only then
+       (Specification, Resets). Both tops are laid out again with the
+       change.
+     - ``checks/reset_phase.sh`` at 625 and 678 ps: 20 cases of a reset
+       pin falling 5 to 95% into the performing cycle, with every change
+       of ``access`` and of the core half's inputs at an edge of ``clk``,
+       every answer whole or status 1 with zero data and every response 8
+       ring cycles; the frozen RTL fails with 40 changes between edges.
+       ``checks/reset_paths.py`` on every top netlist: no register that a
+       reset leaves uncleared takes its data or its gate's enable through
+       logic from a synchronizer's output; the frozen top fails with 952
+       registers. Both tops signed off at both grades (run record Release
+       1.10).

@@ -215,7 +215,8 @@ skew under these conditions:
 
 With roll-off 0.5 every skew word lies within 1/32 sample of the true skew at
 N = 24, 32 and 40. In three conditions some windows fall outside that bound,
-and these are listed as open:
+and these are listed as open (run record Reference model skew sweep, Roll-off
+and phase at every size):
 
 .. list-table::
    :header-rows: 1

@@ -951,3 +951,53 @@ Own checks of the strip, each seen to fail once:
        timing, clock tree, summed drop
      - ``strip-scan-shift``, ``strip-spares``, ``strip-signoff-grade``
      - the 2:1's checks, which were seen to fail before
+
+Release 1.10
+------------
+
+Both tops of release 1.10 are built from the tops' sources: release 1.8's
+patched sources with ``eco/reset_phase.patch`` applied after it
+(``make tops-source``, ``build/eco/source_1_10``). The bench, the model and
+the cases are release 1.8's. Sign-off runs the bench, coverage, mutants and
+gate simulation of both tops' netlists at both grades (run record Release
+1.10), and the tile stays release 1.8's.
+
+The zero-delay bench samples a reset pin only at edges of ``clk``, so it
+cannot see a register whose enable or select follows the pin between edges.
+Two own checks cover that, each seen to fail on the frozen RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - make target
+     - frozen design
+     - tops of release 1.10
+   * - reset phase: a reset pin falls 5 to 95% into the cycle that performs
+       a ring read or write, 20 cases at each grade. Every change of
+       ``access`` and of the bridge core half's inputs must come at an edge
+       of ``clk``, every answer must be whole or status 1 with zero data,
+       and every normal response must take 8 ring cycles
+     - ``tops-rtl-checks`` (``checks/reset_phase.sh``)
+     - fails at both grades, 40 changes between edges
+     - passes at both grades, 154 responses of 8 ring cycles over 16
+       phase bins
+   * - reset paths: no register that a reset leaves uncleared takes its
+       data, or its clock gate's enable, through logic from a reset
+       synchronizer's output
+     - ``block-reset-paths``, ``strip-reset-paths``
+       (``checks/reset_paths.py``)
+     - fails on the released top's netlist, 952 registers (the answer
+       registers, 89 setting flops and 829 flops behind three gates)
+     - passes on both tops' final netlists, 1,567 flops and 41 gates
+       reached, all cleared
+
+The unit tests of both checks fail them on edited copies: the bridge on
+the raw ``rst_n`` pin, a nonzero datum in a status 1 answer, a settle
+three cycles longer (9 ring cycles at 678 ps), and synthetic netlists with
+a reset into an enable or a gate.
+
+The tops' RTL checks (``make tops-rtl-checks``) run the earlier own RTL
+checks on the tops' sources as well: reset from X, clock gates (48 of 48
+gates open in reset, judged from the fourth edge), accumulators, filter
+taps, score slot, the model's tests and the frozen front.

@@ -218,3 +218,60 @@ Two limits are not met by the table:
   the table. The lag-one term B carries a tone about 6% weaker than the square-law
   term A at roll-off 0.5, so sqrt(a^2 + b^2) depends on the tone's phase. The bias
   is zero at offsets of 0 and 0.5 sample and largest at 0.25.
+
+Roll-off and phase at every size
+--------------------------------
+
+The run above at roll-off 0.35 had 185 windows at N = 32 alone. We ran the
+whole sweep (``python3 model/sweep.py --jobs 3``, 10 windows at each of 37
+skews, 370 windows for each N) with one setting changed, on release 1.8's
+model (the tops' sources of release 1.10, ``build/eco/source_1_10/model``)
+and on the frozen model of ``model/`` at commit af4751e. Each run took
+about 15 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - release 1.8's model, worst error at N = 40, 32, 24
+     - beyond 1/32
+     - frozen model, worst error at N = 40, 32, 24
+     - beyond 1/32
+   * - roll-off 0.5 (the default)
+     - 0.0175, 0.0190, 0.0240
+     - 0, 0, 0
+     - 0.0269, 0.0229, 0.0240
+     - 0, 0, 0
+   * - roll-off 0.35
+     - 0.0313, 0.0367, 0.0346
+     - 1, 1, 1
+     - 0.0339, 0.0365, 0.0348
+     - 1, 1, 1
+   * - roll-off 0.35, N = 40 with 40 windows a skew (1,480)
+     - 0.0318
+     - 2
+     - 0.0339
+     - 3
+   * - roll-off 0.25
+     - 0.0459, 0.0523, 0.0449
+     - 5, 10, 11
+     - 0.0464, 0.0521, 0.0453
+     - 4, 12, 10
+   * - both lanes a quarter sample from the symbol instants (``--timing 0.25``)
+     - 0.0548, 0.0525, 0.0526
+     - 231, 240, 232
+     - 0.0557, 0.0532, 0.0532
+     - 235, 242, 231
+
+The rms error at roll-off 0.35 is 0.0087 to 0.0099 sample, so about one
+window in 370 passes 1/32 from noise alone. The bound of 1/32 holds for
+every window at roll-off 0.5 only, and the specification's accuracy section
+states it so, with the other conditions listed as open.
+
+Output of the release 1.8 model at roll-off 0.35::
+
+    1110 windows of 2048 beats, roll-off 0.35, SNR 15.0 dB, timing 0.0, 13.4 s on 3 processes
+    N 40 FINE_STEP   768: worst 0.0313 rms 0.0091 mean -0.0001 sample, 1 beyond 1/32, 0 fit flags
+    N 32 FINE_STEP   768: worst 0.0367 rms 0.0087 mean +0.0002 sample, 1 beyond 1/32, 0 fit flags
+    N 24 FINE_STEP   768: worst 0.0346 rms 0.0098 mean +0.0001 sample, 1 beyond 1/32, 0 fit flags
+    FAIL
