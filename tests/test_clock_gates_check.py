@@ -88,3 +88,32 @@ def test_high_gate_open_on_every_small_term(tmp_path):
     status, verdict = run_check(rtl, tmp_path)
     assert status == 1 and verdict.startswith("FAIL") and "high 40 of 80 gates at their reference" in verdict, verdict
     assert "high 80 of 80 gates in bounds" in verdict and "0 faults" in verdict, verdict
+
+
+# TOPS OF RELEASE 1.10
+# The frozen RTL with the RTL hunks of release 1.8's patch and of the reset
+# phase mend applied, as the tops are built.
+def tops_rtl(folder):
+    shutil.copytree(ROOT / "rtl", folder / "rtl")
+    changes = [str(ROOT / change) for change in ("eco/valid_mode.patch", "eco/reset_phase.patch")]
+    subprocess.run(["git", "apply", "--include=rtl/*", *changes], cwd=folder, check=True)
+    return folder / "rtl"
+
+
+def test_tops_rtl_passes(tmp_path):
+    status, verdict = run_check(tops_rtl(tmp_path / "tops"), tmp_path)
+    assert status == 0 and verdict.startswith("PASS") and "divider 1 of 1" in verdict, verdict
+
+
+def test_divider_gate_reset_term_stuck(tmp_path):
+    # Sign-off's mutant 15 of release 1.10: the divider gate's reset term held
+    # asserted, which the bench cannot see, since the datapath holds its
+    # value while the gate passes idle edges.
+    rtl = tops_rtl(tmp_path / "tops")
+    source = rtl / "ske_divider.sv"
+    text = source.read_text()
+    patched = text.replace("start || running || done || !gate_rst_n;", "start || running || done || !1'b0;", 1)
+    assert patched != text
+    source.write_text(patched)
+    status, verdict = run_check(rtl, tmp_path)
+    assert status == 1 and verdict.startswith("FAIL") and "divider 0 of 1" in verdict, verdict
