@@ -16,6 +16,40 @@ corvus_ske,setup_slack_ns,0.031871
 corvus_ske,synth_cells,12397
 corvus_ske,timed_endpoints,15802
 corvus_ske,wire_length_um,213405
+corvus_ske-1.10,bench_power_from_ns,2869.27
+corvus_ske-1.10,bench_power_to_ns,4163.19
+corvus_ske-1.10,bench_search_cycles,4470
+corvus_ske-1.10,cell_area_um2,2981.57
+corvus_ske-1.10,core_area_um2,56598.3
+corvus_ske-1.10,die_area_um2,56609.4
+corvus_ske-1.10,energy_per_search_pj,399353
+corvus_ske-1.10,excepted_endpoints,656
+corvus_ske-1.10,exceptions,22
+corvus_ske-1.10,hold_slack_ns,0.009599
+corvus_ske-1.10,max_delays_ns,1.625
+corvus_ske-1.10,period_ns,0.625
+corvus_ske-1.10,power_mw,142.945
+corvus_ske-1.10,setup_slack_ns,0.025562
+corvus_ske-1.10,synth_cells,12313
+corvus_ske-1.10,timed_endpoints,15826
+corvus_ske-1.10,wire_length_um,217356
+corvus_ske-1.10-678,bench_power_from_ns,3104.22
+corvus_ske-1.10-678,bench_power_to_ns,4505.65
+corvus_ske-1.10-678,bench_search_cycles,4470
+corvus_ske-1.10-678,cell_area_um2,2981.57
+corvus_ske-1.10-678,core_area_um2,56598.3
+corvus_ske-1.10-678,die_area_um2,56609.4
+corvus_ske-1.10-678,energy_per_search_pj,400159
+corvus_ske-1.10-678,excepted_endpoints,656
+corvus_ske-1.10-678,exceptions,22
+corvus_ske-1.10-678,hold_slack_ns,0.009599
+corvus_ske-1.10-678,max_delays_ns,1.678
+corvus_ske-1.10-678,period_ns,0.678
+corvus_ske-1.10-678,power_mw,132.037
+corvus_ske-1.10-678,setup_slack_ns,0.078562
+corvus_ske-1.10-678,synth_cells,12313
+corvus_ske-1.10-678,timed_endpoints,15826
+corvus_ske-1.10-678,wire_length_um,217356
 corvus_ske-1.8,bench_power_from_ns,2869.27
 corvus_ske-1.8,bench_power_to_ns,4163.19
 corvus_ske-1.8,bench_search_cycles,4470
@@ -70,37 +104,37 @@ corvus_ske-678,wire_length_um,213405
 corvus_ske_strip,bench_power_from_ns,2869.27
 corvus_ske_strip,bench_power_to_ns,4163.19
 corvus_ske_strip,bench_search_cycles,4470
-corvus_ske_strip,cell_area_um2,3043.81
+corvus_ske_strip,cell_area_um2,3067.17
 corvus_ske_strip,core_area_um2,65494.5
 corvus_ske_strip,die_area_um2,65514.4
-corvus_ske_strip,energy_per_search_pj,402422
+corvus_ske_strip,energy_per_search_pj,402509
 corvus_ske_strip,excepted_endpoints,656
 corvus_ske_strip,exceptions,22
-corvus_ske_strip,hold_slack_ns,0.008384
+corvus_ske_strip,hold_slack_ns,0.004359
 corvus_ske_strip,max_delays_ns,1.625
 corvus_ske_strip,period_ns,0.625
-corvus_ske_strip,power_mw,144.044
-corvus_ske_strip,setup_slack_ns,0.027491
-corvus_ske_strip,synth_cells,12267
-corvus_ske_strip,timed_endpoints,15802
-corvus_ske_strip,wire_length_um,254395
+corvus_ske_strip,power_mw,144.075
+corvus_ske_strip,setup_slack_ns,0.026085
+corvus_ske_strip,synth_cells,12462
+corvus_ske_strip,timed_endpoints,15826
+corvus_ske_strip,wire_length_um,255749
 corvus_ske_strip-678,bench_power_from_ns,3104.22
 corvus_ske_strip-678,bench_power_to_ns,4505.65
 corvus_ske_strip-678,bench_search_cycles,4470
-corvus_ske_strip-678,cell_area_um2,3043.81
+corvus_ske_strip-678,cell_area_um2,3067.17
 corvus_ske_strip-678,core_area_um2,65494.5
 corvus_ske_strip-678,die_area_um2,65514.4
-corvus_ske_strip-678,energy_per_search_pj,403226
+corvus_ske_strip-678,energy_per_search_pj,403315
 corvus_ske_strip-678,excepted_endpoints,656
 corvus_ske_strip-678,exceptions,22
-corvus_ske_strip-678,hold_slack_ns,0.008384
+corvus_ske_strip-678,hold_slack_ns,0.004359
 corvus_ske_strip-678,max_delays_ns,1.678
 corvus_ske_strip-678,period_ns,0.678
-corvus_ske_strip-678,power_mw,133.049
-corvus_ske_strip-678,setup_slack_ns,0.080491
-corvus_ske_strip-678,synth_cells,12267
-corvus_ske_strip-678,timed_endpoints,15802
-corvus_ske_strip-678,wire_length_um,254395
+corvus_ske_strip-678,power_mw,133.078
+corvus_ske_strip-678,setup_slack_ns,0.079085
+corvus_ske_strip-678,synth_cells,12462
+corvus_ske_strip-678,timed_endpoints,15826
+corvus_ske_strip-678,wire_length_um,255749
 ske_tile,bench_power_from_ns,2869.27
 ske_tile,bench_power_to_ns,4163.19
 ske_tile,bench_search_cycles,4470
