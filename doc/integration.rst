@@ -9,8 +9,8 @@ specification, and feeds it from the bump array over its whole outline.
 Speed grades
 ------------
 
-Release 1.8, like release 1.7 before it, is one set of masks signed off at
-two core clocks (release 1.8's record run):
+Release 1.10's 2:1 block, like releases 1.7 and 1.8 before it, is one set
+of masks signed off at two core clocks (release 1.10's record run):
 
 .. list-table::
    :header-rows: 1
@@ -24,14 +24,14 @@ two core clocks (release 1.8's record run):
    * - 1.475 GHz
      - 678 ps
      - 132.0 mW
-     - 400,178 pJ
-     - +70.5 and +84.9 ps
+     - 400,159 pJ
+     - +70.5 and +78.6 ps
      - ``constraints/*.678.sdc``, and the tile's shift file
    * - 1.6 GHz
      - 625 ps
-     - 143.0 mW
-     - 399,379 pJ
-     - +17.5 and +31.9 ps
+     - 142.9 mW
+     - 399,353 pJ
+     - +17.5 and +25.6 ps
      - ``constraints/*.sdc`` without a grade
 
 Both grades share the GDS, DEF, LEF, netlists, SPEF, the tile's and the
@@ -60,8 +60,8 @@ strip, ``corvus_ske_strip``, is the module ``corvus_ske`` with release
    :header-rows: 1
 
    * - figure
-     - 2:1 top (release 1.8)
-     - strip (release 1.9)
+     - 2:1 block (release 1.10)
+     - strip (release 1.10)
    * - outline
      - 336.48 x 168.24 um (56,610 um2)
      - 660.96 x 99.12 um (65,514 um2)
@@ -69,14 +69,14 @@ strip, ``corvus_ske_strip``, is the module ``corvus_ske`` with release
      - 11 VDD, 10 VSS, centred on the die
      - 13 and 13, in two rows half a pitch north of the centre
    * - clock insertion to every flop at TT, skew across
-     - 255.0 to 298.2 ps, 43.2 ps
-     - 303.0 to 361.6 ps, 58.5 ps
+     - 266.2 to 321.8 ps, 55.6 ps
+     - 313.0 to 356.1 ps, 43.1 ps
    * - setup at SS at 625 ps, top
-     - +31.9 ps
-     - +27.5 ps
+     - +25.6 ps
+     - +26.1 ps
    * - block power and energy per search at 625 ps
-     - 142.95 mW, 399,379 pJ
-     - 144.04 mW, 402,422 pJ
+     - 142.95 mW, 399,353 pJ
+     - 144.07 mW, 402,509 pJ
 
 Both have the same ports, protocols, registers, latency (4 cycles), search
 time (4,470 cycles), constraint files and port budgets, and the same tile
@@ -122,11 +122,32 @@ that grid, or the strip's drop figures do not hold. The M9 straps under
 the bumps are the supply pins, as in the 2:1.
 
 The clock enters at the south-west corner, like the 2:1's, and the block's
-own tree reaches the tiles' pins 262 to 317 ps later at SS (198 to 246 ps
-at TT) and every flop 405 to 474 ps later at SS (303 to 362 ps at TT).
+own tree reaches the tiles' pins 270 to 310 ps later at SS (208 to 236 ps
+at TT), the top's registers 453 to 491 ps later at SS, and every flop 313
+to 356 ps later at TT (release 1.10's record run and ``make strip-tree``).
 The chip's clock spine should deliver ``clk`` to that corner with the
 latency it balances against its other sinks. The port budgets count from
 the block's own mean clock arrival, as in the 2:1.
+
+Release 1.10
+------------
+
+Both outlines carry the mend of the resets' phase (Specification, Resets)
+and are laid out again with it around release 1.8's tile. At the chip's
+boundary nothing changes: every signal pin stands where release 1.8's 2:1
+top and release 1.9's strip have it (``flow/corvus_ske_block/pins.tcl``
+and ``flow/corvus_ske_strip/pins.tcl``, held by ``make block-pin-places``
+and ``make strip-pin-places``), and the bumps, grids, constraints and port
+budgets are the same. The top's cells and wires are new, so the chip takes
+the new LEF, Liberty views and GDS from ``build/handoff/release_1_10`` (the
+tile and the 2:1 block) and ``build/handoff/strip``.
+
+Software sees the ring as before. A ring read or write that meets a core
+reset at the edge that performs it is answered either with status 0 and
+the register's whole value, or with status 1 and zero data, and a ring
+reset leaves each setting either old or new. A response still takes 8
+cycles of ``ring_clk`` from the request's last byte, because the bridge's
+two cycles of settling end well inside a ring cycle.
 
 Connections
 -----------
@@ -243,8 +264,8 @@ targets of the change, in order:
    released tile with the release's timing, writes the changed tile's
    views, merges the released top with it, and copies the changed design's
    views to ``build/handoff/release_1_8``.
-#. ``make signoff`` signs off the changed design at both grades, tile and
-   top, each with its own configuration (``signoff/LEVEL.eco_GRADE.toml``
+#. ``make eco-signoff-grade`` (one grade, ``GRADE=625`` or ``678``) signs
+   off the changed design, tile and top, each with its own configuration (``signoff/LEVEL.eco_GRADE.toml``
    in a file written beside the layout), and runs the own checks on it. The
    tile's has a ``[frozen]`` section from the released DEF. The top's DEF is
    the released one byte for byte, and sign-off refuses a ``[frozen]``
@@ -257,13 +278,16 @@ targets of the change, in order:
    the change, with its paths into the hypotheses' gated registers at SS
    and FF, at both grades.
 
-The next metal-only change starts from the release 1.8 layout. Its stage
-keeps this one as the way to the base: the release is built from 0c0b4ff,
-``make eco-handoff`` takes it to release 1.8, and ``make eco-layouts`` holds
-the changed tile's DEF and GDS and the merged top's GDS to the digests of
-the record run (``flow/eco/release_1_8.digest``). A second patch then
-applies after ``eco/valid_mode.patch`` on the same copy, and the patch
-program takes ``build/ske_tile/metal_eco/ske_tile.v`` and its DEF as the old
+Since release 1.10, ``make signoff`` signs off release 1.8's tile with the
+two tops of release 1.10, and release 1.8's merged top is no longer built
+(Release 1.10 below). The targets above ran last at 7c32b38.
+
+The next metal-only change of the tile starts from the release 1.8 layout.
+Its stage keeps this one as the way to the base: the release is built from
+0c0b4ff, ``make tile-metal-eco`` takes the tile to release 1.8, and ``make
+block-layout`` holds the changed tile's DEF and GDS to the digests of
+release 1.10's record run. A further patch then applies after the tops'
+patches on another copy, and the patch program takes ``build/ske_tile/metal_eco/ske_tile.v`` and its DEF as the old
 netlist and layout, the router's stage
 ``build/ske_tile/metal_eco/ske_tile.odb`` as its database, and the
 ``[frozen]`` start is the release 1.8 tile DEF. The spare list of release

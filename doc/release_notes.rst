@@ -8,6 +8,110 @@ and its figures against the release before it, each with its run record.
 The rules of the RTL freeze, which every release has kept to, follow the
 releases.
 
+Release 1.10
+------------
+
+Release 1.10 mends the phase of the resets in the top. The ring bridge took
+the outputs of the reset synchronizers, which fall with the pins between
+edges of ``clk``, into the write enable of the 89 setting flops that the
+ring reset leaves as they are and into the select of its answer registers,
+and three clock gates in front of registers without a reset opened on the
+core reset's output. A reset pin falling late in the cycle of a ring
+access could leave a setting part old and part new, or answer a read with
+status 0 and mixed data. The bridge's core half and those gates now take
+copies of the resets that change only at edges of ``clk``, and the bridge
+settles each answer for two cycles before it raises the acknowledge
+(``eco/reset_phase.patch``, applied after release 1.8's patch). Ports,
+registers, latency, search cycles and the ring's response time are
+unchanged.
+
+Both tops are laid out again with the change, with their released pin
+places, around release 1.8's tile, byte for byte: the 2:1 block
+(``build/corvus_ske_block``, run ``corvus_ske-1.10``) in place of release
+1.8's 2:1 top, and the strip. ``make signoff`` signs off the tile and both
+tops at both grades. Two own checks come with the change: the reset phase
+check on the RTL and the reset paths check on every top netlist, each of
+which fails on the frozen design.
+
+In a clean clone of 0e07564 beside the lock, ``make signoff
+SIGNOFF_FLAGS=--record`` built release 1.6 from 0c0b4ff, release 1.8's
+tile and both tops of release 1.10, and signed off all three at both grades
+with every own check in 112 minutes: the tile 28 passed, the block
+29 and the strip 29 at each grade.
+
+Against release 1.8's 2:1 top and release 1.9's strip, from the record
+runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2:1, release 1.8
+     - 2:1 block, release 1.10
+     - strip, release 1.9
+     - strip, release 1.10
+   * - setup at SS, top, 625 and 678 ps
+     - +31.9, +84.9 ps
+     - +25.6, +78.6 ps
+     - +27.5, +80.5 ps
+     - +26.1, +79.1 ps
+   * - hold, top
+     - +9.5 ps
+     - +9.6 ps
+     - +8.4 ps
+     - +4.4 ps
+   * - flat setup at 625 ps, flat hold
+     - +14.4, +8.3 ps
+     - +14.4, +8.3 ps
+     - +14.4, +8.1 ps
+     - +14.4, +8.0 ps
+   * - energy per search at 625 ps
+     - 399,379 pJ
+     - 399,353 pJ
+     - 402,422 pJ
+     - 402,509 pJ
+   * - summed drop at 1.25 times peak, 625 ps
+     - 1.628%
+     - 1.628%
+     - 1.475%
+     - 1.521%
+   * - clock insertion at TT, skew across
+     - 255 to 298 ps, 43.2 ps
+     - 266 to 322 ps, 55.6 ps
+     - 303 to 362 ps, 58.5 ps
+     - 313 to 356 ps, 43.1 ps
+   * - SLVT share
+     - 17.0%
+     - 17.6%
+     - 16.9%
+     - 17.1%
+   * - top cell area
+     - 2,913.3 um2
+     - 2,981.6 um2
+     - 3,043.8 um2
+     - 3,067.2 um2
+   * - free spares at the top
+     - 600 at 19.12 um
+     - 600 at 19.07 um
+     - 730 at 19.04 um
+     - 730 at 19.07 um
+
+Run record Release 1.10 gives the fault, the mend, the checks before and
+after, the layouts and what is not covered.
+
+Also in this release:
+
+* The specification states the model's accuracy bound with its conditions
+  (roll-off 0.5, 15 dB SNR over the sampled band per sample, windows scaled
+  to a peak of 127, 370 windows for each N) and lists roll-off 0.35 beside
+  0.25 and the quarter-sample phase as open (run record Reference model
+  skew sweep). The interface states eleven behaviours at the ports and
+  registers that it left open, among them the response time of 8 ring
+  cycles, which the reset phase check measures.
+* Release 1.8's 2:1 top, the released top with the changed tile merged
+  in, is no longer built or signed off. Its targets stay in ``flow/eco``
+  and ran last at 7c32b38.
+
 Release 1.9
 -----------
 

@@ -997,6 +997,17 @@ the raw ``rst_n`` pin, a nonzero datum in a status 1 answer, a settle
 three cycles longer (9 ring cycles at 678 ps), and synthetic netlists with
 a reset into an enable or a gate.
 
+Both tops keep their released pins: ``make block-pin-places`` and ``make
+strip-pin-places`` compare every signal pin of the final DEF with the
+``place_pin`` commands written from the released layouts
+(``flow/common/pin_places.py``, which fails on a moved pin in its unit
+test).
+
+Mutant 15 of both tops (the divider gate's reset term held asserted)
+survives the bench, because the divider's datapath holds its value while
+the gate passes idle edges. The clock gates check catches it (the divider
+gate passes 300 idle edges), and a unit test holds that.
+
 The tops' RTL checks (``make tops-rtl-checks``) run the earlier own RTL
 checks on the tops' sources as well: reset from X, clock gates (48 of 48
 gates open in reset, judged from the fourth edge), accumulators, filter

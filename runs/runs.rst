@@ -678,3 +678,48 @@ counts tap cells too, and at the top has the tiles' area taken off.
      - 0
      - 0
      - 3,043.8
+   * - :doc:`022_release_1_10`
+     - 2:1 block
+     - sign-off slack alone on the layout of 0e07564, repairs to 15 ps (625 ps; +78.6 at 678 ps)
+     - +25.6
+     - 0
+     - +9.6
+     - 0
+     - n/a
+     - n/a
+   * - :doc:`022_release_1_10`
+     - strip top
+     - sign-off slack alone on the layout of 0e07564, repairs to 25 ps (625 ps; +79.1 at 678 ps)
+     - +26.1
+     - 0
+     - +4.4
+     - 0
+     - n/a
+     - n/a
+   * - :doc:`022_release_1_10`
+     - tile
+     - release 1.8 record sign-off again at 0e07564 (625 ps; +70.5 at 678 ps)
+     - +17.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 3,360.4
+   * - :doc:`022_release_1_10`
+     - 2:1 block
+     - release 1.10 record sign-off at 0e07564 (625 ps; +78.6 at 678 ps)
+     - +25.6
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 2,981.6
+   * - :doc:`022_release_1_10`
+     - strip top
+     - release 1.10 record sign-off at 0e07564 (625 ps; +79.1 at 678 ps)
+     - +26.1
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 3,067.2
