@@ -280,7 +280,8 @@ targets of the change, in order:
 
 Since release 1.10, ``make signoff`` signs off release 1.8's tile with the
 two tops of release 1.10, and release 1.8's merged top is no longer built
-(Release 1.10 below). The targets above ran last at 7c32b38.
+(Release 1.10 below). The targets above run at 7c32b38, where ``make
+signoff`` still calls them.
 
 The next metal-only change of the tile starts from the release 1.8 layout.
 Its stage keeps this one as the way to the base: the release is built from

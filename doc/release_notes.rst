@@ -110,7 +110,7 @@ Also in this release:
   cycles, which the reset phase check measures.
 * Release 1.8's 2:1 top, the released top with the changed tile merged
   in, is no longer built or signed off. Its targets stay in ``flow/eco``
-  and ran last at 7c32b38.
+  and run at 7c32b38, where ``make signoff`` still calls them.
 
 Release 1.9
 -----------

@@ -269,7 +269,8 @@ What was not done
 
 * Release 1.8's 2:1 top, the released top with the changed tile merged
   in, is no longer built or signed off by ``make signoff`` or CI. Its
-  targets stay in ``flow/eco`` and ran last at 7c32b38.
+  targets stay in ``flow/eco`` and run at 7c32b38, where ``make signoff``
+  still calls them.
 * The reset phase check is zero-delay. It shows that the bridge's inputs
   change only at edges, not that their paths meet setup in the layout,
   which sign-off's timing checks do. Its ring clock keeps a fixed phase
