@@ -122,14 +122,15 @@ BLOCK_HANDOFF = $(addprefix $(BLOCK_FINAL)/corvus_ske.,odb def gds v slow.spef t
 BLOCK_TILE_HANDOFF = $(addprefix $(TILE_ECO_DIR)/ske_tile.,odb def gds v slow.spef typical.spef fast.spef spares.csv) \
   $(TILE_ECO_ABSTRACT)/ske_tile.lef $(addprefix $(TILE_ECO_ABSTRACT)/ske_tile_,slow.lib typical.lib fast.lib) \
   constraints/ske_tile.func.sdc constraints/ske_tile.shift.sdc constraints/ske_tile.func.678.sdc
-BLOCK_GRID_HANDOFF = flow/common/grid.tcl flow/corvus_ske/pdn.tcl flow/corvus_ske/bumps.py flow/corvus_ske/bumps.toml \
-  flow/ske_tile/pdn.tcl flow/ske_tile/ir_sources.py signoff/ske_tile.power.toml
+BLOCK_GRID_HANDOFF = flow/common/grid.tcl flow/corvus_ske/pdn.tcl flow/corvus_ske/bumps.py flow/corvus_ske/bumps.toml
+BLOCK_TILE_GRID_HANDOFF = flow/common/grid.tcl flow/ske_tile/pdn.tcl flow/ske_tile/ir_sources.py signoff/ske_tile.power.toml
 BLOCK_IR_MAPS = $(foreach grade,$(GRADES),$(foreach level,ske_tile_1_8 $(BLOCK_NAME),$(foreach net,VDD VSS,\
   $(IR_MAP_DIR)/ir_$(level)$(if $(filter 625,$(grade)),,_$(grade))_$(net).png)))
 
 block-handoff: block-final block-abstract block-spares tile-eco-spares
-	@mkdir -p $(BLOCK_HANDOFF_DIR)/ske_tile $(BLOCK_HANDOFF_DIR)/corvus_ske $(BLOCK_HANDOFF_DIR)/grid $(BLOCK_HANDOFF_DIR)/ir_maps
+	@mkdir -p $(addprefix $(BLOCK_HANDOFF_DIR)/,ske_tile/grid corvus_ske/grid ir_maps)
 	cp $(BLOCK_TILE_HANDOFF) $(BLOCK_HANDOFF_DIR)/ske_tile/
 	cp $(BLOCK_HANDOFF) $(BLOCK_FINAL)/corvus_ske.spares.csv $(BLOCK_HANDOFF_DIR)/corvus_ske/
-	cp $(BLOCK_GRID_HANDOFF) $(BLOCK_HANDOFF_DIR)/grid/
+	cp $(BLOCK_TILE_GRID_HANDOFF) $(BLOCK_HANDOFF_DIR)/ske_tile/grid/
+	cp $(BLOCK_GRID_HANDOFF) $(BLOCK_HANDOFF_DIR)/corvus_ske/grid/
 	cp $(BLOCK_IR_MAPS) $(BLOCK_HANDOFF_DIR)/ir_maps/
