@@ -37,7 +37,10 @@ In a clean clone of 0e07564 beside the lock, ``make signoff
 SIGNOFF_FLAGS=--record`` built release 1.6 from 0c0b4ff, release 1.8's
 tile and both tops of release 1.10, and signed off all three at both grades
 with every own check in 112 minutes: the tile 28 passed, the block
-29 and the strip 29 at each grade.
+29 and the strip 29 at each grade. In the same clone moved to 60a7231, the release run (``make signoff
+SIGNOFF_FLAGS=--release``) passed all six runs again, record check
+included (tile 29, block 30 and strip 30 passed at each grade), with every
+own check, in 111 minutes.
 
 Against release 1.8's 2:1 top and release 1.9's strip, from the record
 runs:

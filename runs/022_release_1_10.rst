@@ -174,7 +174,10 @@ SIGNOFF_FLAGS=--record`` built release 1.6 from 0c0b4ff (both DEFs equal
 their checksums), release 1.8's tile and both tops, and signed off all
 three at both grades with every own check in 112 minutes. The layouts are
 byte for byte those of the trials above, and the tile's DEF and GDS equal
-release 1.8's digests.
+release 1.8's digests. In the same clone moved to 60a7231, the release run (``make signoff
+SIGNOFF_FLAGS=--release``) passed all six runs again, record check
+included (tile 29, block 30 and strip 30 passed at each grade), with every
+own check, in 111 minutes.
 
 ::
 

@@ -723,3 +723,21 @@ counts tap cells too, and at the top has the tiles' area taken off.
      - 0
      - 0
      - 3,067.2
+   * - :doc:`022_release_1_10`
+     - 2:1 block
+     - release 1.10 release sign-off of both grades at 60a7231, same clone (625 ps; +78.6 at 678 ps)
+     - +25.6
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 2,981.6
+   * - :doc:`022_release_1_10`
+     - strip top
+     - release 1.10 release sign-off of both grades at 60a7231, same clone (625 ps; +79.1 at 678 ps)
+     - +26.1
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 3,067.2
