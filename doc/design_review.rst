@@ -1100,15 +1100,16 @@ Release 1.10
      - The bridge's core half and those three gates take copies of the
        resets two flops after the synchronizers, which change only at
        edges of ``clk``. The bridge settles each answer two cycles, turns
-       it to status 1 with zero data when the core reset was asserted at
-       the performing edge, and raises the acknowledge only then
+       it to status 1 with zero read data when the core reset was asserted
+       at the performing edge, and raises the acknowledge only then
        (Specification, Resets). Both tops are laid out again with the
        change.
      - ``checks/reset_phase.sh`` at 625 and 678 ps: 20 cases of a reset
        pin falling 5 to 95% into the performing cycle, with every change
        of ``access`` and of the core half's inputs at an edge of ``clk``,
-       every answer whole or status 1 with zero data and every response 8
-       ring cycles; the frozen RTL fails with 40 changes between edges.
+       every read answered whole or with status 1 and zero data, every
+       write with its data as sent, and every response 8 ring cycles; the
+       frozen RTL fails with 40 changes between edges.
        ``checks/reset_paths.py`` on every top netlist: no register that a
        reset leaves uncleared takes its data or its gate's enable through
        logic from a synchronizer's output; the frozen top fails with 952

@@ -142,10 +142,11 @@ budgets are the same. The top's cells and wires are new, so the chip takes
 the new LEF, Liberty views and GDS from ``build/handoff/release_1_10`` (the
 tile and the 2:1 block) and ``build/handoff/strip``.
 
-Software sees the ring as before. A ring read or write that meets a core
-reset at the edge that performs it is answered either with status 0 and
-the register's whole value, or with status 1 and zero data, and a ring
-reset leaves each setting either old or new. A response still takes 8
+Software sees the ring as before. A ring read that meets a core reset at
+the edge that performs it is answered either with status 0 and the
+register's whole value, or with status 1 and zero data. A write is
+answered with status 0 or 1 and its data as sent. A ring reset leaves each
+setting either old or new. A response still takes 8
 cycles of ``ring_clk`` from the request's last byte, because the bridge's
 two cycles of settling end well inside a ring cycle.
 

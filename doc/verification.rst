@@ -976,8 +976,9 @@ Two own checks cover that, each seen to fail on the frozen RTL:
    * - reset phase: a reset pin falls 5 to 95% into the cycle that performs
        a ring read or write, 20 cases at each grade. Every change of
        ``access`` and of the bridge core half's inputs must come at an edge
-       of ``clk``, every answer must be whole or status 1 with zero data,
-       and every normal response must take 8 ring cycles
+       of ``clk``, every read must be answered whole or with status 1 and
+       zero data, every write with its data as sent, and every normal
+       response must take 8 ring cycles
      - ``tops-rtl-checks`` (``checks/reset_phase.sh``)
      - fails at both grades, 40 changes between edges
      - passes at both grades, 154 responses of 8 ring cycles over 16

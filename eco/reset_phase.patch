@@ -27,8 +27,8 @@ index f8f032f..931daf1 100644
 -       The core half of the ring bridge is not reset and answers every ring
 -       request with the error status while ``ske_regs`` is in reset.
 +       The core half of the ring bridge is not reset. It answers a request
-+       with status 1 and zero data when the synchronized core reset was
-+       asserted at the edge of ``clk`` that performed it.
++       with status 1, a read with zero data, when the synchronized core
++       reset was asserted at the edge of ``clk`` that performed it.
     * - ``ring_rst_n`` alone
       - 4 cycles of ``ring_clk``
       - clears the ring node and the ring half of the bridge, then the core
@@ -46,7 +46,7 @@ index f8f032f..931daf1 100644
 +The core half takes a request's answer in the cycle that performs it. The
 +answer then settles for two cycles, after which the copy of the core reset
 +shows whether the synchronized core reset was asserted at the performing
-+edge. If it was, the answer becomes status 1 with zero data. The
++edge. If it was, the answer becomes status 1 with zero read data. The
 +acknowledge rises only then, so the ring half never loads an answer that can
 +still change.
 +
